@@ -1,0 +1,135 @@
+Baotou-ISP interface
+====================
+
+Baotou-ISP takes raw pixels from a polarization-color sensor on its west pads and sends nine 8-bit Stokes values per pixel out of its east pads. This page gives what you see at the pads and in the registers, with enough detail to build a testbench or a host driver from it. The arithmetic behind the output values is in the plan (section Processing).
+
+Pads
+----
+
+Every signal pad is a 3.3 V I/O cell of the kit. Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut30mA`` on the east edge, because of the 8 pF board load, and ``sg13g2_IOPadOut16mA`` for MISO.
+
+============ ===== ========= ==========================================================
+Port         Edge  Direction Function
+============ ===== ========= ==========================================================
+PCLK         west  in        sensor pixel clock, up to 18 MHz
+LV           west  in        line valid, sampled on the rising edge of PCLK
+FV           west  in        frame valid, sampled on the rising edge of PCLK
+D[9:0]       west  in        raw pixel, sampled on the rising edge of PCLK; scan inputs of chains 0 to 9
+OCLK         east  out       output clock, 40 MHz, forwarded from CLK40
+OVALID       east  out       half-word valid, double data rate
+OSYNC        east  out       row and frame marker, double data rate
+OQ[17:0]     east  out       half-word of a pixel, double data rate; OQ[9:0] are the scan outputs of chains 0 to 9
+REFCLK       south in        20 MHz PLL reference; the only clock in scan shift
+RST_N        south in        chip reset, active low, asynchronous assertion
+TEST_MODE    south in        1 selects scan mode: every clock root takes REFCLK and resets come straight from RST_N
+SCAN_EN      south in        1 shifts the scan chains
+SCLK         north in        SPI clock, mode 0, up to 10 MHz
+CS_N         north in        SPI chip select, active low
+MOSI         north in        SPI data in, sampled on the rising edge of SCLK
+MISO         north out       SPI data out, changes on the falling edge of SCLK
+============ ===== ========= ==========================================================
+
+The supply pads are VDD and VSS (core, 1.2 V), IOVDD and IOVSS (pads, 3.3 V), and VDDA and VSSA (PLL, analog pads). In normal operation TEST_MODE and SCAN_EN are held at 0.
+
+Sensor port
+-----------
+
+The sensor sends one raw pixel of 10 bits on each rising edge of PCLK while both FV and LV are high. A frame begins when FV rises and ends when FV falls. A line begins when LV rises, and LV must be low for at least one PCLK cycle between lines.
+
+============================== ================================================
+Parameter                      Value
+============================== ================================================
+Pixels a line (W)              16 to 640
+Lines a frame (H)              8 to 4095
+PCLK                           up to 18 MHz
+Horizontal blanking            at least 1 PCLK cycle
+Vertical blanking              at least 7 line times
+Input delay against PCLK       2 ns minimum, 25 ns maximum, at the pins
+============================== ================================================
+
+The width of a frame is the length of its first line. A later line that is longer is cut at W pixels, and a shorter one is completed with pixels of value 0. The mosaic phase of pixel (0, 0) is fixed: the first pixel of a frame is the top left pixel of a red quad.
+
+A frame that starts while the chip still flushes the previous frame is dropped as a whole. The chip counts it in the COUNTS register and resumes with the next frame.
+
+Output port
+-----------
+
+Each output pixel carries 72 bits, sent as four half-words of 18 bits on OQ over two OCLK periods. A half-word is sent on each OCLK edge, rising and falling, so a pixel takes 50 ns and the port carries at most 20 Mpix/s.
+
+========= ======== =========================================
+Half-word OCLK edge Bits of the pixel word
+========= ======== =========================================
+0         rising   [71:54]
+1         falling  [53:36]
+2         rising   [35:18]
+3         falling  [17:0]
+========= ======== =========================================
+
+The pixel word is, from the most significant byte: R S0, R S1, R S2, G S0, G S1, G S2, B S0, B S1, B S2. S0 is unsigned, and S1 and S2 are two's complement.
+
+OVALID is high on all four half-words of a pixel, and low otherwise. OQ is 0 while OVALID is low. OSYNC is high on half-word 0 of the first pixel of every output row, and also on half-word 1 of the first pixel of row 0 of a frame. OSYNC is low on every other half-word.
+
+The data on OQ, OVALID and OSYNC are valid from 5.5 ns before to 1.5 ns after each OCLK edge, at the pins. Capture each half-word on the OCLK edge it is listed under. Pixels leave in raster order, one every six CLK cycles within a row. The first pixel of a row can leave on either OCLK rising edge, so do not assume a fixed gap between rows.
+
+Pixel latency
+-------------
+
+A pixel leaves the output register at most seven line times plus 150 CLK cycles after it enters the input register. The plan (section Throughput and latency) derives the bound and the testbench measures it in the workload run.
+
+SPI port
+--------
+
+The SPI port runs in mode 0 (clock idle low, data sampled on the rising edge of SCLK and changed on the falling edge). The SCLK domain runs only while CS_N is low. After RST_N rises, the host must hold CS_N high for at least 100 ns before the first frame.
+
+A frame is 24 bits, most significant bit first:
+
+===== ========================================================
+Bits  Meaning
+===== ========================================================
+23    1 for a write, 0 for a read
+22:16 register address
+15:0  write data; for a read, the data appear on MISO
+===== ========================================================
+
+A write takes effect at the 24th rising edge of SCLK. A frame with fewer than 24 rising edges writes nothing. Edges after the 24th are ignored until CS_N rises. For a read, the register is sampled at the 8th rising edge, and its bit 15 is driven on MISO after the 8th falling edge, so the host samples it on the 9th rising edge. MISO is 0 outside the 16 data bits of a read.
+
+Input delay on CS_N and MOSI is 45 ns at most against the rising edge of SCLK. MISO is valid within 20 ns of the falling edge of SCLK.
+
+Registers
+---------
+
+Registers are 16 bits wide. Bits not listed read as 0 and ignore writes. An address not listed reads as 0 and ignores writes.
+
+======= =========== ====== ======= ========================================================
+Address Name        Access Reset   Contents
+======= =========== ====== ======= ========================================================
+0x00    ID          R      0xB701  chip identifier
+0x01    CONTROL     R/W    0x0000  [0] PIPE_RST holds the processing pipeline in reset; [1] RX_RST holds the receiver in reset
+0x02    ANGLE_ORDER R/W    0x0036  [1:0] angle of quad position 0, [3:2] position 1, [5:4] position 2, [7:6] position 3
+0x03    EPS_COLOR   R/W    0x0040  color-pass regularization eps, DN^2; 0 is read as 1
+0x04    EPS_ANGLE   R/W    0x0010  angle-pass regularization eps, in 8-bit guide units squared; 0 is read as 1
+0x05    PLL_CFG     R/W    0x0406  [11:0] static PLL setting
+0x06    STATUS      R      --      [0] PLL locked, [1] frame in progress, [2] output phase mismatch seen since reset
+0x07    COUNTS      R      0x0000  [7:0] frames sent, [11:8] frames dropped, [15:12] FIFO overflows, each counting modulo its width
+======= =========== ====== ======= ========================================================
+
+Quad position p of pixel (y, x) is 2 (y mod 2) + (x mod 2). An angle code is 0 for 0 degrees, 1 for 45, 2 for 90 and 3 for 135. The reset value 0x0036 gives 90, 45, 135 and 0 degrees at positions 0 to 3.
+
+The PLL setting 0x0406 gives 120 MHz from a 20 MHz reference: bits [7:0] are the feedback divider (6) and bits [11:8] the charge-pump setting (4). The PLL only locks with a feedback divider of 6.
+
+Where requests meet
+-------------------
+
+=========================================================== =============================================================================================================
+Case                                                        Outcome
+=========================================================== =============================================================================================================
+SPI write while the pipeline copies the settings            The copy is taken at least two CLK cycles after the write and at least 20 SCLK periods before any later write can land, so it sees either all of a write or none of it.
+Image setting written during a frame                        ANGLE_ORDER, EPS_COLOR and EPS_ANGLE take effect at the first pixel of the next frame. The frame in progress keeps its settings.
+Status or count read while it changes                       The counts cross as Gray code and STATUS bit by bit through two-flop synchronizers, so a read returns either the old or the new value of each field.
+Frame that starts during the flush of the previous frame    The new frame is dropped whole, COUNTS[11:8] increments, and the chip waits for the next rise of FV.
+Receive FIFO full                                           The pixel is lost, COUNTS[15:12] increments, and the frame is completed with pixels of value 0; with the sensor timing above the FIFO never fills.
+PIPE_RST or RX_RST set during a frame                       The frame in progress is discarded, the output stops at a pixel boundary, and processing resumes with the first frame that starts after both resets are released.
+PLL lock lost                                               CLK and CLK40 domains are reset, the SPI registers keep their values, and the settings are copied again on release.
+CS_N rises before the 24th edge                             The frame is discarded and no register changes.
+RST_N asserted                                              Every domain is reset and every register returns to its reset value.
+=========================================================== =============================================================================================================
