@@ -24,16 +24,16 @@ The quad position of a pixel is p = 2 (y mod 2) + (x mod 2). Each position carri
 Processing
 ----------
 
-Every value below is an integer. ``floor`` rounds toward minus infinity, and a division by a power of two is an arithmetic shift. A box is clipped at the frame edges: samples outside rows 0 to H-1 or columns 0 to W-1 do not exist, and n counts only the samples inside.
+Every value below is an integer. ``floor`` rounds toward minus infinity, and a division by a power of two is an arithmetic shift. A box is clipped at the frame edges: samples outside rows 0 to H-1 or columns 0 to W-1 do not exist, and n counts only the samples inside. The reference model (``model/baotou_model.py``) implements this section bit for bit, and ``model/make_case.py`` writes test cases from it.
 
 Guide
 ~~~~~
 
 The guide I(y, x) is the mean of the raw samples in rows y-2 to y+1 and columns x-2 to x+1, clipped. With m samples in the box (4, 6, 8, 9, 12 or 16) and their sum s,
 
-    I = min(1023, floor(s * RG[m] / 2^16)), with RG[m] = round(2^16 / m).
+    I = min(1023, floor(s * RG[m] / 2^16)), with RG[m] = ceil(2^16 / m).
 
-Inside the frame the box holds each of the 16 sample types once.
+Inside the frame the box holds each of the 16 sample types once. RG is rounded up so that a flat frame keeps its value: with RG[12] = 5461, rounded to nearest, a flat frame of value v gives v - 1 in the boxes of 12 samples.
 
 Color pass
 ~~~~~~~~~~
@@ -57,7 +57,7 @@ For each pixel (y, x) and each plane (c, p), the angle pass regresses the raw sa
 
     Sx = sum g,  Sxx = sum g^2,  Sy = sum r,  Sxy = sum g r,  x0 = C8_c(y, x),  eps = max(EPS_ANGLE, 1).
 
-The plane value is P_cp(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps) when n > 0. A plane with no sample in the box (n = 0) takes P_cp(y, x) = 4 C8_c(y, x), which carries no polarization. This happens only near the frame edges, for example for three B planes and one G plane at pixel (0, 0).
+The plane value is P_cp(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps) when n > 0. A plane with no sample in the box (n = 0) takes P_cp(y, x) = 4 C8_c(y, x). This happens only in the first and last rows, because 9 columns always hold every column phase. In row 0 the B planes at positions 2 and 3 are empty. In row H-1 two planes are empty, which ones depending on H mod 4: R at positions 0 and 1 for H mod 4 = 0, R at 2 and 3 for 1, B at 0 and 1 for 2, and B at 2 and 3 for 3. Note that 4 C8 is up to 3 below C, so in these rows S1 or S2 of a flat frame can read -1.
 
 Regression
 ~~~~~~~~~~
@@ -70,13 +70,13 @@ REG(n, Sx, Sxx, Sy, Sxy, x0, eps), for n from 1 to 63, is computed exactly as fo
 4. d = floor(D 2^16 / 2^L), which lies from 2^16 to 2^17 - 1.
 5. i = floor(d / 2^8) - 256, from 0 to 255, and t0 = T[i] with T[i] = round(2^25 / (513 + 2 i)).
 6. e = d t0, and f = 2^33 - e.
-7. r = floor(t0 floor(f / 2^16) / 2^16). This is one Newton step, and r is 2^16 / (D / 2^L) to within one unit.
+7. r = floor(t0 floor(f / 2^16) / 2^16). This is one Newton step. r is never above 2^16 / (D / 2^L) and at most 2.2 units below it, over every d.
 8. a = floor(N r / 2^(L + 4)), clamped to -2^17 to 2^17 - 1. a is the slope in units of 2^-12.
 9. u = n x0 - Sx, and v = floor(a u / 2^12).
 10. w = Sy + v.
-11. The estimate is floor(w RN[n] / 2^16), clamped to 0 to 1023, with RN[n] = round(2^16 / n).
+11. The estimate is floor(w RN[n] / 2^16), clamped to 0 to 1023, with RN[n] = ceil(2^16 / n).
 
-The table T has 256 entries of 16 bits and RN has 63 entries of 17 bits. Rounding is to the nearest integer, with halves rounded up.
+The table T has 256 entries of 16 bits and RN has 63 entries of 17 bits. T is rounded to the nearest integer, with halves rounded up. RN is rounded up, as RG is, so that a flat frame keeps its value: floor(w RN[n] / 2^16) equals w / n whenever w is a multiple of n up to 1023 n, and it is never below floor(w / n).
 
 ============ ================== ==================================================
 Quantity     Color pass         Angle pass
