@@ -153,12 +153,17 @@ def reciprocal(d, table=None):
     return (t0 * (f >> 16)) >> 16
 
 
-def regress_float(n, sx, sxx, sy, sxy, x0, eps):
-    """Full-precision regression with the same clamp of the denominator."""
+def regress_float(n, sx, sxx, sy, sxy, x0, eps, slope_limit=None):
+    """Full-precision regression with the same clamp of the denominator.
+
+    slope_limit = 32 also applies the bit-exact clamp of the slope.
+    """
     n, sx, sxx, sy, sxy, x0, eps = (np.asarray(v, dtype=np.float64)
                                     for v in (n, sx, sxx, sy, sxy, x0, eps))
     denominator = np.maximum(n * sxx - sx * sx, 0.0) + eps * n * n
     slope = (n * sxy - sx * sy) / denominator
+    if slope_limit is not None:
+        slope = np.clip(slope, -slope_limit, slope_limit)
     estimate = np.clip((sy + slope * (n * x0 - sx)) / n, 0.0, 1023.0)
     return float(estimate) if estimate.ndim == 0 else estimate
 
