@@ -85,6 +85,7 @@ n            at most 25         at most 9
 Sx, Sy       at most 25 575     Sx at most 2 295, Sy at most 9 207
 Sxx, Sxy     below 2^25         below 2^22
 D            below 2^31         below 2^27
+N magnitude  below 2^28         below 2^23
 ============ ================== ==================================================
 
 Stokes
