@@ -103,3 +103,222 @@ Settings
 ~~~~~~~~
 
 ANGLE_ORDER, EPS_COLOR and EPS_ANGLE are taken at the first pixel of a frame and hold for the whole frame, output rows included. A write during a frame takes effect from the next frame. Changing a setting in the middle of the running sums would subtract samples under other rules than they were added with.
+
+Throughput and latency
+----------------------
+
+The core takes one pixel in a slot of six CLK cycles, which gives 20 Mpix/s at 120 MHz. The output port has the same ceiling, because a pixel is four half-words sent over two OCLK periods (50 ns). A sensor at the highest PCLK of 18 MHz sends a pixel every 6.67 CLK cycles, so the core runs ahead of the sensor and the receive FIFO only holds the few pixels that wait for their slot.
+
+Output pixel (y, x) depends on raw pixels up to row y+6 and column x+8:
+
+========== ==== =======
+Step       Rows Columns
+========== ==== =======
+Guide      +1   +1
+Color pass +3   +3
+Angle pass +2   +4
+Total      +6   +8
+========== ==== =======
+
+A row of W pixels takes exactly W slots. In slot s of output row y, the core enters column s+8 of raw row y+6 and sends pixel (y, s). The last eight slots of a row have no column left to enter. The first eight slots of the next row enter columns 0 to 7 of raw row y+7 and send nothing, and they run in those same eight slots on a second bank of horizontal-sum registers. A line of 640 pixels therefore takes 3,840 cycles, and the workload run must report pixel_cycles of at most 6.0.
+
+After the last row of a frame the core runs six flush rows of W slots each. They enter empty rows, which the clipping excludes from every box, and complete output rows H-6 to H-1. Six is the row reach of the window.
+
+Latency bound
+~~~~~~~~~~~~~
+
+Let T be the PCLK period and L the line time (active pixels plus horizontal blanking), both in CLK cycles. The pipeline depth P is the number of CLK cycles from the input register of the last raw pixel that a result needs to the output register of that result. It includes the FIFO crossing, the wait for the next slot, the processing stages and the wait for an OCLK rising edge. Every output pixel falls in one of two cases:
+
+* For x < W-8, pixel (y, x) waits for raw pixel (y+6, x+8), which enters 6L + 8T after it. Its latency is at most 6L + 8T + P.
+* For x >= W-8, pixel (y, x) is sent in a slot shared with column x-W+8 of raw row y+7, which enters 7L - (W-8)T after it. Its latency is at most 7L - (W-8)T + P.
+
+The limit of 7L + 150 cycles (interface page, section Pixel latency) then holds when P <= 150 + L - 8T and P <= 150 + (W-8)T. A line lasts at least W+1 pixel times and W is at least 16, so both right-hand sides are at least 150 + 8T. A pipeline depth of at most 150 cycles therefore meets the limit at every PCLK and every line length from 16 to 640 pixels. The RTL must keep P at or below 150 cycles.
+
+Both cases assume that a slot runs as soon as its input has arrived. This holds for every PCLK up to 18 MHz: a row of W slots takes 6W cycles, less than the 6.67(W+1) cycles of the shortest sensor line, so no backlog builds up along a row or from one row to the next. The flush rows take 6W cycles each as well, so the last six output rows get their inputs no later than sensor lines would have brought them, and the same bound holds. The workload run measures the line time and the longest latency (line_cycles and latency_cycles), and the sign-off goal checks the bound against them.
+
+Blanking
+~~~~~~~~
+
+The flush and the drain of the pipeline end at most 36W + 150 cycles after the last pixel of a frame. Seven line times at 18 MHz last at least 7 x 6.67(W+1) = 46.7(W+1) cycles, which is more for every W from 16 up (793 against 726 cycles at W = 16, 29,913 against 23,190 at W = 640). A sensor that keeps at least seven line times of vertical blanking therefore never starts a frame during the flush. A frame that starts earlier is dropped whole and counted in COUNTS[11:8].
+
+Because of the row overlap, the core needs no horizontal blanking beyond the one PCLK cycle that the sensor port requires.
+
+Angle lanes
+~~~~~~~~~~~
+
+A pixel needs twelve angle-pass regressions. Each lane of u_areg is a fully pipelined regression datapath that accepts one regression a cycle, so the number of lanes sets the slot length. The parameter ANGLE_LANES of isp_core takes 1 to 3 and defaults to 2.
+
+=========== ========= ========= ======== ===================================================
+ANGLE_LANES Slot      Rate      PCLK max Used when
+=========== ========= ========= ======== ===================================================
+1           12 cycles 10 Mpix/s 9 MHz    only if 2 lanes cannot meet timing
+2           6 cycles  20 Mpix/s 18 MHz   default, and kept if nearer 32,000 cells than 3
+3           6 cycles  20 Mpix/s 18 MHz   chosen if nearer 32,000 cells than 2
+=========== ========= ========= ======== ===================================================
+
+A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The first synthesis counts cells at 2 lanes, and the parameter is then set to 2 or 3, whichever count lies nearer the planned 32,000 cells. One lane is never chosen to approach the cell estimate. If neither count lies near 32,000, the planned size in this specification is corrected instead. With one lane the derivations above hold with 12-cycle slots: a row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line, and the flush of 72W cycles ends within 93.3(W+1) cycles.
+
+Memories
+--------
+
+The line window and the running sums sit in twelve single-port, one-cycle IHP SRAM macros, each used at its full size behind the wrapper ``sram_512x32`` or ``sram_512x64``. A_DLY is tied to 1 and the BIST port is tied off. Read data goes into a flop with no logic in front of it.
+
+===================== =============================== ======================================================= =====
+Instances             Macro                           Contents                                                Words
+===================== =============================== ======================================================= =====
+u_lstore.u_ram[0..5]  RM_IHPSG13_1P_512x32_c2_bm_bist twelve raw line slots, slot s in SRAM s mod 6            428
+u_csum.u_ram[0..3]    RM_IHPSG13_1P_512x64_c2_bm_bist color-pass column sums of 7 rows, two columns a word    320
+u_cstore.u_ram[0]     RM_IHPSG13_1P_512x64_c2_bm_bist own-color C8 of rows y-2 to y+2 (the angle-pass guide)  400
+u_cstore.u_ram[1]     RM_IHPSG13_1P_512x64_c2_bm_bist C8 of the two other colors, rows y to y+2               480
+===================== =============================== ======================================================= =====
+
+Word layouts
+~~~~~~~~~~~~
+
+================= ========================================================================================================
+SRAM              Layout
+================= ========================================================================================================
+u_lstore.u_ram[k] Pixel 3j+i of a line in bits [10i+9:10i] of word j, bits [31:30] at 0. Slot k at words 0 to 213, slot k+6 at words 256 to 469.
+u_csum.u_ram[k]   Column 2j in bits [31:0] and column 2j+1 in bits [63:32] of word j. Each half holds a 12-bit sum in its bits [11:0] and a 20-bit truncated sum in its bits [31:12].
+u_cstore.u_ram[0] C8 of pixel 8j+i in bits [8i+7:8i] of word j. Row slot r (0 to 4) at words 80r to 80r+79.
+u_cstore.u_ram[1] Pixel 4j+i in bits [16i+15:16i] of word j, the first of the two other colors (in the order R, G, B) in the lower byte. Row slot r (0 to 2) at words 160r to 160r+159.
+================= ========================================================================================================
+
+For angle row y, eleven line slots hold raw rows y-4 to y+6 and the twelfth takes the incoming row. Row y-4 is the oldest that is still needed, because the color box of row y+2 drops row y-2, and the guide of row y-2 is recomputed from rows y-4 to y-1.
+
+Each column of the color box holds two colors: the color of its upper quads (qy = 0, R or G) and that of its lower quads (qy = 1, G or B). The four column-sum SRAMs hold:
+
+=========== ========================= ==========================
+SRAM        12-bit sum                20-bit sum
+=========== ========================= ==========================
+u_ram[0]    Sx of the upper color     Sq of the upper color
+u_ram[1]    Sy of the upper color     Sp of the upper color
+u_ram[2]    Sx of the lower color     Sq of the lower color
+u_ram[3]    Sy of the lower color     Sp of the lower color
+=========== ========================= ==========================
+
+A column of 7 rows holds at most 4 samples of one color. Sx and Sy reach 4 x 1023 = 4,092, which fits 12 bits. Sq and Sp reach 4 x floor(1023^2 / 4) = 1,046,528, which fits 20 bits, so one column fits a 32-bit half. The full terms g^2 and g r would need 22 bits, and this is why each term is truncated by two bits before it is added (section Color pass).
+
+Running sums
+~~~~~~~~~~~~
+
+In each slot the column that enters the color box is read, gets the terms of the entering row added and those of the leaving row subtracted, and is written back. Both terms are computed from raw values and guide values held in the line store, with the same truncation, so the stored value is always exactly the sum of the truncated terms of the rows in the box. No error builds up over a frame. The only loss is the truncation of each term, which the regression puts back on average with floor(n/2) in Sxx.
+
+The first update of each column in a frame writes the entering terms and ignores the read data. The sums need no clearing pass, and neither the last rows of the previous frame nor the unknown contents after power-up reach a result. The line store and the color store are not cleared either, because rows outside the frame are excluded by the clipping and are never read into a sum.
+
+Row y+2 of u_cstore.u_ram[0] is written one 8-pixel word at a time as the color pass produces it. With a 9-column angle box, the word that holds a column is complete one slot before that column first leaves the box, so every leaving read finds the row it addresses. A testbench assertion checks this on every read.
+
+Accesses per slot
+~~~~~~~~~~~~~~~~~
+
+Every count below fits the six cycles of a slot. Each SRAM takes at most one access a cycle, which a testbench assertion checks.
+
+================= ================================================================ ======================== ====
+SRAM              Reads                                                            Writes                   Most
+================= ================================================================ ======================== ====
+u_lstore.u_ram[k] guide rows at column x+8, angle rows at columns x+4 and x-5      one per 3 pixels         4
+u_csum.u_ram[k]   column x+7 entering the box, column x leaving it                 column x+7 written back  3
+u_cstore.u_ram[0] own-color words for the entering and the leaving column          one per 8 pixels         5
+u_cstore.u_ram[1] one per 4 pixels                                                 one per 4 pixels         2
+================= ================================================================ ======================== ====
+
+In slots W-8 to W-1 of a row, the old row's leaving reads and the next row's first accesses share u_cstore.u_ram[0]. Without prefetch, a line whose length leaves one pixel in its last word (W mod 8 = 1, for example W = 633 at x = 629) needs ten accesses in one slot. The next row's first words are therefore prefetched in slots W-8 to W-5, which keeps every slot within six accesses.
+
+Output port timing
+------------------
+
+Each of OQ[17:0], OVALID and OSYNC is driven by the XOR of a CLK rising-edge flop and a CLK falling-edge flop, followed by the scan multiplexer and an ``sg13g2_IOPadOut30mA`` pad. Toggling one of the two flops changes the pad. OCLK leaves through the same structure, with a CLK40 rising-edge flop and a CLK40 falling-edge flop, the same XOR and multiplexer cells and the same pad type. The clock-to-output, gate and pad delays are then alike on OCLK and on the data, and they cancel at the pads.
+
+A CLK40 period holds three CLK periods, and a rising edge of CLK40 coincides with a rising edge of CLK. The data pads change on the CLK falling edge 4.17 ns after each OCLK rising edge, and on the CLK rising edge 4.17 ns after each OCLK falling edge (16.67 ns against 12.5 ns). The timer must see exactly the edges that update each output flop, through generated clocks with ``-edges`` or multicycle paths with a written reason and a testbench assertion on the update pattern.
+
+The data must be valid from 5.5 ns before to 1.5 ns after each OCLK edge at the pads. With OCLK edges 12.5 ns apart, a change must land between 1.5 ns and 7.0 ns after an edge. The change at 4.17 ns lies 2.67 ns inside the hold edge of that window and 2.83 ns inside its setup edge.
+
+Window budget
+~~~~~~~~~~~~~
+
+The budget below is for the slow corner, where the delays and so the derate are largest. Each path is the clock tree (at most 3.0 ns), the flop, XOR and multiplexer (about 0.6 ns) and the pad into 8 pF (3.90 ns rising, 3.73 ns falling, from the pad's Liberty table at the slow corner), about 7.5 ns in all. The CLK and CLK40 trees share no cells after the PLL, so the 5% derate applies to the whole of both paths in opposite directions. The 250 ps setup uncertainty is taken on both sides.
+
+=========================================================== ========= ==========
+Item                                                        Hold side Setup side
+=========================================================== ========= ==========
+Distance of the change from the window edge                 2.67 ns   2.83 ns
+5% derate on both paths (2 x 0.05 x 7.5 ns)                 -0.75 ns  -0.75 ns
+Clock uncertainty                                           -0.25 ns  -0.25 ns
+PLL phase error between CLK and CLK40                       -0.08 ns  -0.08 ns
+Skew between CLK and CLK40 at the output flops              -0.60 ns  -0.60 ns
+Pad rising against falling delay at 8 pF                    -0.17 ns  -0.17 ns
+Margin with 50% duty cycle                                  0.82 ns   0.98 ns
+CLK40 duty cycle 50% +/- 2%, at OCLK falling edges          -0.50 ns  -0.50 ns
+Margin                                                      0.32 ns   0.48 ns
+=========================================================== ========= ==========
+
+The duty cycle of the PLL clocks moves their falling edges. The budget takes 50% +/- 2% for both outputs, the PLL's datasheet limit. A CLK40 falling edge may then come 0.5 ns (2% of 25 ns) early or late, which moves OCLK's falling edge against the data changes launched by CLK's rising edges. A CLK falling edge moves by at most 0.17 ns (2% of 8.33 ns), which only affects the changes after OCLK rising edges and is covered by the same row. At 55% high time, CLK40 would fall 1.25 ns late and the hold side would fail by 0.43 ns.
+
+The duty-cycle limits of both PLL outputs are part of the func constraints. If a PLL part ever allows more than about 50% +/- 3% on CLK40 (0.82 ns), OCLK's falling edge must be launched from a CLK falling-edge flop instead, since it coincides with a CLK falling edge (12.5 ns is 1.5 CLK periods). Only CLK's duty error (0.17 ns at 2%) then remains.
+
+The sequencer of u_out learns the phase of CLK40 from a toggle flop on CLK40 that CLK samples one period later, on a timed path between related clocks. Reset release and relock can fall on any of the three CLK edges in a CLK40 period, so the sequencer aligns to that sample and sets STATUS[2] on a mismatch. Without it, a release on the second CLK edge would put every change on an OCLK edge, and a release on the third edge 8.33 ns after one, inside the setup window.
+
+Clock plan
+----------
+
+======= ============================ ========= =========================================================
+Clock   Source                       Period    Reaches
+======= ============================ ========= =========================================================
+CLK     PLL pin CLK                  8.333 ns  the processing core, the SRAMs and the output data flops
+CLK40   PLL pin CLK40                25 ns     the OCLK flop pair and the phase toggle of u_out
+OCLK    generated on port OCLK       25 ns     the board, forwarded from CLK40
+PCLK    pad PCLK                     55.556 ns u_rx and the write side of u_rxfifo
+SCLK    pad SCLK                     100 ns    u_spi and u_regs
+REFCLK  pad REFCLK                   50 ns     the PLL's REF pin, and every clock root in mode shift
+======= ============================ ========= =========================================================
+
+CLK and CLK40 are related (CLK40 is CLK divided by three, phase-aligned within 80 ps). PCLK, SCLK and REFCLK are asynchronous to CLK and to each other, and every crossing between them goes through a synchronizer, the Gray-pointer FIFO or the shadow registers.
+
+The CLK tree may have at most 3.0 ns of insertion delay and at most 0.6 ns of skew. The skew limit also holds between CLK at the output data flops and CLK40 at the OCLK flops, because the output window budget (section Output port timing) spends it. The PLL sits at the south end of the east band, and its CLK and CLK40 pins lie 10 um apart on its north edge, so both trees start beside the output flops. The CLK tree spans the whole core, while the CLK40 tree reaches only a few flops near the east pads, so the CLK40 branch is delayed to match CLK's insertion delay at the output flops.
+
+Each PLL output pin may be loaded with at most 60 fF. Every output pin therefore drives a single buffer just outside the 40 um halo, and the tree starts at that buffer. A buffer of 8 fF input capacitance within 100 um of the pin stays below 30 fF with the wire.
+
+REFCLK must arrive at the PLL's REF pin with a transition of at most 1 ns. The REFCLK pad sits just west of the PLL, and a buffer next to the pad drives the route to the REF pin on the PLL's north edge and the test clock multiplexers. Both limits are among the sign-off electrical checks, since the PLL's Liberty views carry them as max_capacitance and max_transition.
+
+Modes
+-----
+
+========= ========= ======= ================================================ ======================
+Mode      TEST_MODE SCAN_EN Clock roots                                      Resets
+========= ========= ======= ================================================ ======================
+``func``  0         0       CLK and CLK40 from the PLL, PCLK, SCLK           through synchronizers
+``shift`` 1         1       REFCLK at 20 MHz on every root, PLL bypassed     straight from RST_N
+========= ========= ======= ================================================ ======================
+
+Each mode has its own constraint file. In mode ``func`` the clocks are those of section Clock plan. In mode ``shift`` TEST_MODE switches every clock root to REFCLK through a clock multiplexer, so the PLL's outputs reach no flop. Every reset comes straight from RST_N, and SCAN_EN shifts the chains. REFCLK is the only clock of the mode.
+
+The design has full scan. Every flop is on one of ten scan chains, and chain i runs from pad D[i] to pad OQ[i] for i from 0 to 9. The end of each chain reaches its pad through the multiplexer after the output XOR, which TEST_MODE switches. The chains are balanced to within one flop, and their lengths come from scan insertion. The SRAM macros are not on the chains, and their BIST ports are tied off.
+
+Clock gating is used throughout. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on SCAN_EN, so every gated clock runs during shift. Scan capture has no sign-off mode of its own. The scan shift simulation shifts a pattern through every chain in mode ``shift``.
+
+Power
+-----
+
+VDD (1.2 V) and VSS enter through four core pad pairs: one on the west edge, one on the south edge and two on the north edge. They feed a core ring and a mesh on TopMetal1 (vertical) and TopMetal2 (horizontal). Metal5 straps run across the SRAM strips and connect to the macros' Metal4 supply pins (VDD!, VSS! and VDDARRAY!) through Via4, and the standard-cell rails join the mesh through stacked vias. No signal uses a layer above Metal5, and signals share Metal5 with the straps over the macros.
+
+No core strap crosses the PLL. The mesh's TopMetal2 straps that meet the PLL end on its VDD and VSS pins, which are 10 um TopMetal2 bars running east to west across the macro at 42, 82, 202 and 242 um above its south edge. The PLL draws 1.5 mA from VDD.
+
+The static drop may be at most 2% of 1.2 V, 24 mV, on VDD and on VDDA, from the pads to every cell, macro or PLL pin. The chip is signed off flat as one level, so this level takes the whole limit. The sign-off power-grid check feeds the grid at the pads and uses the activity of the workload run.
+
+Analog supply
+~~~~~~~~~~~~~
+
+VDDA and VSSA reach the PLL on dedicated TopMetal1 straps from their pads, which sit directly south of the PLL. The PLL's VDDA and VSSA pins are TopMetal1 bars 10 um wide running north to south over the whole macro, so the straps run straight into them. The straps cross the south side of the core ring, which is on TopMetal2, and no other net joins them. Each strap carries the PLL's 6 mA.
+
+The widths follow from the technology LEF. Its average DC current density is 15 mA/um of width on TopMetal1 and 16 mA/um on TopMetal2, so 6 mA needs 0.40 um on TopMetal1 and 0.38 um on TopMetal2. The minimum widths (1.64 um and 2.0 um) already carry 24.6 mA and 32 mA. The drop sets the width instead. From the pad's core-side pin across the gap to the core, the ring and the 40 um halo to the PLL's south edge is at most 300 um. At 6 mA the 24 mV limit allows 4 ohm, which at 0.021 ohm per square on TopMetal1 is 190 squares, so a 300 um strap must be at least 1.6 um wide.
+
+=============================== ============ ======================================================
+Quantity                        VDDA strap   Limit
+=============================== ============ ======================================================
+Width on TopMetal1              10 um        at least 1.6 um for the drop, 0.40 um for the current
+Current density                 0.6 mA/um    15 mA/um
+Resistance of 300 um            0.63 ohm     4 ohm
+Drop at 6 mA                    3.8 mV       24 mV
+=============================== ============ ======================================================
+
+The straps are 10 um wide to match the PLL's pins. The analog pad's core-side pin is on Metal2 and Metal3, so each strap reaches it through a via stack from Metal3 to TopMetal1. Via3 and Via4 have 20 ohm a cut and TopVia1 4 ohm a cut, so at least 44 cuts on each of the three levels keep the stack under 1 ohm (6 mV). Read as mA per cut, the LEF's limits for these cut layers (0.4 mA for Via3 and Via4, 1.4 mA for TopVia1) ask for only 15 and 5 cuts. The drop on VDDA is then about 10 mV of the 24 mV, and VSSA is built the same way.
