@@ -227,7 +227,7 @@ In slots W-8 to W-1 of a row, the old row's leaving reads and the next row's fir
 Output port timing
 ------------------
 
-Each of OQ[17:0], OVALID and OSYNC is driven by the XOR of a CLK rising-edge flop and a CLK falling-edge flop, followed by the scan multiplexer and an ``sg13g2_IOPadOut30mA`` pad. Toggling one of the two flops changes the pad. OCLK leaves through the same structure, with a CLK40 rising-edge flop and a CLK40 falling-edge flop, the same XOR and multiplexer cells and the same pad type. The clock-to-output, gate and pad delays are then alike on OCLK and on the data, and they cancel at the pads.
+Each of OQ[17:0], OVALID and OSYNC is driven by the XOR of a CLK rising-edge flop and a CLK falling-edge flop, followed by the scan multiplexer and an ``sg13g2_IOPadOut30mA`` pad. Toggling one of the two flops changes the pad. OCLK leaves through the same structure. A CLK40 rising-edge flop gives its rising edges, and a CLK falling-edge flop, enabled on the second CLK falling edge of each CLK40 period (12.5 ns), gives its falling edges. Both feed the same XOR and multiplexer cells and the same pad type. The clock-to-output, gate and pad delays are then alike on OCLK and on the data, and they cancel at the pads.
 
 A CLK40 period holds three CLK periods, and a rising edge of CLK40 coincides with a rising edge of CLK. The data pads change on the CLK falling edge 4.17 ns after each OCLK rising edge, and on the CLK rising edge 4.17 ns after each OCLK falling edge (16.67 ns against 12.5 ns). The timer must see exactly the edges that update each output flop, through generated clocks with ``-edges`` or multicycle paths with a written reason and a testbench assertion on the update pattern.
 
@@ -248,13 +248,11 @@ PLL phase error between CLK and CLK40                       -0.08 ns  -0.08 ns
 Skew between CLK and CLK40 at the output flops              -0.60 ns  -0.60 ns
 Pad rising against falling delay at 8 pF                    -0.17 ns  -0.17 ns
 Margin with 50% duty cycle                                  0.82 ns   0.98 ns
-CLK40 duty cycle 50% +/- 2%, at OCLK falling edges          -0.50 ns  -0.50 ns
-Margin                                                      0.32 ns   0.48 ns
+CLK duty cycle 50% +/- 2%                                   -0.17 ns  -0.17 ns
+Margin                                                      0.65 ns   0.81 ns
 =========================================================== ========= ==========
 
-The duty cycle of the PLL clocks moves their falling edges. The budget takes 50% +/- 2% for both outputs, the PLL's datasheet limit. A CLK40 falling edge may then come 0.5 ns (2% of 25 ns) early or late, which moves OCLK's falling edge against the data changes launched by CLK's rising edges. A CLK falling edge moves by at most 0.17 ns (2% of 8.33 ns), which only affects the changes after OCLK rising edges and is covered by the same row. At 55% high time, CLK40 would fall 1.25 ns late and the hold side would fail by 0.43 ns.
-
-The duty-cycle limits of both PLL outputs are part of the func constraints. If a PLL part ever allows more than about 50% +/- 3% on CLK40 (0.82 ns), OCLK's falling edge must be launched from a CLK falling-edge flop instead, since it coincides with a CLK falling edge (12.5 ns is 1.5 CLK periods). Only CLK's duty error (0.17 ns at 2%) then remains.
+The duty cycle of the PLL clocks moves their falling edges. The budget takes 50% +/- 2% for both outputs, and the func constraints must carry the same limits. A CLK falling edge then moves by at most 0.17 ns (2% of 8.33 ns). It launches the data changes after OCLK rising edges and OCLK's own falling edges, so it shifts every change against its OCLK edge by up to 0.17 ns. CLK40's duty cycle plays no part, because only its rising edges launch anything. A CLK40 falling-edge flop for OCLK would have moved OCLK's falling edge by 0.5 ns (2% of 25 ns), leaving 0.32 ns, and at 55% high time it would fall 1.25 ns late and fail the hold side by 0.43 ns. The rising-edge flop of OCLK stays on CLK40, so the CLK-to-CLK40 skew limit still applies to it.
 
 The sequencer of u_out learns the phase of CLK40 from a toggle flop on CLK40 that CLK samples one period later, on a timed path between related clocks. Reset release and relock can fall on any of the three CLK edges in a CLK40 period, so the sequencer aligns to that sample and sets STATUS[2] on a mismatch. Without it, a release on the second CLK edge would put every change on an OCLK edge, and a release on the third edge 8.33 ns after one, inside the setup window.
 
@@ -265,7 +263,7 @@ Clock plan
 Clock   Source                       Period    Reaches
 ======= ============================ ========= =========================================================
 CLK     PLL pin CLK                  8.333 ns  the processing core, the SRAMs and the output data flops
-CLK40   PLL pin CLK40                25 ns     the OCLK flop pair and the phase toggle of u_out
+CLK40   PLL pin CLK40                25 ns     the OCLK rising-edge flop, which CLK samples for the phase
 OCLK    generated on port OCLK       25 ns     the board, forwarded from CLK40
 PCLK    pad PCLK                     55.556 ns u_rx and the write side of u_rxfifo
 SCLK    pad SCLK                     100 ns    u_spi and u_regs
@@ -274,7 +272,7 @@ REFCLK  pad REFCLK                   50 ns     the PLL's REF pin, and every cloc
 
 CLK and CLK40 are related (CLK40 is CLK divided by three, phase-aligned within 80 ps). PCLK, SCLK and REFCLK are asynchronous to CLK and to each other, and every crossing between them goes through a synchronizer, the Gray-pointer FIFO or the shadow registers.
 
-The CLK tree may have at most 3.0 ns of insertion delay and at most 0.6 ns of skew. The skew limit also holds between CLK at the output data flops and CLK40 at the OCLK flops, because the output window budget (section Output port timing) spends it. The PLL sits at the south end of the east band, and its CLK and CLK40 pins lie 10 um apart on its north edge, so both trees start beside the output flops. The CLK tree spans the whole core, while the CLK40 tree reaches only a few flops near the east pads, so the CLK40 branch is delayed to match CLK's insertion delay at the output flops.
+The CLK tree may have at most 3.0 ns of insertion delay and at most 0.6 ns of skew. The skew limit also holds between CLK at the output data flops and CLK40 at the OCLK rising-edge flop, because the output window budget (section Output port timing) spends it. The PLL sits at the south end of the east band, and its CLK and CLK40 pins lie 10 um apart on its north edge, so both trees start beside the output flops. The CLK tree spans the whole core, while the CLK40 tree reaches a single flop near the east pads, so the CLK40 branch is delayed to match CLK's insertion delay at the output flops.
 
 Each PLL output pin may be loaded with at most 60 fF. Every output pin therefore drives a single buffer just outside the 40 um halo, and the tree starts at that buffer. A buffer of 8 fF input capacitance within 100 um of the pin stays below 30 fF with the wire.
 
