@@ -1,0 +1,8 @@
+// Regression lane constants
+
+package regress_pkg;
+
+  // Cycles from in_valid to out_valid of regress_lane
+  localparam int REGRESS_LATENCY = 13;
+
+endpackage
