@@ -1,0 +1,87 @@
+Baotou-ISP integration notes
+============================
+
+Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and fill. It takes raw pixels from a polarization-color sensor on its west pads and sends nine 8-bit Stokes values per pixel on a double data rate bus on its east pads. It is one level, ``baotou``, signed off flat with the PLL as a black box. This page tells you how to place the die in a package and on a board. The pins, registers and formats are in the interface page, and the pad positions and board timing in the pad list page.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+================ =================================================================================================
+View             Contents
+================ =================================================================================================
+GDS              the whole die, sealed and filled, with the PLL's placeholder layout in place
+LEF              the die's abstract, with its 62 pads
+Liberty          timing model of the die at the slow and fast corners
+Netlist          the final gate-level Verilog netlist, with the pads, the SRAMs and the PLL as instances
+SPEF             parasitics extracted from the routed die
+SDC              one constraint file for each mode, ``func`` and ``shift``
+PLL views        LEF, Liberty at the three corners, placeholder GDS and the simulation model, from the datasheet figures
+================ =================================================================================================
+
+The PLL arrives as a datasheet only, so its views encode the datasheet figures and no more. Its placeholder GDS must be replaced by the analog team's layout before the die is released for manufacture, and the DRC and LVS results of the die do not cover the PLL's contents.
+
+Supplies
+--------
+
+========= =========== ============================================================
+Supply    Voltage     Pads
+========= =========== ============================================================
+VDD, VSS  1.2 V       four pairs: west, south and two north
+IOVDD     3.3 V       five pairs: west, south, north and two east
+VDDA      1.2 V       one pair (VDDA, VSSA) on the south edge, below the PLL
+========= =========== ============================================================
+
+Keep VDDA and VSSA apart from the core supply on the board as well, and decouple them next to the package. The die's static drop is at most 2% on VDD and on VDDA from its pads inward, so the package and board must hold their own drop outside that budget.
+
+Power-up and reset
+------------------
+
+1. Bring up the supplies and start REFCLK at 20 MHz, with RST_N held low.
+2. Release RST_N. The PLL starts from the reset value of PLL_CFG (0x0406), which gives 120 MHz.
+3. Keep CS_N high for at least 100 ns after RST_N rises. The SPI port releases its reset without a clock, and an earlier frame can lose its first bits.
+4. Read STATUS until bit 0 shows the PLL locked. The processing and output domains stay in reset until then, and no frame is accepted.
+
+A loss of lock later resets the processing and output domains only. The SPI registers keep their values, and the settings are copied to the pipeline again when the PLL locks. Hold TEST_MODE and SCAN_EN at 0 in normal operation.
+
+SPI programming
+---------------
+
+The SPI port runs in mode 0 at up to 10 MHz with 24-bit frames (interface page, section SPI port). A typical sequence after reset:
+
+1. Read ID and check 0xB701.
+2. Write ANGLE_ORDER with the polarizer angles of your sensor's quad, and EPS_COLOR and EPS_ANGLE if the defaults do not suit your noise level.
+3. Read STATUS until the PLL is locked, then start the sensor.
+
+Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame that starts after both bits are clear again.
+
+Sensor
+------
+
+Connect the sensor's pixel clock to PCLK, its line and frame valid to LV and FV, and its 10 data bits to D[9:0]. The chip samples all of them on the rising edge of PCLK. The limits are in the interface page (section Sensor port). The ones that a board or sensor setting most often breaks are:
+
+* PCLK at most 18 MHz,
+* at least seven line times of vertical blanking, or the next frame is dropped and counted in COUNTS[11:8],
+* 2 ns to 25 ns from the PCLK rising edge at the pins to valid data, which includes the sensor's clock-to-output and the board skew.
+
+A line needs only one PCLK cycle of horizontal blanking.
+
+Output capture
+--------------
+
+The chip forwards OCLK at 40 MHz with its data. Capture OQ, OVALID and OSYNC on both edges of OCLK: half-words 0 and 2 on the rising edge and half-words 1 and 3 on the falling edge. The data are valid from 5.5 ns before to 1.5 ns after each OCLK edge at the chip's pins, so your receiver's setup and hold, plus any skew between the OCLK trace and the data traces, must fit inside those 5.5 ns and 1.5 ns. Route OCLK with the data bus and match the lengths.
+
+The output timing is signed off with 8 pF on every output pin. Keep the load of each pin (trace, connector and receiver) at or below 8 pF.
+
+A pixel leaves at most seven line times plus 150 CLK cycles after it entered the chip, and the first pixel of a row can start on either OCLK rising edge. Use OSYNC to find rows and frames, not a fixed count of OCLK cycles.
+
+Test
+----
+
+For scan, set TEST_MODE and SCAN_EN to 1 and drive REFCLK at 20 MHz. The PLL is bypassed, and every clock root takes REFCLK. Chain i enters on D[i] and leaves on OQ[i], for i from 0 to 9.
+
+Status
+------
+
+No sign-off run has been made on this repository yet.
