@@ -259,7 +259,9 @@ module periph_out_tb;
         force u_out.fall_enable = 1'b1;
       end
       if (bad_gate == 2) begin
-        force u_out.rise_enable = 1'b1;
+        @(posedge clk40);
+        #(1.0);
+        force u_out.oclk_fall_q = ~u_out.oclk_fall_q;
       end
       if (bad_gate == 3) begin
         force u_out.u_gate_rise.u_cell.GATE = 1'b1;

@@ -54,5 +54,37 @@ if build periph_out_tb $pll rtl/clock_mux.sv rtl/clock_gate.sv rtl/clock_inverte
   run periph_out_tb assert +bad_gate=3
 fi
 
+if build periph_fifo_tb $pll rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_reset.sv \
+    rtl/gray_counter.sv rtl/sensor_rx.sv rtl/pixel_fifo.sv tests/unit/periph_fifo_tb.sv; then
+  run periph_fifo_tb pass
+  run periph_fifo_tb fail +bad_write_reset
+fi
+
+# Chip-level test on the pads, the PLL model and the processing core. The
+# processing core is taken as last committed, so that edits in progress
+# elsewhere in the tree do not break this build.
+periph="baotou baotou_core clock_reset sensor_rx pixel_fifo out_port spi_slave reg_file scan_tap
+  clock_gate clock_mux clock_inverter sync_2ff reset_sync ddr_merge gray_counter"
+snapshot=$build/snapshot
+rm -rf "$snapshot"
+mkdir -p "$snapshot"
+core=""
+for file in $(git ls-files 'rtl/*_pkg.sv'; git ls-files 'rtl/*.sv' | grep -v '_pkg.sv$'); do
+  module=$(basename "$file" .sv)
+  if [ "$module" = baotou_pll ]; then
+    continue
+  elif echo " $periph " | tr '\n' ' ' | grep -q " $module "; then
+    core="$core $file"
+  else
+    git show "HEAD:$file" > "$snapshot/$module.sv"
+    core="$core $snapshot/$module.sv"
+  fi
+done
+srams="$memories/RM_IHPSG13_1P_512x32_c2_bm_bist.v $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v $memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+if build periph_spi_tb $pll $core $srams tests/unit/periph_spi_tb.sv; then
+  run periph_spi_tb pass
+  run periph_spi_tb fail +bad_frame_reset
+fi
+
 echo "== $failures failures"
 [ "$failures" -eq 0 ]
