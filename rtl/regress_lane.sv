@@ -82,39 +82,25 @@ module regress_lane
     sy_s1 <= (count == 6'd0) ? {5'd0, fallback} : sum_y;
   end
 
-  // Stage 2: D0 clamped at 0, eps n^2 and N
+  // Stage 2: D = max(D0, 0) + eps n^2 with its leading zeros, and N
   logic signed [31:0] base_raw;
+  logic [30:0]        base;
+  logic [27:0]        eps_term;
+  logic [31:0]        denominator;
+  logic [4:0]         lead_zeros;
   logic signed [31:0] numerator_raw;
   logic [5:0]         n_s2;
-  logic [30:0]        base_s2;
-  logic [27:0]        eps_term_s2;
+  logic [30:0]        denominator_s2;
+  logic [4:0]         zeros_s2;
   logic signed [31:0] numerator_s2;
   logic signed [16:0] u_s2;
   logic [14:0]        sy_s2;
 
   assign base_raw = {1'b0, nxx_s1} - {2'd0, square_s1};
+  assign base = base_raw[31] ? 31'd0 : base_raw[30:0];
+  assign eps_term = eps_n_s1 * n_s1;
+  assign denominator = {1'b0, base} + {4'd0, eps_term};
   assign numerator_raw = {1'b0, nxy_s1} - {9'd0, cross_low_s1} - {2'd0, cross_high_s1, 8'd0};
-
-  always_ff @(posedge clk) begin
-    n_s2 <= n_s1;
-    base_s2 <= base_raw[31] ? 31'd0 : base_raw[30:0];
-    eps_term_s2 <= eps_n_s1 * n_s1;
-    numerator_s2 <= empty_s1 ? 32'sd0 : numerator_raw;
-    u_s2 <= u_s1;
-    sy_s2 <= sy_s1;
-  end
-
-  // Stage 3: D and its leading zeros
-  logic [31:0]        denominator;
-  logic [4:0]         lead_zeros;
-  logic [5:0]         n_s3;
-  logic [31:0]        denominator_s3;
-  logic [4:0]         zeros_s3;
-  logic signed [31:0] numerator_s3;
-  logic signed [16:0] u_s3;
-  logic [14:0]        sy_s3;
-
-  assign denominator = {1'b0, base_s2} + {4'd0, eps_term_s2};
 
   // Count from the top; D = 0 occurs only for an empty box and gives 31
   always_comb begin
@@ -127,203 +113,182 @@ module regress_lane
   end
 
   always_ff @(posedge clk) begin
+    n_s2 <= n_s1;
+    denominator_s2 <= denominator[30:0];
+    zeros_s2 <= lead_zeros;
+    numerator_s2 <= empty_s1 ? 32'sd0 : numerator_raw;
+    u_s2 <= u_s1;
+    sy_s2 <= sy_s1;
+  end
+
+  // Stage 3: normalize D to d and look up the seed
+  logic [31:0]        normalized;
+  logic [7:0]         seed_index;
+  logic [5:0]         n_s3;
+  logic [7:0]         fraction_low_s3;
+  logic [15:0]        seed_s3;
+  logic [16:0]        seed_base_s3;
+  logic [4:0]         zeros_s3;
+  logic signed [31:0] numerator_s3;
+  logic signed [16:0] u_s3;
+  logic [14:0]        sy_s3;
+
+  // Bit 31 of D is not kept: when set, it is the leading one and shifts by 0
+  assign normalized = {1'b0, denominator_s2} << zeros_s2;
+  assign seed_index = normalized[30:23];
+
+  always_ff @(posedge clk) begin
     n_s3 <= n_s2;
-    denominator_s3 <= denominator;
-    zeros_s3 <= lead_zeros;
+    fraction_low_s3 <= normalized[22:15];
+    seed_s3 <= SEED_TABLE[seed_index];
+    seed_base_s3 <= SEED_BASE_TABLE[seed_index];
+    zeros_s3 <= zeros_s2;
     numerator_s3 <= numerator_s2;
     u_s3 <= u_s2;
     sy_s3 <= sy_s2;
   end
 
-  // Stage 4: normalize D to d and look up the seed
-  logic [31:0]        normalized;
-  logic [7:0]         seed_index;
+  // Stage 4: Newton step r = t0 + floor(t0 delta / 2^16)
+  // delta = floor(f / 2^16) - 2^16 lies from -127 to 128 for every d, so it is
+  // formed modulo 2^9 from e - 1 modulo 2^25. The upper byte of d enters e
+  // through the seed base table, which leaves an 8 x 16 product.
+  logic [24:0]        error_less_one;
+  logic signed [8:0]  delta;
+  logic signed [25:0] correction;
   logic [5:0]         n_s4;
-  logic [7:0]         fraction_low_s4;
-  logic [15:0]        seed_s4;
-  logic [16:0]        seed_base_s4;
+  logic [15:0]        reciprocal_s4;
   logic [4:0]         zeros_s4;
   logic signed [31:0] numerator_s4;
   logic signed [16:0] u_s4;
   logic [14:0]        sy_s4;
 
-  assign normalized = denominator_s3 << zeros_s3;
-  assign seed_index = normalized[30:23];
+  assign error_less_one = {seed_base_s3, 8'd0} + fraction_low_s3 * seed_s3 + 25'h1ffffff;
+  assign delta = ~error_less_one[24:16];
+  assign correction = $signed({1'b0, seed_s3}) * delta;
 
   always_ff @(posedge clk) begin
     n_s4 <= n_s3;
-    fraction_low_s4 <= normalized[22:15];
-    seed_s4 <= SEED_TABLE[seed_index];
-    seed_base_s4 <= SEED_BASE_TABLE[seed_index];
+    reciprocal_s4 <= seed_s3 + {{6{correction[25]}}, correction[25:16]};
     zeros_s4 <= zeros_s3;
     numerator_s4 <= numerator_s3;
     u_s4 <= u_s3;
     sy_s4 <= sy_s3;
   end
 
-  // Stage 5: delta = floor(f / 2^16) - 2^16
-  // delta lies from -127 to 128 for every d, so it is formed modulo 2^9 from
-  // e - 1 modulo 2^25. The upper byte of d enters e through the seed base
-  // table, which leaves an 8 x 16 product.
-  logic [24:0]        error_less_one;
+  // Stage 5: N r split by bytes of r
+  logic signed [39:0] slope_low;
   logic [5:0]         n_s5;
-  logic signed [8:0]  delta_s5;
-  logic [15:0]        seed_s5;
+  logic signed [39:4] slope_low_s5;
+  logic signed [39:0] slope_high_s5;
   logic [4:0]         zeros_s5;
-  logic signed [31:0] numerator_s5;
   logic signed [16:0] u_s5;
   logic [14:0]        sy_s5;
 
-  assign error_less_one = {seed_base_s4, 8'd0} + fraction_low_s4 * seed_s4 + 25'h1ffffff;
+  assign slope_low = numerator_s4 * $signed({1'b0, reciprocal_s4[7:0]});
 
   always_ff @(posedge clk) begin
     n_s5 <= n_s4;
-    delta_s5 <= ~error_less_one[24:16];
-    seed_s5 <= seed_s4;
+    slope_low_s5 <= slope_low[39:4];
+    slope_high_s5 <= numerator_s4 * $signed({1'b0, reciprocal_s4[15:8]});
     zeros_s5 <= zeros_s4;
-    numerator_s5 <= numerator_s4;
     u_s5 <= u_s4;
     sy_s5 <= sy_s4;
   end
 
-  // Stage 6: Newton step r = t0 + floor(t0 delta / 2^16)
-  logic signed [25:0] correction;
-  logic [5:0]         n_s6;
-  logic [15:0]        reciprocal_s6;
-  logic [4:0]         zeros_s6;
-  logic signed [31:0] numerator_s6;
-  logic signed [16:0] u_s6;
-  logic [14:0]        sy_s6;
-
-  assign correction = $signed({1'b0, seed_s5}) * delta_s5;
-
-  always_ff @(posedge clk) begin
-    n_s6 <= n_s5;
-    reciprocal_s6 <= seed_s5 + {{6{correction[25]}}, correction[25:16]};
-    zeros_s6 <= zeros_s5;
-    numerator_s6 <= numerator_s5;
-    u_s6 <= u_s5;
-    sy_s6 <= sy_s5;
-  end
-
-  // Stage 7: N r split by bytes of r
-  logic [5:0]         n_s7;
-  logic signed [39:0] slope_low_s7;
-  logic signed [39:0] slope_high_s7;
-  logic [4:0]         zeros_s7;
-  logic signed [16:0] u_s7;
-  logic [14:0]        sy_s7;
-
-  always_ff @(posedge clk) begin
-    n_s7 <= n_s6;
-    slope_low_s7 <= numerator_s6 * $signed({1'b0, reciprocal_s6[7:0]});
-    slope_high_s7 <= numerator_s6 * $signed({1'b0, reciprocal_s6[15:8]});
-    zeros_s7 <= zeros_s6;
-    u_s7 <= u_s6;
-    sy_s7 <= sy_s6;
-  end
-
-  // Stage 8: sum N r and drop the four bits below every shift
+  // Stage 6: a = N r / 2^(L + 4), clamped to 18 bits
   logic [47:0]        slope_product;
-  logic [5:0]         n_s8;
-  logic signed [43:0] slope_product_s8;
-  logic [4:0]         zeros_s8;
-  logic signed [16:0] u_s8;
-  logic [14:0]        sy_s8;
-
-  assign slope_product = {{8{slope_low_s7[39]}}, slope_low_s7} + {slope_high_s7, 8'd0};
-
-  always_ff @(posedge clk) begin
-    n_s8 <= n_s7;
-    slope_product_s8 <= slope_product[47:4];
-    zeros_s8 <= zeros_s7;
-    u_s8 <= u_s7;
-    sy_s8 <= sy_s7;
-  end
-
-  // Stage 9: a = N r / 2^(L + 4), clamped to 18 bits
+  logic signed [43:0] slope_scaled;
   logic [4:0]         leading_one;
   logic signed [43:0] slope_shifted;
   logic [43:0]        overflow_mask;
   logic               overflow;
-  logic [5:0]         n_s9;
-  logic signed [17:0] slope_s9;
-  logic signed [16:0] u_s9;
-  logic [14:0]        sy_s9;
+  logic [5:0]         n_s6;
+  logic signed [17:0] slope_s6;
+  logic signed [16:0] u_s6;
+  logic [14:0]        sy_s6;
+
+  // Drop the four bits that every shift removes
+  assign slope_product = {{8{slope_low_s5[39]}}, slope_low_s5, 4'd0} + {slope_high_s5, 8'd0};
+  assign slope_scaled = slope_product[47:4];
 
   // L = 31 - zeros
-  assign leading_one = ~zeros_s8;
-  assign slope_shifted = slope_product_s8 >>> leading_one;
+  assign leading_one = ~zeros_s5;
+  assign slope_shifted = slope_scaled >>> leading_one;
 
   // Saturate when a bit at 17 + L or above differs from the sign
   assign overflow_mask = {27'h7ffffff, 17'd0} << leading_one;
-  assign overflow = |((slope_product_s8 ^ {44{slope_product_s8[43]}}) & overflow_mask);
+  assign overflow = |((slope_scaled ^ {44{slope_scaled[43]}}) & overflow_mask);
 
   always_ff @(posedge clk) begin
-    n_s9 <= n_s8;
+    n_s6 <= n_s5;
     if (overflow) begin
-      slope_s9 <= slope_product_s8[43] ? 18'h20000 : 18'h1ffff;
+      slope_s6 <= slope_scaled[43] ? 18'h20000 : 18'h1ffff;
     end else begin
-      slope_s9 <= slope_shifted[17:0];
+      slope_s6 <= slope_shifted[17:0];
     end
-    u_s9 <= u_s8;
-    sy_s9 <= sy_s8;
+    u_s6 <= u_s5;
+    sy_s6 <= sy_s5;
   end
 
-  // Stage 10: a u split by the low nine bits of u
-  logic [5:0]         n_s10;
-  logic signed [26:0] offset_low_s10;
-  logic signed [25:0] offset_high_s10;
-  logic [14:0]        sy_s10;
+  // Stage 7: a u split by the low nine bits of u
+  logic signed [26:0] offset_low;
+  logic [5:0]         n_s7;
+  logic signed [26:9] offset_low_s7;
+  logic signed [25:0] offset_high_s7;
+  logic [14:0]        sy_s7;
+
+  // Keep only the bits that reach w
+  assign offset_low = slope_s6 * $signed({1'b0, u_s6[8:0]});
 
   always_ff @(posedge clk) begin
-    n_s10 <= n_s9;
-    offset_low_s10 <= slope_s9 * $signed({1'b0, u_s9[8:0]});
-    offset_high_s10 <= slope_s9 * $signed(u_s9[16:9]);
-    sy_s10 <= sy_s9;
+    n_s7 <= n_s6;
+    offset_low_s7 <= offset_low[26:9];
+    offset_high_s7 <= slope_s6 * $signed(u_s6[16:9]);
+    sy_s7 <= sy_s6;
   end
 
-  // Stage 11: w = Sy + floor(a u / 2^12), held to 0 .. 2^16 - 1
-  // Clamping w there loses nothing: w of 2^16 or more gives at least RN[n] - 1,
-  // which is above 1023 for every n.
+  // Stage 8: w = Sy + floor(a u / 2^12), then w RN[n] split by bytes of w
+  // Clamping w to 0 .. 2^16 - 1 loses nothing: w of 2^16 or more gives at
+  // least RN[n] - 1, which is above 1023 for every n.
   logic [35:0]        total;
-  logic [15:0]        level_s11;
-  logic [16:0]        count_reciprocal_s11;
+  logic [15:0]        level;
+  logic [16:0]        count_reciprocal;
+  logic [23:0]        mean_low;
+  logic [23:8]        mean_low_s8;
+  logic [23:0]        mean_high_s8;
 
-  assign total = {9'd0, sy_s10, 12'd0}
-               + {{9{offset_low_s10[26]}}, offset_low_s10}
-               + {offset_high_s10[25], offset_high_s10, 9'd0};
+  assign total = {9'd0, sy_s7, 12'd0}
+               + {{9{offset_low_s7[26]}}, offset_low_s7, 9'd0}
+               + {offset_high_s7[25], offset_high_s7, 9'd0};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (total[35]) begin
-      level_s11 <= 16'd0;
+      level = 16'd0;
     end else if (|total[34:28]) begin
-      level_s11 <= 16'hffff;
+      level = 16'hffff;
     end else begin
-      level_s11 <= total[27:12];
+      level = total[27:12];
     end
-    count_reciprocal_s11 <= COUNT_TABLE[n_s10];
   end
 
-  // Stage 12: w RN[n] split by bytes of w
-  logic [23:0]        mean_low_s12;
-  logic [23:0]        mean_high_s12;
+  assign count_reciprocal = COUNT_TABLE[n_s7];
+  assign mean_low = level[7:0] * count_reciprocal;
 
   always_ff @(posedge clk) begin
-    mean_low_s12 <= level_s11[7:0] * count_reciprocal_s11;
-    mean_high_s12 <= level_s11[15:8] * count_reciprocal_s11;
+    mean_low_s8 <= mean_low[23:8];
+    mean_high_s8 <= level[15:8] * count_reciprocal;
   end
 
-  // Stage 13: estimate clamped to 10 bits
+  // Stage 9: estimate clamped to 10 bits
   logic [31:0]        mean;
-  logic [9:0]         estimate_s13;
+  logic [9:0]         estimate_s9;
 
-  assign mean = {8'd0, mean_low_s12} + {mean_high_s12, 8'd0};
+  assign mean = {8'd0, mean_low_s8, 8'd0} + {mean_high_s8, 8'd0};
 
   always_ff @(posedge clk) begin
-    estimate_s13 <= (|mean[31:26]) ? 10'h3ff : mean[25:16];
+    estimate_s9 <= (|mean[31:26]) ? 10'h3ff : mean[25:16];
   end
 
-  assign estimate = estimate_s13;
+  assign estimate = estimate_s9;
 
 endmodule

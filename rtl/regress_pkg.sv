@@ -3,6 +3,6 @@
 package regress_pkg;
 
   // Cycles from in_valid to out_valid of regress_lane
-  localparam int REGRESS_LATENCY = 13;
+  localparam int REGRESS_LATENCY = 9;
 
 endpackage
