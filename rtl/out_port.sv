@@ -31,9 +31,9 @@ module out_port (
   logic        rise_enable;
   logic        fall_enable;
   logic        clk_n;
-  logic        clk40_n;
   logic        rise_clk;
   logic        fall_clk;
+  logic        oclk_fall_clk;
   logic        core_live;
   logic [71:0] entry_pixel [2];
   logic [1:0]  entry_row;
@@ -52,25 +52,12 @@ module out_port (
   logic        head_row;
   logic        head_frame;
 
-  // OCLK from a CLK40 flop pair: the rising flop toggles, the falling flop follows it
+  // OCLK rising edges come from CLK40
   always_ff @(posedge clk40 or negedge clk40_rst_n) begin
     if (!clk40_rst_n) begin
       oclk_rise_q <= 1'b0;
     end else begin
       oclk_rise_q <= ~oclk_rise_q;
-    end
-  end
-
-  clock_inverter u_clk40_inverter (
-    .clk   (clk40),
-    .clk_n (clk40_n)
-  );
-
-  always_ff @(posedge clk40_n or negedge clk40_rst_n) begin
-    if (!clk40_rst_n) begin
-      oclk_fall_q <= 1'b0;
-    end else begin
-      oclk_fall_q <= oclk_rise_q;
     end
   end
 
@@ -112,7 +99,8 @@ module out_port (
   end
 
   // Update edges: the rising bank on the third CLK rising edge of a CLK40
-  // period, the falling bank on the first CLK falling edge
+  // period, the falling bank on the first falling edge, OCLK's falling toggle
+  // on the second falling edge.
   assign rise_enable = aligned & (phase == 2'd1);
   assign fall_enable = aligned & (phase == 2'd0);
 
@@ -133,6 +121,13 @@ module out_port (
     .enable      (fall_enable),
     .test_enable (scan_en),
     .gated_clk   (fall_clk)
+  );
+
+  clock_gate u_gate_oclk (
+    .clk         (clk_n),
+    .enable      (rise_enable),
+    .test_enable (scan_en),
+    .gated_clk   (oclk_fall_clk)
   );
 
   // Drop buffered pixels while the pipeline is held, but finish the one on the pins
@@ -215,6 +210,16 @@ module out_port (
     end
   end
 
+  // OCLK's falling edge leaves from CLK, not CLK40, so that the duty cycle of
+  // CLK40 does not move it against the data.
+  always_ff @(posedge oclk_fall_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oclk_fall_q <= 1'b0;
+    end else begin
+      oclk_fall_q <= oclk_rise_q;
+    end
+  end
+
   // Pin drivers
   ddr_merge u_merge_oclk (.rise_q(oclk_rise_q), .fall_q(oclk_fall_q), .test_mode(test_mode), .scan_out(1'b0), .pad_out(oclk));
   ddr_merge u_merge_osync (.rise_q(rise_bank[19]), .fall_q(fall_bank[19]), .test_mode(test_mode), .scan_out(1'b0), .pad_out(osync));
@@ -242,7 +247,7 @@ module out_port (
   // the CLK40 toggle is first seen changed at the second rising edge of its period.
   assert property (@(posedge clk) disable iff (!rst_n) $changed(rise_bank) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
   assert property (@(negedge clk) disable iff (!rst_n) $changed(fall_bank) |-> $past(oclk_rise_q, 1) != $past(oclk_rise_q, 2));
-  assert property (@(negedge clk) disable iff (!clk40_rst_n) $changed(oclk_fall_q) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
+  assert property (@(negedge clk) disable iff (!rst_n) $changed(oclk_fall_q) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
 
   // The pipeline sends at most one pixel per six cycles, so the buffer never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid & core_live & ~accept));
