@@ -294,6 +294,37 @@ The design has full scan. Every flop is on one of ten scan chains, and chain i r
 
 Clock gating is used throughout. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on SCAN_EN, so every gated clock runs during shift. Scan capture has no sign-off mode of its own. The scan shift simulation shifts a pattern through every chain in mode ``shift``.
 
+Clocks and resets
+-----------------
+
+Every clock root passes a clock multiplexer in u_clkrst, which selects REFCLK when TEST_MODE is 1. Each reset below is asserted asynchronously. In mode ``shift`` every reset synchronizer is bypassed and passes RST_N.
+
+================ ====== ======================================= ====================== ===============================================
+Reset            Domain Asserted by                             Released by            Holds
+================ ====== ======================================= ====================== ===============================================
+clk_core_rst_n   CLK    RST_N, lock loss, PIPE_RST, RX_RST      u_sync_core            u_isp, the FIFO read side, the shadow registers
+clk_port_rst_n   CLK    RST_N, lock loss                        u_sync_port            the u_out sequencer and output flops
+clk_count_rst_n  CLK    RST_N                                   u_sync_count           the frames sent and dropped counters
+clk40_rst_n      CLK40  RST_N, lock loss                        u_sync_clk40           the OCLK rising-edge flop
+pclk_rx_rst_n    PCLK   RST_N, RX_RST                           u_sync_rx              u_rx
+pclk_fifo_rst_n  PCLK   clk_core_rst_n                          u_sync_fifo            the FIFO write side
+pclk_count_rst_n PCLK   RST_N                                   u_sync_pcount          the FIFO overflow counter
+sclk_reg_rst_n   SCLK   RST_N                                   RST_N itself           u_regs SCLK registers and status synchronizers
+sclk_frame_rst_n SCLK   RST_N, CS_N high                        RST_N and CS_N         the u_spi bit counter and MISO flop
+================ ====== ======================================= ====================== ===============================================
+
+RX_RST also holds the CLK domain, so a receiver reset discards the frame in the pipeline as well. The FIFO write side takes its reset from the read side through a PCLK synchronizer. Any reset of either side therefore clears both pointers, and the write side is always released after the read side. After its release the writer drops every word until the first pixel of a frame. The receiver resets FV high, so a frame that is already running when it leaves reset is ignored until FV falls and rises again.
+
+The output port is not reset by PIPE_RST or RX_RST. When the pipeline reset is asserted, u_out drops the pixels in its buffer two CLK cycles later but finishes the pixel on the pins, so the output stops at a pixel boundary. STATUS[2] is cleared only by the port's own reset. Until the sequencer has seen the CLK40 toggle after a reset, the output flops do not change, so OQ, OVALID and OSYNC stay 0 and OCLK shows the CLK40 flop alone.
+
+The event counters in COUNTS are cleared by RST_N alone, not by lock loss or by CONTROL. A reset of their own domain would move several Gray bits at once and a read could then see a mix of two values.
+
+The settings toggle flips on writes to ANGLE_ORDER, EPS_COLOR and EPS_ANGLE. CONTROL and PLL_CFG act directly. The shadow registers are loaded in the first CLK cycle after every release of clk_core_rst_n. A write that lands in that cycle is copied again two to three cycles later by its own toggle, before any frame can start. EPS_COLOR and EPS_ANGLE read back as written, and the pipeline takes a value of 0 as 1.
+
+The SCLK domain has no synchronizer, because SCLK stops while CS_N is high. The path from the CS_N pad to the frame flops is two cells (a gate and the scan bypass multiplexer u_clkrst.u_frame_reset_mux) and reaches six flops, so its recovery check against the first SCLK rising edge is timed normally. The release by RST_N of the frame flops and of every SCLK flop in u_regs is not timed. The host keeps CS_N high for at least 100 ns after RST_N rises, so SCLK is idle at that release.
+
+In mode ``shift`` the test multiplexer ahead of every east output pad selects a scan tap for OQ[9:0] and 0 for the other pads, so that OCLK, OVALID, OSYNC and OQ[17:10] pass the same two cells as the scan outputs.
+
 Power
 -----
 
