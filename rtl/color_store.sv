@@ -1,38 +1,253 @@
 // Color result store
 
-module color_store (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        write,
-  input  logic [11:0] write_data,
-  output logic [63:0] read_word
+module color_store
+  import isp_pkg::*;
+#(
+  parameter int SLOT_CYCLES = 6,
+  parameter int DEPTH = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic [3:0]         phase,
+  input  slot_t [DEPTH-1:0]  token,
+  input  logic [9:0]         width,
+  input  logic               color_valid,
+  input  logic [1:0]         color_tag,
+  input  logic [9:0]         color_value,
+  output logic [4:0][7:0]    enter_guides,
+  output logic [4:0][7:0]    leave_guides,
+  output logic [2:0][7:0]    center_guides
 );
 
-  logic [8:0]   address;
-  logic [1:0]   enable;
-  logic [127:0] read_data;
+  localparam int LEAVE_AGE = 9;
+  localparam int CENTER_AGE = 4;
 
-  // Step the address on every write
+  function automatic logic at(logic [3:0] now, int offset);
+    return now == 4'(offset % SLOT_CYCLES);
+  endfunction
+
+  // Color results of the slot, R, G and B in consecutive cycles
+  logic [2:0][9:0] color_result;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address <= '0;
-    end else if (write) begin
-      address <= address + 9'd1;
+      color_result <= '0;
+    end else if (color_valid) begin
+      color_result[color_tag] <= color_value;
     end
   end
 
-  assign enable = {2{write}};
+  // Own color and the two others (in the order R, G, B) of the color-pass pixel
+  slot_t      bypass_token;
+  place_t     bypass_place;
+  logic [1:0] own_color;
+  logic [7:0] own_guide;
+  logic [15:0] other_guides;
+
+  assign bypass_token = token[COLOR_READY / SLOT_CYCLES];
+  assign bypass_place = place(bypass_token, width, 4);
+  assign own_color = quad_color(row_phase(bypass_token, 5'd4 + 5'(bypass_place.old))[1], bypass_place.col[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_guide <= '0;
+      other_guides <= '0;
+    end else if (at(phase, COLOR_READY)) begin
+      own_guide <= color_result[own_color][9:2];
+      case (own_color)
+        2'(RED): other_guides <= {color_result[BLUE][9:2], color_result[GREEN][9:2]};
+        2'(GREEN): other_guides <= {color_result[BLUE][9:2], color_result[RED][9:2]};
+        default: other_guides <= {color_result[GREEN][9:2], color_result[RED][9:2]};
+      endcase
+    end
+  end
+
+  // Requests to u_ram[0] (own color, rows y-2..y+2) and u_ram[1] (other colors, rows y..y+2)
+  slot_t  own_read_token;
+  slot_t  own_write_token;
+  slot_t  other_read_token;
+  slot_t  other_write_token;
+  place_t own_read_place;
+  place_t own_write_place;
+  place_t other_read_place;
+  place_t other_write_place;
+  logic   own_read_step;
+  logic [1:0] own_read_row;
+
+  assign own_read_token = token[(STORE_OWN_REQ - 1) / SLOT_CYCLES];
+  assign own_write_token = token[(STORE_OWN_WRITE - 1) / SLOT_CYCLES];
+  assign other_read_token = token[(STORE_OTHER_READ - 1) / SLOT_CYCLES];
+  assign other_write_token = token[(STORE_OTHER_WRITE - 1) / SLOT_CYCLES];
+  assign own_read_place = place(own_read_token, width, 4);
+  assign own_write_place = place(own_write_token, width, 4);
+  assign other_read_place = place(other_read_token, width, 8);
+  assign other_write_place = place(other_write_token, width, 4);
+
+  always_comb begin
+    own_read_step = 1'b0;
+    own_read_row = '0;
+    for (int row = 0; row < 4; row++) begin
+      if (at(phase, STORE_OWN_REQ - 1 + row)) begin
+        own_read_step = own_read_token.active;
+        own_read_row = 2'(row);
+      end
+    end
+  end
+
+  function automatic logic [8:0] own_address(slot_t slot, logic [4:0] back, logic [9:0] col);
+    return 9'(row_slot5(slot, back) * 7'd80) + 9'(col[9:3]);
+  endfunction
+
+  function automatic logic [8:0] other_address(slot_t slot, logic [4:0] back, logic [9:0] col);
+    return 9'(row_slot3(slot, back) * 8'd160) + 9'(col[9:2]);
+  endfunction
+
+  logic [1:0]       ram_enable;
+  logic [1:0]       ram_write;
+  logic [1:0][8:0]  ram_address;
+  logic [1:0][63:0] ram_write_data;
+  logic [1:0][63:0] ram_write_mask;
+  logic [1:0]       read_pending;
+  logic [2:0]       own_byte;
+  logic [1:0]       other_word_pixel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_enable <= '0;
+      ram_write <= '0;
+      ram_address <= '0;
+      ram_write_data <= '0;
+      ram_write_mask <= '0;
+      read_pending <= '0;
+      own_byte <= '0;
+      other_word_pixel <= '0;
+    end else begin
+      read_pending <= ram_enable & ~ram_write;
+      ram_enable <= '0;
+      ram_write <= '0;
+      if (own_read_step) begin
+        ram_enable[0] <= 1'b1;
+        ram_address[0] <= own_address(own_read_token, 5'd8 - 5'(own_read_row) + 5'(own_read_place.old), own_read_place.col);
+        own_byte <= own_read_place.col[2:0];
+      end
+      if (at(phase, STORE_OWN_WRITE - 1) && own_write_token.active) begin
+        ram_enable[0] <= 1'b1;
+        ram_write[0] <= 1'b1;
+        ram_address[0] <= own_address(own_write_token, 5'd4 + 5'(own_write_place.old), own_write_place.col);
+        ram_write_data[0] <= {8{own_guide}};
+        ram_write_mask[0] <= 64'hff << (8 * own_write_place.col[2:0]);
+      end
+      if (at(phase, STORE_OTHER_READ - 1) && other_read_token.active) begin
+        ram_enable[1] <= 1'b1;
+        ram_address[1] <= other_address(other_read_token, 5'd6 + 5'(other_read_place.old), other_read_place.col);
+        other_word_pixel <= other_read_place.col[1:0];
+      end
+      if (at(phase, STORE_OTHER_WRITE - 1) && other_write_token.active) begin
+        ram_enable[1] <= 1'b1;
+        ram_write[1] <= 1'b1;
+        ram_address[1] <= other_address(other_write_token, 5'd4 + 5'(other_write_place.old), other_write_place.col);
+        ram_write_data[1] <= {4{other_guides}};
+        ram_write_mask[1] <= 64'hffff << (16 * other_write_place.col[1:0]);
+      end
+    end
+  end
+
+  logic [1:0][63:0] ram_read_data;
+  logic [1:0][63:0] read_data;
+  logic [1:0]       read_clk;
 
   sram_512x64 u_ram [1:0] (
     .clk        (clk),
-    .enable     (enable),
-    .write      (1'b1),
-    .address    (address),
-    .write_data ({52'd0, write_data}),
-    .write_mask ({64{1'b1}}),
-    .read_data  (read_data)
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .write_mask (ram_write_mask),
+    .read_data  (ram_read_data)
   );
 
-  assign read_word = read_data[63:0] ^ read_data[127:64];
+  clock_gate u_read_gate [1:0] (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_read
+    always_ff @(posedge read_clk[ram]) begin
+      read_data[ram] <= ram_read_data[ram];
+    end
+  end
+
+  // Own-color rows of the entering column: three staged, the fourth straight from the read register
+  logic [7:0] own_read;
+  logic [2:0][7:0] staged_guides;
+
+  assign own_read = read_data[0][8*own_byte +: 8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_guides <= '0;
+    end else begin
+      for (int row = 0; row < 3; row++) begin
+        if (at(phase, STORE_OWN_REQ + 2 + row)) begin
+          staged_guides[row] <= own_read;
+        end
+      end
+    end
+  end
+
+  assign enter_guides = {own_guide, own_read, staged_guides};
+
+  // Entering columns of the last nine slots, one chain for each row of the box.
+  // The leaving column and the center pixel are read from the chains instead of the store.
+  slot_t      shift_token;
+  logic       shift_clk;
+  logic [4:0][LEAVE_AGE-1:0][7:0] history;
+
+  assign shift_token = token[ANGLE_LOAD / SLOT_CYCLES];
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (at(phase, ANGLE_LOAD) && shift_token.active),
+    .test_enable (scan_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int row = 0; row < 5; row++) begin
+      history[row] <= {history[row][LEAVE_AGE-2:0], enter_guides[row]};
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < 5; row++) begin
+      leave_guides[row] = history[row][LEAVE_AGE-1];
+    end
+  end
+
+  // Guides of the three colors at the output pixel
+  slot_t      center_token;
+  place_t     center_place;
+  logic [1:0] center_color;
+  logic [15:0] center_others;
+
+  assign center_token = token[(STORE_OTHER_READ + 2) / SLOT_CYCLES];
+  assign center_place = place(center_token, width, 8);
+  assign center_color = quad_color(row_phase(center_token, 5'd6 + 5'(center_place.old))[1], center_place.col[1]);
+  assign center_others = read_data[1][16*other_word_pixel +: 16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      center_guides <= '0;
+    end else if (at(phase, STORE_OTHER_READ + 2)) begin
+      case (center_color)
+        2'(RED): center_guides <= {center_others[15:8], center_others[7:0], history[2][CENTER_AGE]};
+        2'(GREEN): center_guides <= {center_others[15:8], history[2][CENTER_AGE], center_others[7:0]};
+        default: center_guides <= {history[2][CENTER_AGE], center_others[15:8], center_others[7:0]};
+      endcase
+    end
+  end
 
 endmodule

@@ -1,38 +1,429 @@
-// Color-pass column sums
+// Color-pass column and box sums
 
-module color_sums (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        write,
-  input  logic [11:0] write_data,
-  output logic [63:0] read_word
+module color_sums
+  import isp_pkg::*;
+#(
+  parameter int SLOT_CYCLES = 6,
+  parameter int DEPTH = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic [3:0]         phase,
+  input  slot_t [DEPTH-1:0]  token,
+  input  logic [9:0]         width,
+  input  logic [15:0]        eps_color,
+  input  logic [9:0]         guide_out,
+  input  logic [9:0]         raw_out,
+  input  logic [9:0]         guide_in,
+  input  logic [9:0]         raw_in,
+  input  logic [9:0]         guide_center,
+  output logic               lane_valid,
+  output logic [1:0]         lane_color,
+  output logic [5:0]         lane_count,
+  output logic [14:0]        lane_sum_x,
+  output logic [24:0]        lane_sum_xx,
+  output logic [14:0]        lane_sum_y,
+  output logic [24:0]        lane_sum_xy,
+  output logic [9:0]         lane_x0,
+  output logic [15:0]        lane_eps
 );
 
-  logic [8:0]   address;
-  logic [3:0]   enable;
-  logic [255:0] read_data;
+  localparam int RAMS = 4;
 
-  // Step the address on every write
+  function automatic logic at(logic [3:0] now, int offset);
+    return now == 4'(offset % SLOT_CYCLES);
+  endfunction
+
+  // Truncated terms g^2/4 and g r/4 of the leaving and entering guide rows
+  typedef struct packed {
+    logic [9:0]  guide;
+    logic [17:0] square;
+    logic [9:0]  raw;
+    logic [17:0] product;
+  } term_t;
+
+  logic [9:0]  term_guide;
+  logic [9:0]  term_raw;
+  logic [19:0] term_square;
+  logic [19:0] term_product;
+  term_t       leave_term;
+  term_t       enter_term;
+
+  assign term_guide = at(phase, GUIDE_OUT_READY) ? guide_out : guide_in;
+  assign term_raw = at(phase, GUIDE_OUT_READY) ? raw_out : raw_in;
+  assign term_square = term_guide * term_guide;
+  assign term_product = term_guide * term_raw;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address <= '0;
-    end else if (write) begin
-      address <= address + 9'd1;
+      leave_term <= '0;
+      enter_term <= '0;
+    end else begin
+      if (at(phase, GUIDE_OUT_READY)) begin
+        leave_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
+      end
+      if (at(phase, GUIDE_IN_READY)) begin
+        enter_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
+      end
     end
   end
 
-  assign enable = {4{write}};
+  // Column requests: entering read, leaving read, entering write-back
+  slot_t  enter_token;
+  slot_t  leave_token;
+  slot_t  update_token;
+  place_t enter_place;
+  place_t leave_place;
+  place_t update_enter;
+  place_t update_out;
 
-  sram_512x64 u_ram [3:0] (
+  assign enter_token = token[(SUMS_ENTER_REQ - 1) / SLOT_CYCLES];
+  assign leave_token = token[(SUMS_LEAVE_REQ - 1) / SLOT_CYCLES];
+  assign update_token = token[SUMS_UPDATE / SLOT_CYCLES];
+  assign enter_place = place(enter_token, width, 1);
+  assign leave_place = place(leave_token, width, 4);
+  assign update_enter = place(update_token, width, 1);
+  assign update_out = place(update_token, width, 4);
+
+  logic [31:0]           column_new [RAMS];
+  logic                  ram_enable;
+  logic                  ram_write;
+  logic [8:0]            ram_address;
+  logic                  ram_upper;
+  logic                  read_pending;
+  logic                  update_step;
+
+  assign update_step = at(phase, SUMS_UPDATE) && update_token.active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+      ram_address <= '0;
+      ram_upper <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= ram_enable && !ram_write;
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+      if (at(phase, SUMS_ENTER_REQ - 1) && enter_token.active) begin
+        ram_enable <= 1'b1;
+        ram_address <= enter_place.col[9:1];
+      end
+      if (at(phase, SUMS_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4) begin
+        ram_enable <= 1'b1;
+        ram_address <= 9'((leave_place.col - 10'd4) >> 1);
+      end
+      if (update_step) begin
+        ram_enable <= 1'b1;
+        ram_write <= 1'b1;
+        ram_address <= update_enter.col[9:1];
+        ram_upper <= update_enter.col[0];
+      end
+    end
+  end
+
+  logic [RAMS-1:0][63:0] ram_read_data;
+  logic [RAMS-1:0][63:0] read_data;
+  logic                  read_clk;
+  logic [RAMS-1:0][63:0] ram_write_data;
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      ram_write_data[ram] = {column_new[ram], column_new[ram]};
+    end
+  end
+
+  sram_512x64 u_ram [RAMS-1:0] (
     .clk        (clk),
-    .enable     (enable),
-    .write      (1'b1),
-    .address    (address),
-    .write_data ({52'd0, write_data}),
-    .write_mask ({64{1'b1}}),
-    .read_data  (read_data)
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .write_mask ({RAMS{{{32{ram_upper}}, {32{!ram_upper}}}}}),
+    .read_data  (ram_read_data)
   );
 
-  assign read_word = read_data[63:0] ^ read_data[127:64] ^ read_data[191:128] ^ read_data[255:192];
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= ram_read_data;
+  end
+
+  // Update the entering column: u_ram[0] and [2] hold Sx and Sq, [1] and [3] Sy and Sp
+  logic [4:0] enter_back;
+  logic [4:0] leave_back;
+  logic       enter_exists;
+  logic       leave_exists;
+  logic       enter_upper;
+  logic       leave_upper;
+  logic       first_update;
+
+  assign enter_back = 5'd1 + 5'(update_enter.old);
+  assign leave_back = 5'd8 + 5'(update_enter.old);
+  assign enter_exists = row_exists(update_token, enter_back);
+  assign leave_exists = row_exists(update_token, leave_back);
+  assign enter_upper = !row_phase(update_token, enter_back)[1];
+  assign leave_upper = !row_phase(update_token, leave_back)[1];
+  assign first_update = (update_token.row_low == 4'(enter_back));
+
+  logic [31:0] column_next [RAMS];
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      logic [31:0] base;
+      logic [11:0] low;
+      logic [19:0] high;
+      logic        upper;
+      logic        sums_of_raw;
+      upper = (ram < 2);
+      sums_of_raw = (ram % 2) == 1;
+      base = update_enter.col[0] ? read_data[ram][63:32] : read_data[ram][31:0];
+      if (first_update) begin
+        base = '0;
+      end
+      low = base[11:0];
+      high = base[31:12];
+      if (enter_exists && enter_upper == upper) begin
+        low = low + (sums_of_raw ? 12'(enter_term.raw) : 12'(enter_term.guide));
+        high = high + (sums_of_raw ? 20'(enter_term.product) : 20'(enter_term.square));
+      end
+      if (leave_exists && leave_upper == upper) begin
+        low = low - (sums_of_raw ? 12'(leave_term.raw) : 12'(leave_term.guide));
+        high = high - (sums_of_raw ? 20'(leave_term.product) : 20'(leave_term.square));
+      end
+      column_next[ram] = {high, low};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int ram = 0; ram < RAMS; ram++) begin
+        column_new[ram] <= '0;
+      end
+    end else if (update_step) begin
+      for (int ram = 0; ram < RAMS; ram++) begin
+        column_new[ram] <= column_next[ram];
+      end
+    end
+  end
+
+  // Box control of the slot's output, held for the three colors
+  logic       box_active;
+  logic       box_valid;
+  logic       box_same;
+  logic       box_init;
+  logic       box_out_bank;
+  logic       box_enter_bank;
+  logic       box_enter_right;
+  logic       box_leave_right;
+  logic       box_leave_upper_half;
+  logic       box_leave_exists;
+  logic [5:0] box_count [3];
+
+  logic [4:0]  out_back;
+  logic [2:0]  rows_upper;
+  logic [2:0]  rows_lower;
+  logic [11:0] col_phases;
+  logic [2:0]  cols_left;
+  logic [2:0]  cols_right;
+
+  assign out_back = 5'd4 + 5'(update_out.old);
+  assign col_phases = phase_counts(update_out.col, 3, 3, width);
+  assign cols_left = col_phases[2:0] + col_phases[5:3];
+  assign cols_right = col_phases[8:6] + col_phases[11:9];
+
+  always_comb begin
+    rows_upper = '0;
+    rows_lower = '0;
+    for (int row = -3; row <= 3; row++) begin
+      if (row_exists(update_token, out_back - 5'(row))) begin
+        if (row_phase(update_token, out_back - 5'(row))[1]) begin
+          rows_lower = rows_lower + 3'd1;
+        end else begin
+          rows_upper = rows_upper + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_active <= 1'b0;
+      box_valid <= 1'b0;
+      box_same <= 1'b0;
+      box_init <= 1'b0;
+      box_out_bank <= 1'b0;
+      box_enter_bank <= 1'b0;
+      box_enter_right <= 1'b0;
+      box_leave_right <= 1'b0;
+      box_leave_upper_half <= 1'b0;
+      box_leave_exists <= 1'b0;
+      for (int color = 0; color < 3; color++) begin
+        box_count[color] <= '0;
+      end
+    end else if (at(phase, SUMS_UPDATE)) begin
+      box_active <= update_token.active;
+      box_valid <= update_token.active && row_exists(update_token, out_back);
+      box_same <= (update_enter.old == update_out.old);
+      box_init <= !update_enter.old && (update_enter.col == 10'd0);
+      box_out_bank <= update_token.row_mod12[0] ^ update_out.old;
+      box_enter_bank <= update_token.row_mod12[0] ^ update_enter.old;
+      box_enter_right <= update_enter.col[1];
+      box_leave_right <= update_out.col[1];
+      box_leave_upper_half <= update_out.col[0];
+      box_leave_exists <= (update_out.col >= 10'd4);
+      box_count[RED] <= 6'(rows_upper * cols_left);
+      box_count[GREEN] <= 6'(rows_upper * cols_right) + 6'(rows_lower * cols_left);
+      box_count[BLUE] <= 6'(rows_lower * cols_right);
+    end
+  end
+
+  // Box sums of each color, two banks for the row overlap
+  typedef struct packed {
+    logic [14:0] sx;
+    logic [22:0] sq;
+    logic [14:0] sy;
+    logic [22:0] sp;
+  } box_t;
+
+  function automatic box_t half_of(logic [31:0] guide_half, logic [31:0] raw_half);
+    box_t result;
+    result.sx = 15'(guide_half[11:0]);
+    result.sq = 23'(guide_half[31:12]);
+    result.sy = 15'(raw_half[11:0]);
+    result.sp = 23'(raw_half[31:12]);
+    return result;
+  endfunction
+
+  function automatic box_t column_color(box_t upper_sums, box_t lower_sums, logic right, logic [1:0] color);
+    if (quad_color(1'b0, right) == color) begin
+      return upper_sums;
+    end
+    if (quad_color(1'b1, right) == color) begin
+      return lower_sums;
+    end
+    return '0;
+  endfunction
+
+  box_t       box [2][3];
+  box_t       enter_upper_sums;
+  box_t       enter_lower_sums;
+  box_t       leave_upper_sums;
+  box_t       leave_lower_sums;
+  box_t       enter_color;
+  box_t       leave_color;
+  box_t       out_sums;
+  box_t       enter_sums;
+  logic [1:0] color_now;
+  logic       color_step;
+
+  assign enter_upper_sums = half_of(column_new[0], column_new[1]);
+  assign enter_lower_sums = half_of(column_new[2], column_new[3]);
+  assign leave_upper_sums = box_leave_upper_half ? half_of(read_data[0][63:32], read_data[1][63:32])
+                                                 : half_of(read_data[0][31:0], read_data[1][31:0]);
+  assign leave_lower_sums = box_leave_upper_half ? half_of(read_data[2][63:32], read_data[3][63:32])
+                                                 : half_of(read_data[2][31:0], read_data[3][31:0]);
+
+  always_comb begin
+    color_now = 2'(RED);
+    color_step = 1'b0;
+    for (int color = 0; color < 3; color++) begin
+      if (at(phase, COLOR_ISSUE + color)) begin
+        color_now = 2'(color);
+        color_step = 1'b1;
+      end
+    end
+  end
+
+  assign enter_color = column_color(enter_upper_sums, enter_lower_sums, box_enter_right, color_now);
+  assign leave_color = box_leave_exists ? column_color(leave_upper_sums, leave_lower_sums, box_leave_right, color_now) : '0;
+
+  always_comb begin
+    box_t current;
+    current = box[box_out_bank][color_now];
+    out_sums.sx = current.sx - leave_color.sx;
+    out_sums.sq = current.sq - leave_color.sq;
+    out_sums.sy = current.sy - leave_color.sy;
+    out_sums.sp = current.sp - leave_color.sp;
+    if (box_same) begin
+      out_sums.sx = out_sums.sx + enter_color.sx;
+      out_sums.sq = out_sums.sq + enter_color.sq;
+      out_sums.sy = out_sums.sy + enter_color.sy;
+      out_sums.sp = out_sums.sp + enter_color.sp;
+    end
+    current = box_init ? '0 : box[box_enter_bank][color_now];
+    enter_sums.sx = current.sx + enter_color.sx;
+    enter_sums.sq = current.sq + enter_color.sq;
+    enter_sums.sy = current.sy + enter_color.sy;
+    enter_sums.sp = current.sp + enter_color.sp;
+  end
+
+  // One clock gate for each bank and color
+  logic [1:0][2:0] box_clk;
+  logic [1:0][2:0] box_load;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int color = 0; color < 3; color++) begin
+        box_load[bank][color] = box_active && color_step && (color_now == 2'(color))
+                                && ((box_out_bank == 1'(bank)) || (!box_same && box_enter_bank == 1'(bank)));
+      end
+    end
+  end
+
+  clock_gate u_box_gate [5:0] (
+    .clk         (clk),
+    .enable      (box_load),
+    .test_enable (scan_enable),
+    .gated_clk   (box_clk)
+  );
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar color = 0; color < 3; color++) begin : g_color
+      always_ff @(posedge box_clk[bank][color] or negedge rst_n) begin
+        if (!rst_n) begin
+          box[bank][color] <= '0;
+        end else if (box_out_bank == 1'(bank)) begin
+          box[bank][color] <= out_sums;
+        end else begin
+          box[bank][color] <= enter_sums;
+        end
+      end
+    end
+  end
+
+  // Regression inputs, one color a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+      lane_color <= '0;
+      lane_count <= '0;
+      lane_sum_x <= '0;
+      lane_sum_xx <= '0;
+      lane_sum_y <= '0;
+      lane_sum_xy <= '0;
+      lane_x0 <= '0;
+      lane_eps <= '0;
+    end else begin
+      lane_valid <= color_step && box_valid;
+      if (color_step && box_valid) begin
+        lane_color <= color_now;
+        lane_count <= box_count[color_now];
+        lane_sum_x <= out_sums.sx;
+        lane_sum_xx <= {out_sums.sq, 2'b00} + 25'(box_count[color_now][5:1]);
+        lane_sum_y <= out_sums.sy;
+        lane_sum_xy <= {out_sums.sp, 2'b00};
+        lane_x0 <= guide_center;
+        lane_eps <= eps_color;
+      end
+    end
+  end
 
 endmodule

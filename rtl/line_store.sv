@@ -1,37 +1,266 @@
 // Raw line store
 
-module line_store (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        write,
-  input  logic [11:0] write_data,
-  output logic [31:0] read_word
+module line_store
+  import isp_pkg::*;
+#(
+  parameter int SLOT_CYCLES = 6,
+  parameter int DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_enable,
+  input  logic [3:0]           phase,
+  input  slot_t [DEPTH-1:0]    token,
+  input  logic [9:0]           width,
+  output logic [3:0][9:0]      out_rows,
+  output logic [2:0][9:0]      in_rows,
+  output logic [3:0][9:0]      center_rows,
+  output logic [4:0][9:0]      enter_rows,
+  output logic [4:0][9:0]      leave_rows
 );
 
-  logic [8:0]  address;
-  logic [5:0]  enable;
-  logic [191:0] read_data;
+  localparam int BANKS = 6;
 
-  // Step the address on every write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address <= '0;
-    end else if (write) begin
-      address <= address + 9'd1;
+  // Cycles in which each request is prepared, one before the macro sees it
+  localparam int OUT_PREP = LINE_OUT_REQ - 1;
+  localparam int IN_PREP = LINE_IN_REQ - 1;
+  localparam int CENTER_PREP = LINE_CENTER_REQ - 1;
+  localparam int ENTER_PREP = LINE_ENTER_REQ - 1;
+  localparam int LEAVE_PREP = LINE_LEAVE_REQ - 1;
+
+  // Cycles in which the read data sit in the read registers
+  localparam int OUT_DATA = LINE_OUT_REQ + 2;
+  localparam int IN_DATA = LINE_IN_REQ + 2;
+  localparam int CENTER_DATA = LINE_CENTER_REQ + 2;
+  localparam int ENTER_DATA = LINE_ENTER_REQ + 2;
+  localparam int LEAVE_DATA = LINE_LEAVE_REQ + 2;
+
+  function automatic logic at(logic [3:0] now, int offset);
+    return now == 4'(offset % SLOT_CYCLES);
+  endfunction
+
+  // Rows read by each stream, counted back from the slot's row
+  typedef struct packed {
+    logic [3:0] slot;
+    logic [7:0] word;
+    logic [1:0] pixel;
+  } access_t;
+
+  function automatic access_t access(slot_t slot, logic [4:0] back, logic [9:0] col);
+    access_t result;
+    result.slot = line_slot(slot, back);
+    result.word = third(col);
+    result.pixel = third_pixel(col);
+    return result;
+  endfunction
+
+  function automatic logic [2:0] bank_of(logic [3:0] slot12);
+    return (slot12 >= 4'd6) ? 3'(slot12 - 4'd6) : slot12[2:0];
+  endfunction
+
+  function automatic logic [8:0] address_of(access_t request);
+    return {(request.slot >= 4'd6), request.word};
+  endfunction
+
+  // Stream positions
+  slot_t  now_token;
+  slot_t  center_token;
+  slot_t  enter_token;
+  slot_t  leave_token;
+  place_t center_place;
+  place_t enter_place;
+  place_t leave_place;
+
+  assign now_token = token[0];
+  assign center_token = token[CENTER_PREP / SLOT_CYCLES];
+  assign enter_token = token[ENTER_PREP / SLOT_CYCLES];
+  assign leave_token = token[LEAVE_PREP / SLOT_CYCLES];
+  assign center_place = place(center_token, width, 3);
+  assign enter_place = place(enter_token, width, 4);
+  assign leave_place = place(leave_token, width, 8);
+
+  // Requests of the next cycle
+  logic [BANKS-1:0]      next_enable;
+  logic [BANKS-1:0]      next_write;
+  logic [BANKS-1:0][8:0] next_address;
+  logic [2:0]            bank_requests [BANKS];
+  logic [29:0]           line_word;
+  logic [19:0]           held_pixels;
+  access_t               request;
+
+  always_comb begin
+    next_enable = '0;
+    next_write = '0;
+    next_address = '0;
+    request = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_requests[bank] = '0;
+    end
+    if (at(phase, OUT_PREP) && now_token.active) begin
+      for (int row = 0; row < 4; row++) begin
+        request = access(now_token, 5'(10 - row), now_token.col);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
+      if (now_token.store) begin
+        request = access(now_token, 5'd0, now_token.col);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_write[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
+    end
+    if (at(phase, IN_PREP) && now_token.active) begin
+      for (int row = 0; row < 3; row++) begin
+        request = access(now_token, 5'(3 - row), now_token.col);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
+    end
+    if (at(phase, CENTER_PREP) && center_token.active) begin
+      for (int row = 0; row < 4; row++) begin
+        request = access(center_token, 5'(6 - row) + 5'(center_place.old), center_place.col);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
+    end
+    if (at(phase, ENTER_PREP) && enter_token.active) begin
+      for (int row = 0; row < 5; row++) begin
+        request = access(enter_token, 5'(8 - row) + 5'(enter_place.old), enter_place.col);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
+    end
+    if (at(phase, LEAVE_PREP) && leave_token.active && (leave_place.col >= 10'd5)) begin
+      for (int row = 0; row < 5; row++) begin
+        request = access(leave_token, 5'(8 - row) + 5'(leave_place.old), leave_place.col - 10'd5);
+        next_enable[bank_of(request.slot)] = 1'b1;
+        next_address[bank_of(request.slot)] = address_of(request);
+        bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
+      end
     end
   end
 
-  assign enable = {6{write}};
+  // Write the whole word on every pixel, with the pixels of the word so far
+  always_comb begin
+    case (third_pixel(now_token.col))
+      2'd0: line_word = {20'd0, now_token.pixel};
+      2'd1: line_word = {10'd0, now_token.pixel, held_pixels[9:0]};
+      default: line_word = {now_token.pixel, held_pixels};
+    endcase
+  end
 
-  sram_512x32 u_ram [5:0] (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_pixels <= '0;
+    end else if (at(phase, OUT_PREP) && now_token.store) begin
+      if (third_pixel(now_token.col) == 2'd0) begin
+        held_pixels[9:0] <= now_token.pixel;
+      end
+      if (third_pixel(now_token.col) == 2'd1) begin
+        held_pixels[19:10] <= now_token.pixel;
+      end
+    end
+  end
+
+  // Request registers in front of the macros
+  logic [BANKS-1:0]      ram_enable;
+  logic [BANKS-1:0]      ram_write;
+  logic [BANKS-1:0][8:0] ram_address;
+  logic [31:0]           ram_write_data;
+  logic [BANKS-1:0]      read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_enable <= '0;
+      ram_write <= '0;
+      ram_address <= '0;
+      ram_write_data <= '0;
+      read_pending <= '0;
+    end else begin
+      read_pending <= ram_enable & ~ram_write;
+      ram_enable <= next_enable;
+      ram_write <= next_write;
+      ram_address <= next_address;
+      if (at(phase, OUT_PREP) && now_token.store) begin
+        ram_write_data <= {2'b00, line_word};
+      end
+    end
+  end
+
+  logic [BANKS-1:0][31:0] ram_read_data;
+  logic [BANKS-1:0][31:0] read_data;
+  logic [BANKS-1:0]       read_clk;
+
+  sram_512x32 u_ram [BANKS-1:0] (
     .clk        (clk),
-    .enable     (enable),
-    .write      (1'b1),
-    .address    (address),
-    .write_data ({20'd0, write_data}),
-    .read_data  (read_data)
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
   );
 
-  assign read_word = read_data[31:0] ^ read_data[63:32] ^ read_data[95:64] ^ read_data[127:96] ^ read_data[159:128] ^ read_data[191:160];
+  // Read registers load only in the cycle after a read
+  clock_gate u_read_gate [BANKS-1:0] (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
+    always_ff @(posedge read_clk[bank]) begin
+      read_data[bank] <= ram_read_data[bank];
+    end
+  end
+
+  // Pixels of each stream, valid in the cycle its data sit in the read registers
+  function automatic logic [9:0] pick(logic [BANKS-1:0][31:0] data, access_t location);
+    logic [31:0] word;
+    word = data[bank_of(location.slot)];
+    case (location.pixel)
+      2'd0: return word[9:0];
+      2'd1: return word[19:10];
+      default: return word[29:20];
+    endcase
+  endfunction
+
+  slot_t  center_data_token;
+  slot_t  enter_data_token;
+  slot_t  leave_data_token;
+  place_t center_data_place;
+  place_t enter_data_place;
+  place_t leave_data_place;
+
+  assign center_data_token = token[CENTER_DATA / SLOT_CYCLES];
+  assign enter_data_token = token[ENTER_DATA / SLOT_CYCLES];
+  assign leave_data_token = token[LEAVE_DATA / SLOT_CYCLES];
+  assign center_data_place = place(center_data_token, width, 3);
+  assign enter_data_place = place(enter_data_token, width, 4);
+  assign leave_data_place = place(leave_data_token, width, 8);
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      out_rows[row] = pick(read_data, access(token[OUT_DATA / SLOT_CYCLES], 5'(10 - row), token[OUT_DATA / SLOT_CYCLES].col));
+      center_rows[row] = pick(read_data, access(center_data_token, 5'(6 - row) + 5'(center_data_place.old), center_data_place.col));
+    end
+    for (int row = 0; row < 3; row++) begin
+      in_rows[row] = pick(read_data, access(token[IN_DATA / SLOT_CYCLES], 5'(3 - row), token[IN_DATA / SLOT_CYCLES].col));
+    end
+    for (int row = 0; row < 5; row++) begin
+      enter_rows[row] = pick(read_data, access(enter_data_token, 5'(8 - row) + 5'(enter_data_place.old), enter_data_place.col));
+      leave_rows[row] = pick(read_data, access(leave_data_token, 5'(8 - row) + 5'(leave_data_place.old), leave_data_place.col - 10'd5));
+    end
+  end
+
+  // One access per macro and cycle
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
+    single_access : assert property (@(posedge clk) disable iff (!rst_n) bank_requests[bank] <= 3'd1);
+  end
 
 endmodule

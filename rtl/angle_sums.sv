@@ -1,0 +1,443 @@
+// Angle-pass plane sums
+
+module angle_sums
+  import isp_pkg::*;
+#(
+  parameter int SLOT_CYCLES = 6,
+  parameter int DEPTH = 8,
+  parameter int LANES = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_enable,
+  input  logic [3:0]              phase,
+  input  slot_t [DEPTH-1:0]       token,
+  input  logic [9:0]              width,
+  input  logic [15:0]             eps_angle,
+  input  logic [4:0][9:0]         enter_rows,
+  input  logic [4:0][9:0]         leave_rows,
+  input  logic [4:0][7:0]         enter_guides,
+  input  logic [4:0][7:0]         leave_guides,
+  input  logic [2:0][7:0]         center_guides,
+  output logic [LANES-1:0]        lane_valid,
+  output logic [LANES-1:0][6:0]   lane_tag,
+  output logic [LANES-1:0][5:0]   lane_count,
+  output logic [LANES-1:0][14:0]  lane_sum_x,
+  output logic [LANES-1:0][24:0]  lane_sum_xx,
+  output logic [LANES-1:0][14:0]  lane_sum_y,
+  output logic [LANES-1:0][24:0]  lane_sum_xy,
+  output logic [LANES-1:0][9:0]   lane_x0,
+  output logic [LANES-1:0][15:0]  lane_eps,
+  output logic [LANES-1:0][9:0]   lane_fallback
+);
+
+  localparam int PLANES = 12;
+  localparam int STEPS = PLANES / LANES;
+
+  function automatic logic at(logic [3:0] now, int offset);
+    return now == 4'(offset % SLOT_CYCLES);
+  endfunction
+
+  // Stage the entering raw rows until the slot's pixels are loaded
+  logic [4:0][9:0] staged_rows;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_rows <= '0;
+    end else if (at(phase, LINE_ENTER_REQ + 2)) begin
+      staged_rows <= enter_rows;
+    end
+  end
+
+  // Slot pixels and control, held while the planes are processed
+  slot_t  load_token;
+  place_t enter_place;
+  place_t out_place;
+  logic   load_step;
+
+  assign load_token = token[ANGLE_LOAD / SLOT_CYCLES];
+  assign enter_place = place(load_token, width, 4);
+  assign out_place = place(load_token, width, 8);
+  assign load_step = at(phase, ANGLE_LOAD) && load_token.active;
+
+  logic [4:0][9:0]  enter_raw;
+  logic [4:0][9:0]  leave_raw;
+  logic [4:0][7:0]  enter_guide;
+  logic [4:0][7:0]  leave_guide;
+  logic [4:0]       enter_exists;
+  logic [4:0]       leave_exists;
+  logic [1:0]       enter_type;
+  logic [1:0]       leave_type;
+  logic [1:0]       enter_phase;
+  logic [1:0]       leave_phase;
+  logic             out_bank;
+  logic             enter_bank;
+  logic             enter_init;
+  logic             row_start;
+  logic             frame_start;
+  logic             frame_last;
+  logic [3:0][1:0]  row_counts;
+  logic [3:0][1:0]  col_counts;
+  logic             pixel_clk;
+
+  logic [4:0]  next_enter_exists;
+  logic [4:0]  next_leave_exists;
+  logic [4:0]  out_back;
+  logic [3:0][1:0] next_row_counts;
+  logic [1:0]  row_type;
+  logic [11:0] next_col_counts;
+  logic        leave_inside;
+
+  assign out_back = 5'd6 + 5'(out_place.old);
+  assign leave_inside = (out_place.col >= 10'd5);
+  assign next_col_counts = phase_counts(out_place.col, 4, 4, width);
+
+  always_comb begin
+    next_row_counts = '0;
+    for (int row = 0; row < 5; row++) begin
+      next_enter_exists[row] = row_exists(load_token, 5'd8 + 5'(enter_place.old) - 5'(row));
+      next_leave_exists[row] = leave_inside && row_exists(load_token, 5'd8 + 5'(out_place.old) - 5'(row));
+      row_type = row_phase(load_token, 5'd8 + 5'(out_place.old) - 5'(row));
+      if (row_exists(load_token, 5'd8 + 5'(out_place.old) - 5'(row))) begin
+        next_row_counts[row_type] = next_row_counts[row_type] + 2'd1;
+      end
+    end
+  end
+
+  clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (load_step),
+    .test_enable (scan_enable),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    enter_raw <= staged_rows;
+    leave_raw <= leave_rows;
+    enter_guide <= enter_guides;
+    leave_guide <= leave_guides;
+    enter_exists <= next_enter_exists;
+    leave_exists <= next_leave_exists;
+    enter_type <= enter_place.col[1:0];
+    leave_type <= 2'(out_place.col - 10'd5);
+    enter_phase <= row_phase(load_token, 5'd8 + 5'(enter_place.old));
+    leave_phase <= row_phase(load_token, 5'd8 + 5'(out_place.old));
+    enter_bank <= load_token.row_mod12[0] ^ enter_place.old;
+    out_bank <= load_token.row_mod12[0] ^ out_place.old;
+    enter_init <= !enter_place.old && (enter_place.col == 10'd0);
+    row_start <= (out_place.col == 10'd0);
+    frame_start <= (out_place.col == 10'd0) && (load_token.row_low == 4'(out_back));
+    frame_last <= load_token.last;
+    row_counts <= next_row_counts;
+    for (int col = 0; col < 4; col++) begin
+      col_counts[col] <= next_col_counts[3*col +: 2];
+    end
+  end
+
+  // Output flag of the slot; cleared by every slot so a bubble sends nothing
+  logic out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (at(phase, ANGLE_LOAD)) begin
+      out_valid <= load_token.active && row_exists(load_token, out_back);
+    end
+  end
+
+  // Step through the planes, LANES at a time
+  logic [3:0] step;
+  logic       stepping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      stepping <= 1'b0;
+    end else if (load_step) begin
+      step <= '0;
+      stepping <= 1'b1;
+    end else if (stepping) begin
+      if (step == 4'(STEPS - 1)) begin
+        stepping <= 1'b0;
+      end else begin
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  steps_fit : assert property (@(posedge clk) disable iff (!rst_n) load_step |-> !stepping || step == 4'(STEPS - 1));
+
+  // Plane sums
+  typedef struct packed {
+    logic [11:0] sx;
+    logic [19:0] sxx;
+    logic [13:0] sy;
+    logic [21:0] sxy;
+  } plane_t;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+
+    // Select the pixels of the plane: rows of one type in the entering or the leaving column
+    logic [3:0] plane;
+    logic [1:0] color;
+    logic [1:0] position;
+    logic       enter_match;
+    logic       leave_match;
+    logic [1:0] enter_first;
+    logic [1:0] leave_first;
+    logic [1:0] row_type_enter;
+    logic [1:0] row_type_leave;
+    logic [5:0] plane_count;
+
+    assign plane = 4'(step * 4'(LANES) + 4'(lane));
+    assign color = plane[3:2];
+    assign position = plane[1:0];
+
+    function automatic logic [1:0] needed_type(logic [1:0] plane_color, logic column_right, logic row_odd);
+      logic qy;
+      qy = (plane_color == 2'(RED)) ? 1'b0 : (plane_color == 2'(BLUE)) ? 1'b1 : !column_right;
+      return {qy, row_odd};
+    endfunction
+
+    function automatic logic color_fits(logic [1:0] plane_color, logic column_right);
+      return (plane_color == 2'(GREEN)) || ((plane_color == 2'(RED)) && !column_right)
+             || ((plane_color == 2'(BLUE)) && column_right);
+    endfunction
+
+    assign enter_match = (enter_type[0] == position[0]) && color_fits(color, enter_type[1]);
+    assign leave_match = (leave_type[0] == position[0]) && color_fits(color, leave_type[1]);
+    assign row_type_enter = needed_type(color, enter_type[1], position[1]);
+    assign row_type_leave = needed_type(color, leave_type[1], position[1]);
+    assign enter_first = row_type_enter - enter_phase;
+    assign leave_first = row_type_leave - leave_phase;
+
+    always_comb begin
+      case (color)
+        2'(RED): plane_count = 6'(row_counts[{1'b0, position[1]}] * col_counts[{1'b0, position[0]}]);
+        2'(BLUE): plane_count = 6'(row_counts[{1'b1, position[1]}] * col_counts[{1'b1, position[0]}]);
+        default: plane_count = 6'(row_counts[{1'b0, position[1]}] * col_counts[{1'b1, position[0]}])
+                               + 6'(row_counts[{1'b1, position[1]}] * col_counts[{1'b0, position[0]}]);
+      endcase
+    end
+
+    logic [7:0] first_guide;
+    logic [9:0] first_raw;
+    logic       first_ok;
+    logic [7:0] second_guide;
+    logic [9:0] second_raw;
+    logic       second_ok;
+
+    always_comb begin
+      first_guide = '0;
+      first_raw = '0;
+      first_ok = 1'b0;
+      second_guide = '0;
+      second_raw = '0;
+      second_ok = 1'b0;
+      if (enter_match) begin
+        first_guide = enter_guide[3'(enter_first)];
+        first_raw = enter_raw[3'(enter_first)];
+        first_ok = enter_exists[3'(enter_first)];
+        second_guide = enter_guide[4];
+        second_raw = enter_raw[4];
+        second_ok = (enter_first == 2'd0) && enter_exists[4];
+      end else if (leave_match) begin
+        first_guide = leave_guide[3'(leave_first)];
+        first_raw = leave_raw[3'(leave_first)];
+        first_ok = leave_exists[3'(leave_first)];
+        second_guide = leave_guide[4];
+        second_raw = leave_raw[4];
+        second_ok = (leave_first == 2'd0) && leave_exists[4];
+      end
+    end
+
+    logic [7:0] pick_guide [2];
+    logic [9:0] pick_raw [2];
+    logic       pick_leave;
+    logic       pick_touch;
+    logic       pick_bank;
+    logic [3:0] pick_plane;
+    logic [5:0] pick_count;
+    logic       pick_valid;
+    logic [6:0] pick_slot;
+
+    // Slot flags travel with the plane: output valid, banks, first column, row and frame marks
+    logic [6:0] slot_flags;
+
+    assign slot_flags = {out_valid, out_bank, enter_bank, enter_init, row_start, frame_start, frame_last};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_guide[0] <= '0;
+        pick_guide[1] <= '0;
+        pick_raw[0] <= '0;
+        pick_raw[1] <= '0;
+        pick_leave <= 1'b0;
+        pick_touch <= 1'b0;
+        pick_bank <= 1'b0;
+        pick_plane <= '0;
+        pick_count <= '0;
+        pick_slot <= '0;
+        pick_valid <= 1'b0;
+      end else begin
+        pick_valid <= stepping;
+        if (stepping) begin
+          pick_guide[0] <= first_ok ? first_guide : 8'd0;
+          pick_raw[0] <= first_ok ? first_raw : 10'd0;
+          pick_guide[1] <= second_ok ? second_guide : 8'd0;
+          pick_raw[1] <= second_ok ? second_raw : 10'd0;
+          pick_leave <= !enter_match;
+          pick_touch <= enter_match || leave_match;
+          pick_bank <= enter_match ? enter_bank : out_bank;
+          pick_plane <= plane;
+          pick_count <= plane_count;
+          pick_slot <= slot_flags;
+        end
+      end
+    end
+
+    // Products of the picked pixels
+    plane_t     delta;
+    logic       delta_leave;
+    logic       delta_touch;
+    logic       delta_bank;
+    logic [3:0] delta_plane;
+    logic [5:0] delta_count;
+    logic       delta_valid;
+    logic [6:0] delta_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delta <= '0;
+        delta_leave <= 1'b0;
+        delta_touch <= 1'b0;
+        delta_bank <= 1'b0;
+        delta_plane <= '0;
+        delta_count <= '0;
+        delta_slot <= '0;
+        delta_valid <= 1'b0;
+      end else begin
+        delta_valid <= pick_valid;
+        if (pick_valid) begin
+          delta.sx <= 12'(pick_guide[0]) + 12'(pick_guide[1]);
+          delta.sxx <= 20'(16'(pick_guide[0]) * 16'(pick_guide[0])) + 20'(16'(pick_guide[1]) * 16'(pick_guide[1]));
+          delta.sy <= 14'(pick_raw[0]) + 14'(pick_raw[1]);
+          delta.sxy <= 22'(18'(pick_guide[0]) * 18'(pick_raw[0])) + 22'(18'(pick_guide[1]) * 18'(pick_raw[1]));
+          delta_leave <= pick_leave;
+          delta_touch <= pick_touch;
+          delta_bank <= pick_bank;
+          delta_plane <= pick_plane;
+          delta_count <= pick_count;
+          delta_slot <= pick_slot;
+        end
+      end
+    end
+
+    logic delta_out_valid;
+    logic delta_out_bank;
+    logic delta_enter_bank;
+    logic delta_init;
+    logic delta_row_start;
+    logic delta_frame_start;
+    logic delta_last;
+
+    assign {delta_out_valid, delta_out_bank, delta_enter_bank, delta_init, delta_row_start, delta_frame_start, delta_last} = delta_slot;
+
+    // Running sums of this lane's planes in both banks
+    plane_t sums [2][STEPS];
+    plane_t target;
+    plane_t shown;
+    plane_t updated;
+    logic [3:0] delta_index;
+
+    assign delta_index = 4'(delta_plane / 4'(LANES));
+    assign target = (delta_init && delta_bank == delta_enter_bank) ? '0 : sums[delta_bank][delta_index[2:0]];
+
+    always_comb begin
+      if (delta_leave) begin
+        updated.sx = target.sx - delta.sx;
+        updated.sxx = target.sxx - delta.sxx;
+        updated.sy = target.sy - delta.sy;
+        updated.sxy = target.sxy - delta.sxy;
+      end else begin
+        updated.sx = target.sx + delta.sx;
+        updated.sxx = target.sxx + delta.sxx;
+        updated.sy = target.sy + delta.sy;
+        updated.sxy = target.sxy + delta.sxy;
+      end
+      shown = (delta_touch && delta_bank == delta_out_bank) ? updated : sums[delta_out_bank][delta_index[2:0]];
+    end
+
+    logic [1:0][STEPS-1:0] sums_load;
+    logic [1:0][STEPS-1:0] sums_clk;
+
+    always_comb begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int index = 0; index < STEPS; index++) begin
+          sums_load[bank][index] = delta_valid && (delta_index == 4'(index))
+                                   && ((delta_touch && delta_bank == 1'(bank))
+                                       || (delta_init && delta_enter_bank == 1'(bank)));
+        end
+      end
+    end
+
+    clock_gate u_sums_gate [2*STEPS-1:0] (
+      .clk         (clk),
+      .enable      (sums_load),
+      .test_enable (scan_enable),
+      .gated_clk   (sums_clk)
+    );
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      for (genvar index = 0; index < STEPS; index++) begin : g_plane
+        always_ff @(posedge sums_clk[bank][index] or negedge rst_n) begin
+          if (!rst_n) begin
+            sums[bank][index] <= '0;
+          end else if (delta_touch && delta_bank == 1'(bank)) begin
+            sums[bank][index] <= updated;
+          end else begin
+            sums[bank][index] <= '0;
+          end
+        end
+      end
+    end
+
+    // Regression inputs
+    logic        issue_valid;
+    logic [6:0]  issue_tag;
+    logic [5:0]  issue_count;
+    plane_t      issue_sums;
+    logic [7:0]  issue_guide;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_valid <= 1'b0;
+        issue_tag <= '0;
+        issue_count <= '0;
+        issue_sums <= '0;
+        issue_guide <= '0;
+      end else begin
+        issue_valid <= delta_valid && delta_out_valid;
+        if (delta_valid && delta_out_valid) begin
+          issue_tag <= {delta_last, delta_frame_start, delta_row_start, delta_plane};
+          issue_count <= delta_count;
+          issue_sums <= shown;
+          issue_guide <= center_guides[delta_plane[3:2]];
+        end
+      end
+    end
+
+    assign lane_valid[lane] = issue_valid;
+    assign lane_tag[lane] = issue_tag;
+    assign lane_count[lane] = issue_count;
+    assign lane_sum_x[lane] = 15'(issue_sums.sx);
+    assign lane_sum_xx[lane] = 25'(issue_sums.sxx);
+    assign lane_sum_y[lane] = 15'(issue_sums.sy);
+    assign lane_sum_xy[lane] = 25'(issue_sums.sxy);
+    assign lane_x0[lane] = 10'(issue_guide);
+    assign lane_eps[lane] = eps_angle;
+    assign lane_fallback[lane] = {issue_guide, 2'b00};
+
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// Processing core unit testbench
+
+`timescale 1ns / 1ps
+
+module core_tb;
+
+  localparam int MAX_PIXELS = 1 << 20;
+  localparam int MAX_FRAMES = 32;
+  localparam int FIFO_DEPTH = 16;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid;
+  logic [11:0] in_data;
+  logic        in_ready;
+  logic [7:0]  angle_order;
+  logic [15:0] eps_color;
+  logic [15:0] eps_angle;
+  logic        out_valid;
+  logic [71:0] out_pixel;
+  logic        out_row_start;
+  logic        out_frame_start;
+  logic        frame_active;
+  logic        frame_done;
+  logic        frame_dropped;
+
+  isp_core u_dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_enable     (1'b0),
+    .in_valid        (in_valid),
+    .in_data         (in_data),
+    .in_ready        (in_ready),
+    .angle_order     (angle_order),
+    .eps_color       (eps_color),
+    .eps_angle       (eps_angle),
+    .out_valid       (out_valid),
+    .out_pixel       (out_pixel),
+    .out_row_start   (out_row_start),
+    .out_frame_start (out_frame_start),
+    .frame_active    (frame_active),
+    .frame_done      (frame_done),
+    .frame_dropped   (frame_dropped)
+  );
+
+  always #4.1665 clk = !clk;
+
+  // Case files: every frame of every case, played one after another
+  int          frames = 0;
+  int          frame_width [MAX_FRAMES];
+  int          frame_height [MAX_FRAMES];
+  int          frame_order [MAX_FRAMES];
+  int          frame_eps_color [MAX_FRAMES];
+  int          frame_eps_angle [MAX_FRAMES];
+  int          frame_first_raw [MAX_FRAMES];
+  int          frame_first_out [MAX_FRAMES];
+  logic [11:0] raw [MAX_PIXELS];
+  logic [71:0] expected [MAX_PIXELS];
+  int          raw_total = 0;
+  int          out_total = 0;
+  int          errors = 0;
+  logic [11:0] raw_part [MAX_PIXELS];
+  logic [71:0] out_part [MAX_PIXELS];
+
+  task automatic load_case(string name);
+    int          file;
+    int          width;
+    int          height;
+    int          count;
+    int          order;
+    int          color_eps;
+    int          angle_eps;
+    int          raw_count;
+    int          out_count;
+    int          index;
+    string       pattern;
+    file = $fopen({name, ".txt"}, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL: cannot open %s.txt", name);
+      $finish;
+    end
+    void'($fscanf(file, "width %d height %d frames %d angle_order %d eps_color %d eps_angle %d\n",
+                  width, height, count, order, color_eps, angle_eps));
+    void'($fscanf(file, "raw_pixels %d out_pixels %d\n", raw_count, out_count));
+    $readmemh({name, "_raw.hex"}, raw_part);
+    $readmemh({name, "_out.hex"}, out_part);
+    for (int frame = 0; frame < count; frame++) begin
+      void'($fscanf(file, "frame %d pattern %s angle_order %d eps_color %d eps_angle %d\n",
+                    index, pattern, order, color_eps, angle_eps));
+      frame_width[frames] = width;
+      frame_height[frames] = height;
+      frame_order[frames] = order;
+      frame_eps_color[frames] = color_eps;
+      frame_eps_angle[frames] = angle_eps;
+      frame_first_raw[frames] = raw_total + frame * width * height;
+      frame_first_out[frames] = out_total + frame * width * height;
+      frames++;
+    end
+    $fclose(file);
+    for (int pixel = 0; pixel < raw_count; pixel++) begin
+      raw[raw_total + pixel] = raw_part[pixel];
+    end
+    for (int pixel = 0; pixel < out_count; pixel++) begin
+      expected[out_total + pixel] = out_part[pixel];
+    end
+    raw_total += raw_count;
+    out_total += out_count;
+    $display("core_tb: loaded %s, %0d frames of %0d x %0d", name, count, width, height);
+  endtask
+
+  // Receive FIFO model
+  logic [11:0] fifo [FIFO_DEPTH];
+  int          fifo_count = 0;
+  int          fifo_read = 0;
+  int          fifo_write = 0;
+
+  assign in_valid = (fifo_count > 0);
+  assign in_data = fifo[fifo_read];
+
+  task automatic push(logic [11:0] entry);
+    if (fifo_count == FIFO_DEPTH) begin
+      $display("BENCH FAIL: receive FIFO overflow at %0t", $time);
+      errors++;
+    end else begin
+      fifo[fifo_write] = entry;
+      fifo_write = (fifo_write + 1) % FIFO_DEPTH;
+      fifo_count++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (in_ready) begin
+      if (fifo_count == 0) begin
+        $display("BENCH FAIL: pop from an empty FIFO at %0t", $time);
+        errors++;
+      end else begin
+        fifo_read = (fifo_read + 1) % FIFO_DEPTH;
+        fifo_count--;
+      end
+    end
+  end
+
+  // Sensor: one pixel per PCLK, PCLK given in MHz against the 120 MHz CLK
+  int pclk_mhz = 18;
+  int hblank = 1;
+  int vblank_lines = 7;
+  int cut_row = -1;
+  int cut_length = 0;
+  int long_row = -1;
+  int long_extra = 0;
+  int pclk_phase = 0;
+  int frames_sent = 0;
+
+  task automatic pclk_tick();
+    do begin
+      @(posedge clk);
+      pclk_phase += pclk_mhz;
+    end while (pclk_phase < 120);
+    pclk_phase -= 120;
+  endtask
+
+  task automatic send_frame(int frame);
+    int width;
+    int height;
+    int first;
+    int length;
+    width = frame_width[frame];
+    height = frame_height[frame];
+    first = frame_first_raw[frame];
+    for (int row = 0; row < height; row++) begin
+      length = width;
+      if (frame == 0 && row == cut_row) begin
+        length = cut_length;
+      end
+      if (frame == 0 && row == long_row) begin
+        length = width + long_extra;
+      end
+      for (int col = 0; col < length; col++) begin
+        logic [1:0] tag;
+        logic [9:0] value;
+        tag = (col != 0) ? 2'd0 : (row == 0) ? 2'd2 : 2'd1;
+        value = (col < width) ? raw[first + row * width + col][9:0] : 10'(col * 37);
+        pclk_tick();
+        push({tag, value});
+      end
+      pclk_tick();
+      push({2'd3, 10'd0});
+      if (row != height - 1) begin
+        repeat (hblank - 1) pclk_tick();
+      end
+    end
+    pclk_tick();
+    push({2'd3, 10'd1});
+    frames_sent++;
+  endtask
+
+  // Settings: the next frame's values until its first pixel is taken
+  int frames_started = 0;
+
+  always @(posedge clk) begin
+    if (in_ready && in_valid && in_data[11:10] == 2'd2) begin
+      frames_started <= frames_started + 1;
+    end
+  end
+
+  always_comb begin
+    if (frames_started < frames) begin
+      angle_order = 8'(frame_order[frames_started]);
+      eps_color = 16'(frame_eps_color[frames_started]);
+      eps_angle = 16'(frame_eps_angle[frames_started]);
+    end else begin
+      angle_order = 8'h1b;
+      eps_color = 16'd3;
+      eps_angle = 16'd900;
+    end
+  end
+
+  // Output checks
+  int  out_count = 0;
+  int  done_count = 0;
+  int  dropped_count = 0;
+  int  out_frame = 0;
+  int  last_out_time = -1;
+  int  cycle = 0;
+  real flush_cycles = 0.0;
+  int  flush_pixels = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && out_valid) begin
+      int frame_pixel;
+      int width;
+      int row;
+      int col;
+      while (out_frame < frames - 1 && out_count >= frame_first_out[out_frame + 1]) begin
+        out_frame++;
+      end
+      width = frame_width[out_frame];
+      frame_pixel = out_count - frame_first_out[out_frame];
+      row = frame_pixel / width;
+      col = frame_pixel % width;
+      if (out_count >= out_total) begin
+        $display("BENCH FAIL: extra output pixel at %0t", $time);
+        errors++;
+      end else if (out_pixel !== expected[out_count]) begin
+        if (errors < 20) begin
+          $display("BENCH FAIL: frame %0d pixel (%0d, %0d) got %018h expected %018h", out_frame, row, col,
+                   out_pixel, expected[out_count]);
+        end
+        errors++;
+      end
+      if (out_row_start !== (col == 0)) begin
+        $display("BENCH FAIL: row start %0b at (%0d, %0d)", out_row_start, row, col);
+        errors++;
+      end
+      if (out_frame_start !== (col == 0 && row == 0)) begin
+        $display("BENCH FAIL: frame start %0b at (%0d, %0d)", out_frame_start, row, col);
+        errors++;
+      end
+      if (last_out_time >= 0 && cycle - last_out_time < 6) begin
+        $display("BENCH FAIL: pixels %0d cycles apart at (%0d, %0d)", cycle - last_out_time, row, col);
+        errors++;
+      end
+      if (out_frame == frames - 1 && row >= frame_height[out_frame] - 6 && last_out_time >= 0
+          && !(row == frame_height[out_frame] - 6 && col == 0)) begin
+        flush_cycles += real'(cycle - last_out_time);
+        flush_pixels++;
+      end
+      last_out_time <= cycle;
+      out_count <= out_count + 1;
+    end
+    if (rst_n && frame_done) begin
+      done_count <= done_count + 1;
+    end
+    if (rst_n && frame_dropped) begin
+      dropped_count <= dropped_count + 1;
+    end
+  end
+
+  // Run
+  string case_name;
+  string second_case;
+  int    timeout_cycles;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "tests/cases/random_32x12";
+    end
+    load_case(case_name);
+    if ($value$plusargs("case2=%s", second_case)) begin
+      load_case(second_case);
+    end
+    void'($value$plusargs("pclk_mhz=%d", pclk_mhz));
+    void'($value$plusargs("hblank=%d", hblank));
+    void'($value$plusargs("vblank=%d", vblank_lines));
+    void'($value$plusargs("cut_row=%d", cut_row));
+    void'($value$plusargs("cut_length=%d", cut_length));
+    void'($value$plusargs("long_row=%d", long_row));
+    void'($value$plusargs("long_extra=%d", long_extra));
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    for (int frame = 0; frame < frames; frame++) begin
+      $display("core_tb: sending frame %0d at cycle %0d", frame, cycle);
+      send_frame(frame);
+      repeat (vblank_lines * (frame_width[frame] + hblank)) pclk_tick();
+    end
+  end
+
+  initial begin
+    timeout_cycles = 4000000;
+    void'($value$plusargs("timeout=%d", timeout_cycles));
+    forever begin
+      @(posedge clk);
+      if (out_count == out_total && frames_sent == frames && done_count == frames) begin
+        repeat (20) @(posedge clk);
+        $display("core_tb: %0d pixels, %0d frames done, %0d dropped", out_count, done_count, dropped_count);
+        if (flush_pixels > 0) begin
+          $display("FIGURE pixel_cycles %0.3f", flush_cycles / real'(flush_pixels));
+        end
+        if (dropped_count != 0) begin
+          $display("BENCH FAIL: %0d frames dropped", dropped_count);
+          errors++;
+        end
+        if (errors == 0) begin
+          $display("BENCH PASS");
+        end else begin
+          $display("BENCH FAIL: %0d errors", errors);
+        end
+        $finish;
+      end
+      if (cycle > timeout_cycles) begin
+        $display("BENCH FAIL: timeout with %0d of %0d pixels, %0d frames done", out_count, out_total, done_count);
+        $finish;
+      end
+    end
+  end
+
+endmodule
