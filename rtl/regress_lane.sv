@@ -58,6 +58,7 @@ module regress_lane
   assign eps_floor = (eps == 16'd0) ? 16'd1 : eps;
 
   // Stage 1: products of the sums, Sx Sy split by bytes of Sy
+  // The inputs feed these multipliers directly, so drive them from registers.
   logic               empty_s1;
   logic [5:0]         n_s1;
   logic [30:0]        nxx_s1;

@@ -159,24 +159,26 @@ def directed():
     return vectors
 
 
-def seed_sweep():
-    """Every d from 2^16 to 2^17 - 1 once.
+def seed_sweep(repeats):
+    """Every d from 2^16 to 2^17 - 1, repeats times.
 
     With n = 1, Sx = 800 and x0 near 0, u is about -800, so v is large and
     negative and Sy brings w back into range. A change of r by one unit then
-    moves the estimate in about half of the vectors.
+    moves the estimate in 40 to 80 percent of the vectors, and the repeats
+    with other slopes and offsets catch what one vector misses.
     """
     vectors = []
-    for d in range(1 << 16, 1 << 17):
-        eps = random.randrange(1, 256)
-        sum_x = 800
-        x0 = random.randrange(16)
-        slope = random.randrange(40000, 128000)
-        offset = -((slope * (sum_x - x0)) >> 12)
-        sum_y = min(top("sum_y"), random.randrange(1024) - offset)
-        numerator = (slope * d) >> 12
-        vectors.append(make(1, sum_x, d - eps + sum_x * sum_x, sum_y, numerator + sum_x * sum_y,
-                            x0, eps))
+    for _ in range(repeats):
+        for d in range(1 << 16, 1 << 17):
+            eps = random.randrange(1, 256)
+            sum_x = 800
+            x0 = random.randrange(16)
+            slope = random.randrange(100000, 131072)
+            offset = -((slope * (sum_x - x0)) >> 12)
+            sum_y = min(top("sum_y"), random.randrange(1024) - offset)
+            numerator = (slope * d) >> 12
+            vectors.append(make(1, sum_x, d - eps + sum_x * sum_x, sum_y, numerator + sum_x * sum_y,
+                                x0, eps))
     return vectors
 
 
@@ -240,15 +242,15 @@ def main():
     parser.add_argument("-o", "--output", default=os.path.join(ROOT, "build", "lane", "regress_vectors.hex"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=20000, help="vectors of each random kind")
-    parser.add_argument("--no-sweep", action="store_true", help="leave out the sweep of every d")
+    parser.add_argument("--sweeps", type=int, default=3, help="passes over every d")
     args = parser.parse_args()
     random.seed(args.seed)
 
     # Collect the vectors
     groups = [("directed", directed()), ("every L", every_leading_one(64)),
               ("realistic", realistic(args.random)), ("full range", full_range(args.random))]
-    if not args.no_sweep:
-        groups.append(("every d", seed_sweep()))
+    if args.sweeps:
+        groups.append(("every d", seed_sweep(args.sweeps)))
     vectors = []
     for name, group in groups:
         print(f"make_regress_vectors: {len(group)} {name} vectors")

@@ -8,7 +8,7 @@ module regress_lane_tb;
 
   localparam int TAG_WIDTH = 8;
   localparam int FIELDS = 9;
-  localparam int MAX_VECTORS = 1 << 17;
+  localparam int MAX_VECTORS = 1 << 18;
   localparam int SLOTS = 64;
 
   logic                 clk = 1'b0;
