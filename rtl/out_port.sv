@@ -245,9 +245,10 @@ module out_port (
 
   // Update pattern: a change seen at a CLK edge was made at the edge before, and
   // the CLK40 toggle is first seen changed at the second rising edge of its period.
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(rise_bank) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
-  assert property (@(negedge clk) disable iff (!rst_n) $changed(fall_bank) |-> $past(oclk_rise_q, 1) != $past(oclk_rise_q, 2));
-  assert property (@(negedge clk) disable iff (!rst_n) $changed(oclk_fall_q) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
+  // Scan mode opens every gate, so the checks rest there.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(rise_bank) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
+  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(fall_bank) |-> $past(oclk_rise_q, 1) != $past(oclk_rise_q, 2));
+  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(oclk_fall_q) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
 
   // The pipeline sends at most one pixel per six cycles, so the buffer never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid & core_live & ~accept));

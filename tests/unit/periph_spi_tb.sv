@@ -16,6 +16,7 @@ module periph_spi_tb;
   logic        cs_n = 1'b1;
   logic        mosi = 1'b0;
   logic        pclk = 1'b0;
+  logic        test_mode = 1'b0;
   wire         miso;
   wire         oclk;
   wire         ovalid;
@@ -33,7 +34,7 @@ module periph_spi_tb;
     .OQ        (oq),
     .REFCLK    (refclk),
     .RST_N     (rst_n),
-    .TEST_MODE (1'b0),
+    .TEST_MODE (test_mode),
     .SCAN_EN   (1'b0),
     .SCLK      (sclk),
     .CS_N      (cs_n),
@@ -97,6 +98,10 @@ module periph_spi_tb;
       fail($sformatf("%s reads %h, expected %h", name, data, expected));
     end
   endtask
+
+  function automatic logic OQ_all_zero();
+    return oq == '0 && oclk == 1'b0 && ovalid == 1'b0 && osync == 1'b0;
+  endfunction
 
   task automatic chip_reset();
     cs_n = 1'b1;
@@ -242,17 +247,27 @@ module periph_spi_tb;
 
     // Counts from pulses of the pipeline
     $display("== COUNTS");
+    expect_register(7'h07, 16'h0000, "COUNTS before any frame");
+    // Force each pulse for one rising edge, then force it low for one more
+    // edge so that the register behind it is rewritten before the release.
     repeat (3) begin
-      @(posedge dut.u_core.clk);
+      @(negedge dut.u_core.clk);
       force dut.u_core.frame_done = 1'b1;
-      @(posedge dut.u_core.clk);
+      @(negedge dut.u_core.clk);
+      force dut.u_core.frame_done = 1'b0;
+      @(negedge dut.u_core.clk);
       release dut.u_core.frame_done;
     end
-    @(posedge dut.u_core.clk);
+    @(negedge dut.u_core.clk);
     force dut.u_core.frame_dropped = 1'b1;
-    @(posedge dut.u_core.clk);
+    @(negedge dut.u_core.clk);
+    force dut.u_core.frame_dropped = 1'b0;
+    @(negedge dut.u_core.clk);
     release dut.u_core.frame_dropped;
     #(200.0);
+    if (dut.u_core.u_regs.u_sent_count.count !== 8'd3 || dut.u_core.u_regs.u_dropped_count.count !== 4'd1) begin
+      fail($sformatf("counters hold %0d and %0d", dut.u_core.u_regs.u_sent_count.count, dut.u_core.u_regs.u_dropped_count.count));
+    end
     expect_register(7'h07, 16'h0103, "COUNTS after three frames and one drop");
     write_register(7'h01, 16'h0001);
     write_register(7'h01, 16'h0000);
@@ -263,6 +278,29 @@ module periph_spi_tb;
     chip_reset();
     expect_register(7'h03, 16'h0040, "EPS_COLOR after RST_N");
     expect_register(7'h07, 16'h0000, "COUNTS after RST_N");
+
+    // Scan mode: every root on REFCLK, resets from RST_N, quiet east pins
+    $display("== scan mode");
+    test_mode = 1'b1;
+    repeat (8) begin
+      #(7.0);
+      if (dut.u_core.clk !== refclk || dut.u_core.clk40 !== refclk || dut.u_core.pclk_root !== refclk
+          || dut.u_core.sclk_root !== refclk) begin
+        fail("clock roots do not follow REFCLK");
+      end
+      if (OQ_all_zero() !== 1'b1) begin
+        fail("east pins not quiet in scan mode");
+      end
+    end
+    rst_n = 1'b0;
+    #(1.0);
+    if (dut.u_core.clk_core_rst_n !== 1'b0 || dut.u_core.clk40_rst_n !== 1'b0 || dut.u_core.pclk_fifo_rst_n !== 1'b0
+        || dut.u_core.sclk_frame_rst_n !== 1'b0) begin
+      fail("resets do not follow RST_N at once in scan mode");
+    end
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    #(1000.0);
 
     if (errors == 0) begin
       $display("PASS periph_spi");
