@@ -108,8 +108,9 @@ module regress_lane_tb;
     due_valid[slot] = 1'b0;
   endtask
 
-  // Drive one vector, or an idle cycle when index is negative
-  task automatic drive(int index);
+  // Drive one vector, or an idle cycle when index is negative; a vector
+  // driven with expected = 0 must produce no result
+  task automatic drive(int index, bit expected = 1'b1);
     int slot;
     slot = (cycle + REGRESS_LATENCY) % SLOTS;
     if (index < 0) begin
@@ -134,7 +135,7 @@ module regress_lane_tb;
       x0 = field(index, 5)[9:0];
       eps = field(index, 6)[15:0];
       fallback = field(index, 7)[9:0];
-      due_valid[slot] = 1'b1;
+      due_valid[slot] = expected;
       due_tag[slot] = TAG_WIDTH'(index);
       due_estimate[slot] = field(index, 8)[9:0];
       due_index[slot] = index;
@@ -166,8 +167,9 @@ module regress_lane_tb;
     end
   endtask
 
-  // Assert reset between clock edges with results in flight, then take a
-  // vector in the first cycle after the release
+  // Assert reset between clock edges with results in flight, offer vectors
+  // that must be refused during reset, then take one in the first cycle
+  // after the release
   task automatic reset_in_traffic(int first);
     run_vectors(first, first + REGRESS_LATENCY / 2, 0);
     #(period_ns / 4.0);
@@ -178,14 +180,17 @@ module regress_lane_tb;
       $display("regress_lane_tb: reset did not clear the outputs at once");
     end
     clear_scoreboard();
-    repeat (3) begin
+    for (int index = first; index < first + 3; index++) begin
       @(negedge clk);
       check_outputs();
-      drive(-1);
+      drive(index, 1'b0);
     end
+    @(negedge clk);
+    check_outputs();
+    drive(first + REGRESS_LATENCY);
     #(period_ns / 4.0);
     rst_n = 1'b1;
-    run_vectors(first + REGRESS_LATENCY, first + 3 * REGRESS_LATENCY, 0);
+    run_vectors(first + REGRESS_LATENCY + 1, first + 3 * REGRESS_LATENCY, 0);
     drain();
   endtask
 
