@@ -220,61 +220,60 @@ module angle_sums
       endcase
     end
 
-    logic [7:0] first_guide;
-    logic [9:0] first_raw;
-    logic       first_ok;
-    logic [7:0] second_guide;
-    logic [9:0] second_raw;
-    logic       second_ok;
+    // Up to two pixels of the plane in each column, rows i and i+4 of one row type
+    typedef struct packed {
+      logic [7:0] first_guide;
+      logic [9:0] first_raw;
+      logic [7:0] second_guide;
+      logic [9:0] second_raw;
+    } pair_t;
 
-    always_comb begin
-      first_guide = '0;
-      first_raw = '0;
-      first_ok = 1'b0;
-      second_guide = '0;
-      second_raw = '0;
-      second_ok = 1'b0;
-      if (enter_match) begin
-        first_guide = enter_guide[3'(enter_first)];
-        first_raw = enter_raw[3'(enter_first)];
-        first_ok = enter_exists[3'(enter_first)];
-        second_guide = enter_guide[4];
-        second_raw = enter_raw[4];
-        second_ok = (enter_first == 2'd0) && enter_exists[4];
-      end else if (leave_match) begin
-        first_guide = leave_guide[3'(leave_first)];
-        first_raw = leave_raw[3'(leave_first)];
-        first_ok = leave_exists[3'(leave_first)];
-        second_guide = leave_guide[4];
-        second_raw = leave_raw[4];
-        second_ok = (leave_first == 2'd0) && leave_exists[4];
+    function automatic pair_t pair_of(logic match, logic [1:0] first, logic [4:0][7:0] guides,
+                                      logic [4:0][9:0] raws, logic [4:0] exists);
+      pair_t result;
+      result = '0;
+      if (match && exists[3'(first)]) begin
+        result.first_guide = guides[3'(first)];
+        result.first_raw = raws[3'(first)];
       end
-    end
+      if (match && first == 2'd0 && exists[4]) begin
+        result.second_guide = guides[4];
+        result.second_raw = raws[4];
+      end
+      return result;
+    endfunction
 
-    logic [7:0] pick_guide [2];
-    logic [9:0] pick_raw [2];
-    logic       pick_leave;
-    logic       pick_touch;
-    logic       pick_bank;
-    logic [3:0] pick_plane;
-    logic [5:0] pick_count;
-    logic       pick_valid;
-    logic [6:0] pick_slot;
+    function automatic plane_t terms_of(pair_t pair);
+      plane_t result;
+      result.sx = 12'(pair.first_guide) + 12'(pair.second_guide);
+      result.sxx = 20'(16'(pair.first_guide) * 16'(pair.first_guide))
+                   + 20'(16'(pair.second_guide) * 16'(pair.second_guide));
+      result.sy = 14'(pair.first_raw) + 14'(pair.second_raw);
+      result.sxy = 22'(18'(pair.first_guide) * 18'(pair.first_raw))
+                   + 22'(18'(pair.second_guide) * 18'(pair.second_raw));
+      return result;
+    endfunction
 
     // Slot flags travel with the plane: output valid, banks, first column, row and frame marks
     logic [6:0] slot_flags;
 
     assign slot_flags = {out_valid, out_bank, enter_bank, enter_init, row_start, frame_start, frame_last};
 
+    pair_t      pick_enter;
+    pair_t      pick_leave;
+    logic       pick_enter_touch;
+    logic       pick_leave_touch;
+    logic [3:0] pick_plane;
+    logic [5:0] pick_count;
+    logic       pick_valid;
+    logic [6:0] pick_slot;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pick_guide[0] <= '0;
-        pick_guide[1] <= '0;
-        pick_raw[0] <= '0;
-        pick_raw[1] <= '0;
-        pick_leave <= 1'b0;
-        pick_touch <= 1'b0;
-        pick_bank <= 1'b0;
+        pick_enter <= '0;
+        pick_leave <= '0;
+        pick_enter_touch <= 1'b0;
+        pick_leave_touch <= 1'b0;
         pick_plane <= '0;
         pick_count <= '0;
         pick_slot <= '0;
@@ -282,13 +281,10 @@ module angle_sums
       end else begin
         pick_valid <= stepping;
         if (stepping) begin
-          pick_guide[0] <= first_ok ? first_guide : 8'd0;
-          pick_raw[0] <= first_ok ? first_raw : 10'd0;
-          pick_guide[1] <= second_ok ? second_guide : 8'd0;
-          pick_raw[1] <= second_ok ? second_raw : 10'd0;
-          pick_leave <= !enter_match;
-          pick_touch <= enter_match || leave_match;
-          pick_bank <= enter_match ? enter_bank : out_bank;
+          pick_enter <= pair_of(enter_match, enter_first, enter_guide, enter_raw, enter_exists);
+          pick_leave <= pair_of(leave_match, leave_first, leave_guide, leave_raw, leave_exists);
+          pick_enter_touch <= enter_match;
+          pick_leave_touch <= leave_match;
           pick_plane <= plane;
           pick_count <= plane_count;
           pick_slot <= slot_flags;
@@ -296,11 +292,13 @@ module angle_sums
       end
     end
 
-    // Products of the picked pixels
-    plane_t     delta;
-    logic       delta_leave;
-    logic       delta_touch;
-    logic       delta_bank;
+    // Products of the picked pixels, entering and leaving apart. They touch
+    // the same plane only in the row overlap of an odd width, where the
+    // entering column belongs to the next row's bank.
+    plane_t     enter_delta;
+    plane_t     leave_delta;
+    logic       delta_enter_touch;
+    logic       delta_leave_touch;
     logic [3:0] delta_plane;
     logic [5:0] delta_count;
     logic       delta_valid;
@@ -308,10 +306,10 @@ module angle_sums
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        delta <= '0;
-        delta_leave <= 1'b0;
-        delta_touch <= 1'b0;
-        delta_bank <= 1'b0;
+        enter_delta <= '0;
+        leave_delta <= '0;
+        delta_enter_touch <= 1'b0;
+        delta_leave_touch <= 1'b0;
         delta_plane <= '0;
         delta_count <= '0;
         delta_slot <= '0;
@@ -319,13 +317,10 @@ module angle_sums
       end else begin
         delta_valid <= pick_valid;
         if (pick_valid) begin
-          delta.sx <= 12'(pick_guide[0]) + 12'(pick_guide[1]);
-          delta.sxx <= 20'(16'(pick_guide[0]) * 16'(pick_guide[0])) + 20'(16'(pick_guide[1]) * 16'(pick_guide[1]));
-          delta.sy <= 14'(pick_raw[0]) + 14'(pick_raw[1]);
-          delta.sxy <= 22'(18'(pick_guide[0]) * 18'(pick_raw[0])) + 22'(18'(pick_guide[1]) * 18'(pick_raw[1]));
-          delta_leave <= pick_leave;
-          delta_touch <= pick_touch;
-          delta_bank <= pick_bank;
+          enter_delta <= terms_of(pick_enter);
+          leave_delta <= terms_of(pick_leave);
+          delta_enter_touch <= pick_enter_touch;
+          delta_leave_touch <= pick_leave_touch;
           delta_plane <= pick_plane;
           delta_count <= pick_count;
           delta_slot <= pick_slot;
@@ -340,32 +335,39 @@ module angle_sums
     logic delta_row_start;
     logic delta_frame_start;
     logic delta_last;
+    logic delta_same;
 
     assign {delta_out_valid, delta_out_bank, delta_enter_bank, delta_init, delta_row_start, delta_frame_start, delta_last} = delta_slot;
+    assign delta_same = (delta_out_bank == delta_enter_bank);
 
-    // Running sums of this lane's planes in both banks
+    // Running sums of this lane's planes in both banks: the output bank loses
+    // the leaving column, and the entering column goes to its own row's bank.
     plane_t sums [2][STEPS];
-    plane_t target;
-    plane_t shown;
-    plane_t updated;
+    plane_t out_base;
+    plane_t enter_base;
+    plane_t out_sums;
+    plane_t enter_sums;
     logic [3:0] delta_index;
 
     assign delta_index = 4'(delta_plane / 4'(LANES));
-    assign target = (delta_init && delta_bank == delta_enter_bank) ? '0 : sums[delta_bank][delta_index[2:0]];
+    assign out_base = sums[delta_out_bank][delta_index];
+    assign enter_base = delta_init ? '0 : sums[delta_enter_bank][delta_index];
 
     always_comb begin
-      if (delta_leave) begin
-        updated.sx = target.sx - delta.sx;
-        updated.sxx = target.sxx - delta.sxx;
-        updated.sy = target.sy - delta.sy;
-        updated.sxy = target.sxy - delta.sxy;
-      end else begin
-        updated.sx = target.sx + delta.sx;
-        updated.sxx = target.sxx + delta.sxx;
-        updated.sy = target.sy + delta.sy;
-        updated.sxy = target.sxy + delta.sxy;
+      out_sums.sx = out_base.sx - leave_delta.sx;
+      out_sums.sxx = out_base.sxx - leave_delta.sxx;
+      out_sums.sy = out_base.sy - leave_delta.sy;
+      out_sums.sxy = out_base.sxy - leave_delta.sxy;
+      if (delta_same) begin
+        out_sums.sx = out_sums.sx + enter_delta.sx;
+        out_sums.sxx = out_sums.sxx + enter_delta.sxx;
+        out_sums.sy = out_sums.sy + enter_delta.sy;
+        out_sums.sxy = out_sums.sxy + enter_delta.sxy;
       end
-      shown = (delta_touch && delta_bank == delta_out_bank) ? updated : sums[delta_out_bank][delta_index[2:0]];
+      enter_sums.sx = enter_base.sx + enter_delta.sx;
+      enter_sums.sxx = enter_base.sxx + enter_delta.sxx;
+      enter_sums.sy = enter_base.sy + enter_delta.sy;
+      enter_sums.sxy = enter_base.sxy + enter_delta.sxy;
     end
 
     logic [1:0][STEPS-1:0] sums_load;
@@ -375,8 +377,8 @@ module angle_sums
       for (int bank = 0; bank < 2; bank++) begin
         for (int index = 0; index < STEPS; index++) begin
           sums_load[bank][index] = delta_valid && (delta_index == 4'(index))
-                                   && ((delta_touch && delta_bank == 1'(bank))
-                                       || (delta_init && delta_enter_bank == 1'(bank)));
+                                   && (((delta_out_bank == 1'(bank)) && (delta_leave_touch || (delta_same && delta_enter_touch)))
+                                       || ((delta_enter_bank == 1'(bank)) && !delta_same && (delta_enter_touch || delta_init)));
         end
       end
     end
@@ -393,10 +395,10 @@ module angle_sums
         always_ff @(posedge sums_clk[bank][index] or negedge rst_n) begin
           if (!rst_n) begin
             sums[bank][index] <= '0;
-          end else if (delta_touch && delta_bank == 1'(bank)) begin
-            sums[bank][index] <= updated;
+          end else if (delta_out_bank == 1'(bank)) begin
+            sums[bank][index] <= out_sums;
           end else begin
-            sums[bank][index] <= '0;
+            sums[bank][index] <= enter_sums;
           end
         end
       end
@@ -421,7 +423,7 @@ module angle_sums
         if (delta_valid && delta_out_valid) begin
           issue_tag <= {delta_last, delta_frame_start, delta_row_start, delta_plane};
           issue_count <= delta_count;
-          issue_sums <= shown;
+          issue_sums <= out_sums;
           issue_guide <= center_guides[delta_plane[3:2]];
         end
       end

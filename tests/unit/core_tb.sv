@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module core_tb;
+module core_tb #(
+  parameter int ANGLE_LANES = 2
+);
 
   localparam int MAX_PIXELS = 1 << 20;
   localparam int MAX_FRAMES = 32;
@@ -24,7 +26,9 @@ module core_tb;
   logic        frame_done;
   logic        frame_dropped;
 
-  isp_core u_dut (
+  isp_core #(
+    .ANGLE_LANES (ANGLE_LANES)
+  ) u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_enable     (1'b0),
@@ -109,6 +113,7 @@ module core_tb;
   endtask
 
   // Receive FIFO model
+  int          frames_started = 0;
   logic [11:0] fifo [FIFO_DEPTH];
   int          fifo_count = 0;
   int          fifo_read = 0;
@@ -134,6 +139,9 @@ module core_tb;
         $display("BENCH FAIL: pop from an empty FIFO at %0t", $time);
         errors++;
       end else begin
+        if (fifo[fifo_read][11:10] == 2'd2) begin
+          frames_started <= frames_started + 1;
+        end
         fifo_read = (fifo_read + 1) % FIFO_DEPTH;
         fifo_count--;
       end
@@ -195,13 +203,6 @@ module core_tb;
   endtask
 
   // Settings: the next frame's values until its first pixel is taken
-  int frames_started = 0;
-
-  always @(posedge clk) begin
-    if (in_ready && in_valid && in_data[11:10] == 2'd2) begin
-      frames_started <= frames_started + 1;
-    end
-  end
 
   always_comb begin
     if (frames_started < frames) begin
@@ -260,7 +261,7 @@ module core_tb;
         $display("BENCH FAIL: frame start %0b at (%0d, %0d)", out_frame_start, row, col);
         errors++;
       end
-      if (last_out_time >= 0 && cycle - last_out_time < 6) begin
+      if (last_out_time >= 0 && cycle - last_out_time < ((ANGLE_LANES == 1) ? 12 : 6)) begin
         $display("BENCH FAIL: pixels %0d cycles apart at (%0d, %0d)", cycle - last_out_time, row, col);
         errors++;
       end
@@ -290,8 +291,10 @@ module core_tb;
       case_name = "tests/cases/random_32x12";
     end
     load_case(case_name);
-    if ($value$plusargs("case2=%s", second_case)) begin
-      load_case(second_case);
+    for (int index = 1; index < 10; index++) begin
+      if ($value$plusargs($sformatf("case%0d=%%s", index), second_case)) begin
+        load_case(second_case);
+      end
     end
     void'($value$plusargs("pclk_mhz=%d", pclk_mhz));
     void'($value$plusargs("hblank=%d", hblank));
