@@ -20,6 +20,7 @@ module out_port (
   output logic        phase_mismatch
 );
 
+  logic        phase_toggle;
   logic        oclk_rise_q;
   logic        oclk_fall_q;
   logic        toggle_sample;
@@ -52,11 +53,21 @@ module out_port (
   logic        head_row;
   logic        head_frame;
 
-  // OCLK rising edges come from CLK40
+  // Phase toggle on CLK40
+  always_ff @(posedge clk40 or negedge clk40_rst_n) begin
+    if (!clk40_rst_n) begin
+      phase_toggle <= 1'b0;
+    end else begin
+      phase_toggle <= ~phase_toggle;
+    end
+  end
+
+  // OCLK rising edges come from CLK40. The flop waits for the sequencer, so
+  // that OCLK starts with a whole period after every reset.
   always_ff @(posedge clk40 or negedge clk40_rst_n) begin
     if (!clk40_rst_n) begin
       oclk_rise_q <= 1'b0;
-    end else begin
+    end else if (aligned) begin
       oclk_rise_q <= ~oclk_rise_q;
     end
   end
@@ -70,7 +81,7 @@ module out_port (
       toggle_prev <= 1'b0;
       primed <= '0;
     end else begin
-      toggle_sample <= oclk_rise_q;
+      toggle_sample <= phase_toggle;
       toggle_prev <= toggle_sample;
       primed <= {primed[0], 1'b1};
     end
@@ -246,9 +257,10 @@ module out_port (
   // Update pattern: a change seen at a CLK edge was made at the edge before, and
   // the CLK40 toggle is first seen changed at the second rising edge of its period.
   // Scan mode opens every gate, so the checks rest there.
-  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(rise_bank) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
-  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(fall_bank) |-> $past(oclk_rise_q, 1) != $past(oclk_rise_q, 2));
-  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(oclk_fall_q) |-> $past(oclk_rise_q, 2) != $past(oclk_rise_q, 3));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(rise_bank) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
+  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(fall_bank) |-> $past(phase_toggle, 1) != $past(phase_toggle, 2));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(oclk_rise_q) |-> $changed(phase_toggle));
+  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(oclk_fall_q) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
 
   // The pipeline sends at most one pixel per six cycles, so the buffer never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid & core_live & ~accept));

@@ -131,6 +131,36 @@ module periph_out_tb;
     end
   end
 
+  // From each release on, OCLK starts with a rising edge and keeps 12.5 ns half periods
+  bit oclk_watch = 1'b0;
+  int oclk_edges = 0;
+  realtime oclk_last = 0.0;
+
+  always @(posedge clk_port_rst_n) begin
+    if (oclk !== 1'b0) begin
+      fail("OCLK high at release");
+    end
+    oclk_watch = 1'b1;
+    oclk_edges = 0;
+  end
+
+  always @(negedge clk_port_rst_n) begin
+    oclk_watch = 1'b0;
+  end
+
+  always @(oclk) begin
+    if (oclk_watch) begin
+      if (oclk_edges == 0 && !oclk) begin
+        fail("OCLK starts with a falling edge");
+      end
+      if (oclk_edges > 0 && ($realtime - oclk_last < 12.49 || $realtime - oclk_last > 12.51)) begin
+        fail($sformatf("OCLK half period %0.3f ns after release", $realtime - oclk_last));
+      end
+      oclk_edges++;
+      oclk_last = $realtime;
+    end
+  end
+
   // Every data change must come 4.17 ns after an OCLK edge
   always @(oclk) begin
     if (checking && oclk) begin
