@@ -1,0 +1,232 @@
+Pads and board timing
+=====================
+
+Baotou-ISP has a full ring of 62 pads from the kit's 3.3 V I/O library, on a die that is taller than wide. The sensor port enters on the west edge, the output port leaves on the east edge, the SPI port sits on the north edge, and the reference clock, reset, test pins and the PLL's analog supply sit on the south edge. This page gives the pad order and the timing that the board must meet at each port, as the constraints time the chip. The pins, registers and data formats are in the interface page, and package and supply notes in the integration page.
+
+Pad list
+--------
+
+The pad ring script of the floorplan (``flow/pads.tcl``) places the pads in the order below and spreads each edge's pads evenly between its corners. The exceptions are REFCLK, VDDA and VSSA on the south edge: VDDA and VSSA sit directly under the PLL's VDDA and VSSA pins near the east end of the edge, and REFCLK sits just west of them. Positions count from the south end on the west and east edges, and from the west end on the north and south edges.
+
+Every signal input uses ``sg13g2_IOPadIn``. The east outputs use ``sg13g2_IOPadOut30mA`` because of the 8 pF board load, and MISO uses ``sg13g2_IOPadOut16mA``.
+
+West edge
+~~~~~~~~~
+
+=== ================= =================== ============================================
+#   Instance          Cell                Function
+=== ================= =================== ============================================
+1   u_pad_IOVDD_W     sg13g2_IOPadIOVdd   I/O supply, 3.3 V
+2   u_pad_D_0         sg13g2_IOPadIn      D[0], scan input of chain 0
+3   u_pad_D_1         sg13g2_IOPadIn      D[1], scan input of chain 1
+4   u_pad_D_2         sg13g2_IOPadIn      D[2], scan input of chain 2
+5   u_pad_D_3         sg13g2_IOPadIn      D[3], scan input of chain 3
+6   u_pad_D_4         sg13g2_IOPadIn      D[4], scan input of chain 4
+7   u_pad_LV          sg13g2_IOPadIn      LV, line valid
+8   u_pad_VDD_W       sg13g2_IOPadVdd     core supply, 1.2 V
+9   u_pad_PCLK        sg13g2_IOPadIn      PCLK, sensor pixel clock
+10  u_pad_VSS_W       sg13g2_IOPadVss     core ground
+11  u_pad_FV          sg13g2_IOPadIn      FV, frame valid
+12  u_pad_D_5         sg13g2_IOPadIn      D[5], scan input of chain 5
+13  u_pad_D_6         sg13g2_IOPadIn      D[6], scan input of chain 6
+14  u_pad_D_7         sg13g2_IOPadIn      D[7], scan input of chain 7
+15  u_pad_D_8         sg13g2_IOPadIn      D[8], scan input of chain 8
+16  u_pad_D_9         sg13g2_IOPadIn      D[9], scan input of chain 9
+17  u_pad_IOVSS_W     sg13g2_IOPadIOVss   I/O ground
+=== ================= =================== ============================================
+
+East edge
+~~~~~~~~~
+
+=== ================= ===================== ============================================
+#   Instance          Cell                  Function
+=== ================= ===================== ============================================
+1   u_pad_OQ_0        sg13g2_IOPadOut30mA   OQ[0], scan output of chain 0
+2   u_pad_OQ_1        sg13g2_IOPadOut30mA   OQ[1], scan output of chain 1
+3   u_pad_OQ_2        sg13g2_IOPadOut30mA   OQ[2], scan output of chain 2
+4   u_pad_OQ_3        sg13g2_IOPadOut30mA   OQ[3], scan output of chain 3
+5   u_pad_IOVDD_E0    sg13g2_IOPadIOVdd     I/O supply, 3.3 V
+6   u_pad_IOVSS_E0    sg13g2_IOPadIOVss     I/O ground
+7   u_pad_OQ_4        sg13g2_IOPadOut30mA   OQ[4], scan output of chain 4
+8   u_pad_OQ_5        sg13g2_IOPadOut30mA   OQ[5], scan output of chain 5
+9   u_pad_OQ_6        sg13g2_IOPadOut30mA   OQ[6], scan output of chain 6
+10  u_pad_OQ_7        sg13g2_IOPadOut30mA   OQ[7], scan output of chain 7
+11  u_pad_OQ_8        sg13g2_IOPadOut30mA   OQ[8], scan output of chain 8
+12  u_pad_OVALID      sg13g2_IOPadOut30mA   OVALID
+13  u_pad_OCLK        sg13g2_IOPadOut30mA   OCLK, output clock
+14  u_pad_OSYNC       sg13g2_IOPadOut30mA   OSYNC
+15  u_pad_OQ_9        sg13g2_IOPadOut30mA   OQ[9], scan output of chain 9
+16  u_pad_OQ_10       sg13g2_IOPadOut30mA   OQ[10]
+17  u_pad_OQ_11       sg13g2_IOPadOut30mA   OQ[11]
+18  u_pad_OQ_12       sg13g2_IOPadOut30mA   OQ[12]
+19  u_pad_OQ_13       sg13g2_IOPadOut30mA   OQ[13]
+20  u_pad_IOVDD_E1    sg13g2_IOPadIOVdd     I/O supply, 3.3 V
+21  u_pad_IOVSS_E1    sg13g2_IOPadIOVss     I/O ground
+22  u_pad_OQ_14       sg13g2_IOPadOut30mA   OQ[14]
+23  u_pad_OQ_15       sg13g2_IOPadOut30mA   OQ[15]
+24  u_pad_OQ_16       sg13g2_IOPadOut30mA   OQ[16]
+25  u_pad_OQ_17       sg13g2_IOPadOut30mA   OQ[17]
+=== ================= ===================== ============================================
+
+North edge
+~~~~~~~~~~
+
+=== ================= ===================== ============================================
+#   Instance          Cell                  Function
+=== ================= ===================== ============================================
+1   u_pad_VDD_N0      sg13g2_IOPadVdd       core supply, 1.2 V
+2   u_pad_VSS_N0      sg13g2_IOPadVss       core ground
+3   u_pad_IOVDD_N     sg13g2_IOPadIOVdd     I/O supply, 3.3 V
+4   u_pad_SCLK        sg13g2_IOPadIn        SCLK, SPI clock
+5   u_pad_CS_N        sg13g2_IOPadIn        CS_N, SPI chip select
+6   u_pad_MOSI        sg13g2_IOPadIn        MOSI, SPI data in
+7   u_pad_MISO        sg13g2_IOPadOut16mA   MISO, SPI data out
+8   u_pad_IOVSS_N     sg13g2_IOPadIOVss     I/O ground
+9   u_pad_VDD_N1      sg13g2_IOPadVdd       core supply, 1.2 V
+10  u_pad_VSS_N1      sg13g2_IOPadVss       core ground
+=== ================= ===================== ============================================
+
+South edge
+~~~~~~~~~~
+
+=== ================= ===================== ============================================
+#   Instance          Cell                  Function
+=== ================= ===================== ============================================
+1   u_pad_IOVDD_S     sg13g2_IOPadIOVdd     I/O supply, 3.3 V
+2   u_pad_RST_N       sg13g2_IOPadIn        RST_N, chip reset
+3   u_pad_TEST_MODE   sg13g2_IOPadIn        TEST_MODE
+4   u_pad_VDD_S       sg13g2_IOPadVdd       core supply, 1.2 V
+5   u_pad_VSS_S       sg13g2_IOPadVss       core ground
+6   u_pad_SCAN_EN     sg13g2_IOPadIn        SCAN_EN
+7   u_pad_IOVSS_S     sg13g2_IOPadIOVss     I/O ground
+8   u_pad_REFCLK      sg13g2_IOPadIn        REFCLK, 20 MHz PLL reference
+9   u_pad_VDDA        sg13g2_IOPadAnalog    VDDA, PLL supply
+10  u_pad_VSSA        sg13g2_IOPadAnalog    VSSA, PLL ground
+=== ================= ===================== ============================================
+
+Board conditions
+----------------
+
+All port timing below is at the pins of the die, in the functional mode, and holds at the slow and the fast corner with 5% on-chip variation. The constraints (``constraints/func.sdc``) assume these board conditions:
+
+============================================ ==================== =========================================
+Condition                                    Value                Ports
+============================================ ==================== =========================================
+Load                                         8 pF                 OQ[17:0], OVALID, OSYNC, OCLK
+Load                                         10 pF                MISO
+Transition of the driving edge at the pin    1 ns                 every input
+============================================ ==================== =========================================
+
+The 8 pF load is above the output pad's own capacitance limit (2.63 pF at the slow corner) but inside its delay tables, which reach 30 pF. The sign-off configuration lists these pads' outside pins as board-loaded, and holds them to the tables' range. The same holds for MISO at 10 pF against its pad's 2.10 pF and tables up to 15 pF. A load above these values, or a slower input edge, lengthens the pad's delay and must be timed again.
+
+At the slow corner the output pad into 8 pF has a delay of 3.90 ns rising and 3.73 ns falling, and a transition of 2.1 ns rising and 2.3 ns falling at the pin. These figures are read from the kit's slow-corner Liberty table of ``sg13g2_IOPadOut30mA`` at 0.1 ns input transition.
+
+Sensor port
+-----------
+
+The chip samples LV, FV and D[9:0] on the rising edge of PCLK. The sensor must change them no earlier than 2 ns and no later than 25 ns after a rising edge of PCLK, at the pins, with PCLK at up to 18 MHz.
+
+====== ========== =================== ===================
+Port   Reference  Input delay, min    Input delay, max
+====== ========== =================== ===================
+LV     PCLK rise  2.0 ns              25.0 ns
+FV     PCLK rise  2.0 ns              25.0 ns
+D[9:0] PCLK rise  2.0 ns              25.0 ns
+====== ========== =================== ===================
+
+Output port
+-----------
+
+OCLK is a forwarded clock of 40 MHz. OQ[17:0], OVALID and OSYNC are valid from 5.5 ns before to 1.5 ns after each rising and each falling edge of OCLK, at the pins. Capture each half-word on the OCLK edge that the interface page gives for it.
+
+====================== ========== ==================== ====================
+Port                   Reference  Output delay, min    Output delay, max
+====================== ========== ==================== ====================
+OQ[17:0], OVALID,      OCLK rise  -1.5 ns              5.5 ns
+OSYNC                  OCLK fall  -1.5 ns              5.5 ns
+====================== ========== ==================== ====================
+
+A receiver with a setup time of at most 5.5 ns and a hold time of at most 1.5 ns at its pins, with equal trace lengths for OCLK and the data, captures the port correctly.
+
+How the window is held
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each data pin is driven by the XOR of a flop on a CLK rising edge and a flop on a CLK falling edge, through a multiplexer and a 30 mA pad. OCLK leaves through the same cells: its rising edges come from a CLK40 rising-edge flop, and its falling edges from a CLK falling-edge flop that is enabled on the second CLK falling edge of each CLK40 period. The flop, XOR, multiplexer and pad delays are then alike on OCLK and on the data, and they cancel at the pins.
+
+CLK40 and CLK rise together, and a CLK40 period holds three CLK periods. Within a CLK40 period:
+
+======================== ===================================== ============
+Event                    Source                                Time
+======================== ===================================== ============
+OCLK rises               CLK40 rising edge                     0 ns
+Data change A            first CLK falling edge                4.17 ns
+OCLK falls               second CLK falling edge               12.50 ns
+Data change B            third CLK rising edge                 16.67 ns
+OCLK rises               next CLK40 rising edge                25.00 ns
+======================== ===================================== ============
+
+A change must land between 1.5 ns and 7.0 ns after an OCLK edge, so each change lies 2.67 ns inside the hold edge and 2.83 ns inside the setup edge of its window. The budget below spends that distance at the slow corner. Each path from the PLL pin to the board is a clock tree of at most 3.0 ns, about 0.6 ns of flop, XOR and multiplexer, and the pad, about 7.5 ns in all, and the 5% derate is taken on the whole of both paths. The uncertainty is that of the constraints: 0.25 ns for setup, which holds the PLL's 120 ps jitter and 80 ps phase error, and for hold 0.05 ns between CLK edges or 0.13 ns between CLK and CLK40, which adds the phase error.
+
+=========================================== ============ ============ ============ ============
+Item                                        A, hold      A, setup     B, hold      B, setup
+=========================================== ============ ============ ============ ============
+Change against the OCLK edge                rise         fall         fall         rise
+Distance from the window edge               2.67 ns      2.83 ns      2.67 ns      2.83 ns
+5% derate on both paths (2 x 5% x 7.5 ns)   -0.75 ns     -0.75 ns     -0.75 ns     -0.75 ns
+Clock uncertainty                           -0.13 ns     -0.25 ns     -0.05 ns     -0.25 ns
+Skew between the output flops               -0.60 ns     -0.60 ns     -0.60 ns     -0.60 ns
+Pad delay, rising against falling           -0.17 ns     -0.17 ns     -0.17 ns     -0.17 ns
+Margin at 50% duty cycle                    1.02 ns      1.06 ns      1.10 ns      1.06 ns
+CLK duty cycle 50% +/- 2%                   -0.17 ns     0            -0.17 ns     0
+Margin                                      0.85 ns      1.06 ns      0.93 ns      1.06 ns
+=========================================== ============ ============ ============ ============
+
+The PLL's datasheet allows a duty cycle of 50% +/- 2% on both outputs. A falling edge of CLK may then come up to 0.17 ns (2% of 8.33 ns) early or late against the rising edges. Change A leaves on a CLK falling edge and is judged against an OCLK rising edge from CLK40, so it may come 0.17 ns nearer its hold edge. Change B leaves on a CLK rising edge and is judged against an OCLK falling edge, which may come 0.17 ns late, so it too loses 0.17 ns on the hold side. On the setup side each change and the OCLK edge it is judged against move together: change A and OCLK's falling edge are both CLK falling edges, and change B and OCLK's rising edge are both rising edges. CLK40's own duty cycle plays no part, because only its rising edge launches anything. The hold margins leave room for a CLK duty cycle of about 50% +/- 12% before the window closes.
+
+The constraints carry the duty cycle as edge-specific clock uncertainty: 0.167 ns is added to every check between a CLK falling edge and a rising edge, and 0.5 ns to every check that involves a CLK40 falling edge, which no path on this port does. The timer sees exactly the CLK edges that update the output flops, through generated clocks on the output clock gates, and it times OCLK's rising and falling edges along their own paths from CLK40 and CLK. The sign-off timing replaces each row of this budget with the figure of the routed layout, and the skew between the output flops is held by the sign-off clock check. The budget is derived from the pad tables and the clock limits. No routed layout has been timed yet, and runs/ records the sign-off figures once one is.
+
+SPI port
+--------
+
+The SPI port runs in mode 0 at up to 10 MHz. The chip samples CS_N and MOSI on the rising edge of SCLK, and changes MISO on the falling edge.
+
+====== ========================================= ================
+Port   Timing at the pin                         Value
+====== ========================================= ================
+CS_N   change after an SCLK rising edge          0 to 45.0 ns
+MOSI   change after an SCLK rising edge          0 to 45.0 ns
+MISO   valid after an SCLK falling edge          at most 20.0 ns
+MISO   held after the next SCLK rising edge      at least 0 ns
+====== ========================================= ================
+
+MISO is timed against the next rising edge with an output delay of 30 ns, which leaves the host 30 ns of setup and board delay at 10 MHz.
+
+CS_N also releases the reset of the SPI frame logic when it falls. That release is timed like any other CS_N change: it may come at most 45 ns after a rising edge of SCLK and must settle before the next one. SCLK is idle while CS_N is high, so this means that CS_N must fall at least 55 ns before the first rising edge of SCLK in a frame.
+
+After RST_N rises, hold CS_N high for at least 100 ns before the first frame. The SPI registers leave their reset straight from RST_N, with no synchronizer, because SCLK does not run while CS_N is high. The constraints bound RST_N's delay to those registers and rely on this rule for the release.
+
+Reference, reset and mode pins
+------------------------------
+
+============= ================================================================================
+Port          Requirement
+============= ================================================================================
+REFCLK        20 MHz, timed with 1 ns edges at the pin. The chip buffers it to the PLL's REF pin, whose transition limit is 1 ns.
+RST_N         asynchronous, active low. Its release is synchronized in each clock domain except the SPI registers.
+TEST_MODE     held at 0 in normal operation
+SCAN_EN       held at 0 in normal operation
+============= ================================================================================
+
+Scan shift
+----------
+
+In the scan shift mode (``constraints/shift.sdc``) TEST_MODE and SCAN_EN are held at 1 and RST_N at 1, and REFCLK at 20 MHz clocks every flop. Chain i enters on D[i] and leaves on OQ[i] for i from 0 to 9. The tester timing against the rising edge of REFCLK, at the pins, is:
+
+================================== ====================== ====================
+Ports                              Delay, min             Delay, max
+================================== ====================== ====================
+D[9:0], and the other inputs held  input 5.0 ns           input 20.0 ns
+OQ[9:0], MISO                      output 0 ns            output 20.0 ns
+================================== ====================== ====================
+
+The tester must drive the inputs between 5 ns and 20 ns after a rising edge of REFCLK, and strobe OQ[9:0] at the next rising edge. Each scan output is valid at least 20 ns before that edge and holds until it. OQ[17:10], OVALID, OSYNC and OCLK are held at 0 in this mode.
