@@ -261,8 +261,6 @@ module angle_sums
 
     pair_t      pick_enter;
     pair_t      pick_leave;
-    logic       pick_enter_touch;
-    logic       pick_leave_touch;
     logic [3:0] pick_plane;
     logic [5:0] pick_count;
     logic       pick_valid;
@@ -272,8 +270,6 @@ module angle_sums
       if (!rst_n) begin
         pick_enter <= '0;
         pick_leave <= '0;
-        pick_enter_touch <= 1'b0;
-        pick_leave_touch <= 1'b0;
         pick_plane <= '0;
         pick_count <= '0;
         pick_slot <= '0;
@@ -283,8 +279,6 @@ module angle_sums
         if (stepping) begin
           pick_enter <= pair_of(enter_match, enter_first, enter_guide, enter_raw, enter_exists);
           pick_leave <= pair_of(leave_match, leave_first, leave_guide, leave_raw, leave_exists);
-          pick_enter_touch <= enter_match;
-          pick_leave_touch <= leave_match;
           pick_plane <= plane;
           pick_count <= plane_count;
           pick_slot <= slot_flags;
@@ -297,8 +291,6 @@ module angle_sums
     // entering column belongs to the next row's bank.
     plane_t     enter_delta;
     plane_t     leave_delta;
-    logic       delta_enter_touch;
-    logic       delta_leave_touch;
     logic [3:0] delta_plane;
     logic [5:0] delta_count;
     logic       delta_valid;
@@ -308,8 +300,6 @@ module angle_sums
       if (!rst_n) begin
         enter_delta <= '0;
         leave_delta <= '0;
-        delta_enter_touch <= 1'b0;
-        delta_leave_touch <= 1'b0;
         delta_plane <= '0;
         delta_count <= '0;
         delta_slot <= '0;
@@ -319,8 +309,6 @@ module angle_sums
         if (pick_valid) begin
           enter_delta <= terms_of(pick_enter);
           leave_delta <= terms_of(pick_leave);
-          delta_enter_touch <= pick_enter_touch;
-          delta_leave_touch <= pick_leave_touch;
           delta_plane <= pick_plane;
           delta_count <= pick_count;
           delta_slot <= pick_slot;
@@ -340,18 +328,19 @@ module angle_sums
     assign {delta_out_valid, delta_out_bank, delta_enter_bank, delta_init, delta_row_start, delta_frame_start, delta_last} = delta_slot;
     assign delta_same = (delta_out_bank == delta_enter_bank);
 
-    // Running sums of this lane's planes in both banks: the output bank loses
-    // the leaving column, and the entering column goes to its own row's bank.
-    plane_t sums [2][STEPS];
+    // Running sums of this lane's planes in both banks. Each bank is a ring
+    // that turns once a cycle while the planes are stepped, so the plane at
+    // its head is the one being updated. The output bank loses the leaving
+    // column, and the entering column goes to its own row's bank.
+    plane_t ring [2][STEPS];
     plane_t out_base;
     plane_t enter_base;
     plane_t out_sums;
     plane_t enter_sums;
-    logic [3:0] delta_index;
+    logic   ring_clk;
 
-    assign delta_index = 4'(delta_plane / 4'(LANES));
-    assign out_base = sums[delta_out_bank][delta_index];
-    assign enter_base = delta_init ? '0 : sums[delta_enter_bank][delta_index];
+    assign out_base = ring[delta_out_bank][0];
+    assign enter_base = delta_init ? '0 : ring[delta_enter_bank][0];
 
     always_comb begin
       out_sums.sx = out_base.sx - leave_delta.sx;
@@ -370,36 +359,24 @@ module angle_sums
       enter_sums.sxy = enter_base.sxy + enter_delta.sxy;
     end
 
-    logic [1:0][STEPS-1:0] sums_load;
-    logic [1:0][STEPS-1:0] sums_clk;
-
-    always_comb begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int index = 0; index < STEPS; index++) begin
-          sums_load[bank][index] = delta_valid && (delta_index == 4'(index))
-                                   && (((delta_out_bank == 1'(bank)) && (delta_leave_touch || (delta_same && delta_enter_touch)))
-                                       || ((delta_enter_bank == 1'(bank)) && !delta_same && (delta_enter_touch || delta_init)));
-        end
-      end
-    end
-
-    clock_gate u_sums_gate [2*STEPS-1:0] (
+    clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (sums_load),
+      .enable      (delta_valid),
       .test_enable (scan_enable),
-      .gated_clk   (sums_clk)
+      .gated_clk   (ring_clk)
     );
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      for (genvar index = 0; index < STEPS; index++) begin : g_plane
-        always_ff @(posedge sums_clk[bank][index] or negedge rst_n) begin
-          if (!rst_n) begin
-            sums[bank][index] <= '0;
-          end else if (delta_out_bank == 1'(bank)) begin
-            sums[bank][index] <= out_sums;
-          end else begin
-            sums[bank][index] <= enter_sums;
-          end
+      always_ff @(posedge ring_clk) begin
+        for (int index = 0; index < STEPS - 1; index++) begin
+          ring[bank][index] <= ring[bank][index + 1];
+        end
+        if (delta_out_bank == 1'(bank)) begin
+          ring[bank][STEPS-1] <= out_sums;
+        end else if (!delta_same) begin
+          ring[bank][STEPS-1] <= enter_sums;
+        end else begin
+          ring[bank][STEPS-1] <= ring[bank][0];
         end
       end
     end

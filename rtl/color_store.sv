@@ -153,6 +153,88 @@ module color_store
     end
   end
 
+  // Rows and last columns written into each row slot. Only the checks below
+  // read them: every read must find the row it addresses, written up to its column.
+  logic [11:0] own_row [5];
+  logic [9:0]  own_col [5];
+  logic [11:0] other_row [3];
+  logic [9:0]  other_col [3];
+  logic [11:0] own_write_row;
+  logic [11:0] other_write_row;
+  logic [11:0] own_read_row_number;
+  logic [11:0] other_read_row_number;
+
+  assign own_write_row = own_write_token.row - 12'd4 - 12'(own_write_place.old);
+  assign other_write_row = other_write_token.row - 12'd4 - 12'(other_write_place.old);
+  assign own_read_row_number = own_read_token.row - 12'd8 + 12'(own_read_row) - 12'(own_read_place.old);
+  assign other_read_row_number = other_read_token.row - 12'd6 - 12'(other_read_place.old);
+
+  always_ff @(posedge clk) begin
+    if (at(phase, STORE_OWN_WRITE - 1) && own_write_token.active) begin
+      own_row[row_slot5(own_write_token, 5'd4 + 5'(own_write_place.old))] <= own_write_row;
+      own_col[row_slot5(own_write_token, 5'd4 + 5'(own_write_place.old))] <= own_write_place.col;
+    end
+    if (at(phase, STORE_OTHER_WRITE - 1) && other_write_token.active) begin
+      other_row[row_slot3(other_write_token, 5'd4 + 5'(other_write_place.old))] <= other_write_row;
+      other_col[row_slot3(other_write_token, 5'd4 + 5'(other_write_place.old))] <= other_write_place.col;
+    end
+  end
+
+  // One access per macro and cycle
+  logic [1:0] own_requests;
+  logic [1:0] other_requests;
+
+  assign own_requests = 2'(own_read_step) + 2'(at(phase, STORE_OWN_WRITE - 1) && own_write_token.active);
+  assign other_requests = 2'(at(phase, STORE_OTHER_READ - 1) && other_read_token.active)
+                          + 2'(at(phase, STORE_OTHER_WRITE - 1) && other_write_token.active);
+
+  own_single_access : assert property (@(posedge clk) disable iff (!rst_n) own_requests <= 2'd1);
+  other_single_access : assert property (@(posedge clk) disable iff (!rst_n) other_requests <= 2'd1);
+
+  // Check each read as the macro sees it: the slot and column come from the
+  // address presented, and a pixel past the last column written into its slot
+  // still holds the row before.
+  logic [11:0] own_expected;
+  logic [11:0] other_expected;
+  logic        own_checked;
+  logic        other_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_checked <= 1'b0;
+      other_checked <= 1'b0;
+      own_expected <= '0;
+      other_expected <= '0;
+    end else begin
+      own_checked <= own_read_step && row_exists(own_read_token, 5'd8 - 5'(own_read_row) + 5'(own_read_place.old));
+      own_expected <= own_read_row_number;
+      other_checked <= at(phase, STORE_OTHER_READ - 1) && other_read_token.active
+                       && row_exists(other_read_token, 5'd6 + 5'(other_read_place.old));
+      other_expected <= other_read_row_number;
+    end
+  end
+
+  logic [2:0]  own_read_slot;
+  logic [9:0]  own_read_col;
+  logic [1:0]  other_read_slot;
+  logic [9:0]  other_read_col;
+  logic [11:0] own_holder;
+  logic [11:0] other_holder;
+
+  assign own_read_slot = 3'(ram_address[0] / 9'd80);
+  assign own_read_col = {7'(ram_address[0] % 9'd80), 3'd0} + 10'(own_byte);
+  assign other_read_slot = 2'(ram_address[1] / 9'd160);
+  assign other_read_col = {8'(ram_address[1] % 9'd160), 2'd0} + 10'(other_word_pixel);
+  assign own_holder = (own_col[own_read_slot] >= own_read_col) ? own_row[own_read_slot] : own_row[own_read_slot] - 12'd5;
+  assign other_holder = (other_col[other_read_slot] >= other_read_col) ? other_row[other_read_slot]
+                                                                       : other_row[other_read_slot] - 12'd3;
+
+  own_row_found : assert property (@(posedge clk) disable iff (!rst_n)
+    (own_checked && ram_enable[0] && !ram_write[0]) |-> (own_holder == own_expected));
+
+  other_row_found : assert property (@(posedge clk) disable iff (!rst_n)
+    (other_checked && ram_enable[1] && !ram_write[1]) |-> (other_holder == other_expected));
+
   logic [1:0][63:0] ram_read_data;
   logic [1:0][63:0] read_data;
   logic [1:0]       read_clk;

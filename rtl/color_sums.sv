@@ -124,6 +124,15 @@ module color_sums
     end
   end
 
+  // One access per macro and cycle
+  logic [1:0] requests;
+
+  assign requests = 2'(at(phase, SUMS_ENTER_REQ - 1) && enter_token.active)
+                    + 2'(at(phase, SUMS_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4)
+                    + 2'(update_step);
+
+  single_access : assert property (@(posedge clk) disable iff (!rst_n) requests <= 2'd1);
+
   logic [RAMS-1:0][63:0] ram_read_data;
   logic [RAMS-1:0][63:0] read_data;
   logic                  read_clk;
@@ -312,7 +321,6 @@ module color_sums
     return '0;
   endfunction
 
-  box_t       box [2][3];
   box_t       enter_upper_sums;
   box_t       enter_lower_sums;
   box_t       leave_upper_sums;
@@ -345,9 +353,14 @@ module color_sums
   assign enter_color = column_color(enter_upper_sums, enter_lower_sums, box_enter_right, color_now);
   assign leave_color = box_leave_exists ? column_color(leave_upper_sums, leave_lower_sums, box_leave_right, color_now) : '0;
 
+  // Each bank is a ring of the three colors that turns once a color cycle,
+  // so the color being updated is always at its head
+  box_t ring [2][3];
+  logic ring_clk;
+
   always_comb begin
     box_t current;
-    current = box[box_out_bank][color_now];
+    current = ring[box_out_bank][0];
     out_sums.sx = current.sx - leave_color.sx;
     out_sums.sq = current.sq - leave_color.sq;
     out_sums.sy = current.sy - leave_color.sy;
@@ -358,43 +371,30 @@ module color_sums
       out_sums.sy = out_sums.sy + enter_color.sy;
       out_sums.sp = out_sums.sp + enter_color.sp;
     end
-    current = box_init ? '0 : box[box_enter_bank][color_now];
+    current = box_init ? '0 : ring[box_enter_bank][0];
     enter_sums.sx = current.sx + enter_color.sx;
     enter_sums.sq = current.sq + enter_color.sq;
     enter_sums.sy = current.sy + enter_color.sy;
     enter_sums.sp = current.sp + enter_color.sp;
   end
 
-  // One clock gate for each bank and color
-  logic [1:0][2:0] box_clk;
-  logic [1:0][2:0] box_load;
-
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int color = 0; color < 3; color++) begin
-        box_load[bank][color] = box_active && color_step && (color_now == 2'(color))
-                                && ((box_out_bank == 1'(bank)) || (!box_same && box_enter_bank == 1'(bank)));
-      end
-    end
-  end
-
-  clock_gate u_box_gate [5:0] (
+  clock_gate u_ring_gate (
     .clk         (clk),
-    .enable      (box_load),
+    .enable      (box_active && color_step),
     .test_enable (scan_enable),
-    .gated_clk   (box_clk)
+    .gated_clk   (ring_clk)
   );
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar color = 0; color < 3; color++) begin : g_color
-      always_ff @(posedge box_clk[bank][color] or negedge rst_n) begin
-        if (!rst_n) begin
-          box[bank][color] <= '0;
-        end else if (box_out_bank == 1'(bank)) begin
-          box[bank][color] <= out_sums;
-        end else begin
-          box[bank][color] <= enter_sums;
-        end
+    always_ff @(posedge ring_clk) begin
+      ring[bank][0] <= ring[bank][1];
+      ring[bank][1] <= ring[bank][2];
+      if (box_out_bank == 1'(bank)) begin
+        ring[bank][2] <= out_sums;
+      end else if (!box_same) begin
+        ring[bank][2] <= enter_sums;
+      end else begin
+        ring[bank][2] <= ring[bank][0];
       end
     end
   end

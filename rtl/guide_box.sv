@@ -67,33 +67,53 @@ module guide_box
     endcase
   endfunction
 
-  // Entering columns of the three windows
+  // Rows of the three entering columns inside the frame, found a cycle ahead
   slot_t   out_token;
   slot_t   in_token;
   slot_t   center_token;
+  slot_t   in_pixel_token;
   place_t  center_place;
-  column_t out_column;
-  column_t in_column;
-  column_t center_column;
   logic [3:0] out_exists;
   logic [3:0] in_exists;
   logic [3:0] center_exists;
-  logic [3:0][9:0] in_window_rows;
+  logic       center_start;
 
-  assign out_token = token[GUIDE_OUT_COLUMN / SLOT_CYCLES];
-  assign in_token = token[GUIDE_IN_COLUMN / SLOT_CYCLES];
-  assign center_token = token[GUIDE_CENTER_COLUMN / SLOT_CYCLES];
+  assign out_token = token[(GUIDE_OUT_COLUMN - 1) / SLOT_CYCLES];
+  assign in_token = token[(GUIDE_IN_COLUMN - 1) / SLOT_CYCLES];
+  assign center_token = token[(GUIDE_CENTER_COLUMN - 1) / SLOT_CYCLES];
+  assign in_pixel_token = token[GUIDE_IN_COLUMN / SLOT_CYCLES];
   assign center_place = place(center_token, width, 3);
-  assign in_window_rows = {in_token.pixel, in_rows[2], in_rows[1], in_rows[0]};
 
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      out_exists[row] = row_exists(out_token, 5'(10 - row));
-      in_exists[row] = row_exists(in_token, 5'(3 - row));
-      center_exists[row] = row_exists(center_token, 5'(6 - row) + 5'(center_place.old));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_exists <= '0;
+      in_exists <= '0;
+      center_exists <= '0;
+      center_start <= 1'b0;
+    end else begin
+      for (int row = 0; row < 4; row++) begin
+        if (at(phase, GUIDE_OUT_COLUMN - 1)) begin
+          out_exists[row] <= row_exists(out_token, 5'(10 - row));
+        end
+        if (at(phase, GUIDE_IN_COLUMN - 1)) begin
+          in_exists[row] <= row_exists(in_token, 5'(3 - row));
+        end
+        if (at(phase, GUIDE_CENTER_COLUMN - 1)) begin
+          center_exists[row] <= row_exists(center_token, 5'(6 - row) + 5'(center_place.old));
+        end
+      end
+      if (at(phase, GUIDE_CENTER_COLUMN - 1)) begin
+        center_start <= !center_place.old && (center_place.col == 10'd0);
+      end
     end
   end
 
+  column_t out_column;
+  column_t in_column;
+  column_t center_column;
+  logic [3:0][9:0] in_window_rows;
+
+  assign in_window_rows = {in_pixel_token.pixel, in_rows[2], in_rows[1], in_rows[0]};
   assign out_column = column_of(out_rows, out_exists);
   assign in_column = column_of(in_window_rows, in_exists);
   assign center_column = column_of(center_rows, center_exists);
@@ -109,9 +129,9 @@ module guide_box
   logic    in_load;
   logic    center_load;
 
-  assign out_load = at(phase, GUIDE_OUT_COLUMN) && out_token.active;
-  assign in_load = at(phase, GUIDE_IN_COLUMN) && in_token.active;
-  assign center_load = at(phase, GUIDE_CENTER_COLUMN) && center_token.active;
+  assign out_load = at(phase, GUIDE_OUT_COLUMN) && token[GUIDE_OUT_COLUMN / SLOT_CYCLES].active;
+  assign in_load = at(phase, GUIDE_IN_COLUMN) && in_pixel_token.active;
+  assign center_load = at(phase, GUIDE_CENTER_COLUMN) && token[GUIDE_CENTER_COLUMN / SLOT_CYCLES].active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,15 +144,15 @@ module guide_box
     end else begin
       if (out_load) begin
         out_entering <= out_column;
-        out_first <= (out_token.col == 10'd0);
+        out_first <= (token[GUIDE_OUT_COLUMN / SLOT_CYCLES].col == 10'd0);
       end
       if (in_load) begin
         in_entering <= in_column;
-        in_first <= (in_token.col == 10'd0);
+        in_first <= (in_pixel_token.col == 10'd0);
       end
       if (center_load) begin
         center_entering <= center_column;
-        center_first <= !center_place.old && (center_place.col == 10'd0);
+        center_first <= center_start;
       end
     end
   end

@@ -84,6 +84,8 @@ module line_store
   logic [BANKS-1:0]      next_write;
   logic [BANKS-1:0][8:0] next_address;
   logic [2:0]            bank_requests [BANKS];
+  logic [4:0][2:0]       next_banks;
+  logic [1:0]            next_pixel;
   logic [29:0]           line_word;
   logic [19:0]           held_pixels;
   access_t               request;
@@ -93,12 +95,16 @@ module line_store
     next_write = '0;
     next_address = '0;
     request = '0;
+    next_banks = '0;
+    next_pixel = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_requests[bank] = '0;
     end
     if (at(phase, OUT_PREP) && now_token.active) begin
       for (int row = 0; row < 4; row++) begin
         request = access(now_token, 5'(10 - row), now_token.col);
+        next_banks[row] = bank_of(request.slot);
+        next_pixel = request.pixel;
         next_enable[bank_of(request.slot)] = 1'b1;
         next_address[bank_of(request.slot)] = address_of(request);
         bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
@@ -114,6 +120,8 @@ module line_store
     if (at(phase, IN_PREP) && now_token.active) begin
       for (int row = 0; row < 3; row++) begin
         request = access(now_token, 5'(3 - row), now_token.col);
+        next_banks[row] = bank_of(request.slot);
+        next_pixel = request.pixel;
         next_enable[bank_of(request.slot)] = 1'b1;
         next_address[bank_of(request.slot)] = address_of(request);
         bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
@@ -122,6 +130,8 @@ module line_store
     if (at(phase, CENTER_PREP) && center_token.active) begin
       for (int row = 0; row < 4; row++) begin
         request = access(center_token, 5'(6 - row) + 5'(center_place.old), center_place.col);
+        next_banks[row] = bank_of(request.slot);
+        next_pixel = request.pixel;
         next_enable[bank_of(request.slot)] = 1'b1;
         next_address[bank_of(request.slot)] = address_of(request);
         bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
@@ -130,6 +140,8 @@ module line_store
     if (at(phase, ENTER_PREP) && enter_token.active) begin
       for (int row = 0; row < 5; row++) begin
         request = access(enter_token, 5'(8 - row) + 5'(enter_place.old), enter_place.col);
+        next_banks[row] = bank_of(request.slot);
+        next_pixel = request.pixel;
         next_enable[bank_of(request.slot)] = 1'b1;
         next_address[bank_of(request.slot)] = address_of(request);
         bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
@@ -138,6 +150,8 @@ module line_store
     if (at(phase, LEAVE_PREP) && leave_token.active && (leave_place.col >= 10'd5)) begin
       for (int row = 0; row < 5; row++) begin
         request = access(leave_token, 5'(8 - row) + 5'(leave_place.old), leave_place.col - 10'd5);
+        next_banks[row] = bank_of(request.slot);
+        next_pixel = request.pixel;
         next_enable[bank_of(request.slot)] = 1'b1;
         next_address[bank_of(request.slot)] = address_of(request);
         bank_requests[bank_of(request.slot)] = bank_requests[bank_of(request.slot)] + 3'd1;
@@ -219,44 +233,53 @@ module line_store
     end
   end
 
-  // Pixels of each stream, valid in the cycle its data sit in the read registers
-  function automatic logic [9:0] pick(logic [BANKS-1:0][31:0] data, access_t location);
-    logic [31:0] word;
-    word = data[bank_of(location.slot)];
-    case (location.pixel)
-      2'd0: return word[9:0];
-      2'd1: return word[19:10];
-      default: return word[29:20];
-    endcase
-  endfunction
+  // Pixels of the stream whose data sit in the read registers: the macro and
+  // pixel of each row travel beside the request
+  logic [4:0][2:0] present_banks;
+  logic [4:0][2:0] output_banks;
+  logic [4:0][2:0] data_banks;
+  logic [1:0]      present_pixel;
+  logic [1:0]      output_pixel;
+  logic [1:0]      data_pixel;
+  logic [BANKS-1:0][9:0] bank_pixels;
+  logic [4:0][9:0] rows;
 
-  slot_t  center_data_token;
-  slot_t  enter_data_token;
-  slot_t  leave_data_token;
-  place_t center_data_place;
-  place_t enter_data_place;
-  place_t leave_data_place;
-
-  assign center_data_token = token[CENTER_DATA / SLOT_CYCLES];
-  assign enter_data_token = token[ENTER_DATA / SLOT_CYCLES];
-  assign leave_data_token = token[LEAVE_DATA / SLOT_CYCLES];
-  assign center_data_place = place(center_data_token, width, 3);
-  assign enter_data_place = place(enter_data_token, width, 4);
-  assign leave_data_place = place(leave_data_token, width, 8);
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      out_rows[row] = pick(read_data, access(token[OUT_DATA / SLOT_CYCLES], 5'(10 - row), token[OUT_DATA / SLOT_CYCLES].col));
-      center_rows[row] = pick(read_data, access(center_data_token, 5'(6 - row) + 5'(center_data_place.old), center_data_place.col));
-    end
-    for (int row = 0; row < 3; row++) begin
-      in_rows[row] = pick(read_data, access(token[IN_DATA / SLOT_CYCLES], 5'(3 - row), token[IN_DATA / SLOT_CYCLES].col));
-    end
-    for (int row = 0; row < 5; row++) begin
-      enter_rows[row] = pick(read_data, access(enter_data_token, 5'(8 - row) + 5'(enter_data_place.old), enter_data_place.col));
-      leave_rows[row] = pick(read_data, access(leave_data_token, 5'(8 - row) + 5'(leave_data_place.old), leave_data_place.col - 10'd5));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_banks <= '0;
+      output_banks <= '0;
+      data_banks <= '0;
+      present_pixel <= '0;
+      output_pixel <= '0;
+      data_pixel <= '0;
+    end else begin
+      present_banks <= next_banks;
+      present_pixel <= next_pixel;
+      output_banks <= present_banks;
+      output_pixel <= present_pixel;
+      data_banks <= output_banks;
+      data_pixel <= output_pixel;
     end
   end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      case (data_pixel)
+        2'd0: bank_pixels[bank] = read_data[bank][9:0];
+        2'd1: bank_pixels[bank] = read_data[bank][19:10];
+        default: bank_pixels[bank] = read_data[bank][29:20];
+      endcase
+    end
+    for (int row = 0; row < 5; row++) begin
+      rows[row] = bank_pixels[data_banks[row]];
+    end
+  end
+
+  assign out_rows = rows[3:0];
+  assign in_rows = rows[2:0];
+  assign center_rows = rows[3:0];
+  assign enter_rows = rows;
+  assign leave_rows = rows;
 
   // One access per macro and cycle
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
