@@ -315,7 +315,7 @@ sclk_frame_rst_n SCLK   RST_N, CS_N high                        RST_N and CS_N  
 
 RX_RST also holds the CLK domain, so a receiver reset discards the frame in the pipeline as well. The FIFO write side takes its reset from the read side through a PCLK synchronizer. Any reset of either side therefore clears both pointers, and the write side is always released after the read side. After its release the writer drops every word until the first pixel of a frame. The receiver resets FV high, so a frame that is already running when it leaves reset is ignored until FV falls and rises again.
 
-The output port is not reset by PIPE_RST or RX_RST. When the pipeline reset is asserted, u_out drops the pixels in its buffer two CLK cycles later but finishes the pixel on the pins, so the output stops at a pixel boundary. STATUS[2] is cleared only by the port's own reset. OCLK is low while the port is held, which includes a lock loss. After a release, OQ, OVALID, OSYNC and OCLK stay 0 until the sequencer has seen the CLK40 toggle. OCLK then starts with a rising edge and a whole period, four to seven CLK cycles after the port reset is released.
+The output port is not reset by PIPE_RST or RX_RST. When the pipeline reset is asserted, u_out drops the pixels in its buffer two CLK cycles later but finishes the pixel on the pins, so the output stops at a pixel boundary. STATUS[2] is cleared only by the port's own reset. OCLK is low while the port is held, which includes a lock loss. After a release, OQ, OVALID, OSYNC and OCLK stay 0 until the sequencer has seen the CLK40 toggle. OCLK then starts with a rising edge and a whole period. In the output port unit test this took 8 to 10 CLK cycles from the release of the port reset, over releases on all three CLK edges of a CLK40 period.
 
 The event counters in COUNTS are cleared by RST_N alone, not by lock loss or by CONTROL. A reset of their own domain would move several Gray bits at once and a read could then see a mix of two values.
 

@@ -135,6 +135,7 @@ module periph_out_tb;
   bit oclk_watch = 1'b0;
   int oclk_edges = 0;
   realtime oclk_last = 0.0;
+  realtime oclk_release = 0.0;
 
   always @(posedge clk_port_rst_n) begin
     if (oclk !== 1'b0) begin
@@ -142,6 +143,7 @@ module periph_out_tb;
     end
     oclk_watch = 1'b1;
     oclk_edges = 0;
+    oclk_release = $realtime;
   end
 
   always @(negedge clk_port_rst_n) begin
@@ -152,6 +154,10 @@ module periph_out_tb;
     if (oclk_watch) begin
       if (oclk_edges == 0 && !oclk) begin
         fail("OCLK starts with a falling edge");
+      end
+      if (oclk_edges == 0) begin
+        $display("%0.3f ns  OCLK starts %0.1f CLK cycles after the port reset is released", $realtime,
+                 ($realtime - oclk_release) / (25.0 / 3.0));
       end
       if (oclk_edges > 0 && ($realtime - oclk_last < 12.49 || $realtime - oclk_last > 12.51)) begin
         fail($sformatf("OCLK half period %0.3f ns after release", $realtime - oclk_last));
