@@ -59,6 +59,12 @@ create_clock -name REFCLK -period 50.0 [get_ports REFCLK]
 set_clock_uncertainty -setup 0.25 [get_clocks {PCLK SCLK REFCLK}]
 set_clock_uncertainty -hold 0.05 [get_clocks {PCLK SCLK REFCLK}]
 
+# Propagate every clock once the tree is built, since clocks created again
+# when this file is read after the tree would otherwise be ideal.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # PLL clock uncertainty
 # Setup takes 0.25 ns, which holds the PLL's 120 ps period jitter and, between
 # CLK and CLK40, its 80 ps phase error. Hold takes 0.05 ns, or 0.13 ns between

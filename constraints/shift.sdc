@@ -5,6 +5,11 @@ create_clock -name REFCLK -period 50.0 [get_ports REFCLK]
 set_clock_uncertainty -setup 0.25 [get_clocks REFCLK]
 set_clock_uncertainty -hold 0.05 [get_clocks REFCLK]
 
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,10 +42,15 @@ set tester_inputs [get_ports {D[*] LV FV PCLK SCLK CS_N MOSI}]
 set_input_delay -clock REFCLK -max 20.0 $tester_inputs
 set_input_delay -clock REFCLK -min 5.0 $tester_inputs
 
-# Tester strobes: scan data on OQ[9:0]; MISO still follows its flop
-set tester_outputs [get_ports {OQ[0] OQ[1] OQ[2] OQ[3] OQ[4] OQ[5] OQ[6] OQ[7] OQ[8] OQ[9] MISO}]
-set_output_delay -clock REFCLK -max 20.0 $tester_outputs
-set_output_delay -clock REFCLK -min 0.0 $tester_outputs
+# Tester strobes: scan data on OQ[9:0]
+set scan_outputs [get_ports {OQ[0] OQ[1] OQ[2] OQ[3] OQ[4] OQ[5] OQ[6] OQ[7] OQ[8] OQ[9]}]
+set_output_delay -clock REFCLK -max 20.0 $scan_outputs
+set_output_delay -clock REFCLK -min 0.0 $scan_outputs
+
+# MISO carries no scan data but still follows its flop, which shifts on the
+# falling edge of REFCLK in this mode, so it is timed against that edge.
+set_output_delay -clock REFCLK -clock_fall -max 20.0 [get_ports MISO]
+set_output_delay -clock REFCLK -clock_fall -min 0.0 [get_ports MISO]
 
 # PLL lock
 # LOCK is asynchronous to REFCLK too: it still reaches STATUS through a

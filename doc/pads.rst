@@ -222,11 +222,12 @@ Scan shift
 
 In the scan shift mode (``constraints/shift.sdc``) TEST_MODE and SCAN_EN are held at 1 and RST_N at 1, and REFCLK at 20 MHz clocks every flop. Chain i enters on D[i] and leaves on OQ[i] for i from 0 to 9. The tester timing against the rising edge of REFCLK, at the pins, is:
 
-================================== ====================== ====================
-Ports                              Delay, min             Delay, max
-================================== ====================== ====================
-D[9:0], and the other inputs held  input 5.0 ns           input 20.0 ns
-OQ[9:0], MISO                      output 0 ns            output 20.0 ns
-================================== ====================== ====================
+================================== =============== ====================== ====================
+Ports                              Reference       Delay, min             Delay, max
+================================== =============== ====================== ====================
+D[9:0], and the other inputs held  REFCLK rise     input 5.0 ns           input 20.0 ns
+OQ[9:0]                            REFCLK rise     output 0 ns            output 20.0 ns
+MISO                               REFCLK fall     output 0 ns            output 20.0 ns
+================================== =============== ====================== ====================
 
-The tester must drive the inputs between 5 ns and 20 ns after a rising edge of REFCLK, and strobe OQ[9:0] at the next rising edge. Each scan output is valid at least 20 ns before that edge and holds until it. OQ[17:10], OVALID, OSYNC and OCLK are held at 0 in this mode.
+The tester must drive the inputs between 5 ns and 20 ns after a rising edge of REFCLK, and strobe OQ[9:0] at the next rising edge. Each scan output is valid at least 20 ns before that edge and holds until it. MISO carries no scan data, but its flop shifts on the falling edge of REFCLK in this mode, so it is timed against the falling edges. OQ[17:10], OVALID, OSYNC and OCLK are held at 0 in this mode.
