@@ -224,6 +224,60 @@ u_cstore.u_ram[1] one per 4 pixels                                              
 
 In slots W-8 to W-1 of a row, the old row's leaving reads and the next row's first accesses share u_cstore.u_ram[0]. Without prefetch, a line whose length leaves one pixel in its last word (W mod 8 = 1, for example W = 633 at x = 629) needs ten accesses in one slot. The next row's first words are therefore prefetched in slots W-8 to W-5, which keeps every slot within six accesses.
 
+Slot schedule
+-------------
+
+The core runs on a free-running slot phase of six CLK cycles (twelve with one angle lane). A slot starts only on phase 0. When its input is missing, the whole slot is a bubble, so every slot that runs starts on phase 0 and each unit finds its slot's work at fixed offsets from that start. The units pass each slot's token (row, column, flush depth and pixel) down a chain that advances once a slot, and each offset reads the token of its own slot from that chain. Because every SRAM is used at offsets that differ modulo 6, two slots never meet on one port, whatever the gaps between them.
+
+The offsets below hold for REGRESS_LATENCY = 9. The angle-pass offsets follow the lane latency, and package ``isp_pkg`` derives them from it.
+
+===================== ========================================================================= ==============
+Unit                  Work                                                                      Offsets
+===================== ========================================================================= ==============
+u_frame               pop the pixel, load the slot token                                        -1
+u_lstore              write the incoming word, read rows y-4 to y-1 (leaving guide)             1
+u_lstore              read rows y+3 to y+5 (entering guide), then rows y to y+3 (center)          2, 3
+u_guide               three clipped means on one shared multiplier                              4 to 8
+u_csum                read the entering column, read the leaving column, write back             9, 10, 12
+u_csum, u_creg        box sums and regression of R, G and B                                     12 to 24
+u_lstore              raw rows of the angle box, entering and leaving column                    22, 24
+u_cstore              four own-color reads, other-color read and write, own-color write         21 to 24, 26, 27, 31
+u_asum, u_areg        twelve plane sums and regressions, two a cycle                            27 to 44
+u_stokes              S0, S1 and S2, output register                                            45, 46
+===================== ========================================================================= ==============
+
+A pixel therefore leaves 47 cycles after the raw pixel it waits for is taken from the receive FIFO, well within the 150 cycles that section Latency bound allows. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 47.
+
+Row overlap
+~~~~~~~~~~~
+
+Each unit works on a column that lags the entering column by a fixed number of slots (1 for the column sums, 3 for the guide at the output pixel, 4 for the color pass, 8 for the angle pass). While its lagging column is still in the previous row, the unit works on that row, so the first slots of a row finish the previous row with no slot of their own. The horizontal sums of both passes have two banks, chosen by row parity. The first column of a row replaces a bank's contents instead of adding to them. In the overlap the next row's entering column and the previous row's leaving column can touch one angle plane when W is odd (their distance, W - 9, is then even), so the entering and leaving terms of each plane are formed apart and go to their own banks.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+The RTL departs from the access counts of section Accesses per slot in two places. Both keep every SRAM within one access a cycle and six a slot.
+
+* u_lstore reads every stream's word in every slot, with no word buffers, and writes the incoming row's word, with the pixels received so far, on every pixel. A macro sees at most five accesses in a slot.
+* u_cstore.u_ram[0] is read only for the entering column: rows y-2 to y+1 in four reads, while row y+2 comes straight from the color pass. The leaving column and the pixel's own color come from a chain of the entering values of the last nine slots, one chain for each row of the angle box. Row y+2 is written one pixel a slot under the byte mask. The macro sees five accesses in a slot and no leaving read, so the case of W mod 8 = 1 does not arise and no prefetch is needed.
+
+u_cstore.u_ram[1] takes one read (the other two colors at the output pixel) and one 16-bit masked write in every slot.
+
+Frame sequencing
+~~~~~~~~~~~~~~~~
+
+* The first line sets W. Pixels past 640 on the first line are dropped, and W is 640.
+* At the start of a later line, extra pixels of the previous line and its end-of-line marker are dropped. A line that ends early is completed with zeros in the slots that follow, one a slot.
+* A first-of-line entry that arrives without an end-of-line marker ends the line. A first-of-frame entry that arrives without an end-of-frame marker ends the frame, and since it then falls into the flush, its frame is dropped.
+* The flush is six flush rows and the eight closing slots of the last row, 6W + 8 slots in all. Entries that arrive meanwhile are dropped, and a first-of-frame entry among them pulses frame_dropped. After the flush, entries are dropped up to the next first-of-frame entry.
+* ANGLE_ORDER, EPS_COLOR and EPS_ANGLE are taken with the first pixel and applied from the end of the frame's first line. No result of the frame uses them before its fifth row, and the previous frame's last slots, still in flight when the next frame starts, keep their own settings.
+* frame_done pulses in the cycle after the frame's last pixel leaves the core. frame_active rises with the first pixel and falls with frame_done, unless the next frame has already started.
+
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+Concurrent assertions in the RTL check that every SRAM takes at most one access a cycle, that every u_cstore read finds the row it addresses (taken from the address that the macro sees), that slots start only on phase 0 and at least a slot apart, and that the angle planes of one slot are stepped through before the next slot's pixels arrive. Each was seen to fail once on a deliberately wrong address or a moved request.
+
 Output port timing
 ------------------
 

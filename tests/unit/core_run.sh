@@ -83,6 +83,12 @@ run back_to_back +case="$cases/wide_633x12" +case1="$cases/narrow_16x14" +case2=
   +case3="$cases/full_640x9" +case4="$cases/steps_24x13"
 run slow_sensor +case="$cases/narrow_16x14" +pclk_mhz=5 +hblank=40
 run long_line +case="$cases/edge_17x9" +long_row=3 +long_extra=9
+python3 tests/unit/core_short_case.py --case "$cases/edge_17x9" --out "$cases/short_17x9" --row 4 --length 6 > /dev/null
+python3 tests/unit/core_short_case.py --case "$cases/edge_19x11" --out "$cases/short_19x11" --row 10 --length 1 > /dev/null
+run short_line +case="$cases/short_17x9" +cut_row=4 +cut_length=6
+run short_last_line +case="$cases/short_19x11" +cut_row=10 +cut_length=1
+run dropped_frame +case="$cases/narrow_16x14" +case1=tests/cases/random_32x12 +drop_frame=1
+run reset_in_frame +case="$cases/narrow_16x14" +case1=tests/cases/random_32x12 +reset_frame=1 +reset_row=5
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

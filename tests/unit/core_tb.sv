@@ -115,6 +115,8 @@ module core_tb #(
   // Receive FIFO model
   int          frames_started = 0;
   logic [11:0] fifo [FIFO_DEPTH];
+  int          fifo_pixel [FIFO_DEPTH];
+  int          pop_cycle [MAX_PIXELS];
   int          fifo_count = 0;
   int          fifo_read = 0;
   int          fifo_write = 0;
@@ -122,23 +124,31 @@ module core_tb #(
   assign in_valid = (fifo_count > 0);
   assign in_data = fifo[fifo_read];
 
-  task automatic push(logic [11:0] entry);
+  task automatic push(logic [11:0] entry, int pixel);
     if (fifo_count == FIFO_DEPTH) begin
       $display("BENCH FAIL: receive FIFO overflow at %0t", $time);
       errors++;
     end else begin
       fifo[fifo_write] = entry;
+      fifo_pixel[fifo_write] = pixel;
       fifo_write = (fifo_write + 1) % FIFO_DEPTH;
       fifo_count++;
     end
   endtask
 
   always @(posedge clk) begin
-    if (in_ready) begin
+    if (!rst_n) begin
+      fifo_count = 0;
+      fifo_read = 0;
+      fifo_write = 0;
+    end else if (in_ready) begin
       if (fifo_count == 0) begin
         $display("BENCH FAIL: pop from an empty FIFO at %0t", $time);
         errors++;
       end else begin
+        if (fifo_pixel[fifo_read] >= 0) begin
+          pop_cycle[fifo_pixel[fifo_read]] = cycle;
+        end
         if (fifo[fifo_read][11:10] == 2'd2) begin
           frames_started <= frames_started + 1;
         end
@@ -158,6 +168,10 @@ module core_tb #(
   int long_extra = 0;
   int pclk_phase = 0;
   int frames_sent = 0;
+  int drop_frame = -1;
+  int reset_frame = -1;
+  int reset_row = 0;
+  bit reset_pending = 1'b0;
 
   task automatic pclk_tick();
     do begin
@@ -176,6 +190,12 @@ module core_tb #(
     height = frame_height[frame];
     first = frame_first_raw[frame];
     for (int row = 0; row < height; row++) begin
+      if (frame == reset_frame && row == reset_row) begin
+        reset_pending = 1'b1;
+        wait (!reset_pending);
+        frames_sent++;
+        return;
+      end
       length = width;
       if (frame == 0 && row == cut_row) begin
         length = cut_length;
@@ -189,16 +209,16 @@ module core_tb #(
         tag = (col != 0) ? 2'd0 : (row == 0) ? 2'd2 : 2'd1;
         value = (col < width) ? raw[first + row * width + col][9:0] : 10'(col * 37);
         pclk_tick();
-        push({tag, value});
+        push({tag, value}, (col < width) ? first + row * width + col : -1);
       end
       pclk_tick();
-      push({2'd3, 10'd0});
+      push({2'd3, 10'd0}, -1);
       if (row != height - 1) begin
         repeat (hblank - 1) pclk_tick();
       end
     end
     pclk_tick();
-    push({2'd3, 10'd1});
+    push({2'd3, 10'd1}, -1);
     frames_sent++;
   endtask
 
@@ -224,6 +244,7 @@ module core_tb #(
   int  last_out_time = -1;
   int  cycle = 0;
   real flush_cycles = 0.0;
+  int  core_cycles = 0;
   int  flush_pixels = 0;
 
   always @(posedge clk) begin
@@ -236,20 +257,26 @@ module core_tb #(
       int width;
       int row;
       int col;
-      while (out_frame < frames - 1 && out_count >= frame_first_out[out_frame + 1]) begin
+      int index;
+      index = out_count;
+      if (drop_frame >= 0 && index == frame_first_out[drop_frame]) begin
+        index = frame_first_out[drop_frame + 1];
+      end
+      while (out_frame < frames - 1 && index >= frame_first_out[out_frame + 1]) begin
         out_frame++;
       end
+
       width = frame_width[out_frame];
-      frame_pixel = out_count - frame_first_out[out_frame];
+      frame_pixel = index - frame_first_out[out_frame];
       row = frame_pixel / width;
       col = frame_pixel % width;
-      if (out_count >= out_total) begin
+      if (index >= out_total) begin
         $display("BENCH FAIL: extra output pixel at %0t", $time);
         errors++;
-      end else if (out_pixel !== expected[out_count]) begin
+      end else if (out_pixel !== expected[index]) begin
         if (errors < 20) begin
           $display("BENCH FAIL: frame %0d pixel (%0d, %0d) got %018h expected %018h", out_frame, row, col,
-                   out_pixel, expected[out_count]);
+                   out_pixel, expected[index]);
         end
         errors++;
       end
@@ -270,12 +297,21 @@ module core_tb #(
         flush_cycles += real'(cycle - last_out_time);
         flush_pixels++;
       end
+      if (row + 6 < frame_height[out_frame] && col + 8 < width
+          && pop_cycle[frame_first_raw[out_frame] + (row + 6) * width + col + 8] >= 0) begin
+        int waited;
+        waited = cycle - pop_cycle[frame_first_raw[out_frame] + (row + 6) * width + col + 8];
+        if (waited > core_cycles) begin
+          core_cycles = waited;
+        end
+      end
       last_out_time <= cycle;
-      out_count <= out_count + 1;
+      out_count <= index + 1;
     end
     if (rst_n && frame_done) begin
       done_count <= done_count + 1;
     end
+
     if (rst_n && frame_dropped) begin
       dropped_count <= dropped_count + 1;
     end
@@ -303,13 +339,37 @@ module core_tb #(
     void'($value$plusargs("cut_length=%d", cut_length));
     void'($value$plusargs("long_row=%d", long_row));
     void'($value$plusargs("long_extra=%d", long_extra));
+    void'($value$plusargs("drop_frame=%d", drop_frame));
+    for (int pixel = 0; pixel < raw_total; pixel++) begin
+      pop_cycle[pixel] = -1;
+    end
+    void'($value$plusargs("reset_frame=%d", reset_frame));
+    void'($value$plusargs("reset_row=%d", reset_row));
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
     for (int frame = 0; frame < frames; frame++) begin
       $display("core_tb: sending frame %0d at cycle %0d", frame, cycle);
       send_frame(frame);
-      repeat (vblank_lines * (frame_width[frame] + hblank)) pclk_tick();
+      if (frame + 1 == drop_frame) begin
+        repeat (frame_width[frame] + hblank) pclk_tick();
+      end else begin
+        repeat (vblank_lines * (frame_width[frame] + hblank)) pclk_tick();
+      end
+    end
+  end
+
+  // Reset the core in the middle of a frame, then skip that frame's outputs
+  always @(posedge clk) begin
+    if (reset_pending) begin
+      $display("core_tb: reset in frame %0d at cycle %0d", reset_frame, cycle);
+      rst_n <= 1'b0;
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b1;
+      out_count <= frame_first_out[reset_frame + 1];
+      last_out_time <= -1;
+      done_count <= done_count + 1;
+      reset_pending <= 1'b0;
     end
   end
 
@@ -318,13 +378,15 @@ module core_tb #(
     void'($value$plusargs("timeout=%d", timeout_cycles));
     forever begin
       @(posedge clk);
-      if (out_count == out_total && frames_sent == frames && done_count == frames) begin
+      if (out_count == out_total && frames_sent == frames
+          && done_count == frames - ((drop_frame >= 0) ? 1 : 0)) begin
         repeat (20) @(posedge clk);
         $display("core_tb: %0d pixels, %0d frames done, %0d dropped", out_count, done_count, dropped_count);
+        $display("FIGURE core_cycles %0d", core_cycles);
         if (flush_pixels > 0) begin
           $display("FIGURE pixel_cycles %0.3f", flush_cycles / real'(flush_pixels));
         end
-        if (dropped_count != 0) begin
+        if (dropped_count != ((drop_frame >= 0) ? 1 : 0)) begin
           $display("BENCH FAIL: %0d frames dropped", dropped_count);
           errors++;
         end
