@@ -1,0 +1,843 @@
+// Baotou-ISP chip testbench
+
+module baotou_tb;
+
+  import bench_pkg::*;
+
+  // Register map
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] ANGLE_ORDER = 7'h02;
+  localparam logic [6:0] EPS_COLOR = 7'h03;
+  localparam logic [6:0] EPS_ANGLE = 7'h04;
+  localparam logic [6:0] PLL_CFG = 7'h05;
+  localparam logic [6:0] STATUS = 7'h06;
+  localparam logic [6:0] COUNTS = 7'h07;
+
+  localparam logic [15:0] PIPE_RST = 16'h0001;
+  localparam logic [15:0] RX_RST = 16'h0002;
+
+  // Chip ports
+  logic refclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  wire pclk;
+  wire lv;
+  wire fv;
+  wire [9:0] d;
+  wire oclk;
+  wire ovalid;
+  wire osync;
+  wire [17:0] oq;
+  wire sclk;
+  wire cs_n;
+  wire mosi;
+  wire miso;
+
+  baotou dut (
+    .PCLK      (pclk),
+    .LV        (lv),
+    .FV        (fv),
+    .D         (d),
+    .OCLK      (oclk),
+    .OVALID    (ovalid),
+    .OSYNC     (osync),
+    .OQ        (oq),
+    .REFCLK    (refclk),
+    .RST_N     (rst_n),
+    .TEST_MODE (test_mode),
+    .SCAN_EN   (scan_en),
+    .SCLK      (sclk),
+    .CS_N      (cs_n),
+    .MOSI      (mosi),
+    .MISO      (miso)
+  );
+
+  sensor_port u_sensor (
+    .pclk (pclk),
+    .lv   (lv),
+    .fv   (fv),
+    .d    (d)
+  );
+
+  spi_host u_spi (
+    .sclk (sclk),
+    .cs_n (cs_n),
+    .mosi (mosi),
+    .miso (miso)
+  );
+
+  output_monitor u_monitor (
+    .oclk   (oclk),
+    .ovalid (ovalid),
+    .osync  (osync),
+    .oq     (oq)
+  );
+
+  string test = "workload";
+  real refclk_ns = 50.0;
+  realtime watchdog_ns = 4.0e6;
+  realtime rst_rise = 0.0;
+
+  // COUNTS at the last baseline, and the frames received then
+  logic [15:0] counts_base = '0;
+  int frames_base = 0;
+
+  realtime lock_time = 0.0;
+  int landed = 0;
+  logic [15:0] scratch = '0;
+
+  // REFCLK
+  initial begin
+    if (!$value$plusargs("period_ns=%f", refclk_ns)) refclk_ns = 50.0;
+    clk_ns = refclk_ns / 6.0;
+    forever begin
+      #(refclk_ns / 2.0);
+      refclk = ~refclk;
+    end
+  end
+
+  // Watchdog and error limit
+  initial begin
+    #(1.0);
+    while ($realtime < watchdog_ns && errors < error_limit) #(5000.0);
+    if (errors < error_limit) fail($sformatf("watchdog: run %s still going at %0.1f us", test, $realtime / 1000.0));
+    else note("too many errors, stopping");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    note($sformatf("%0d frames and %0d pixels received, %0d mismatching words, %0d output changes checked",
+                   u_monitor.frames_received, u_monitor.pixels_received, u_monitor.mismatches,
+                   u_monitor.changes_checked));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", errors, test);
+    $finish;
+  endtask
+
+  // SPI access
+  task automatic spi_write(logic [6:0] address, logic [15:0] data, int edges = 24);
+    logic [15:0] ignored;
+    u_spi.transfer(1'b1, address, data, ignored, edges);
+  endtask
+
+  task automatic spi_read(logic [6:0] address, output logic [15:0] data);
+    u_spi.transfer(1'b0, address, 16'($urandom_range(0, 65535)), data);
+  endtask
+
+  task automatic spi_expect(logic [6:0] address, logic [15:0] want, logic [15:0] mask, string what);
+    logic [15:0] got;
+    spi_read(address, got);
+    if ((got & mask) !== (want & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads %04h, expected %04h (mask %04h)", what, address, got, want, mask));
+    end
+  endtask
+
+  task automatic check_reset_values(string when, bit counts = 1'b1);
+    if (counts) spi_expect(COUNTS, 16'h0000, 16'hFFFF, when);
+    spi_expect(ID, 16'hB701, 16'hFFFF, when);
+    spi_expect(CONTROL, 16'h0000, 16'hFFFF, when);
+    spi_expect(ANGLE_ORDER, 16'h0036, 16'hFFFF, when);
+    spi_expect(EPS_COLOR, 16'h0040, 16'hFFFF, when);
+    spi_expect(EPS_ANGLE, 16'h0010, 16'hFFFF, when);
+    spi_expect(PLL_CFG, 16'h0406, 16'hFFFF, when);
+    spi_expect(STATUS, 16'h0001, 16'hFFFD, when);
+  endtask
+
+  // Reset and lock
+  function automatic void set_quiet(bit value);
+    u_monitor.quiet = value;
+  endfunction
+
+  task automatic wait_lock(string when);
+    logic [15:0] status;
+    status = '0;
+    for (int k = 0; k < 40 && !status[0]; k++) spi_read(STATUS, status);
+    if (!status[0]) fail($sformatf("%s: STATUS shows no PLL lock", when));
+  endtask
+
+  task automatic release_rst_n();
+    rst_n = 1'b1;
+    rst_rise = $realtime;
+    set_quiet(1'b0);
+
+    // The host keeps CS_N high for exactly 100 ns after RST_N rises
+    u_spi.select_rise = $realtime;
+  endtask
+
+  // Drive RST_N from high to low, so that every asynchronous reset sees its edge
+  task automatic power_up();
+    set_quiet(1'b1);
+    #(1.0);
+    rst_n = 1'b0;
+    #(2000.0);
+    release_rst_n();
+    u_spi.checking = 1'b1;
+    wait_lock("power-up");
+    spi_expect(STATUS, 16'h0001, 16'hFFFF, "power-up");
+    note("power-up done");
+  endtask
+
+  // Start a frame as soon as a reset released at the given time allows. The CLK side is
+  // taken as out of reset six CLK cycles later, and the receiver two PCLK edges after that;
+  // FV is then low on the third edge and high on the fourth, the first edge at which a rise
+  // of FV can be seen.
+  task automatic start_after(realtime released, int sent, int blank_lines);
+    realtime reference;
+    reference = released + 6.0 * clk_ns;
+    if ($realtime < reference) #(reference - $realtime);
+    @(posedge pclk);
+    @(posedge pclk);
+    u_sensor.send_frame(sent, blank_lines);
+  endtask
+
+  // Frames
+  function automatic int plan(int case_frame, bit values = 1'b1, bit partial = 1'b0);
+    int sent;
+    sent = new_sent_frame(case_frame);
+    u_monitor.expect_frame(sent, values, partial);
+    return sent;
+  endfunction
+
+  task automatic play(int case_frame, int blank_lines = 7);
+    u_sensor.send_frame(plan(case_frame), blank_lines);
+  endtask
+
+  task automatic wait_output(realtime limit_ns, string what);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    while (!u_monitor.all_received() && $realtime < deadline) #(250.0);
+    if (!u_monitor.all_received()) begin
+      fail($sformatf("%s: output stalled with %0d of %0d frames started, %0d pixels into the last",
+                     what, u_monitor.head, u_monitor.expected_count, u_monitor.pixels));
+    end
+  endtask
+
+  task automatic wait_line(int sent, int line, int column = -1);
+    wait (u_sensor.sending == sent && u_sensor.line == line && u_sensor.column >= column);
+  endtask
+
+  task automatic wait_sensor_idle();
+    wait (u_sensor.sending == -1);
+  endtask
+
+  // COUNTS against the frames received since the last baseline
+  task automatic counts_baseline();
+    frames_base = u_monitor.frames_received;
+    spi_read(COUNTS, counts_base);
+  endtask
+
+  task automatic check_counts(int drops, bit overflow, string what);
+    logic [15:0] counts;
+    int sent;
+    spi_read(COUNTS, counts);
+    sent = (u_monitor.frames_received - frames_base) % 256;
+    if (counts[7:0] !== 8'(counts_base[7:0] + sent)) begin
+      fail($sformatf("%s: COUNTS frames sent %0d, expected %0d", what, counts[7:0], 8'(counts_base[7:0] + sent)));
+    end
+    if (counts[11:8] !== 4'(counts_base[11:8] + drops)) begin
+      fail($sformatf("%s: COUNTS frames dropped %0d, expected %0d", what, counts[11:8], 4'(counts_base[11:8] + drops)));
+    end
+    if (!overflow && counts[15:12] !== counts_base[15:12]) begin
+      fail($sformatf("%s: COUNTS FIFO overflows %0d, expected none", what, counts[15:12] - counts_base[15:12]));
+    end
+    if (overflow && counts[15:12] === counts_base[15:12]) begin
+      fail($sformatf("%s: COUNTS shows no FIFO overflow", what));
+    end
+    note($sformatf("%s: COUNTS %04h", what, counts));
+  endtask
+
+  task automatic write_settings(logic [7:0] angle_order, logic [15:0] eps_color, logic [15:0] eps_angle);
+    spi_write(ANGLE_ORDER, {8'h00, angle_order});
+    spi_write(EPS_COLOR, eps_color);
+    spi_write(EPS_ANGLE, eps_angle);
+  endtask
+
+  // Write each setting twice, so that every toggle count is even
+  task automatic write_settings_twice(logic [7:0] angle_order, logic [15:0] eps_color, logic [15:0] eps_angle);
+    write_settings(~angle_order, ~eps_color, ~eps_angle);
+    write_settings(angle_order, eps_color, eps_angle);
+  endtask
+
+  task automatic check_settings(logic [7:0] angle_order, logic [15:0] eps_color, logic [15:0] eps_angle, string what);
+    spi_expect(ANGLE_ORDER, {8'h00, angle_order}, 16'hFFFF, what);
+    spi_expect(EPS_COLOR, eps_color, 16'hFFFF, what);
+    spi_expect(EPS_ANGLE, eps_angle, 16'hFFFF, what);
+  endtask
+
+  // Drop lock now and return it after hold_ns, relock_cycles CLK cycles after the request
+  // clears; lock_time is when the port runs again, once OCLK has restarted
+  task automatic lose_lock(realtime hold_ns, int relock_cycles);
+    realtime deadline;
+    set_quiet(1'b1);
+    pll_control_pkg::relock_cycles = relock_cycles;
+    pll_control_pkg::unlock_request = 1'b1;
+    #(hold_ns);
+    pll_control_pkg::unlock_request = 1'b0;
+    #(relock_cycles * clk_ns);
+    set_quiet(1'b0);
+    deadline = $realtime + 2000.0;
+    while (u_monitor.edges_awake == 0 && $realtime < deadline) #(1.0);
+    if (u_monitor.edges_awake == 0) fail("OCLK did not restart after relock");
+    lock_time = $realtime;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sustained frames of 640 pixels, with the figures for throughput and latency
+
+  task automatic run_workload();
+    int first;
+    real pixel_cycles;
+    real line_cycles;
+
+    first = load_case("sustained_640x12", 640, 12, 2);
+    counts_baseline();
+    play(first);
+    play(first + 1);
+    wait_output(100_000.0, "workload");
+    check_counts(0, 1'b0, "workload");
+
+    pixel_cycles = 3.0 * real'(u_monitor.flush_rises) / real'(u_monitor.flush_intervals);
+    line_cycles = sent_line_ns[0] / clk_ns;
+    $display("FIGURE pixel_cycles %0.3f", pixel_cycles);
+    $display("FIGURE line_cycles %0d", int'($floor(line_cycles)));
+    $display("FIGURE latency_cycles %0d", int'($ceil(u_monitor.worst_latency)));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Each reset alone in mid-frame, then a frame that starts right after it ends
+
+  task automatic run_resets();
+    int first;
+    int sent;
+
+    first = load_case("resets_32x10", 32, 10, 10);
+    counts_baseline();
+    play(first);
+
+    // RST_N in mid-frame after a setting was changed
+    note("RST_N in mid-frame");
+    sent = plan(first + 1, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 1);
+    spi_write(EPS_COLOR, 16'h0123);
+    wait_line(sent, 7);
+    u_monitor.cut_frame(sent);
+    set_quiet(1'b1);
+    rst_n = 1'b0;
+    wait_sensor_idle();
+    @(posedge pclk);
+    #(10.0);
+    release_rst_n();
+    sent = plan(first + 2);
+    fork
+      start_after(rst_rise, sent, 7);
+    join_none
+    check_reset_values("after RST_N");
+    counts_baseline();
+    #(1000.0);
+    wait_sensor_idle();
+
+    // Lock loss in mid-frame, relocking while the frame still runs
+    note("PLL lock loss in mid-frame");
+    spi_write(PLL_CFG, 16'h0306);
+    sent = plan(first + 3, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 5);
+    u_monitor.cut_frame(sent);
+    fork
+      lose_lock(2500.0, 64);
+    join_none
+    #(100.0);
+    spi_expect(STATUS, 16'h0000, 16'h0001, "during lock loss");
+    wait_sensor_idle();
+    spi_expect(STATUS, 16'h0001, 16'h0001, "after lock loss");
+    spi_expect(PLL_CFG, 16'h0306, 16'hFFFF, "after lock loss");
+    spi_write(PLL_CFG, 16'h0406);
+    play(first + 4);
+
+    // Pipeline reset in mid-frame; the next frame starts as soon as it is released
+    note("PIPE_RST in mid-frame");
+    sent = plan(first + 5, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 7);
+    spi_write(CONTROL, PIPE_RST);
+    u_monitor.cut_frame(sent);
+    spi_expect(CONTROL, PIPE_RST, 16'hFFFF, "pipeline reset");
+    wait_sensor_idle();
+    landed = u_spi.writes_landed;
+    fork
+      spi_write(CONTROL, 16'h0000);
+    join_none
+    wait (u_spi.writes_landed != landed);
+    sent = plan(first + 6);
+    start_after(u_spi.last_write, sent, 7);
+
+    // Receiver reset in mid-frame, likewise
+    note("RX_RST in mid-frame");
+    sent = plan(first + 7, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 7);
+    spi_write(CONTROL, RX_RST);
+    u_monitor.cut_frame(sent);
+    wait_sensor_idle();
+    landed = u_spi.writes_landed;
+    fork
+      spi_write(CONTROL, 16'h0000);
+    join_none
+    wait (u_spi.writes_landed != landed);
+    sent = plan(first + 8);
+    start_after(u_spi.last_write, sent, 7);
+
+    // SPI frames cut by CS_N during a frame; none may write, and the next frame works
+    note("SPI frames cut by CS_N");
+    fork
+      play(first + 9);
+    join_none
+    #(2000.0);
+    spi_write(CONTROL, PIPE_RST, 23);
+    spi_expect(CONTROL, 16'h0000, 16'hFFFF, "after a write of 23 edges");
+    spi_write(EPS_COLOR, 16'h0777, 16);
+    spi_write(EPS_ANGLE, 16'h0777, 1);
+    u_spi.transfer(1'b0, ID, 16'h0000, scratch, 12);
+    spi_expect(ID, 16'hB701, 16'hFFFF, "after a read of 12 edges");
+    spi_write(ANGLE_ORDER, 16'h00E4, 8);
+    check_settings(8'h36, 16'h0040, 16'h0010, "after cut frames");
+    spi_write(PLL_CFG, 16'h0406, 32);
+    spi_expect(PLL_CFG, 16'h0406, 16'hFFFF, "after a write of 32 edges");
+    wait_sensor_idle();
+
+    wait_output(50_000.0, "resets");
+    check_counts(0, 1'b0, "resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Shadow reload after an even number of writes, and resets with the FIFO half full
+
+  // Time of the capture of pixel (y, x) of the frame now on the sensor port
+  function automatic realtime pixel_time(int width, int y, int x);
+    return u_sensor.frame_start + (1 + y * (width + u_sensor.hblank) + x) * u_sensor.period();
+  endfunction
+
+  // Land an SPI write at the given time
+  task automatic write_at(realtime target, logic [6:0] address, logic [15:0] data);
+    realtime lead;
+    lead = u_spi.select_setup + 23.0 * 2.0 * u_spi.half_period;
+    if (target - lead < $realtime) fail("write_at: target too close");
+    else #(target - lead - $realtime);
+    spi_write(address, data);
+  endtask
+
+  // Send a frame at 30 MHz and reset the chip when about 8 words wait in the receive FIFO
+  task automatic half_full_reset(int case_frame, int kind, int next_frame);
+    int sent;
+    int width;
+    realtime target;
+
+    width = frame_width[case_frame];
+    u_sensor.set_rate_mhz(30.0);
+    u_sensor.hblank = 24;
+    sent = plan(case_frame, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 0);
+    #(100.0);
+
+    // Input at 30 MHz against a slot of 50 ns leaves a third of each pixel in the FIFO
+    target = pixel_time(width, 3, 24);
+    case (kind)
+      0: begin
+        note("RST_N with the FIFO half full");
+        #(target - $realtime);
+        u_monitor.cut_frame(sent);
+        set_quiet(1'b1);
+        rst_n = 1'b0;
+        #(300.0);
+        release_rst_n();
+        spi_expect(COUNTS, 16'h0000, 16'hFFFF, "after RST_N");
+        counts_baseline();
+      end
+      1: begin
+        note("lock loss with the FIFO half full");
+        #(target - $realtime);
+        u_monitor.cut_frame(sent);
+        lose_lock(1000.0, 64);
+      end
+      2: begin
+        note("PIPE_RST with the FIFO half full");
+        write_at(target, CONTROL, PIPE_RST);
+        u_monitor.cut_frame(sent);
+        spi_write(CONTROL, 16'h0000);
+      end
+      default: begin
+        note("RX_RST with the FIFO half full");
+        write_at(target, CONTROL, RX_RST);
+        u_monitor.cut_frame(sent);
+        spi_write(CONTROL, 16'h0000);
+      end
+    endcase
+    wait_sensor_idle();
+    u_sensor.set_rate_mhz(18.0);
+    u_sensor.hblank = 1;
+    play(next_frame);
+  endtask
+
+  task automatic run_fifo();
+    int plain;
+    int alternate;
+    int sent;
+
+    plain = load_case("fifo_40x8", 40, 8, 6);
+    alternate = load_case("reload_32x10", 32, 10, 2);
+    counts_baseline();
+    play(plain);
+
+    // Even number of writes, then a lock loss; the next frame needs the written settings
+    note("lock loss after an even number of writes");
+    write_settings_twice(8'h1B, 16'd200, 16'd5);
+    #(2000.0);
+    lose_lock(1000.0, 64);
+    sent = plan(alternate);
+    start_after(lock_time, sent, 7);
+    check_settings(8'h1B, 16'd200, 16'd5, "after lock loss");
+
+    // Even number of writes, then a pipeline reset; again the next frame needs them
+    note("PIPE_RST after an even number of writes");
+    write_settings_twice(8'h8D, 16'd1000, 16'd40);
+    #(2000.0);
+    spi_write(CONTROL, PIPE_RST);
+    landed = u_spi.writes_landed;
+    fork
+      spi_write(CONTROL, 16'h0000);
+    join_none
+    wait (u_spi.writes_landed != landed);
+    sent = plan(alternate + 1);
+    start_after(u_spi.last_write, sent, 7);
+
+    // Each reset with the FIFO half full, from default settings
+    write_settings(8'h36, 16'h0040, 16'h0010);
+    counts_baseline();
+    half_full_reset(plain + 1, 0, plain + 2);
+    check_reset_values("after RST_N", 1'b0);
+    half_full_reset(plain + 2, 1, plain + 3);
+    half_full_reset(plain + 3, 2, plain + 4);
+    half_full_reset(plain + 4, 3, plain + 5);
+    wait_output(50_000.0, "half-full resets");
+    check_counts(0, 1'b0, "half-full resets");
+
+    // One line at 40 MHz overflows the FIFO; the frame keeps its shape and the next is exact
+    note("FIFO overflow");
+    sent = plan(plain + 5, 1'b0);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 3);
+    u_sensor.set_rate_mhz(40.0);
+    wait_line(sent, 4);
+    u_sensor.set_rate_mhz(18.0);
+    wait_sensor_idle();
+    play(plain);
+    wait_output(50_000.0, "overflow");
+    check_counts(0, 1'b1, "overflow");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Registers over SPI
+
+  task automatic run_spi();
+    int first;
+    logic [15:0] patterns[4];
+    logic [15:0] masks[8];
+    logic [15:0] value;
+    logic [6:0] alias_address;
+
+    patterns = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    masks = '{16'h0000, 16'h0003, 16'h00FF, 16'hFFFF, 16'hFFFF, 16'h0FFF, 16'h0000, 16'h0000};
+
+    // The first frame after RST_N writes, the second reads back
+    set_quiet(1'b1);
+    rst_n = 1'b0;
+    #(2000.0);
+    release_rst_n();
+    u_spi.checking = 1'b1;
+    spi_write(EPS_ANGLE, 16'hC3A5);
+    spi_expect(EPS_ANGLE, 16'hC3A5, 16'hFFFF, "first frames after RST_N");
+    wait_lock("power-up");
+    spi_write(EPS_ANGLE, 16'h0010);
+    check_reset_values("power-up");
+
+    // Every writable bit both ways, and read-only registers ignore writes
+    note("read and write every register");
+    for (int address = 0; address < 8; address++) begin
+      for (int k = 0; k < 4; k++) begin
+        value = patterns[k];
+        if (address == PLL_CFG) value = {value[15:8], 8'h06};
+        spi_write(7'(address), value);
+        spi_expect(7'(address), (address == ID) ? 16'hB701 : value & masks[address],
+                   (address >= STATUS) ? 16'h0000 : 16'hFFFF, "read back");
+      end
+    end
+    spi_write(CONTROL, 16'h0000);
+    spi_write(PLL_CFG, 16'h0406);
+    write_settings(8'h36, 16'h0040, 16'h0010);
+    check_reset_values("after read-back");
+
+    // The feedback divider bits; the PLL may lose lock while the divider is not 6
+    note("PLL feedback divider");
+    set_quiet(1'b1);
+    spi_write(PLL_CFG, 16'h04F9);
+    spi_expect(PLL_CFG, 16'h04F9, 16'hFFFF, "divider read back");
+    spi_write(PLL_CFG, 16'h0406);
+    wait_lock("divider restored");
+    set_quiet(1'b0);
+
+    // Addresses outside the map read 0 and take no write
+    note("unmapped addresses");
+    for (int address = 0; address < 8; address++) begin
+      for (int bit_index = 3; bit_index < 7; bit_index++) begin
+        alias_address = 7'(address) | (7'd1 << bit_index);
+        spi_write(alias_address, 16'hFFFF);
+        spi_expect(alias_address, 16'h0000, 16'hFFFF, "unmapped address");
+      end
+    end
+    spi_expect(7'h7F, 16'h0000, 16'hFFFF, "unmapped address");
+    check_reset_values("after unmapped writes");
+
+    // STATUS while the lock is lost
+    note("STATUS during lock loss");
+    fork
+      lose_lock(6000.0, 64);
+    join_none
+    #(200.0);
+    spi_expect(STATUS, 16'h0000, 16'h0001, "lock lost");
+    wait (pll_control_pkg::unlock_request == 1'b0);
+    #(2000.0);
+    spi_expect(STATUS, 16'h0001, 16'hFFFF, "lock back");
+    check_reset_values("after lock loss");
+
+    // STATUS during a frame and COUNTS after frames
+    note("STATUS and COUNTS with frames");
+    first = load_case("spi_16x8", 16, 8, 2);
+    counts_baseline();
+    fork
+      play(first);
+    join_none
+    wait_line(0, 3);
+    spi_expect(STATUS, 16'h0003, 16'hFFFF, "frame in progress");
+    wait_sensor_idle();
+    play(first + 1);
+    wait_output(20_000.0, "spi");
+    #(2000.0);
+    spi_expect(STATUS, 16'h0001, 16'hFFFF, "idle");
+    check_counts(0, 1'b0, "spi");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Settings from the first pixel of a frame
+
+  task automatic run_settings();
+    int first;
+
+    first = load_case("settings_32x10", 32, 10, 5);
+    counts_baseline();
+
+    // Written during the input of frame 0
+    fork
+      play(first);
+    join_none
+    wait_line(0, 4);
+    write_settings(8'h1B, 16'd300, 16'd3);
+    wait_sensor_idle();
+    check_settings(8'h1B, 16'd300, 16'd3, "written in frame 0");
+
+    // Written during the flush of frame 1
+    fork
+      play(first + 1);
+    join_none
+    wait_line(1, 10);
+    write_settings(8'h55, 16'd0, 16'd0);
+    wait_sensor_idle();
+
+    // Written in the blanking after frame 2 has left
+    play(first + 2, 14);
+    spi_expect(EPS_COLOR, 16'h0000, 16'hFFFE, "eps 0");
+    spi_expect(EPS_ANGLE, 16'h0000, 16'hFFFE, "eps 0");
+    write_settings(8'h36, 16'd64, 16'd16);
+
+    // Written during the input of frame 3
+    fork
+      play(first + 3);
+    join_none
+    wait_line(3, 2);
+    write_settings(8'hE4, 16'hFFFF, 16'hFFFF);
+    wait_sensor_idle();
+    play(first + 4);
+    wait_output(20_000.0, "settings");
+    check_counts(0, 1'b0, "settings");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Frame edges: each width and height residue, step edges, long and short lines
+
+  task automatic run_edges();
+    int frames[10];
+    int step_frames;
+    int padded;
+    int long_frame;
+
+    frames[0] = load_case("edge_16x8", 16, 8, 1);
+    frames[1] = load_case("edge_17x9", 17, 9, 1);
+    frames[2] = load_case("edge_18x10", 18, 10, 1);
+    frames[3] = load_case("edge_19x11", 19, 11, 1);
+    frames[4] = load_case("vstep_16x11", 16, 11, 1);
+    frames[5] = load_case("hstep_17x10", 17, 10, 1);
+    frames[6] = load_case("vstep_18x9", 18, 9, 1);
+    frames[7] = load_case("hstep_19x8", 19, 8, 1);
+    step_frames = load_case("steps_64x12", 64, 12, 2);
+    padded = load_case("padded_24x8", 24, 8, 1);
+    long_frame = load_case("long_20x8", 20, 8, 1);
+    counts_baseline();
+
+    for (int k = 0; k < 8; k++) play(frames[k]);
+    play(step_frames);
+    play(step_frames + 1);
+
+    // Lines cut short are completed with zeros, as the case was made
+    note("short lines");
+    u_sensor.shape_line(2, 20);
+    u_sensor.shape_line(5, 1);
+    u_sensor.shape_line(7, 23);
+    play(padded);
+
+    // Lines longer than the first are cut at its width
+    note("long lines");
+    u_sensor.shape_line(1, 25);
+    u_sensor.shape_line(4, 21);
+    u_sensor.shape_line(7, 40);
+    play(long_frame);
+
+    wait_output(20_000.0, "edges");
+    check_counts(0, 1'b0, "edges");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Short lines at 18 MHz with exactly seven blank lines
+
+  task automatic run_short();
+    int wide;
+    int narrow;
+
+    wide = load_case("short_480x8", 480, 8, 2);
+    narrow = load_case("short_16x8", 16, 8, 2);
+    counts_baseline();
+    play(wide);
+    play(wide + 1);
+    play(narrow);
+    play(narrow + 1);
+    wait_output(20_000.0, "short lines");
+    check_counts(0, 1'b0, "short lines");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Frames back to back, and frames that start during the flush
+
+  task automatic run_drop();
+    int first;
+    int narrow;
+    int sent;
+
+    first = load_case("drop_64x10", 64, 10, 3);
+    narrow = load_case("edge_16x8", 16, 8, 1);
+    counts_baseline();
+
+    // Different content back to back, the second followed by one blank line only
+    play(first);
+    play(first + 1, 1);
+
+    // This frame starts during the flush and is dropped whole
+    note("frame during the flush");
+    sent = new_sent_frame(narrow);
+    u_sensor.send_frame(sent, 20);
+    play(first + 2, 4);
+
+    // Dropped again, four lines into the flush
+    sent = new_sent_frame(first);
+    u_sensor.send_frame(sent, 7);
+    play(first + 1);
+    wait_output(20_000.0, "drop");
+    check_counts(2, 1'b0, "drop");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset release and relock on each CLK edge of a CLK40 period
+
+  task automatic run_window();
+    int frame;
+    realtime edge_time;
+
+    frame = load_case("edge_16x8", 16, 8, 1);
+    play(frame);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      note($sformatf("RST_N released on CLK edge %0d of the CLK40 period", phase));
+      @(posedge oclk);
+      edge_time = $realtime;
+      set_quiet(1'b1);
+      rst_n = 1'b0;
+      #(edge_time + 20.0 * 25.0 + phase * clk_ns + 2.0 - $realtime);
+      release_rst_n();
+      start_after(rst_rise, plan(frame), 7);
+      wait_output(20_000.0, "window");
+      spi_expect(STATUS, 16'h0001, 16'hFFFF, "after RST_N release");
+    end
+
+    for (int phase = 0; phase < 3; phase++) begin
+      note($sformatf("relock %0d CLK cycles after the request clears", 64 + phase));
+      @(posedge oclk);
+      #(2.0);
+      lose_lock(20.0 * 25.0, 64 + phase);
+      start_after(lock_time, plan(frame), 7);
+      wait_output(20_000.0, "window");
+      spi_expect(STATUS, 16'h0001, 16'hFFFF, "after relock");
+    end
+    wait_output(20_000.0, "window");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload": watchdog_ns = 2.5e6;
+      "short": watchdog_ns = 1.5e6;
+      default: watchdog_ns = 1.0e6;
+    endcase
+    note($sformatf("run %s, REFCLK %0.3f ns, CLK %0.4f ns", test, refclk_ns, clk_ns));
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "resets": run_resets();
+      "fifo": run_fifo();
+      "spi": run_spi();
+      "settings": run_settings();
+      "edges": run_edges();
+      "short": run_short();
+      "drop": run_drop();
+      "window": run_window();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    if (u_monitor.expected_count == 0 && test != "spi") fail("run expected no frame");
+    finish_run();
+  end
+
+endmodule
