@@ -266,24 +266,29 @@ module angle_sums
     logic       pick_valid;
     logic [6:0] pick_slot;
 
+    logic pick_clk;
+
+    clock_gate u_pick_gate (
+      .clk         (clk),
+      .enable      (stepping),
+      .test_enable (scan_enable),
+      .gated_clk   (pick_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pick_enter <= '0;
-        pick_leave <= '0;
-        pick_plane <= '0;
-        pick_count <= '0;
-        pick_slot <= '0;
         pick_valid <= 1'b0;
       end else begin
         pick_valid <= stepping;
-        if (stepping) begin
-          pick_enter <= pair_of(enter_match, enter_first, enter_guide, enter_raw, enter_exists);
-          pick_leave <= pair_of(leave_match, leave_first, leave_guide, leave_raw, leave_exists);
-          pick_plane <= plane;
-          pick_count <= plane_count;
-          pick_slot <= slot_flags;
-        end
       end
+    end
+
+    always_ff @(posedge pick_clk) begin
+      pick_enter <= pair_of(enter_match, enter_first, enter_guide, enter_raw, enter_exists);
+      pick_leave <= pair_of(leave_match, leave_first, leave_guide, leave_raw, leave_exists);
+      pick_plane <= plane;
+      pick_count <= plane_count;
+      pick_slot <= slot_flags;
     end
 
     // Products of the picked pixels, entering and leaving apart. They touch
@@ -296,24 +301,29 @@ module angle_sums
     logic       delta_valid;
     logic [6:0] delta_slot;
 
+    logic delta_clk;
+
+    clock_gate u_delta_gate (
+      .clk         (clk),
+      .enable      (pick_valid),
+      .test_enable (scan_enable),
+      .gated_clk   (delta_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        enter_delta <= '0;
-        leave_delta <= '0;
-        delta_plane <= '0;
-        delta_count <= '0;
-        delta_slot <= '0;
         delta_valid <= 1'b0;
       end else begin
         delta_valid <= pick_valid;
-        if (pick_valid) begin
-          enter_delta <= terms_of(pick_enter);
-          leave_delta <= terms_of(pick_leave);
-          delta_plane <= pick_plane;
-          delta_count <= pick_count;
-          delta_slot <= pick_slot;
-        end
       end
+    end
+
+    always_ff @(posedge delta_clk) begin
+      enter_delta <= terms_of(pick_enter);
+      leave_delta <= terms_of(pick_leave);
+      delta_plane <= pick_plane;
+      delta_count <= pick_count;
+      delta_slot <= pick_slot;
     end
 
     logic delta_out_valid;
@@ -388,22 +398,28 @@ module angle_sums
     plane_t      issue_sums;
     logic [7:0]  issue_guide;
 
+    logic issue_clk;
+
+    clock_gate u_issue_gate (
+      .clk         (clk),
+      .enable      (delta_valid && delta_out_valid),
+      .test_enable (scan_enable),
+      .gated_clk   (issue_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         issue_valid <= 1'b0;
-        issue_tag <= '0;
-        issue_count <= '0;
-        issue_sums <= '0;
-        issue_guide <= '0;
       end else begin
         issue_valid <= delta_valid && delta_out_valid;
-        if (delta_valid && delta_out_valid) begin
-          issue_tag <= {delta_last, delta_frame_start, delta_row_start, delta_plane};
-          issue_count <= delta_count;
-          issue_sums <= out_sums;
-          issue_guide <= center_guides[delta_plane[3:2]];
-        end
       end
+    end
+
+    always_ff @(posedge issue_clk) begin
+      issue_tag <= {delta_last, delta_frame_start, delta_row_start, delta_plane};
+      issue_count <= delta_count;
+      issue_sums <= out_sums;
+      issue_guide <= center_guides[delta_plane[3:2]];
     end
 
     assign lane_valid[lane] = issue_valid;

@@ -30,11 +30,25 @@ module color_store
   // Color results of the slot, R, G and B in consecutive cycles
   logic [2:0][9:0] color_result;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      color_result <= '0;
-    end else if (color_valid) begin
-      color_result[color_tag] <= color_value;
+  logic [2:0] result_load;
+  logic [2:0] result_clk;
+
+  always_comb begin
+    for (int color = 0; color < 3; color++) begin
+      result_load[color] = color_valid && (color_tag == 2'(color));
+    end
+  end
+
+  clock_gate u_result_gate [2:0] (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_enable),
+    .gated_clk   (result_clk)
+  );
+
+  for (genvar color = 0; color < 3; color++) begin : g_result
+    always_ff @(posedge result_clk[color]) begin
+      color_result[color] <= color_value;
     end
   end
 
@@ -49,18 +63,22 @@ module color_store
   assign bypass_place = place(bypass_token, width, 4);
   assign own_color = quad_color(row_phase(bypass_token, 5'd4 + 5'(bypass_place.old))[1], bypass_place.col[1]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      own_guide <= '0;
-      other_guides <= '0;
-    end else if (at(phase, COLOR_READY)) begin
-      own_guide <= color_result[own_color][9:2];
-      case (own_color)
-        2'(RED): other_guides <= {color_result[BLUE][9:2], color_result[GREEN][9:2]};
-        2'(GREEN): other_guides <= {color_result[BLUE][9:2], color_result[RED][9:2]};
-        default: other_guides <= {color_result[GREEN][9:2], color_result[RED][9:2]};
-      endcase
-    end
+  logic bypass_clk;
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (at(phase, COLOR_READY)),
+    .test_enable (scan_enable),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    own_guide <= color_result[own_color][9:2];
+    case (own_color)
+      2'(RED): other_guides <= {color_result[BLUE][9:2], color_result[GREEN][9:2]};
+      2'(GREEN): other_guides <= {color_result[BLUE][9:2], color_result[RED][9:2]};
+      default: other_guides <= {color_result[GREEN][9:2], color_result[RED][9:2]};
+    endcase
   end
 
   // Requests to u_ram[0] (own color, rows y-2..y+2) and u_ram[1] (other colors, rows y..y+2)
@@ -320,16 +338,21 @@ module color_store
   assign center_color = quad_color(row_phase(center_token, 5'd6 + 5'(center_place.old))[1], center_place.col[1]);
   assign center_others = read_data[1][16*other_word_pixel +: 16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      center_guides <= '0;
-    end else if (at(phase, STORE_OTHER_READ + 2)) begin
-      case (center_color)
-        2'(RED): center_guides <= {center_others[15:8], center_others[7:0], history[2][CENTER_AGE]};
-        2'(GREEN): center_guides <= {center_others[15:8], history[2][CENTER_AGE], center_others[7:0]};
-        default: center_guides <= {history[2][CENTER_AGE], center_others[15:8], center_others[7:0]};
-      endcase
-    end
+  logic center_clk;
+
+  clock_gate u_center_gate (
+    .clk         (clk),
+    .enable      (at(phase, STORE_OTHER_READ + 2)),
+    .test_enable (scan_enable),
+    .gated_clk   (center_clk)
+  );
+
+  always_ff @(posedge center_clk) begin
+    case (center_color)
+      2'(RED): center_guides <= {center_others[15:8], center_others[7:0], history[2][CENTER_AGE]};
+      2'(GREEN): center_guides <= {center_others[15:8], history[2][CENTER_AGE], center_others[7:0]};
+      default: center_guides <= {history[2][CENTER_AGE], center_others[15:8], center_others[7:0]};
+    endcase
   end
 
 endmodule

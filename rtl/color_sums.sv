@@ -55,18 +55,29 @@ module color_sums
   assign term_square = term_guide * term_guide;
   assign term_product = term_guide * term_raw;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leave_term <= '0;
-      enter_term <= '0;
-    end else begin
-      if (at(phase, GUIDE_OUT_READY)) begin
-        leave_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
-      end
-      if (at(phase, GUIDE_IN_READY)) begin
-        enter_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
-      end
-    end
+  logic leave_clk;
+  logic enter_clk;
+
+  clock_gate u_leave_gate (
+    .clk         (clk),
+    .enable      (at(phase, GUIDE_OUT_READY)),
+    .test_enable (scan_enable),
+    .gated_clk   (leave_clk)
+  );
+
+  clock_gate u_enter_gate (
+    .clk         (clk),
+    .enable      (at(phase, GUIDE_IN_READY)),
+    .test_enable (scan_enable),
+    .gated_clk   (enter_clk)
+  );
+
+  always_ff @(posedge leave_clk) begin
+    leave_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
+  end
+
+  always_ff @(posedge enter_clk) begin
+    enter_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
   end
 
   // Column requests: entering read, leaving read, entering write-back
@@ -211,15 +222,18 @@ module color_sums
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int ram = 0; ram < RAMS; ram++) begin
-        column_new[ram] <= '0;
-      end
-    end else if (update_step) begin
-      for (int ram = 0; ram < RAMS; ram++) begin
-        column_new[ram] <= column_next[ram];
-      end
+  logic column_clk;
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (update_step),
+    .test_enable (scan_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      column_new[ram] <= column_next[ram];
     end
   end
 
@@ -400,30 +414,35 @@ module color_sums
   end
 
   // Regression inputs, one color a cycle
+  logic lane_clk;
+  logic lane_load;
+
+  assign lane_load = color_step && box_valid;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_enable),
+    .gated_clk   (lane_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
-      lane_color <= '0;
-      lane_count <= '0;
-      lane_sum_x <= '0;
-      lane_sum_xx <= '0;
-      lane_sum_y <= '0;
-      lane_sum_xy <= '0;
-      lane_x0 <= '0;
-      lane_eps <= '0;
     end else begin
-      lane_valid <= color_step && box_valid;
-      if (color_step && box_valid) begin
-        lane_color <= color_now;
-        lane_count <= box_count[color_now];
-        lane_sum_x <= out_sums.sx;
-        lane_sum_xx <= {out_sums.sq, 2'b00} + 25'(box_count[color_now][5:1]);
-        lane_sum_y <= out_sums.sy;
-        lane_sum_xy <= {out_sums.sp, 2'b00};
-        lane_x0 <= guide_center;
-        lane_eps <= eps_color;
-      end
+      lane_valid <= lane_load;
     end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_color <= color_now;
+    lane_count <= box_count[color_now];
+    lane_sum_x <= out_sums.sx;
+    lane_sum_xx <= {out_sums.sq, 2'b00} + 25'(box_count[color_now][5:1]);
+    lane_sum_y <= out_sums.sy;
+    lane_sum_xy <= {out_sums.sp, 2'b00};
+    lane_x0 <= guide_center;
+    lane_eps <= eps_color;
   end
 
 endmodule

@@ -133,28 +133,52 @@ module guide_box
   assign in_load = at(phase, GUIDE_IN_COLUMN) && in_pixel_token.active;
   assign center_load = at(phase, GUIDE_CENTER_COLUMN) && token[GUIDE_CENTER_COLUMN / SLOT_CYCLES].active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_entering <= '0;
-      in_entering <= '0;
-      center_entering <= '0;
-      out_first <= 1'b0;
-      in_first <= 1'b0;
-      center_first <= 1'b0;
-    end else begin
-      if (out_load) begin
-        out_entering <= out_column;
-        out_first <= (token[GUIDE_OUT_COLUMN / SLOT_CYCLES].col == 10'd0);
-      end
-      if (in_load) begin
-        in_entering <= in_column;
-        in_first <= (in_pixel_token.col == 10'd0);
-      end
-      if (center_load) begin
-        center_entering <= center_column;
-        center_first <= center_start;
-      end
-    end
+  logic out_load_clk;
+  logic in_load_clk;
+  logic center_load_clk;
+
+  clock_gate u_out_load_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_enable),
+    .gated_clk   (out_load_clk)
+  );
+
+  clock_gate u_in_load_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (scan_enable),
+    .gated_clk   (in_load_clk)
+  );
+
+  clock_gate u_center_load_gate (
+    .clk         (clk),
+    .enable      (center_load),
+    .test_enable (scan_enable),
+    .gated_clk   (center_load_clk)
+  );
+
+  // Keep the raw pixel of the guide row one column back for the color-pass terms
+  logic [9:0] in_middle;
+  logic [9:0] out_middle;
+
+  always_ff @(posedge out_load_clk) begin
+    out_entering <= out_column;
+    out_first <= (token[GUIDE_OUT_COLUMN / SLOT_CYCLES].col == 10'd0);
+    out_middle <= out_rows[2];
+    raw_out <= out_middle;
+  end
+
+  always_ff @(posedge in_load_clk) begin
+    in_entering <= in_column;
+    in_first <= (in_pixel_token.col == 10'd0);
+    in_middle <= in_rows[2];
+    raw_in <= in_middle;
+  end
+
+  always_ff @(posedge center_load_clk) begin
+    center_entering <= center_column;
+    center_first <= center_start;
   end
 
   // Windows of the three columns before the entering one. The first column
@@ -241,28 +265,6 @@ module guide_box
     end else begin
       {center_sum, center_samples} <= window_total(center_window, center_entering, center_first);
       center_window <= center_first ? {center_entering, 30'd0} : {center_entering, center_window[2:1]};
-    end
-  end
-
-  // Raw pixel of the guide row one column back, for the color-pass terms
-  logic [9:0] in_middle;
-  logic [9:0] out_middle;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_middle <= '0;
-      out_middle <= '0;
-      raw_in <= '0;
-      raw_out <= '0;
-    end else begin
-      if (out_load) begin
-        out_middle <= out_rows[2];
-        raw_out <= out_middle;
-      end
-      if (in_load) begin
-        in_middle <= in_rows[2];
-        raw_in <= in_middle;
-      end
     end
   end
 
