@@ -317,6 +317,18 @@ module core_tb #(
     end
   end
 
+  // No control output is unknown once reset has acted
+  always @(posedge clk) begin
+    if (rst_n && ^{in_ready, out_valid, out_row_start, out_frame_start, frame_active, frame_done, frame_dropped} === 1'bx) begin
+      $display("BENCH FAIL: unknown control output at %0t", $time);
+      errors++;
+    end
+    if (rst_n && out_valid && ^out_pixel === 1'bx) begin
+      $display("BENCH FAIL: unknown output pixel at %0t", $time);
+      errors++;
+    end
+  end
+
   // Run
   string case_name;
   string second_case;
