@@ -419,7 +419,11 @@ module angle_sums
       issue_tag <= {delta_last, delta_frame_start, delta_row_start, delta_plane};
       issue_count <= delta_count;
       issue_sums <= out_sums;
-      issue_guide <= center_guides[delta_plane[3:2]];
+      case (delta_plane[3:2])
+        2'(RED): issue_guide <= center_guides[RED];
+        2'(GREEN): issue_guide <= center_guides[GREEN];
+        default: issue_guide <= center_guides[BLUE];
+      endcase
     end
 
     assign lane_valid[lane] = issue_valid;

@@ -173,10 +173,10 @@ module color_store
 
   // Rows and last columns written into each row slot. Only the checks below
   // read them: every read must find the row it addresses, written up to its column.
-  logic [11:0] own_row [5];
-  logic [9:0]  own_col [5];
-  logic [11:0] other_row [3];
-  logic [9:0]  other_col [3];
+  logic [11:0] own_row [8];
+  logic [9:0]  own_col [8];
+  logic [11:0] other_row [4];
+  logic [9:0]  other_col [4];
   logic [11:0] own_write_row;
   logic [11:0] other_write_row;
   logic [11:0] own_read_row_number;

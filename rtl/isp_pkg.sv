@@ -42,11 +42,9 @@ package isp_pkg;
   localparam int GUIDE_CENTER_SUM = GUIDE_CENTER_COLUMN + 1;
   localparam int GUIDE_OUT_READY = GUIDE_OUT_SUM + 3;
   localparam int GUIDE_IN_READY = GUIDE_IN_SUM + 3;
-  localparam int GUIDE_CENTER_READY = GUIDE_CENTER_SUM + 3;
   localparam int SUMS_ENTER_REQ = GUIDE_IN_READY + 1;
   localparam int SUMS_LEAVE_REQ = SUMS_ENTER_REQ + 1;
   localparam int SUMS_UPDATE = SUMS_ENTER_REQ + 2;
-  localparam int SUMS_WRITE_REQ = SUMS_UPDATE + 1;
   localparam int COLOR_ISSUE = SUMS_UPDATE + 1;
   localparam int COLOR_READY = COLOR_ISSUE + 4 + REGRESS_LATENCY;
 

@@ -83,7 +83,7 @@ module line_store
   logic [BANKS-1:0]      next_enable;
   logic [BANKS-1:0]      next_write;
   logic [BANKS-1:0][8:0] next_address;
-  logic [2:0]            bank_requests [BANKS];
+  logic [2:0]            bank_requests [8];
   logic [4:0][2:0]       next_banks;
   logic [1:0]            next_pixel;
   logic [29:0]           line_word;
@@ -97,7 +97,7 @@ module line_store
     request = '0;
     next_banks = '0;
     next_pixel = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 0; bank < 8; bank++) begin
       bank_requests[bank] = '0;
     end
     if (at(phase, OUT_PREP) && now_token.active) begin
@@ -241,7 +241,7 @@ module line_store
   logic [1:0]      present_pixel;
   logic [1:0]      output_pixel;
   logic [1:0]      data_pixel;
-  logic [BANKS-1:0][9:0] bank_pixels;
+  logic [7:0][9:0] bank_pixels;
   logic [4:0][9:0] rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,6 +263,7 @@ module line_store
   end
 
   always_comb begin
+    bank_pixels = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       case (data_pixel)
         2'd0: bank_pixels[bank] = read_data[bank][9:0];
