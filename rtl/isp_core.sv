@@ -72,11 +72,7 @@ module isp_core
   assign token = {token_delay, token_now};
 
   // Line window and guide
-  logic [3:0][9:0] out_rows;
-  logic [2:0][9:0] in_rows;
-  logic [3:0][9:0] center_rows;
-  logic [4:0][9:0] enter_rows;
-  logic [4:0][9:0] leave_rows;
+  logic [4:0][9:0] line_rows;
 
   line_store #(
     .SLOT_CYCLES (SLOT_CYCLES),
@@ -88,11 +84,7 @@ module isp_core
     .phase       (phase),
     .token       (token),
     .width       (width),
-    .out_rows    (out_rows),
-    .in_rows     (in_rows),
-    .center_rows (center_rows),
-    .enter_rows  (enter_rows),
-    .leave_rows  (leave_rows)
+    .rows        (line_rows)
   );
 
   logic [9:0] guide_out;
@@ -111,9 +103,9 @@ module isp_core
     .phase        (phase),
     .token        (token),
     .width        (width),
-    .out_rows     (out_rows),
-    .in_rows      (in_rows),
-    .center_rows  (center_rows),
+    .out_rows     (line_rows[3:0]),
+    .in_rows      (line_rows[2:0]),
+    .center_rows  (line_rows[3:0]),
     .guide_out    (guide_out),
     .raw_out      (raw_out),
     .guide_in     (guide_in),
@@ -231,8 +223,8 @@ module isp_core
     .token         (token),
     .width         (width),
     .eps_angle     (frame_eps_angle),
-    .enter_rows    (enter_rows),
-    .leave_rows    (leave_rows),
+    .enter_rows    (line_rows),
+    .leave_rows    (line_rows),
     .enter_guides  (enter_guides),
     .leave_guides  (leave_guides),
     .center_guides (center_guides),

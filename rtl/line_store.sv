@@ -12,11 +12,7 @@ module line_store
   input  logic [3:0]           phase,
   input  slot_t [DEPTH-1:0]    token,
   input  logic [9:0]           width,
-  output logic [3:0][9:0]      out_rows,
-  output logic [2:0][9:0]      in_rows,
-  output logic [3:0][9:0]      center_rows,
-  output logic [4:0][9:0]      enter_rows,
-  output logic [4:0][9:0]      leave_rows
+  output logic [4:0][9:0]      rows
 );
 
   localparam int BANKS = 6;
@@ -27,13 +23,6 @@ module line_store
   localparam int CENTER_PREP = LINE_CENTER_REQ - 1;
   localparam int ENTER_PREP = LINE_ENTER_REQ - 1;
   localparam int LEAVE_PREP = LINE_LEAVE_REQ - 1;
-
-  // Cycles in which the read data sit in the read registers
-  localparam int OUT_DATA = LINE_OUT_REQ + 2;
-  localparam int IN_DATA = LINE_IN_REQ + 2;
-  localparam int CENTER_DATA = LINE_CENTER_REQ + 2;
-  localparam int ENTER_DATA = LINE_ENTER_REQ + 2;
-  localparam int LEAVE_DATA = LINE_LEAVE_REQ + 2;
 
   function automatic logic at(logic [3:0] now, int offset);
     return now == 4'(offset % SLOT_CYCLES);
@@ -233,8 +222,8 @@ module line_store
     end
   end
 
-  // Pixels of the stream whose data sit in the read registers: the macro and
-  // pixel of each row travel beside the request
+  // Pixels of the stream whose data sit in the read registers, two cycles
+  // after its request: the macro and pixel of each row travel beside it
   logic [4:0][2:0] present_banks;
   logic [4:0][2:0] output_banks;
   logic [4:0][2:0] data_banks;
@@ -242,7 +231,6 @@ module line_store
   logic [1:0]      output_pixel;
   logic [1:0]      data_pixel;
   logic [7:0][9:0] bank_pixels;
-  logic [4:0][9:0] rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,12 +263,6 @@ module line_store
       rows[row] = bank_pixels[data_banks[row]];
     end
   end
-
-  assign out_rows = rows[3:0];
-  assign in_rows = rows[2:0];
-  assign center_rows = rows[3:0];
-  assign enter_rows = rows;
-  assign leave_rows = rows;
 
   // One access per macro and cycle
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
