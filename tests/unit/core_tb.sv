@@ -136,12 +136,16 @@ module core_tb #(
     end
   endtask
 
+  // Pop after the edge, so that the core samples the head it was shown
   always @(posedge clk) begin
+    logic pop;
+    pop = in_ready;
+    #1;
     if (!rst_n) begin
       fifo_count = 0;
       fifo_read = 0;
       fifo_write = 0;
-    end else if (in_ready) begin
+    end else if (pop) begin
       if (fifo_count == 0) begin
         $display("BENCH FAIL: pop from an empty FIFO at %0t", $time);
         errors++;
@@ -173,12 +177,14 @@ module core_tb #(
   int reset_row = 0;
   bit reset_pending = 1'b0;
 
+  // Push after the edge as well, away from the core's sampling
   task automatic pclk_tick();
     do begin
       @(posedge clk);
       pclk_phase += pclk_mhz;
     end while (pclk_phase < 120);
     pclk_phase -= 120;
+    #2;
   endtask
 
   task automatic send_frame(int frame);
