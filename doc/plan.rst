@@ -243,10 +243,10 @@ u_csum, u_creg        box sums and regression of R, G and B                     
 u_lstore              raw rows of the angle box, entering and leaving column                    22, 24
 u_cstore              four own-color reads, other-color read and write, own-color write         21 to 24, 26, 27, 31
 u_asum, u_areg        twelve plane sums and regressions, two a cycle                            27 to 44
-u_stokes              S0, S1 and S2, output register                                            45, 46
+u_stokes              S0, S1 and S2 into the output register                                    45
 ===================== ========================================================================= ==============
 
-A pixel therefore leaves 47 cycles after the raw pixel it waits for is taken from the receive FIFO, well within the 150 cycles that section Latency bound allows. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 47.
+The output register therefore takes a pixel 46 cycles after the clock edge that takes the raw pixel it waits for from the receive FIFO, well within the 150 cycles that section Latency bound allows. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 46.
 
 Row overlap
 ~~~~~~~~~~~
