@@ -670,8 +670,8 @@ module baotou_tb;
 
     // Written in the blanking after frame 2 has left
     play(first + 2, 14);
-    spi_expect(EPS_COLOR, 16'h0000, 16'hFFFE, "eps 0");
-    spi_expect(EPS_ANGLE, 16'h0000, 16'hFFFE, "eps 0");
+    spi_expect(EPS_COLOR, 16'h0000, 16'hFFFF, "eps 0");
+    spi_expect(EPS_ANGLE, 16'h0000, 16'hFFFF, "eps 0");
     write_settings(8'h36, 16'd64, 16'd16);
 
     // Written during the input of frame 3
@@ -688,6 +688,12 @@ module baotou_tb;
 
   //--------------------------------------------------------------------------
   // Frame edges: each width and height residue, step edges, long and short lines
+
+  function automatic void shape_padded();
+    u_sensor.shape_line(2, 20);
+    u_sensor.shape_line(5, 1);
+    u_sensor.shape_line(7, 23);
+  endfunction
 
   task automatic run_edges();
     int frames[10];
@@ -712,22 +718,29 @@ module baotou_tb;
     play(step_frames);
     play(step_frames + 1);
 
-    // Lines cut short are completed with zeros, as the case was made
-    note("short lines");
-    u_sensor.shape_line(2, 20);
-    u_sensor.shape_line(5, 1);
-    u_sensor.shape_line(7, 23);
-    play(padded);
-
     // Lines longer than the first are cut at its width
     note("long lines");
     u_sensor.shape_line(1, 25);
     u_sensor.shape_line(4, 21);
     u_sensor.shape_line(7, 40);
     play(long_frame);
+    wait_output(20_000.0, "long lines");
+    check_counts(0, 1'b0, "long lines");
 
+    // Lines cut short are completed with zeros, first with the line time kept
+    note("short lines, line time kept");
+    u_sensor.keep_line_time = 1'b1;
+    shape_padded();
+    play(padded);
+    wait_output(20_000.0, "short lines");
+    check_counts(0, 1'b0, "short lines, line time kept");
+
+    // Then with one PCLK of blanking after each, the least the sensor port allows
+    note("short lines, one PCLK of blanking");
+    shape_padded();
+    play(padded);
     wait_output(20_000.0, "edges");
-    check_counts(0, 1'b0, "edges");
+    check_counts(0, 1'b0, "short lines, one PCLK of blanking");
   endtask
 
   //--------------------------------------------------------------------------

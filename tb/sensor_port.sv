@@ -21,7 +21,10 @@ module sensor_port (
   realtime frame_start = 0.0;
   int frames_sent = 0;
 
-  // Lines that leave the nominal width, for the next frame only
+  // Lines that leave the nominal width, for the next frame only. With keep_line_time a
+  // short line is followed by blanking for its missing pixels, as a sensor that ends LV
+  // early but keeps its line timing would do.
+  bit keep_line_time = 1'b0;
   int shaped_lines = 0;
   int shaped_line[8];
   int shaped_length[8];
@@ -118,11 +121,15 @@ module sensor_port (
       end
       column = -1;
       repeat (hblank) step(1'b1, 1'b0, 10'($urandom_range(0, 1023)), -1);
+      if (keep_line_time && length < width) begin
+        repeat (width - length) step(1'b1, 1'b0, 10'($urandom_range(0, 1023)), -1);
+      end
     end
 
     // Vertical blanking
     line = height;
     shaped_lines = 0;
+    keep_line_time = 1'b0;
     idle(blank_lines * (width + hblank));
     sending = -1;
     frames_sent++;
