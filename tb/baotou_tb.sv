@@ -700,6 +700,7 @@ module baotou_tb;
     int step_frames;
     int padded;
     int long_frame;
+    int tall_frame;
 
     frames[0] = load_case("edge_16x8", 16, 8, 1);
     frames[1] = load_case("edge_17x9", 17, 9, 1);
@@ -712,11 +713,13 @@ module baotou_tb;
     step_frames = load_case("steps_64x12", 64, 12, 2);
     padded = load_case("padded_24x8", 24, 8, 1);
     long_frame = load_case("long_20x8", 20, 8, 1);
+    tall_frame = load_case("tall_16x67", 16, 67, 1);
     counts_baseline();
 
     for (int k = 0; k < 8; k++) play(frames[k]);
     play(step_frames);
     play(step_frames + 1);
+    play(tall_frame);
 
     // Lines longer than the first are cut at its width
     note("long lines");
@@ -757,6 +760,11 @@ module baotou_tb;
     play(wide + 1);
     play(narrow);
     play(narrow + 1);
+
+    // The slowest sensor in this run, 6 MHz
+    u_sensor.set_rate_mhz(6.0);
+    play(narrow);
+    u_sensor.set_rate_mhz(18.0);
     wait_output(20_000.0, "short lines");
     check_counts(0, 1'b0, "short lines");
   endtask
