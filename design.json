@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

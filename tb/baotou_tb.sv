@@ -701,6 +701,7 @@ module baotou_tb;
     int padded;
     int long_frame;
     int tall_frame;
+    int wide_frame;
 
     frames[0] = load_case("edge_16x8", 16, 8, 1);
     frames[1] = load_case("edge_17x9", 17, 9, 1);
@@ -714,6 +715,7 @@ module baotou_tb;
     padded = load_case("padded_24x8", 24, 8, 1);
     long_frame = load_case("long_20x8", 20, 8, 1);
     tall_frame = load_case("tall_16x67", 16, 67, 1);
+    wide_frame = load_case("wide_640x8", 640, 8, 1);
     counts_baseline();
 
     for (int k = 0; k < 8; k++) play(frames[k]);
@@ -729,6 +731,14 @@ module baotou_tb;
     play(long_frame);
     wait_output(20_000.0, "long lines");
     check_counts(0, 1'b0, "long lines");
+
+    // A first line past 640 pixels sets W to 640
+    note("first line of 650 pixels");
+    u_sensor.shape_line(0, 650);
+    u_sensor.shape_line(3, 700);
+    play(wide_frame);
+    wait_output(20_000.0, "first line past 640");
+    check_counts(0, 1'b0, "first line past 640");
 
     // Lines cut short are completed with zeros, first with the line time kept
     note("short lines, line time kept");

@@ -42,6 +42,7 @@ make_case hstep_19x8 --width 19 --height 8 --pattern hstep:900:100:3 --seed 23
 make_case steps_64x12 --width 64 --height 12 --frames 2 --pattern vstep,hstep --seed 24
 make_case long_20x8 --width 20 --height 8 --pattern random --seed 26
 make_case tall_16x67 --width 16 --height 67 --pattern random --seed 30
+make_case wide_640x8 --width 640 --height 8 --pattern random --seed 31
 
 # Lines cut short by the sensor: the chip completes them with zeros
 echo "case padded_24x8"
