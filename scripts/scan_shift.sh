@@ -18,8 +18,8 @@ fail() {
 for file in "$netlist" "$chains"; do
   test -s "$file" || fail "$file is missing or empty"
 done
-rm -rf $out
 mkdir -p $out
+rm -f $out/lengths.txt $out/files.f $out/sim.log
 
 # Write the netlist when given a layout
 case $netlist in
@@ -70,4 +70,6 @@ if [ $status -ne 0 ] || [ "$verdicts" -ne 10 ] || [ "$passed" -ne 10 ] || ! grep
   test "$verdicts" -eq 10 || tail -5 $out/sim.log
   fail "$passed of 10 chains shift correctly (log in $out/sim.log)"
 fi
-echo "scan_shift: PASS, 10 chains of $(awk '{print $8}' $out/lengths.txt | sort -n | sed -n '1p;$p' | paste -sd- -) shift cycles on $netlist"
+shortest=$(awk '{print $8}' $out/lengths.txt | sort -n | head -1)
+longest=$(awk '{print $8}' $out/lengths.txt | sort -n | tail -1)
+echo "scan_shift: PASS, 10 chains of $shortest to $longest shift cycles on $netlist"
