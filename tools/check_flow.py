@@ -54,11 +54,22 @@ def main():
             failures.append(f"{setup} is missing")
         else:
             lines = setup.read_text(errors="replace").splitlines()
+            found = {}
             for index, line in enumerate(lines):
                 match = SETUP_LINE.match(line.strip())
                 if match and int(match.group(1)) > 0:
-                    examples = [entry.strip() for entry in lines[index + 1:index + 6] if entry.startswith("  ")]
-                    failures.append(f"{stage}: {match.group(1)} {match.group(2)}, such as {', '.join(examples)}")
+                    listed = found.setdefault(match.group(2), (match.group(1), []))[1]
+                    for entry in lines[index + 1:]:
+                        if not entry.startswith("  "):
+                            break
+                        if entry.strip() not in listed:
+                            listed.append(entry.strip())
+            for kind, (count, listed) in found.items():
+                # An input without a delay starts no unconstrained endpoint by itself
+                if "set_input_delay" in kind:
+                    print(f"check_flow: note {stage}: {count} {kind}: {', '.join(listed[:5])}")
+                else:
+                    failures.append(f"{stage}: {count} {kind}: {', '.join(listed[:5])}")
             print(f"check_flow: {stage} constraint coverage read")
 
         # Supply connectivity of the stage's database

@@ -10,6 +10,9 @@ synthesize = $(GATESYN) --run-record $(4)/run.json tools/synth.tcl \
   files $(1) top $(2) sdc $(3) out_dir $(4) threads $(SIDE_THREADS) \
   libs "$(5)" lef "$(6)" dont_use flow/dont_use.txt
 
+# The synthesis summary line of a run's log: $(call synth_summary,output folder)
+synth_summary = grep -h "FLOW-040" $(1)/synth.log
+
 # Place and route: the stock flow runs on the router given as its OpenROAD
 PNR_EXE = $(LAYPNR)
 
@@ -19,10 +22,21 @@ check_flow_logs = python3 tools/check_flow.py $(LOGS) $(REPORTS) $(1)
 # A script on a saved database of the router: $(call pnr_script,script)
 pnr_script = $(LAYPNR) -exit -no_init -threads $(SIDE_THREADS) $(1)
 
-# Reference for equivalence: $(call eqcheck_reference,file list,top,output,libraries,removed ports)
+# Reference for equivalence: $(call eqcheck_reference,file list,top,output,libraries,black boxes)
 eqcheck_reference = $(GATESYN) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) \
-  $(foreach port,$(5),--remove-port $(port)) -o $(3) --findings $(3).findings \
+  $(foreach box,$(5),--blackbox $(box)) -o $(3) --findings $(3).findings \
   --threads $(SIDE_THREADS) -f $(1)
 
-# Equivalence: $(call eqcheck_run,job file)
-eqcheck_run = $(EQCHECK) --config $(1)
+# Equivalence inputs in a folder: the stages of synthesis guide the search,
+# and each needs the PLL box and the pad models, which it does not define:
+# $(call eqcheck_prepare,folder,libraries)
+define eqcheck_prepare
+	cp tools/eqcheck_pads.v $(1)/in/pads.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes $(1)/in/pads.v >> $$stage; done
+	sed -e "s|@LIBERTY@|$(foreach lib,$(2),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(SIDE_THREADS)|" tools/eqcheck.yaml > $(1)/job.yaml
+endef
+
+# Equivalence, run in the real folder of the job with its inputs one below:
+# $(call eqcheck_run,folder)
+eqcheck_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
