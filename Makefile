@@ -1,0 +1,184 @@
+# Baotou-ISP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Thread counts: the flow, and side runs beside it
+NUM_CORES := 8
+SIDE_THREADS := 4
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+# Design inputs
+DESIGN_JSON := design.json
+FUNC_SDC ?= constraints/func.sdc
+PLL_DIR ?= pll
+PLL_VIEWS := $(PLL_DIR)/baotou_pll.lef $(PLL_DIR)/baotou_pll_slow.lib $(PLL_DIR)/baotou_pll_fast.lib $(PLL_DIR)/baotou_pll_typ.lib
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Slow views for synthesis and placement timing, macros last
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(PLL_DIR)/baotou_pll_slow.lib
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(PLL_DIR)/baotou_pll.lef
+
+# Rewrite a content stamp only when the text its command prints changes,
+# so that a stage is redone for new content and never for a new date
+define update_stamp
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: all synth floorplan place ci-place eqcheck early picture ci cts route final gds views signoff FORCE
+all: place
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/baotou.v
+RTL_LIST ?= $(SYNTH_DIR)/files.f
+
+$(SYNTH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing, so the RTL file list is unknown"; exit 1; }
+	@python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: $(RTL_LIST) FORCE
+	$(call update_stamp,cat $(RTL_LIST); sha256sum $$(cat $(RTL_LIST)) $(FUNC_SDC) $(SLOW_LIBS) $(LEFS) tools/synth.tcl tools/tools.mk flow/dont_use.txt)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@echo "synth: building the netlist from $(RTL_LIST)"
+	@mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(RTL_LIST),baotou,$(FUNC_SDC),$(SYNTH_DIR),$(SLOW_LIBS),$(LEFS)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(call synth_summary,$(SYNTH_DIR))
+
+synth: $(NETLIST)
+
+# Layout flow, stage by stage
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/baotou/base
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/baotou/base
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/baotou/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(abspath $(FUNC_SDC)) PLL_DIR=$(abspath $(PLL_DIR))
+
+# Write a stage's database as DEF, time it at the slow corner, and check
+# its constraints and supplies: $(call stage_views,stage,cells legal)
+define stage_views
+	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl) > $(LOGS)/$(1)_def.log 2>&1
+	ODB_FILE=$(RESULTS)/$(1).odb SDC_FILE=$(abspath $(FUNC_SDC)) LIB_FILES="$(SLOW_LIBS)" \
+	  REPORT_FILE=$(REPORTS)/$(1)_timing.rpt SETUP_FILE=$(REPORTS)/$(1)_setup.rpt CELLS_LEGAL=$(2) \
+	  $(call pnr_script,flow/report_stage.tcl) > $(LOGS)/$(1)_report.log 2>&1 || { tail -5 $(LOGS)/$(1)_report.log; exit 1; }
+	@grep -h "^timing:" $(REPORTS)/$(1)_timing.rpt
+endef
+
+FLOORPLAN_INPUTS := flow/config.mk flow/dont_use.txt flow/size_die.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/pads.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/supply_feeds.tcl
+
+$(STAMPS)/floorplan.sum: $(NETLIST) FORCE
+	$(call update_stamp,sha256sum $(NETLIST) $(FUNC_SDC) $(PLL_VIEWS) $(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@rm -rf $(RESULTS) $(LOGS) $(REPORTS)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call stage_views,2_floorplan,0)
+
+$(STAMPS)/place_gp.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call update_stamp,cat $(STAMPS)/floorplan.sum; sha256sum flow/place.mk flow/scan_stitch.tcl)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place_gp.sum $(RESULTS)/2_floorplan.odb
+	@rm -f $(RESULTS)/3_* $(LOGS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_views,3_3_place_gp,0)
+
+$(STAMPS)/place_dp.sum: $(STAMPS)/place_gp.sum FORCE
+	$(call update_stamp,cat $(STAMPS)/place_gp.sum)
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/place_dp.sum $(RESULTS)/3_3_place_gp.odb
+	@rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_6_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call stage_views,3_5_place_dp,1)
+	$(call stage_views,3_6_place_repair_timing,1)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Checks on the placed design and on the flow's own logs. Scan and repair
+# add cells after the floorplan sized the core for 53%, by up to the
+# allowance given here for each stage
+GROWTH_2_floorplan := 1.0
+GROWTH_3_3_place_gp := 1.0
+GROWTH_3_5_place_dp := 6.0
+GROWTH_3_6_place_repair_timing := 6.0
+CHAINS_2_floorplan := 0
+
+check-floorplan-%: $(RESULTS)/%.odb
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/$*.def PLACE_SETTINGS=flow/place.mk \
+	  UTILIZATION_GROWTH=$(GROWTH_$*) REQUIRE_CHAINS=$(or $(CHAINS_$*),1) \
+	  $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/check_floorplan.tcl \
+	  | tee $(REPORTS)/$*_floorplan_check.rpt | grep "^check_floorplan"
+
+place: $(RESULTS)/3_6_place_repair_timing.odb
+	$(call check_flow_logs,3_3_place_gp 3_5_place_dp 3_6_place_repair_timing)
+	$(MAKE) --no-print-directory check-floorplan-3_6_place_repair_timing
+
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	$(call check_flow_logs,3_3_place_gp)
+	$(MAKE) --no-print-directory check-floorplan-3_3_place_gp
+
+# Equivalence of the last netlist of the CI flow against the RTL
+EQ_DIR := $(BUILD)/eqcheck
+EQ_STAGE := 3_3_place_gp
+REF_LIBS := $(filter-out %/baotou_pll_slow.lib,$(SLOW_LIBS))
+EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib %/sg13g2_io_dummy.lib,$(REF_LIBS))
+
+eqcheck: $(RESULTS)/$(EQ_STAGE).odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	ODB_FILE=$(RESULTS)/$(EQ_STAGE).odb VERILOG_FILE=$(EQ_DIR)/in/layout.v \
+	  $(call pnr_script,flow/write_netlist.tcl) > $(EQ_DIR)/netlist.log 2>&1
+	$(call eqcheck_reference,$(RTL_LIST),baotou,$(EQ_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_DIR)/reference.log 2>&1
+	$(call eqcheck_prepare,$(EQ_DIR),$(EQ_LIBS))
+	$(call eqcheck_run,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -5 $(EQ_DIR)/run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/run.log
+
+# Sign-off's early check of constraints on the placed design
+EARLY_STAGE ?= 3_6_place_repair_timing
+
+early: $(RESULTS)/$(EARLY_STAGE).odb
+	signoff run signoff/baotou.toml --early $(RESULTS)/$(EARLY_STAGE).def --out $(BUILD)/signoff/early
+
+# Picture of the placed layout
+picture: doc/layout.png
+
+doc/layout.png: $(RESULTS)/3_6_place_repair_timing.odb flow/picture.tcl
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/3_6_place_repair_timing.def IMAGE_FILE=$(REPORTS)/layout.png IMAGE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(REPORTS)/layout.png -colors 16 -strip $@
+	@ls -l $@
+
+# Continuous integration: the sign-off command's fast checks, placement
+# through global placement with its checks, equivalence and the early check
+ci:
+	signoff run signoff/baotou.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp
+
+# Later stages
+cts route final gds views signoff:
+	@echo "make $@: not yet; the flow stops at placement"; exit 1

@@ -1,0 +1,9 @@
+# Global routing layers
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Leave room on the crowded lower layers, where pins and the macro pin rows are
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,42 @@
+# Stage report: timing at the slow corner, constraint coverage, supplies
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set stage [file rootname [file tail $::env(ODB_FILE)]]
+
+# Summary line first, then the worst paths by group
+set report [open $::env(REPORT_FILE) w]
+puts $report [format "timing: %s wns %.3f tns %.3f hold %.3f" $stage \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+foreach group {CLK CLK40 CLK_OUT_RISE CLK_OUT_FALL OCLK PCLK SCLK} {
+  if {[llength [get_clocks -quiet $group]] == 0} {
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $group]]
+  if {[llength $paths] > 0} {
+    puts $report [format "timing: %s clock %s worst setup slack %.3f" $stage $group [get_property [lindex $paths 0] slack]]
+  }
+}
+close $report
+report_checks -path_delay max -group_path_count 30 -format end >> $::env(REPORT_FILE)
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $::env(REPORT_FILE)
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT_FILE)
+
+# Constraint coverage
+check_setup -verbose > $::env(SETUP_FILE)
+
+# Supplies reach every cell and macro; cells sit on the rails only once
+# they are legalized, so a global placement gets the grid check alone
+set grid_only [expr {$::env(CELLS_LEGAL) ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+  check_power_grid -net $net {*}$grid_only -error_file [file rootname $::env(REPORT_FILE)]_$net.txt
+}
+foreach net {VDDA VSSA} {
+  check_power_grid -net $net -dont_require_terminals -error_file [file rootname $::env(REPORT_FILE)]_$net.txt
+}
+puts "report_stage: supplies connected"
