@@ -851,6 +851,7 @@ module baotou_tb;
     case (test)
       "workload": watchdog_ns = 2.5e6;
       "short": watchdog_ns = 1.5e6;
+      "edges": watchdog_ns = 2.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
     note($sformatf("run %s, REFCLK %0.3f ns, CLK %0.4f ns", test, refclk_ns, clk_ns));
