@@ -42,13 +42,18 @@ foreach clock [all_clocks] {
   dict set edge_times [get_name $clock] [list [expr {[lindex $waveform 0] * 1e9}] [expr {[lindex $waveform 1] * 1e9}]]
 }
 
-# Latency of the rising edge at a sink pin, as {clock latency_ns}
+# Latency of the rising edge at a sink pin, as {clock latency_ns}. The pins
+# on the way are kept, to check their parasitics.
+set clock_network [dict create]
 proc sink_latency {pin} {
   global edge_times
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
     return {}
+  }
+  foreach path_pin [$path pins] {
+    dict set ::clock_network [get_full_name $path_pin] 1
   }
   set tag [$path tag]
   if {![regexp {^\d+ \S+ [\^v]max (\S+) ([\^v]) } $tag -> clock edge]} {
@@ -98,6 +103,24 @@ foreach clock {CLK CLK40} {
   puts [format "figure %s_insertion_ns %.3f %s" $clock [lindex $late 0] [lindex $late 1]]
   puts [format "figure %s_earliest_ns %.3f %s" $clock [lindex $early 0] [lindex $early 1]]
   puts [format "figure %s_skew_ns %.3f" $clock [expr {[lindex $late 0] - [lindex $early 0]}]]
+}
+
+# Every driver on the clock paths must have parasitics from the SPEF
+if {$::env(SPEF_FILE) ne "estimate"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      puts "clock_tree: $count $kind drivers in the design"
+    } elseif {[dict exists $clock_network [string trim $line]]} {
+      lappend missing [string trim $line]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "clock_tree.tcl: [llength $missing] clock drivers without parasitics in $::env(SPEF_FILE), such as [lrange $missing 0 4]"
+  }
 }
 
 # Output registers: CLK at the data banks and the OCLK falling-edge flop,
