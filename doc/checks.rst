@@ -41,7 +41,7 @@ routed layout                ``build/flow/results/ihp-sg13g2/baotou/base/6_final
 parasitics                   ``build/signoff/baotou/parasitics``, one ``CORNER.spef`` a corner
 ============================ =====================================================================
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, as in the sign-off configuration, and each is timed in an OpenROAD session of its own with the Liberty of the cells, pads, SRAMs and PLL at that corner. The session reads ``constraints/func.sdc`` with ``::clock_tree_built`` set to 1. With ``estimate`` in place of a folder the parasitics are estimated from placement, which lets you run the script on a placed layout before a routed one exists. Without a tree the figures are then far above the limits.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, as in the sign-off configuration, and each is timed in an OpenROAD session of its own with the Liberty of the cells, pads, SRAMs and PLL at that corner. The session reads ``constraints/func.sdc`` with ``::clock_tree_built`` set to 1. Every driver on a clock path must have parasitics in the SPEF, or the corner fails. With ``estimate`` in place of a folder the parasitics are estimated from placement, which lets you run the script on a placed layout before a routed one exists. Without a tree the figures are then far above the limits.
 
 The script measures the latency of the active edge at every sink from the PLL pin, without the 5% OCV derate, since the output window budget of the plan takes the derate separately. It drops the generated clocks on the output bank gates for this, so that each sink shows the edge of CLK or CLK40 that reaches it. Sinks are the edge-triggered registers and the SRAMs' clock pins. The lockup latches of the scan chains are left out.
 

@@ -25,6 +25,8 @@ placed layout, as built                    6 of 10             876 to 878
 copy with the eight resets on RST_N        10 of 10            876 to 878
 ========================================== =================== ==========================
 
+The netlist of the trial tree below, with 3,773 clock buffers on up to 17 levels, gives the same result in the same zero-delay simulation: six chains as built, and all ten with the eight resets on RST_N. No bit was lost to a race behind the tree.
+
 Chain 9 takes 878 shift cycles for 877 flops, because its MISO flop shifts on the falling edge between two lockup latches. A test program that takes the flop count from ``scan_chains.rpt`` as the chain length is one cycle short on this chain. The other nine chains take exactly their flop count.
 
 Clock tree
@@ -54,4 +56,4 @@ No sign-off run has written solver currents yet. The hand-written cases in ``tes
 Not checked
 -----------
 
-The scan shift ran with zero cell delays on a layout without a clock tree. Once the tree is built, the final netlist must be run again, and scan capture is not simulated at all. The clock figures above rest on estimated parasitics and a trial tree. The current density check has not yet read a sign-off run's currents.
+The scan shift ran with zero cell delays, on the placed layout and on a trial tree outside the flow. The final netlist must be run again, and scan capture is not simulated at all. The clock figures above rest on estimated parasitics and a trial tree. The current density check has not yet read a sign-off run's currents.
