@@ -46,7 +46,16 @@ CLK to CLK40 output skew   1.995 ns  1.374 ns  1.025 ns
 Load on u_pll/CLK          17.3 fF   18.5 fF   20.1 fF
 ========================== ========= ========= ===========
 
-The stock tree meets the insertion delay and CLK skew limits but leaves CLK40 about 2 ns early at the output, against the 0.6 ns limit. The CLK40 branch needs the delay that the clock plan foresees.
+The stock tree meets the insertion delay and CLK skew limits but leaves CLK40 about 2 ns early at the output, against the 0.6 ns limit. The CLK40 branch needs the delay that the clock plan foresees. With three ``sg13g2_dlygate4sd3_1`` inserted at the root of the trial tree's CLK40 branch, the check passes:
+
+========================== ========= ========= ===========
+Figure                     slow      typical   fast
+========================== ========= ========= ===========
+CLK40 at oclk_rise_q       2.845 ns  1.830 ns  1.261 ns
+CLK to CLK40 output skew   0.118 ns  0.187 ns  0.215 ns
+========================== ========= ========= ===========
+
+The insertion delay of 2.997 ns leaves only 3 ps below the limit, on estimated parasitics.
 
 Supply current
 --------------
