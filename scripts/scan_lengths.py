@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
 # Scan chain lengths in shift cycles
-#
-# Reads the stitched chain list (one element a line, in shift order):
-#   chain N flop NAME ROOT:INVERSIONS
-#   chain N latch NAME
-# and prints, for each chain, its flops, its lockup latches and the number of
-# shift cycles from a bit driven on D[N] to the same bit strobed on OQ[N].
 
 import math
 import re
 import sys
 
 CHAINS = 10
+
+# One element a line in shift order, a flop with its clock root and inversion
 LINE = re.compile(r"^chain (\d+) (?:flop (\S+) (\S+):([01])|latch (\S+))$")
 
 

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
 # Supply current density check
-#
-# Holds every segment of the power-grid solver's current file (amperes per
-# segment, coordinates in um) on the project's own supply wires and vias to
-# the technology LEF's DCCURRENTDENSITY AVERAGE: mA per um of width on a
-# routing layer, mA per cut on a cut layer.
 
 import argparse
 import csv
@@ -25,7 +20,11 @@ class CannotRun(Exception):
 
 
 def read_lef(path):
-    """Layers in stack order, with their type and DC current limit."""
+    """Layers in stack order, with their type and DC current limit.
+
+    The limit is mA per um of width on a routing layer and mA per cut on a
+    cut layer, as the kit gives its via limits.
+    """
     layers = []
     current = None
     with open(path) as lef:
