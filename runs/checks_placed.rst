@@ -16,7 +16,7 @@ Four chains failed. Chains 3 and 9 lost every 1 after a fixed point, and chains 
 
 Each failing chain holds the flops of a reset synchronizer: u_sync_rx (chain 2), u_sync_clk40 (chains 3 and 9), u_sync_port and u_sync_core (chain 5). In ``reset_sync`` the bypass multiplexer replaces only the synchronizer's output in mode ``shift``. Its own two flops keep ``reset_in_n`` as their asynchronous reset, and for these four instances that is RST_N combined with the PLL lock, PIPE_RST or RX_RST. PIPE_RST, RX_RST and PLL_CFG are scan flops themselves, so the shifted data reset the synchronizer flops, and the lock depends on a PLL that a tester does not control. u_sync_count, u_sync_pcount and u_sync_fifo take RST_N alone in this mode and shift correctly.
 
-The fix belongs in the RTL: in mode ``shift`` the synchronizer's flops must take ``test_reset_n`` as their reset, through a ``clock_mux`` as the output already does. To confirm the cause, a copy of the netlist was run with the RESET_B pins of those eight flops joined to the RST_N pad's net.
+The fix belongs in the RTL: in mode ``shift`` the synchronizer's flops must take ``test_reset_n`` as their reset, through a ``clock_mux`` as the output already does. Commit 6f1c521 made that change, and no layout has been built from it yet. To confirm the cause, a copy of the netlist was run with the RESET_B pins of those eight flops joined to the RST_N pad's net.
 
 ========================================== =================== ==========================
 Netlist                                    Chains that shift   Shift cycles per chain
