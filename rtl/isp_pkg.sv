@@ -148,17 +148,20 @@ package isp_pkg;
     return rest[1:0];
   endfunction
 
-  // Columns of each phase (column mod 4) within center-left..center+right, clipped to the line
+  // Columns of each phase (column mod 4) within center-left..center+right, clipped to the line.
+  // Each phase has its own loop so that every count is written at a constant offset. A write
+  // at a variable offset comes out of the synthesis reading as a part-select that starts
+  // below bit 0, and the simulator reads such a select wrongly.
   function automatic logic [11:0] phase_counts(logic [9:0] center, int left, int right, logic [9:0] width);
     logic [11:0] counts;
     logic [11:0] column;
-    logic [1:0]  phase;
     counts = '0;
-    for (int offset = -left; offset <= right; offset++) begin
-      column = {2'b00, center} + 12'(offset);
-      phase = column[1:0];
-      if (!column[11] && (column[10:0] < {1'b0, width})) begin
-        counts[3*phase +: 3] = counts[3*phase +: 3] + 3'd1;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int offset = -left; offset <= right; offset++) begin
+        column = {2'b00, center} + 12'(offset);
+        if ((column[1:0] == 2'(phase)) && !column[11] && (column[10:0] < {1'b0, width})) begin
+          counts[3*phase +: 3] = counts[3*phase +: 3] + 3'd1;
+        end
       end
     end
     return counts;
