@@ -206,7 +206,7 @@ In each slot the column that enters the color box is read, gets the terms of the
 
 The first update of each column in a frame writes the entering terms and ignores the read data. The sums need no clearing pass, and neither the last rows of the previous frame nor the unknown contents after power-up reach a result. The line store and the color store are not cleared either, because rows outside the frame are excluded by the clipping and are never read into a sum.
 
-Row y+2 of u_cstore.u_ram[0] is written one 8-pixel word at a time as the color pass produces it. With a 9-column angle box, the word that holds a column is complete one slot before that column first leaves the box, so every leaving read finds the row it addresses. A testbench assertion checks this on every read.
+Row y+2 of u_cstore.u_ram[0] is written one pixel a slot under the byte mask, at column x+4, as the color pass produces it. The store is read only for the entering column, rows y-2 to y+1, and those inside the frame were written whole during earlier rows, so every read finds the row it addresses. The leaving column never comes from the store (section Memory accesses). An assertion in the RTL checks every read against the row and the last column written into its row slot.
 
 Accesses per slot
 ~~~~~~~~~~~~~~~~~
@@ -216,13 +216,13 @@ Every count below fits the six cycles of a slot. Each SRAM takes at most one acc
 ================= ================================================================ ======================== ====
 SRAM              Reads                                                            Writes                   Most
 ================= ================================================================ ======================== ====
-u_lstore.u_ram[k] guide rows at column x+8, angle rows at columns x+4 and x-5      one per 3 pixels         4
+u_lstore.u_ram[k] guide rows at columns x+8 and x+5, angle rows at x+4 and x-5     one per pixel            5
 u_csum.u_ram[k]   column x+7 entering the box, column x leaving it                 column x+7 written back  3
-u_cstore.u_ram[0] own-color words for the entering and the leaving column          one per 8 pixels         5
-u_cstore.u_ram[1] one per 4 pixels                                                 one per 4 pixels         2
+u_cstore.u_ram[0] rows y-2 to y+1 of the entering column x+4, one word each        one per pixel, row y+2   5
+u_cstore.u_ram[1] the other two colors of row y at column x                        one per pixel, row y+2   2
 ================= ================================================================ ======================== ====
 
-In slots W-8 to W-1 of a row, the old row's leaving reads and the next row's first accesses share u_cstore.u_ram[0]. Without prefetch, a line whose length leaves one pixel in its last word (W mod 8 = 1, for example W = 633 at x = 629) needs ten accesses in one slot. The next row's first words are therefore prefetched in slots W-8 to W-5, which keeps every slot within six accesses.
+u_lstore.u_ram[k] reaches five accesses only in the first four slots of a row, where the center and angle streams still work on the previous row and their rows shift by one. u_cstore.u_ram[0] has no leaving read: the leaving column of the angle box comes from a chain of the entering values of the last nine slots. It therefore takes the same five accesses in every slot, in the row overlap as well, and no word is prefetched.
 
 Slot schedule
 -------------
@@ -256,7 +256,7 @@ Each unit works on a column that lags the entering column by a fixed number of s
 Memory accesses
 ~~~~~~~~~~~~~~~
 
-The RTL departs from the access counts of section Accesses per slot in two places. Both keep every SRAM within one access a cycle and six a slot.
+The access counts of section Accesses per slot come from two choices. Both keep every SRAM within one access a cycle and six a slot.
 
 * u_lstore reads every stream's word in every slot, with no word buffers, and writes the incoming row's word, with the pixels received so far, on every pixel. A macro sees at most five accesses in a slot.
 * u_cstore.u_ram[0] is read only for the entering column: rows y-2 to y+1 in four reads, while row y+2 comes straight from the color pass. The leaving column and the pixel's own color come from a chain of the entering values of the last nine slots, one chain for each row of the angle box. Row y+2 is written one pixel a slot under the byte mask. The macro sees five accesses in a slot and no leaving read, so the case of W mod 8 = 1 does not arise and no prefetch is needed.
