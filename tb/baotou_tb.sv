@@ -166,12 +166,20 @@ module baotou_tb;
     u_spi.select_rise = $realtime;
   endtask
 
-  // Drive RST_N from high to low, so that every asynchronous reset sees its edge
+  // An event-driven simulator applies an asynchronous reset only on its edge, and flops
+  // on a stopped clock keep their start values until then. RST_N is therefore high and
+  // CS_N low for the first nanosecond, and RST_N is pulsed again once the PLL has locked,
+  // because the resets that a lock loss also asserts are held from time 0.
   task automatic power_up();
     set_quiet(1'b1);
     #(1.0);
     rst_n = 1'b0;
+    u_spi.cs_n = 1'b1;
     #(2000.0);
+    rst_n = 1'b1;
+    #(100.0);
+    rst_n = 1'b0;
+    #(1000.0);
     release_rst_n();
     u_spi.checking = 1'b1;
     wait_lock("power-up");

@@ -22,9 +22,10 @@ module spi_host (
   int frames = 0;
   int miso_faults = 0;
 
+  // CS_N starts low; the testbench raises it with the first fall of RST_N
   initial begin
     sclk = 1'b0;
-    cs_n = 1'b1;
+    cs_n = 1'b0;
     mosi = 1'b0;
   end
 
