@@ -756,12 +756,20 @@ module baotou_tb;
     wait_output(20_000.0, "short lines");
     check_counts(0, 1'b0, "short lines, line time kept");
 
-    // Then with one PCLK of blanking after each, the least the sensor port allows
+    // Then with one PCLK of blanking after each, which breaks the line time the sensor port asks for:
+    // the FIFO must count its overflows and the frame must still end, though its values are not defined
     note("short lines, one PCLK of blanking");
+    counts_baseline();
     shape_padded();
-    play(padded);
-    wait_output(20_000.0, "edges");
-    check_counts(0, 1'b0, "short lines, one PCLK of blanking");
+    u_sensor.send_frame(plan(padded, 1'b0), 7);
+    wait_output(20_000.0, "short lines, one PCLK of blanking");
+    check_counts(0, 1'b1, "short lines, one PCLK of blanking");
+
+    // Check that the next frame is exact again
+    counts_baseline();
+    play(frames[0]);
+    wait_output(20_000.0, "frame after the overflow");
+    check_counts(0, 1'b0, "frame after the overflow");
   endtask
 
   //--------------------------------------------------------------------------
