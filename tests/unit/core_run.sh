@@ -5,6 +5,8 @@ cd "$(dirname "$0")/../.."
 
 build=build/core
 lanes="${LANES:-2}"
+fill="${FILL:-2}"
+seed="${SEED:-1}"
 mkdir -p "$build/cases" "$build/stubs"
 
 # Stand in for the kit's latch-based clock gate cell
@@ -29,7 +31,7 @@ sources=(
 
 echo "core_run: building with ANGLE_LANES=$lanes"
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-  --assert -GANGLE_LANES="$lanes" --top-module core_tb -Mdir "$build/obj_$lanes" -o core_tb \
+  --assert --x-initial unique --x-assign unique -GANGLE_LANES="$lanes" --top-module core_tb -Mdir "$build/obj_$lanes" -o core_tb \
   "${sources[@]}" > "$build/build_$lanes.log" 2>&1 || { tail -20 "$build/build_$lanes.log"; exit 1; }
 bench="$build/obj_$lanes/core_tb"
 
@@ -55,13 +57,17 @@ make_case steps_24x13 --width 24 --height 13 --frames 2 --pattern vstep,hstep --
 rate=""
 [ "$lanes" -eq 1 ] && rate="+pclk_mhz=9"
 
+# Start every case from random registers and memories (FILL=0 for zeros, FILL=1 for ones)
+start="+verilator+rand+reset+$fill +verilator+seed+$seed"
+echo "core_run: starting from fill $fill, seed $seed"
+
 passed=0
 failed=0
 run() {
   local label="$1"
   shift
   local log="$build/run_${lanes}_${label}.log"
-  if "$bench" "$@" $rate > "$log" 2>&1 && grep -q "^BENCH PASS" "$log"; then
+  if "$bench" "$@" $rate $start > "$log" 2>&1 && grep -q "^BENCH PASS" "$log"; then
     echo "core_run: $label pass ($(grep -h FIGURE "$log" | head -1))"
     passed=$((passed + 1))
   else
