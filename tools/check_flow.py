@@ -65,11 +65,17 @@ def main():
                         if entry.strip() not in listed:
                             listed.append(entry.strip())
             for kind, (count, listed) in found.items():
-                # An input without a delay starts no unconstrained endpoint by itself
-                if "set_input_delay" in kind:
+                # Inputs without a delay start no unconstrained endpoint by
+                # themselves, and listed endpoints are judged again below
+                if "set_input_delay" in kind or "unconstrained endpoint" in kind or "set_output_delay" in kind:
                     print(f"check_flow: note {stage}: {count} {kind}: {', '.join(listed[:5])}")
                 else:
                     failures.append(f"{stage}: {count} {kind}: {', '.join(listed[:5])}")
+            for line in lines:
+                if line.startswith("coverage: unconstrained endpoint"):
+                    failures.append(f"{stage}: {line[len('coverage: '):]}")
+                elif line.startswith("coverage: "):
+                    print(f"check_flow: note {stage}: {line[len('coverage: '):]}")
             print(f"check_flow: {stage} constraint coverage read")
 
         # Supply connectivity of the stage's database
