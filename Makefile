@@ -41,7 +41,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place ci-place eqcheck early picture ci cts route final gds views signoff FORCE
+.PHONY: all synth floorplan place ci-place test-check-floorplan eqcheck early picture ci cts route final gds views signoff FORCE
 all: place
 
 # Synthesis
@@ -118,31 +118,57 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/place_dp.sum $(RESULTS)/3_3_pl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-# Checks on the placed design and on the flow's own logs. Scan and repair
-# add cells after the floorplan sized the core for 53%, by up to the
-# allowance given here for each stage
+# Checks on the placed design and on the flow's own logs. Lockup latches,
+# timing-driven placement and repair add cells after the floorplan sized
+# the core for 53%, by up to the allowance given here for each stage
 GROWTH_2_floorplan := 1.0
-GROWTH_3_3_place_gp := 1.0
+GROWTH_3_3_place_gp := 3.0
 GROWTH_3_5_place_dp := 6.0
 GROWTH_3_6_place_repair_timing := 6.0
 CHAINS_2_floorplan := 0
+LEGAL_3_5_place_dp := 1
+LEGAL_3_6_place_repair_timing := 1
+
+# $(call check_floorplan,DEF,placement settings,growth,chains required,cells legal)
+check_floorplan = LEF_FILES="$(LEFS)" DEF_FILE=$(1) PLACE_SETTINGS=$(2) UTILIZATION_GROWTH=$(3) \
+  REQUIRE_CHAINS=$(4) CELLS_LEGAL=$(5) $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/check_floorplan.tcl
 
 check-floorplan-%: $(RESULTS)/%.odb
-	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/$*.def PLACE_SETTINGS=flow/place.mk \
-	  UTILIZATION_GROWTH=$(GROWTH_$*) REQUIRE_CHAINS=$(or $(CHAINS_$*),1) \
-	  $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/check_floorplan.tcl \
+	$(call check_floorplan,$(RESULTS)/$*.def,flow/place.mk,$(GROWTH_$*),$(or $(CHAINS_$*),1),$(or $(LEGAL_$*),0)) \
 	  | tee $(REPORTS)/$*_floorplan_check.rpt | grep "^check_floorplan"
 
+# The floorplan check must fail on a cell in the PLL halo and on signals
+# allowed above Metal5
+BAD_DIR := $(BUILD)/check_floorplan_cases
+PLACED_DEF := $(RESULTS)/3_6_place_repair_timing.def
+
+test-check-floorplan: $(RESULTS)/3_6_place_repair_timing.odb
+	@mkdir -p $(BAD_DIR)
+	LEF_FILES="$(LEFS)" DEF_FILE=$(PLACED_DEF) BAD_DEF_FILE=$(BAD_DIR)/halo.def \
+	  $(OPENROAD) -exit -no_init tests/cases/halo_intruder.tcl > $(BAD_DIR)/halo_case.log 2>&1
+	@echo "test-check-floorplan: a cell in the PLL halo"
+	@if $(call check_floorplan,$(BAD_DIR)/halo.def,flow/place.mk,6.0,1,1) > $(BAD_DIR)/halo.log 2>&1; then \
+	  echo "test-check-floorplan: the check passed a cell in the halo"; exit 1; fi
+	@grep "FAIL" $(BAD_DIR)/halo.log
+	@echo "test-check-floorplan: signals allowed on TopMetal1"
+	@if $(call check_floorplan,$(PLACED_DEF),tests/cases/place_wrong_layers.mk,6.0,1,1) > $(BAD_DIR)/layers.log 2>&1; then \
+	  echo "test-check-floorplan: the check passed signals above Metal5"; exit 1; fi
+	@grep "FAIL" $(BAD_DIR)/layers.log
+
 place: $(RESULTS)/3_6_place_repair_timing.odb
-	$(call check_flow_logs,3_3_place_gp 3_5_place_dp 3_6_place_repair_timing)
-	$(MAKE) --no-print-directory check-floorplan-3_6_place_repair_timing
+	@status=0; \
+	$(call check_flow_logs,3_3_place_gp 3_5_place_dp 3_6_place_repair_timing) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-3_6_place_repair_timing || status=1; \
+	exit $$status
 
 ci-place: $(RESULTS)/3_3_place_gp.odb
-	$(call check_flow_logs,3_3_place_gp)
-	$(MAKE) --no-print-directory check-floorplan-3_3_place_gp
+	@status=0; \
+	$(call check_flow_logs,3_3_place_gp) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-3_3_place_gp || status=1; \
+	exit $$status
 
 # Equivalence of the last netlist of the CI flow against the RTL
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(CURDIR)/$(BUILD)/eqcheck
 EQ_STAGE := 3_3_place_gp
 REF_LIBS := $(filter-out %/baotou_pll_slow.lib,$(SLOW_LIBS))
 EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib %/sg13g2_io_dummy.lib,$(REF_LIBS))

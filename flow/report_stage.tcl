@@ -13,13 +13,10 @@ set stage [file rootname [file tail $::env(ODB_FILE)]]
 set report [open $::env(REPORT_FILE) w]
 puts $report [format "timing: %s wns %.3f tns %.3f hold %.3f" $stage \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-foreach group {CLK CLK40 CLK_OUT_RISE CLK_OUT_FALL OCLK PCLK SCLK} {
-  if {[llength [get_clocks -quiet $group]] == 0} {
-    continue
-  }
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $group]]
+foreach group {CLK CLK40 CLK_OUT_RISE CLK_OUT_FALL OCLK PCLK SCLK REFCLK asynchronous} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -path_group $group]
   if {[llength $paths] > 0} {
-    puts $report [format "timing: %s clock %s worst setup slack %.3f" $stage $group [get_property [lindex $paths 0] slack]]
+    puts $report [format "timing: %s group %s worst setup slack %.3f" $stage $group [get_property [lindex $paths 0] slack]]
   }
 }
 close $report
@@ -27,8 +24,50 @@ report_checks -path_delay max -group_path_count 30 -format end >> $::env(REPORT_
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $::env(REPORT_FILE)
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT_FILE)
 
-# Constraint coverage
+# Constraint coverage. check_setup also lists endpoints that only an
+# unclocked start reaches under a set_max_delay, and the port that a
+# forwarded clock is defined on, so each listed endpoint is timed again:
+# it counts as unconstrained only where no path to it has a required time
 check_setup -verbose > $::env(SETUP_FILE)
+set setup [open $::env(SETUP_FILE)]
+set listed {}
+set in_list 0
+foreach line [split [read $setup] "\n"] {
+  if {[regexp {unconstrained endpoints?\.$} $line]} {
+    set in_list 1
+  } elseif {$in_list && [string match "  *" $line]} {
+    lappend listed [string trim $line]
+  } else {
+    set in_list 0
+  }
+}
+close $setup
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set setup [open $::env(SETUP_FILE) a]
+foreach name [lsort -unique $listed] {
+  set object [get_ports -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_pins -quiet $name]
+  }
+  if {$name in $clock_sources} {
+    puts $setup "coverage: clock source $name"
+  } elseif {[llength $object] == 0} {
+    puts $setup "coverage: unconstrained endpoint $name (not found again)"
+  } else {
+    set paths [find_timing_paths -to $object -path_delay max -unconstrained]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] eq "INF"} {
+      puts $setup "coverage: unconstrained endpoint $name"
+    } else {
+      puts $setup "coverage: timed by an exception $name"
+    }
+  }
+}
+close $setup
 
 # Supplies reach every cell and macro; cells sit on the rails only once
 # they are legalized, so a global placement gets the grid check alone

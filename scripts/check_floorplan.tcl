@@ -153,10 +153,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $intruders] > 0} {
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= max([$halo_box xMin], [$core xMin]) && [$box yMin] <= max([$halo_box yMin], [$core yMin])
+      && [$box xMax] >= min([$halo_box xMax], [$core xMax]) && [$box yMax] >= min([$halo_box yMax], [$core yMax])} {
+    set covered 1
+  }
+}
+if {!$covered} {
+  fail "no hard placement blockage covers the PLL halo"
+}
+
+# Global placement leaves cells unlegalized, and the legalizer moves them
+# out of the blockage, so only a legal placement is held to an empty halo
+if {[llength $intruders] > 0 && $::env(CELLS_LEGAL)} {
   fail "[llength $intruders] cells in the PLL halo, such as [lrange $intruders 0 4]"
-} else {
-  pass "PLL halo of $halo um holds no cell"
+} elseif {[llength $intruders] > 0} {
+  puts "check_floorplan: note [llength $intruders] unlegalized cells overlap the PLL halo, such as [lrange $intruders 0 4]"
+} elseif {$covered} {
+  pass "PLL halo of $halo um is a placement blockage and holds no cell"
 }
 
 # Pads on their planned sides
