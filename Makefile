@@ -41,7 +41,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place ci-place test-check-floorplan eqcheck early picture ci cts route final gds views signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts route final gds views signoff FORCE
 all: place
 
 # Synthesis
@@ -66,6 +66,22 @@ $(NETLIST): $(STAMPS)/synth.sum
 	@$(call synth_summary,$(SYNTH_DIR))
 
 synth: $(NETLIST)
+
+# Cell counts by unit at 2 and 3 angle lanes, for the choice of ANGLE_LANES.
+# Each count builds a copy of isp_core.sv with that default, units kept apart.
+UNITS := sensor_rx pixel_fifo clock_reset spi_slave reg_file out_port frame_ctrl line_store \
+  guide_box color_sums regress_lane color_store angle_sums stokes
+
+synth-counts: $(RTL_LIST)
+	@for lanes in 2 3; do \
+	  dir=$(SYNTH_DIR)/lanes_$$lanes; mkdir -p $$dir; \
+	  sed "s/parameter int ANGLE_LANES = [0-9]/parameter int ANGLE_LANES = $$lanes/" rtl/isp_core.sv > $$dir/isp_core.sv; \
+	  sed "s|^rtl/isp_core.sv$$|$$dir/isp_core.sv|" $(RTL_LIST) > $$dir/files.f; \
+	  echo "synth-counts: $$lanes angle lanes"; \
+	  $(call synthesize,$$dir/files.f,baotou,$(FUNC_SDC),$$dir,$(SLOW_LIBS),$(LEFS),$(UNITS)) > $$dir/synth.log 2>&1 \
+	    || { tail -20 $$dir/synth.log; exit 1; }; \
+	  $(call synth_module_counts,$$dir) | tee $$dir/counts.txt; \
+	done
 
 # Layout flow, stage by stage
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
