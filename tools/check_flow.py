@@ -84,6 +84,8 @@ def main():
             failures.append(f"{report_log} is missing")
         else:
             text = report_log.read_text(errors="replace")
+            if "report_stage: every supply pin is on a net" not in text:
+                failures.append(f"{stage}: some supply pins are on no net")
             for net in SUPPLIES:
                 if f"All shapes on net {net} are connected." not in text:
                     failures.append(f"{stage}: supply {net} is not shown connected")

@@ -5,10 +5,17 @@ LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 
-# Synthesis: $(call synthesize,file list,top,sdc,output folder,libraries,lefs[,modules kept apart])
+# Synthesis: $(call synthesize,file list,top,sdc,output folder,libraries,lefs)
 synthesize = $(GATESYN) --run-record $(4)/run.json tools/synth.tcl \
   files $(1) top $(2) sdc $(3) out_dir $(4) threads $(SIDE_THREADS) \
-  libs "$(5)" lef "$(6)" dont_use flow/dont_use.txt $(if $(7),keep "$(7)")
+  libs "$(5)" lef "$(6)" dont_use flow/dont_use.txt
+
+# Synthesis for a count by unit, with the units kept apart. Constraints that
+# name cells of the flat netlist find nothing there and stay warnings:
+# $(call synthesize_apart,file list,top,sdc,output folder,libraries,lefs,units)
+synthesize_apart = $(GATESYN) tools/synth.tcl \
+  files $(1) top $(2) sdc $(3) out_dir $(4) threads $(SIDE_THREADS) \
+  libs "$(5)" lef "$(6)" dont_use flow/dont_use.txt keep "$(7)"
 
 # Cells and area of each module kept apart: $(call synth_module_counts,output folder)
 synth_module_counts = awk '/^=== /{module = $$2} / cells$$/{printf "%-28s %7d %12.0f\n", module, $$1, $$2}' $(1)/cells.rpt
