@@ -78,7 +78,7 @@ synth-counts: $(RTL_LIST)
 	  sed "s/parameter int ANGLE_LANES = [0-9]/parameter int ANGLE_LANES = $$lanes/" rtl/isp_core.sv > $$dir/isp_core.sv; \
 	  sed "s|^rtl/isp_core.sv$$|$$dir/isp_core.sv|" $(RTL_LIST) > $$dir/files.f; \
 	  echo "synth-counts: $$lanes angle lanes"; \
-	  $(call synthesize,$$dir/files.f,baotou,$(FUNC_SDC),$$dir,$(SLOW_LIBS),$(LEFS),$(UNITS)) > $$dir/synth.log 2>&1 \
+	  $(call synthesize_apart,$$dir/files.f,baotou,$(FUNC_SDC),$$dir,$(SLOW_LIBS),$(LEFS),$(UNITS)) > $$dir/synth.log 2>&1 \
 	    || { tail -20 $$dir/synth.log; exit 1; }; \
 	  $(call synth_module_counts,$$dir) | tee $$dir/counts.txt; \
 	done

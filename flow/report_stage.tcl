@@ -69,6 +69,20 @@ foreach name [lsort -unique $listed] {
 }
 close $setup
 
+# Every supply pin of a cell, macro or pad is on a net
+set open_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins] > 0} {
+  error "report_stage: [llength $open_pins] supply pins on no net, such as [lrange $open_pins 0 4]"
+}
+puts "report_stage: every supply pin is on a net"
+
 # Supplies reach every cell and macro; cells sit on the rails only once
 # they are legalized, so a global placement gets the grid check alone
 set grid_only [expr {$::env(CELLS_LEGAL) ? {} : {-floorplanning}}]

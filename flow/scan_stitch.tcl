@@ -248,3 +248,78 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts $report "total: $flop_count flops, $latch_count lockup latches"
 close $report
 close $order_file
+
+# Build the scan enable tree: split its loads in halves across their longer
+# spread until each group has at most eight, drive each group from a buffer
+# at its middle, and repeat on the buffers up to the SCAN_EN pad
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set root [[[$block findInst u_pad_SCAN_EN] findITerm p2c] getNet]
+$root setDoNotTouch 0
+set loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set buffer_master [$db findMaster sg13g2_buf_4]
+set level 0
+set leaf_nets {}
+set buffer_count 0
+while {[llength $loads] > 8} {
+  set next {}
+  set group_index 0
+  foreach group [split_loads $loads] {
+    set name scan_enable_${level}_$group_index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    lappend next [list [$buffer findITerm A] $x $y]
+    if {$level == 0} {
+      lappend leaf_nets $net
+    }
+    incr group_index
+    incr buffer_count
+  }
+  set loads $next
+  incr level
+}
+foreach load $loads {
+  [lindex $load 0] connect $root
+}
+
+# Keep repair from regrouping the loads, which already meet the library's
+# fanout limit; the upper nets stay open to repair, which may buffer their
+# long wires
+foreach net $leaf_nets {
+  $net setDoNotTouch 1
+}
+puts "scan_stitch: scan enable tree of $buffer_count buffers in $level levels"
+
+# Join the new latches, tie cells and buffers to the supplies
+global_connect
+

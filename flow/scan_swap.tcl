@@ -43,4 +43,8 @@ foreach inst $flops {
   }
   [$scan_flop findITerm SCE] connect $scan_enable
 }
+
+# Keep placement and repair off the scan enable net until the stitching
+# builds its buffer tree from the placed loads
+$scan_enable setDoNotTouch 1
 puts "scan_swap: [llength $flops] flops now scan flops, enabled by [$scan_enable getName]"
