@@ -265,14 +265,9 @@ if {$high_wires > 0} {
 # The net behind repair buffers and inverter pairs, and the inversions on the way
 proc trace_through_buffers {net} {
   set inverted 0
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq {}} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
@@ -286,17 +281,22 @@ proc trace_through_buffers {net} {
 }
 
 proc clock_root {iterm} {
-  set net [$iterm getNet]
+  global root_of
+  set start [$iterm getNet]
+  if {$start eq "NULL"} {
+    return "unclocked"
+  }
+  if {[info exists root_of($start)]} {
+    return $root_of($start)
+  }
+  set net $start
   set inverted 0
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq {}} {
-      return "[$net getName]:$inverted"
+  set root "unknown:0"
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set root "[$net getName]:$inverted"
+      break
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
@@ -304,10 +304,14 @@ proc clock_root {iterm} {
       sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
       sg13g2_slgcp_* - sg13g2_lgcp_* { set net [[$inst findITerm CLK] getNet] }
       sg13g2_mux2_* { set net [[$inst findITerm A0] getNet] }
-      default { return "[$inst getName]:$inverted" }
+      default { set root "[$inst getName]:$inverted"; break }
+    }
+    if {$net eq "NULL"} {
+      break
     }
   }
-  return "unknown:$inverted"
+  set root_of($start) $root
+  return $root
 }
 
 # The next chain element behind a net, searched through repair buffers,
@@ -364,6 +368,7 @@ if {$stitched == 0 && !$::env(REQUIRE_CHAINS)} {
   puts "check_floorplan: skip scan chains, not stitched before global placement"
 } else {
   set visited 0
+  array set seen {}
   set lengths {}
   set chain_problems {}
   for {set chain 0} {$chain < 10} {incr chain} {
@@ -380,6 +385,11 @@ if {$stitched == 0 && !$::env(REQUIRE_CHAINS)} {
       }
       set inst [lindex $next 0]
       set master [[$inst getMaster] getName]
+      if {[info exists seen($inst)]} {
+        lappend chain_problems "chain $chain meets [$inst getName] a second time"
+        break
+      }
+      set seen($inst) $chain
       if {[regexp {u_scan_out_([0-9]+)$} [$inst getName] -> tap]} {
         if {$tap != $chain} {
           lappend chain_problems "chain $chain ends at the tap of chain $tap"
