@@ -249,19 +249,21 @@ puts $report "total: $flop_count flops, $latch_count lockup latches"
 close $report
 close $order_file
 
-# Build the scan enable tree: split its loads in halves across their longer
-# spread until each group has at most eight, drive each group from a buffer
-# at its middle, and repeat on the buffers up to the SCAN_EN pad
+# Build the scan enable tree: split its loads across their longer spread
+# into groups of at most eight, as few as that allows, drive each group from
+# a buffer at its middle, and repeat on the buffers up to the SCAN_EN pad
 proc split_loads {loads} {
-  if {[llength $loads] <= 8} {
+  set count [llength $loads]
+  if {$count <= 8} {
     return [list $loads]
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+  set groups [expr {($count + 7) / 8}]
+  set first [expr {$groups / 2 * 8}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]]
 }
 
 set root [[[$block findInst u_pad_SCAN_EN] findITerm p2c] getNet]
