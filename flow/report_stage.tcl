@@ -19,6 +19,16 @@ foreach group {CLK CLK40 CLK_OUT_RISE CLK_OUT_FALL OCLK PCLK SCLK REFCLK asynchr
     puts $report [format "timing: %s group %s worst setup slack %.3f" $stage $group [get_property [lindex $paths 0] slack]]
   }
 }
+
+# Worst setup paths over all groups, start to end
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 25 -endpoint_path_count 1] {
+  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+foreach entry [lrange [lsort -real -index 0 $worst] 0 24] {
+  puts $report [format "path: %8.3f %s -> %s" {*}$entry]
+}
 close $report
 report_checks -path_delay max -group_path_count 30 -format end >> $::env(REPORT_FILE)
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $::env(REPORT_FILE)
