@@ -379,6 +379,98 @@ The SCLK domain has no synchronizer, because SCLK stops while CS_N is high. The 
 
 In mode ``shift`` the test multiplexer ahead of every east output pad selects a scan tap for OQ[9:0] and 0 for the other pads, so that OCLK, OVALID, OSYNC and OQ[17:10] pass the same two cells as the scan outputs.
 
+Floorplan
+---------
+
+Data enter on the west edge and leave on the east edge, so the core is laid out in columns from west to east. The twelve SRAMs stand in two stacks near the north edge, and the logic fills the south part of the core, the east band and the channels between the SRAM pairs. ``flow/`` holds the scripts, and each finds its macros and pads by master and instance name.
+
+Die and core
+~~~~~~~~~~~~
+
+The core is sized so that standard cells and macros fill 53% of it. The standard cells are counted from the synthesized netlist, with the extra area of the scan flops that replace its flops, before any repair. The width comes from the columns below, and the height follows from the area. The east edge must also hold its 25 pads with a 10 um filler beside each, which needs a die of at least 2 x (140 + 180) + 25 x 80 + 26 x 10 = 2,900 um, or a core of 2,174 um. The core's height is rounded up to whole rows (3.78 um) and its width to the 0.48 um site.
+
+Each side of the die holds, from the edge inwards, the 70 um gap that the kit's seal ring needs, the 70 um bond pad, the 180 um pad and a 40 um margin for the supply ring and the pad connections. This 360 um is rounded up to 362.88 um, a multiple of 3.36 um, so that the core's corner lies on the common grid of the 0.48 um and 0.42 um routing tracks.
+
+=========================== ============== =========================================
+Column, west to east        Width          Contents
+=========================== ============== =========================================
+Receiver band               60 um          u_rx, u_rxfifo, beside the PCLK pad
+Line-store column           416.64 um      six 512x32 SRAMs, u_guide and u_frame below
+Channel                     90 um          vertical routes between the stacks
+Box-sum column              784.48 um      six 512x64 SRAMs, u_creg and u_asum below
+East band                   400 um         u_areg, u_stokes, u_out, the PLL at its south end
+=========================== ============== =========================================
+
+The synthesized netlist of run r4 gives the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.04 mm2 (72,023 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
+
+=============================== ====================
+Quantity                        Run r4
+=============================== ====================
+Standard cells                  1,039,629 um2
+Scan flops over plain flops     131,000 um2
+SRAMs and PLL                   1,468,534 um2
+Core                            1,751.52 x 2,846.34 um
+Die                             2,477.28 x 3,572.10 um
+Utilization at the floorplan    52.9%
+=============================== ====================
+
+Macros
+~~~~~~
+
+Each SRAM has all its signal pins on one long edge. The SRAMs stand in facing pairs: the upper one keeps its pins on its south edge (R0), the lower one is mirrored to face it (MX), and the pins of both open into a channel that runs west to east. The channel is 50 um in the line-store stack and 80 um in the box-sum stack, where it holds logic of u_csum and u_cstore. The backs of neighbouring pairs meet across a 3.78 um gap, and rows end 4 um from every macro, so no cell sits between two backs. Each stack starts at the north edge of the core. The SRAMs lie as horizontal strips, so that Metal5 can cross them west to east.
+
+================== ================================================= =======
+Stack, north first Pairs                                             Channel
+================== ================================================= =======
+Line store         u_lstore.u_ram[0, 1], [2, 3], [4, 5]              50 um
+Box sums           u_csum.u_ram[0, 1], [2, 3], u_cstore.u_ram[0, 1]  80 um
+================== ================================================= =======
+
+The PLL sits at the south end of the east band, 40 um from the east and south edges of the core, with its pins on its north edge facing the core. Its 40 um halo is a hard placement blockage and no routing blockage, so the PLL's signal nets reach its pins across the halo.
+
+Pads
+~~~~
+
+The pad ring is made of the kit's cells: corners, pads, fillers in every gap and bond pads outside the pads. Pads are spread evenly along each side, and every gap between two pads is at least 10 um wide and holds fillers, because some supply pads break the kit's rules where they abut another pad. On the south edge the analog pads sit under the PLL so that the PLL's VDDA and VSSA pins lie over each pad's core-side pin, 10 um apart, and REFCLK takes the pad just west of them.
+
+====== ====================================================================================
+Edge   Pads in order (west to east, or south to north)
+====== ====================================================================================
+West   IOVDD, D[0] to D[4], LV, VDD, PCLK, VSS, FV, D[5] to D[9], IOVSS
+East   OQ[0] to OQ[3], IOVDD, IOVSS, OQ[4] to OQ[8], OVALID, OCLK, OSYNC, OQ[9] to OQ[13],
+       IOVDD, IOVSS, OQ[14] to OQ[17]
+South  IOVDD, RST_N, TEST_MODE, VDD, VSS, SCAN_EN, IOVSS, REFCLK, VDDA, VSSA
+North  VDD, VSS, IOVDD, SCLK, CS_N, MOSI, MISO, IOVSS, VDD, VSS
+====== ====================================================================================
+
+Power grid
+~~~~~~~~~~
+
+=========================== ======================================================================
+Part                        Layers and sizes
+=========================== ======================================================================
+Core ring                   TopMetal1 and TopMetal2, 10 um wide, 3 um apart, 4 um outside the core,
+                            joined to the supply pins of every pad
+Mesh                        5 um straps at an 80 um pitch, TopMetal1 north to south and TopMetal2
+                            east to west
+Cell rails                  Metal1 along the rows, joined to TopMetal1 by via stacks
+SRAMs                       Metal5 straps 2 um wide at a 15 um pitch across the Metal4 pins
+                            VDD!, VDDARRAY! and VSS!, joined up to TopMetal1
+PLL VDD and VSS             the TopMetal2 straps lie at the height of the PLL's bands, and a jumper
+                            across the halo joins each band to its strap
+VDDA and VSSA               a Metal3 patch on the pad's core-side pin, a via stack to TopMetal1 and
+                            a 10 um TopMetal1 strap into the PLL's bar
+=========================== ======================================================================
+
+The TopMetal2 straps repeat every 80 um so that they line up with the PLL's VDD and VSS bands, which repeat every 160 um with 40 um between the nets. Note that the 15 um pitch over the SRAMs puts VDD straps over the 39 um high strip that holds each SRAM's VDD! pins, in both orientations.
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+After the floorplan, every flop is rebuilt as its scan twin (sg13g2_dfrbp to sg13g2_sdfrbp, sg13g2_dfrbpq to sg13g2_sdfrbpq) with its scan enable on SCAN_EN. After global placement the flops are stitched into ten chains by place. Every clock domain and edge is shared among the chains by height, and each chain runs its share of each domain in turn, from the receiver's PCLK domain beside the D pads on the west edge to the CLK falling-edge flops of u_out beside the OQ pads on the east edge. Within a domain a chain walks its flops in strips 40 um high. A lockup latch (sg13g2_dllrq_1, gated by the clock of the flop before it, RESET_B tied high) stands wherever a chain changes domain or edge. No chain ends on the first stage of a synchronizer. Chain i starts at the core-side net of the D[i] pad and ends at the scan output tap u_core.u_scan_tap.u_scan_out_i. The scan enable reaches its loads through a tree of buffers, each driving at most eight loads that lie near it.
+
+In run r4 the chains hold 902 or 903 flops each, with 35 lockup latches in all. The stitched order, one element a line, is written to ``scan_chains.txt`` beside the placed database.
+
 Power
 -----
 

@@ -20,11 +20,18 @@ foreach group {CLK CLK40 CLK_OUT_RISE CLK_OUT_FALL OCLK PCLK SCLK REFCLK asynchr
   }
 }
 
-# Worst setup paths over all groups, start to end
+# Worst setup path from each of the 25 worst startpoints, over all groups
+array set worst_from {}
+foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  set slack [get_property $path slack]
+  if {![info exists worst_from($start)] || $slack < [lindex $worst_from($start) 0]} {
+    set worst_from($start) [list $slack $start [get_full_name [get_property $path endpoint]]]
+  }
+}
 set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 25 -endpoint_path_count 1] {
-  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+foreach start [array names worst_from] {
+  lappend worst $worst_from($start)
 }
 foreach entry [lrange [lsort -real -index 0 $worst] 0 24] {
   puts $report [format "path: %8.3f %s -> %s" {*}$entry]
