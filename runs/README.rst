@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with ideal clocks, placement parasitics and the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Global routing and detailed routing have not been run, so there is no overflow or DRC count yet. Utilization is standard cells and macros over the core, as the floorplan check counts it. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with ideal clocks, placement parasitics and the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Detailed routing has not been run, so there is no DRC count yet, and the one overflow figure comes from a global route of r4's placement before the clock tree (r4.rst). Utilization is standard cells and macros over the core, as the floorplan check counts it. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -19,7 +19,7 @@ r2     90c6c2a placement repair           0.353    0.000     0.096   not run  no
 r3     ee8459e placement repair           0.466    0.000     0.110   not run  not run 54.7%
 r4     78c6189 global placement           -3.464   -280.009  -0.661  not run  not run 55.0%
 r4     78c6189 detailed placement         -1.514   -76.082   -0.663  not run  not run --
-r4     78c6189 placement repair           0.350    0.000     0.114   not run  not run 54.4%
+r4     78c6189 placement repair           0.350    0.000     0.114   1,407    not run 54.4%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records

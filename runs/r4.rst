@@ -41,7 +41,25 @@ Slack (ns) Start                                 End
 
 The worst path spends 2.1 ns bringing the slot phase from u_frame to u_guide (u_frame.phase[0] drives 0.07 pF through a buffer and an inverter at slews of 0.7 ns) and 6.6 ns in the select and product logic of the guide. The same phase register starts the worst paths into u_csum, where global placement put the worst one at -3.46 ns from u_csum.box_leave_exists into u_csum.ring[0][2][75]. A copy of the slot phase, or of the decoded select, registered inside u_guide and inside u_csum would take the distance out of these paths. The reciprocal stages of u_creg and u_areg (fraction_low_s3 to reciprocal_s4) miss by 0.3 to 0.4 ns before repair, and the SRAM read of u_csum keeps 0.02 ns.
 
+Global route
+------------
+
+A global route of the repaired placement, before any clock tree, ran as a side run in 46 s with the layer adjustments of ``flow/fastroute.tcl``. It left an overflow of 1,407 tracks on about 1,070 gcell edges, 0.2% of the die above capacity, almost all of it horizontal on Metal3:
+
+::
+
+  Metal3          805681        148809           18.47%             6 /  0 / 1556
+  Metal5         1581429        125288            7.92%             3 /  0 / 576
+  Total          4086642        515864           12.62%             9 /  6 / 2358
+
+The worst edges lie in the box-sum channel between u_csum.u_ram[2] and u_csum.u_ram[3] (y 2,512 to 2,534 um, x 1,250 to 1,660 um), where u_csum's read data registers sit among the pin nets of both SRAMs. A density limit on the box-sum channels, or a wider channel, is the first thing to try before routing; the channel blockage has not been added yet.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` (commit 06d5469) shifted a walking 1, a walking 0 and a random sequence through all ten chains of this placement in mode shift, and every chain returned its bits on OQ[i] after 902 to 904 shift cycles.
+
 Not done
 --------
 
-The clock tree, routing and every later stage are not built, so none of these figures includes clock skew, routed parasitics or routing congestion. Hold was repaired at placement with ideal clocks, which the clock tree will change. The scan shift simulation of the chains was not run on this database.
+The clock tree, detailed routing and every later stage are not built, so none of these figures includes clock skew or routed parasitics. Hold was repaired at placement with ideal clocks, which the clock tree will change.
