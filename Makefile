@@ -216,7 +216,8 @@ doc/layout.png: $(RESULTS)/3_6_place_repair_timing.odb flow/picture.tcl
 # Continuous integration: the sign-off command's fast checks, placement
 # through global placement with its checks, equivalence and the early check
 ci:
-	signoff run signoff/baotou.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	python3 model/test_model.py
+	signoff run signoff/baotou.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp

@@ -4,6 +4,7 @@
 import math
 import os
 import sys
+from pathlib import Path
 import tempfile
 import time
 from fractions import Fraction
@@ -449,13 +450,39 @@ def main():
             check()
         except Exception as error:
             report(check.__name__, False, f"crashed: {error!r}")
-    failed = [name for name, passed in results if not passed]
     print(f"{len(results)} checks in {time.time() - start:.1f} s")
+
+    # Hold the failures to the listed misses, which must still fail
+    listed = read_listed_misses()
+    failed = [name for name, passed in results if not passed and name not in listed]
+    missed = [name for name, passed in results if not passed and name in listed]
+    mended = [name for name, passed in results if passed and name in listed]
+    unknown = [name for name in listed if name not in [result[0] for result in results]]
+    for name in missed:
+        print(f"miss  {name}: listed in model/misses ({listed[name]})")
+    for name in mended:
+        print(f"FAIL  {name}: passes now, so its row in model/misses must go")
+    for name in unknown:
+        print(f"FAIL  {name}: listed in model/misses, but no check has this name")
+    failed += mended + unknown
     if failed:
         print(f"FAIL {len(failed)} of {len(results)}: " + "; ".join(failed))
         return 1
-    print(f"PASS {len(results)} of {len(results)}")
+    print(f"PASS {len(results) - len(missed)} of {len(results)}, {len(missed)} listed misses")
     return 0
+
+
+def read_listed_misses():
+    listed = {}
+    path = Path(__file__).with_name("misses")
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, separator, reason = line.partition("  ")
+        if not separator or not reason.strip():
+            raise SystemExit(f"model/misses: no reason on line '{line}'")
+        listed[name.strip()] = reason.strip()
+    return listed
 
 
 if __name__ == "__main__":
