@@ -277,11 +277,32 @@ module guide_box
   logic [30:0] product;
   logic [14:0] mean;
 
+  // Decode the mean's operand a cycle ahead, next to the multiplier. The slot
+  // phase comes from across the die and would otherwise start this path.
+  logic [3:0] phase_next;
+  logic       mean_of_out;
+  logic       mean_of_in;
+
+  assign phase_next = (phase == 4'(SLOT_CYCLES - 1)) ? 4'd0 : phase + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_of_out <= at(4'd0, GUIDE_OUT_SUM + 1);
+      mean_of_in <= at(4'd0, GUIDE_IN_SUM + 1);
+    end else begin
+      mean_of_out <= at(phase_next, GUIDE_OUT_SUM + 1);
+      mean_of_in <= at(phase_next, GUIDE_IN_SUM + 1);
+    end
+  end
+
+  mean_select_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+    mean_of_out == at(phase, GUIDE_OUT_SUM + 1) && mean_of_in == at(phase, GUIDE_IN_SUM + 1));
+
   always_comb begin
-    if (at(phase, GUIDE_OUT_SUM + 1)) begin
+    if (mean_of_out) begin
       mean_sum = out_sum;
       mean_samples = out_samples;
-    end else if (at(phase, GUIDE_IN_SUM + 1)) begin
+    end else if (mean_of_in) begin
       mean_sum = in_sum;
       mean_samples = in_samples;
     end else begin
