@@ -35,6 +35,43 @@ module color_sums
     return now == 4'(offset % SLOT_CYCLES);
   endfunction
 
+  // Decode the slot phase a cycle ahead. The phase comes from across the die,
+  // so the term and color selects start from these local registers instead.
+  logic [3:0] phase_next;
+  logic       term_of_out;
+  logic       term_of_in;
+  logic [1:0] color_now;
+  logic       color_step;
+
+  function automatic logic [2:0] color_select(logic [3:0] now);
+    logic [2:0] select;
+    select = {2'(RED), 1'b0};
+    for (int color = 0; color < 3; color++) begin
+      if (at(now, COLOR_ISSUE + color)) begin
+        select = {2'(color), 1'b1};
+      end
+    end
+    return select;
+  endfunction
+
+  assign phase_next = (phase == 4'(SLOT_CYCLES - 1)) ? 4'd0 : phase + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_of_out <= at(4'd0, GUIDE_OUT_READY);
+      term_of_in <= at(4'd0, GUIDE_IN_READY);
+      {color_now, color_step} <= color_select(4'd0);
+    end else begin
+      term_of_out <= at(phase_next, GUIDE_OUT_READY);
+      term_of_in <= at(phase_next, GUIDE_IN_READY);
+      {color_now, color_step} <= color_select(phase_next);
+    end
+  end
+
+  selects_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+    term_of_out == at(phase, GUIDE_OUT_READY) && term_of_in == at(phase, GUIDE_IN_READY)
+    && {color_now, color_step} == color_select(phase));
+
   // Truncated terms g^2/4 and g r/4 of the leaving and entering guide rows
   typedef struct packed {
     logic [9:0]  guide;
@@ -50,8 +87,8 @@ module color_sums
   term_t       leave_term;
   term_t       enter_term;
 
-  assign term_guide = at(phase, GUIDE_OUT_READY) ? guide_out : guide_in;
-  assign term_raw = at(phase, GUIDE_OUT_READY) ? raw_out : raw_in;
+  assign term_guide = term_of_out ? guide_out : guide_in;
+  assign term_raw = term_of_out ? raw_out : raw_in;
   assign term_square = term_guide * term_guide;
   assign term_product = term_guide * term_raw;
 
@@ -60,14 +97,14 @@ module color_sums
 
   clock_gate u_leave_gate (
     .clk         (clk),
-    .enable      (at(phase, GUIDE_OUT_READY)),
+    .enable      (term_of_out),
     .test_enable (scan_enable),
     .gated_clk   (leave_clk)
   );
 
   clock_gate u_enter_gate (
     .clk         (clk),
-    .enable      (at(phase, GUIDE_IN_READY)),
+    .enable      (term_of_in),
     .test_enable (scan_enable),
     .gated_clk   (enter_clk)
   );
@@ -176,40 +213,40 @@ module color_sums
     read_data <= ram_read_data;
   end
 
-  // Update the entering column: u_ram[0] and [2] hold Sx and Sq, [1] and [3] Sy and Sp
-  logic [4:0] enter_back;
-  logic [4:0] leave_back;
-  logic       enter_exists;
-  logic       leave_exists;
-  logic       enter_upper;
-  logic       leave_upper;
-  logic       first_update;
+  // Form each column's change a cycle before the update, from the same slot's
+  // token and terms, so that only the read and one add remain in the update cycle
+  slot_t       prepare_token;
+  place_t      prepare_enter;
+  logic [4:0]  enter_back;
+  logic [4:0]  leave_back;
+  logic        enter_exists;
+  logic        leave_exists;
+  logic        enter_upper;
+  logic        leave_upper;
+  logic        first_update;
+  logic [31:0] column_change [RAMS];
 
-  assign enter_back = 5'd1 + 5'(update_enter.old);
-  assign leave_back = 5'd8 + 5'(update_enter.old);
-  assign enter_exists = row_exists(update_token, enter_back);
-  assign leave_exists = row_exists(update_token, leave_back);
-  assign enter_upper = !row_phase(update_token, enter_back)[1];
-  assign leave_upper = !row_phase(update_token, leave_back)[1];
-  assign first_update = (update_token.row_low == 4'(enter_back));
+  assign prepare_token = token[(SUMS_UPDATE - 1) / SLOT_CYCLES];
+  assign prepare_enter = place(prepare_token, width, 1);
+  assign enter_back = 5'd1 + 5'(prepare_enter.old);
+  assign leave_back = 5'd8 + 5'(prepare_enter.old);
+  assign enter_exists = row_exists(prepare_token, enter_back);
+  assign leave_exists = row_exists(prepare_token, leave_back);
+  assign enter_upper = !row_phase(prepare_token, enter_back)[1];
+  assign leave_upper = !row_phase(prepare_token, leave_back)[1];
 
-  logic [31:0] column_next [RAMS];
-
-  always_comb begin
+  // u_ram[0] and [2] hold Sx and Sq, [1] and [3] Sy and Sp
+  always_ff @(posedge clk) begin
+    first_update <= (prepare_token.row_low == 4'(enter_back));
     for (int ram = 0; ram < RAMS; ram++) begin
-      logic [31:0] base;
       logic [11:0] low;
       logic [19:0] high;
       logic        upper;
       logic        sums_of_raw;
       upper = (ram < 2);
       sums_of_raw = (ram % 2) == 1;
-      base = update_enter.col[0] ? read_data[ram][63:32] : read_data[ram][31:0];
-      if (first_update) begin
-        base = '0;
-      end
-      low = base[11:0];
-      high = base[31:12];
+      low = '0;
+      high = '0;
       if (enter_exists && enter_upper == upper) begin
         low = low + (sums_of_raw ? 12'(enter_term.raw) : 12'(enter_term.guide));
         high = high + (sums_of_raw ? 20'(enter_term.product) : 20'(enter_term.square));
@@ -218,7 +255,24 @@ module color_sums
         low = low - (sums_of_raw ? 12'(leave_term.raw) : 12'(leave_term.guide));
         high = high - (sums_of_raw ? 20'(leave_term.product) : 20'(leave_term.square));
       end
-      column_next[ram] = {high, low};
+      column_change[ram] <= {high, low};
+    end
+  end
+
+  change_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+    at(phase, SUMS_UPDATE) |-> update_token == $past(prepare_token) && $stable(enter_term) && $stable(leave_term));
+
+  // Update the entering column. The low and high fields wrap on their own.
+  logic [31:0] column_next [RAMS];
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      logic [31:0] base;
+      base = update_enter.col[0] ? read_data[ram][63:32] : read_data[ram][31:0];
+      if (first_update) begin
+        base = '0;
+      end
+      column_next[ram] = {base[31:12] + column_change[ram][31:12], base[11:0] + column_change[ram][11:0]};
     end
   end
 
@@ -325,15 +379,43 @@ module color_sums
     return result;
   endfunction
 
-  function automatic box_t column_color(box_t upper_sums, box_t lower_sums, logic right, logic [1:0] color);
-    if (quad_color(1'b0, right) == color) begin
-      return upper_sums;
-    end
-    if (quad_color(1'b1, right) == color) begin
-      return lower_sums;
-    end
-    return '0;
+  // Halves of a column that hold a color, as {lower, upper}
+  function automatic logic [1:0] color_halves(logic right, logic [1:0] color);
+    return {quad_color(1'b1, right) == color, quad_color(1'b0, right) == color};
   endfunction
+
+  function automatic box_t column_color(box_t upper_sums, box_t lower_sums, logic [1:0] halves);
+    return ({$bits(box_t){halves[0]}} & upper_sums) | ({$bits(box_t){halves[1]}} & lower_sums);
+  endfunction
+
+  // Decode the halves of the next color step into local registers, from the
+  // box control that loads in the same cycle. The color select would
+  // otherwise start a path through the column muxes and both box adders.
+  logic [1:0] color_next;
+  logic       enter_right_next;
+  logic       leave_right_next;
+  logic       leave_exists_next;
+  logic [1:0] enter_halves;
+  logic [1:0] leave_halves;
+
+  assign color_next = color_select(phase_next)[2:1];
+  assign enter_right_next = at(phase, SUMS_UPDATE) ? update_enter.col[1] : box_enter_right;
+  assign leave_right_next = at(phase, SUMS_UPDATE) ? update_out.col[1] : box_leave_right;
+  assign leave_exists_next = at(phase, SUMS_UPDATE) ? (update_out.col >= 10'd4) : box_leave_exists;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enter_halves <= color_halves(1'b0, color_select(4'd0)[2:1]);
+      leave_halves <= 2'b00;
+    end else begin
+      enter_halves <= color_halves(enter_right_next, color_next);
+      leave_halves <= leave_exists_next ? color_halves(leave_right_next, color_next) : 2'b00;
+    end
+  end
+
+  halves_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+    enter_halves == color_halves(box_enter_right, color_now)
+    && leave_halves == (box_leave_exists ? color_halves(box_leave_right, color_now) : 2'b00));
 
   box_t       enter_upper_sums;
   box_t       enter_lower_sums;
@@ -343,8 +425,6 @@ module color_sums
   box_t       leave_color;
   box_t       out_sums;
   box_t       enter_sums;
-  logic [1:0] color_now;
-  logic       color_step;
 
   assign enter_upper_sums = half_of(column_new[0], column_new[1]);
   assign enter_lower_sums = half_of(column_new[2], column_new[3]);
@@ -353,38 +433,25 @@ module color_sums
   assign leave_lower_sums = box_leave_upper_half ? half_of(read_data[2][63:32], read_data[3][63:32])
                                                  : half_of(read_data[2][31:0], read_data[3][31:0]);
 
-  always_comb begin
-    color_now = 2'(RED);
-    color_step = 1'b0;
-    for (int color = 0; color < 3; color++) begin
-      if (at(phase, COLOR_ISSUE + color)) begin
-        color_now = 2'(color);
-        color_step = 1'b1;
-      end
-    end
-  end
-
-  assign enter_color = column_color(enter_upper_sums, enter_lower_sums, box_enter_right, color_now);
-  assign leave_color = box_leave_exists ? column_color(leave_upper_sums, leave_lower_sums, box_leave_right, color_now) : '0;
+  assign enter_color = column_color(enter_upper_sums, enter_lower_sums, enter_halves);
+  assign leave_color = column_color(leave_upper_sums, leave_lower_sums, leave_halves);
 
   // Each bank is a ring of the three colors that turns once a color cycle,
   // so the color being updated is always at its head
   box_t ring [2][3];
   logic ring_clk;
 
+  // Write each output sum as one three-operand expression, so that it
+  // takes a single carry chain
   always_comb begin
     box_t current;
+    box_t same_color;
     current = ring[box_out_bank][0];
-    out_sums.sx = current.sx - leave_color.sx;
-    out_sums.sq = current.sq - leave_color.sq;
-    out_sums.sy = current.sy - leave_color.sy;
-    out_sums.sp = current.sp - leave_color.sp;
-    if (box_same) begin
-      out_sums.sx = out_sums.sx + enter_color.sx;
-      out_sums.sq = out_sums.sq + enter_color.sq;
-      out_sums.sy = out_sums.sy + enter_color.sy;
-      out_sums.sp = out_sums.sp + enter_color.sp;
-    end
+    same_color = box_same ? enter_color : '0;
+    out_sums.sx = current.sx + same_color.sx - leave_color.sx;
+    out_sums.sq = current.sq + same_color.sq - leave_color.sq;
+    out_sums.sy = current.sy + same_color.sy - leave_color.sy;
+    out_sums.sp = current.sp + same_color.sp - leave_color.sp;
     current = box_init ? '0 : ring[box_enter_bank][0];
     enter_sums.sx = current.sx + enter_color.sx;
     enter_sums.sq = current.sq + enter_color.sq;
