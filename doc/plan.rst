@@ -278,6 +278,8 @@ Checks in the RTL
 
 Concurrent assertions in the RTL check that every SRAM takes at most one access a cycle, that every u_cstore read finds the row it addresses (taken from the address that the macro sees), that slots start only on phase 0 and at least a slot apart, and that the angle planes of one slot are stepped through before the next slot's pixels arrive. Each was seen to fail once on a deliberately wrong address or a moved request.
 
+u_guide and u_csum decode the slot phase a cycle ahead into registers of their own, so that their selects start next to the logic they steer, and u_csum forms each column's change in the cycle before the update. Assertions check every such register against the value it replaces, or the token and terms it was formed from against those of the update cycle. Each of these was seen to fail once on a select decoded a cycle late or on the token of the wrong slot.
+
 Output port timing
 ------------------
 

@@ -20,6 +20,9 @@ r3     ee8459e placement repair           0.466    0.000     0.110   not run  no
 r4     78c6189 global placement           -3.464   -280.009  -0.661  not run  not run 55.0%
 r4     78c6189 detailed placement         -1.514   -76.082   -0.663  not run  not run --
 r4     78c6189 placement repair           0.350    0.000     0.114   1,407    not run 54.4%
+t1     29dc948 global placement           -0.497   -2.918    -0.636  not run  not run --
+t1     29dc948 detailed placement         -0.220   -0.315    -0.681  not run  not run --
+t1     29dc948 placement repair           0.142    0.000     0.081   not run  not run 54.4%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
