@@ -63,7 +63,9 @@
       "+test=edges",
       "+test=short",
       "+test=drop",
-      "+test=window"
+      "+test=window",
+      "+test=cuts",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

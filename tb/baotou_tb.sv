@@ -802,6 +802,7 @@ module baotou_tb;
     int first;
     int narrow;
     int sent;
+    int drops;
 
     first = load_case("drop_64x10", 64, 10, 3);
     narrow = load_case("edge_16x8", 16, 8, 1);
@@ -814,7 +815,12 @@ module baotou_tb;
     // This frame starts during the flush and is dropped whole
     note("frame during the flush");
     sent = new_sent_frame(narrow);
-    u_sensor.send_frame(sent, 20);
+    fork
+      u_sensor.send_frame(sent, 30);
+    join_none
+    wait_output(40_000.0, "first drop");
+    check_counts(1, 1'b0, "first drop");
+    wait_sensor_idle();
     play(first + 2, 4);
 
     // Dropped again, four lines into the flush
@@ -823,6 +829,95 @@ module baotou_tb;
     play(first + 1);
     wait_output(20_000.0, "drop");
     check_counts(2, 1'b0, "drop");
+
+    // Narrow frames with one blank line, each followed by a frame that starts in its flush,
+    // until the dropped count has passed bit 3 and wrapped
+    note("dropped count past its width");
+    drops = 2;
+    while (drops < 17) begin
+      play(narrow, 1);
+      u_sensor.send_frame(new_sent_frame(narrow), 2);
+      drops++;
+      wait_output(20_000.0, "repeated drops");
+      check_counts(drops, 1'b0, $sformatf("drop %0d", drops));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // PIPE_RST and RST_N at each CLK cycle over the last slots of a frame
+
+  // Wait for the last row of a sent frame to reach the port, and give the OCLK edge
+  // of its last pixel, six CLK cycles a pixel later
+  task automatic last_pixel_time(int sent, output realtime when);
+    int source;
+    source = sent_case[sent];
+    wait (u_monitor.row_sent == sent && u_monitor.row_started == frame_height[source] - 1);
+    when = u_monitor.row_start_time + 6.0 * real'(frame_width[source] - 1) * clk_ns;
+  endtask
+
+  task automatic run_cuts();
+    int frame;
+    int sent;
+    realtime released;
+    realtime last_time;
+    realtime target;
+
+    frame = load_case("edge_16x8", 16, 8, 1);
+    counts_baseline();
+    play(frame);
+    released = 0.0;
+
+    // Land the write 0.4 CLK cycles into a cycle, 10 to 70 cycles ahead of the last pixel
+    for (int offset = 10; offset <= 70; offset += 5) begin
+      note($sformatf("PIPE_RST %0d CLK cycles before the last pixel of a frame", offset));
+      sent = plan(frame, 1'b1, 1'b1);
+      fork
+        start_after(released, sent, 7);
+      join_none
+      landed = u_spi.writes_landed;
+      u_spi.hold_last_edge = 1'b1;
+      fork
+        spi_write(CONTROL, PIPE_RST);
+      join_none
+      last_pixel_time(sent, last_time);
+      u_spi.last_edge_time = last_time - (real'(offset) - 0.4) * clk_ns;
+      wait (u_spi.writes_landed != landed);
+      u_monitor.cut_frame(sent);
+      wait_sensor_idle();
+      spi_write(CONTROL, 16'h0000);
+      released = u_spi.last_write;
+    end
+    start_after(released, plan(frame), 7);
+    wait_output(20_000.0, "pipeline resets");
+    check_counts(0, 1'b0, "pipeline resets at the end of a frame");
+
+    // Likewise RST_N; COUNTS must read 0 during the next frame
+    for (int offset = 10; offset <= 70; offset += 5) begin
+      note($sformatf("RST_N %0d CLK cycles before the last pixel of a frame", offset));
+      sent = plan(frame, 1'b1, 1'b1);
+      fork
+        start_after(released, sent, 7);
+      join_none
+      if (offset > 10) begin
+        wait_line(sent, 1);
+        check_counts(0, 1'b0, "frame after RST_N");
+      end
+      last_pixel_time(sent, last_time);
+      target = last_time - (real'(offset) - 0.4) * clk_ns;
+      #(target - $realtime);
+      u_monitor.cut_frame(sent);
+      set_quiet(1'b1);
+      rst_n = 1'b0;
+      #(200.0);
+      release_rst_n();
+      released = rst_rise;
+      counts_base = '0;
+      frames_base = u_monitor.frames_received;
+      wait_sensor_idle();
+    end
+    start_after(released, plan(frame), 7);
+    wait_output(20_000.0, "RST_N");
+    check_counts(0, 1'b0, "RST_N at the end of a frame");
   endtask
 
   //--------------------------------------------------------------------------
@@ -861,6 +956,106 @@ module baotou_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Scan mode: the east pins, and the resets taken straight from RST_N
+
+  realtime pclk_fall = 0.0;
+
+  always @(negedge pclk) pclk_fall = $realtime;
+
+  task automatic run_scan();
+    int frame;
+    int sent;
+    int base;
+
+    frame = load_case("edge_16x8", 16, 8, 1);
+    play(frame);
+    wait_output(20_000.0, "before scan mode");
+
+    // In scan mode OCLK, OVALID, OSYNC and OQ[17:10] rest at 0, with RST_N high or low.
+    // OQ[9:0] carry the chains, which are only stitched in the netlist, and MISO follows the
+    // SPI logic on REFCLK, so neither is checked. SCAN_EN stays 0, because the RTL's
+    // assertions are not written for clock gates held open by a shift.
+    note("scan mode at the pins");
+    set_quiet(1'b1);
+    u_spi.checking = 1'b0;
+    test_mode = 1'b1;
+    for (int k = 0; k < 60; k++) begin
+      rst_n = !(k >= 20 && k < 40);
+      @(negedge refclk);
+      if ({oclk, ovalid, osync, oq[17:10]} !== '0) begin
+        fail($sformatf("scan mode: OCLK %b OVALID %b OSYNC %b OQ[17:10] %02h", oclk, ovalid, osync, oq[17:10]));
+      end
+    end
+
+    // Leave scan mode under RST_N and run a frame
+    rst_n = 1'b0;
+    #(500.0);
+    test_mode = 1'b0;
+    #(500.0);
+    release_rst_n();
+    u_spi.checking = 1'b1;
+    check_reset_values("after scan mode");
+    play(frame);
+    wait_output(20_000.0, "after scan mode");
+    spi_expect(STATUS, 16'h0001, 16'hFFFF, "after scan mode");
+
+    // Enter scan mode while a lock loss holds the core and the FIFO write side, with the first
+    // pixel of a frame on the first REFCLK edge. Resets then come straight from RST_N, so the
+    // frame must be taken. The lock returns during the two REFCLK edges spent in scan mode, and
+    // the frame goes on at PCLK from its third pixel.
+    note("scan mode entered during a lock loss, with a frame starting");
+    counts_baseline();
+    set_quiet(1'b1);
+    pll_control_pkg::relock_cycles = 4;
+    pll_control_pkg::unlock_request = 1'b1;
+    #(1000.0);
+
+    // Switch 15 ns after a falling REFCLK edge, where PCLK is low now and 100 ns later
+    do begin
+      @(negedge refclk);
+      #(15.0);
+    end while (pclk !== 1'b0 || $realtime - pclk_fall < 14.0 || $realtime - pclk_fall > 24.0);
+    sent = plan(frame);
+    base = frame_raw[frame];
+    u_spi.checking = 1'b0;
+    test_mode = 1'b1;
+    #(1.0);
+    pll_control_pkg::unlock_request = 1'b0;
+    #(2.0);
+    u_sensor.drive(1'b1, 1'b1, raw_pixels[base][9:0]);
+    @(posedge refclk);
+    capture_time[sent_time[sent]] = $realtime;
+    #(5.0);
+    u_sensor.drive(1'b1, 1'b1, raw_pixels[base + 1][9:0]);
+    u_sensor.skip_pixels = 2;
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    @(posedge refclk);
+    capture_time[sent_time[sent] + 1] = $realtime;
+    @(negedge refclk);
+    #(15.0);
+    if (pclk !== 1'b0) fail("PCLK high when leaving scan mode");
+    test_mode = 1'b0;
+    #(2000.0);
+    set_quiet(1'b0);
+    u_spi.checking = 1'b1;
+    wait_output(30_000.0, "frame begun in scan mode");
+    check_counts(0, 1'b0, "frame begun in scan mode");
+    spi_expect(STATUS, 16'h0001, 16'h0003, "frame begun in scan mode");
+    pll_control_pkg::relock_cycles = 64;
+
+    // STATUS[2] may have seen CLK40 equal to CLK in scan mode; RST_N clears it
+    set_quiet(1'b1);
+    rst_n = 1'b0;
+    #(1000.0);
+    release_rst_n();
+    check_reset_values("after the scan mode runs");
+    play(frame);
+    wait_output(20_000.0, "after the scan mode runs");
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -881,6 +1076,8 @@ module baotou_tb;
       "edges": run_edges();
       "short": run_short();
       "drop": run_drop();
+      "cuts": run_cuts();
+      "scan": run_scan();
       "window": run_window();
       default: fail($sformatf("no run named %s", test));
     endcase

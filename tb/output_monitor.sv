@@ -44,6 +44,11 @@ module output_monitor (
   int flush_first_rise = 0;
   int last_rise = 0;
 
+  // Sent frame, row and OCLK edge of the last row start seen
+  int row_sent = -1;
+  int row_started = -1;
+  realtime row_start_time = 0.0;
+
   // Run totals
   int frames_received = 0;
   int pixels_received = 0;
@@ -187,6 +192,11 @@ module output_monitor (
     source = sent_case[sent];
     index = next_y * width + next_x;
     pixels++;
+    if (next_x == 0) begin
+      row_sent = sent;
+      row_started = next_y;
+      row_start_time = start_time;
+    end
     pixels_received++;
 
     if (expected_partial[current] && $realtime > expected_cut[current] + cut_grace) begin

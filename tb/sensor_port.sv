@@ -29,6 +29,9 @@ module sensor_port (
   int shaped_line[8];
   int shaped_length[8];
 
+  // Pixels of line 0 that a test has already driven, with FV and LV high
+  int skip_pixels = 0;
+
   int pending = -1;
   bit mark_start = 1'b0;
 
@@ -77,6 +80,13 @@ module sensor_port (
     d = value;
   endtask
 
+  // Drive the port outside the PCLK steps, for a test that clocks the chip from elsewhere
+  task automatic drive(bit frame_valid, bit line_valid, logic [9:0] value);
+    fv = frame_valid;
+    lv = line_valid;
+    d = value;
+  endtask
+
   task automatic idle(int cycles);
     repeat (cycles) step(1'b0, 1'b0, 10'($urandom_range(0, 1023)), -1);
   endtask
@@ -107,11 +117,11 @@ module sensor_port (
                    width, height, 1000.0 / period()));
 
     // Raise FV one cycle ahead of the first line
-    step(1'b1, 1'b0, 10'($urandom_range(0, 1023)), -1);
+    if (skip_pixels == 0) step(1'b1, 1'b0, 10'($urandom_range(0, 1023)), -1);
     for (int y = 0; y < height; y++) begin
       line = y;
       length = line_length(y, width);
-      for (int x = 0; x < length; x++) begin
+      for (int x = (y == 0) ? skip_pixels : 0; x < length; x++) begin
         column = x;
         if (x < width) begin
           step(1'b1, 1'b1, raw_pixels[base + y * width + x][9:0], times + y * width + x);
@@ -129,6 +139,7 @@ module sensor_port (
     // Vertical blanking
     line = height;
     shaped_lines = 0;
+    skip_pixels = 0;
     keep_line_time = 1'b0;
     idle(blank_lines * (width + hblank));
     sending = -1;

@@ -14,6 +14,11 @@ module spi_host (
   realtime select_setup = 55.0;
   realtime select_high = 100.0;
 
+  // With hold_last_edge set, SCLK stays low before the 24th rising edge until a test
+  // sets last_edge_time, so that a write can land at a chosen CLK cycle
+  bit hold_last_edge = 1'b0;
+  realtime last_edge_time = 0.0;
+
   bit checking = 1'b0;
   realtime select_rise = -1.0e6;
   realtime last_fall = -1.0e6;
@@ -58,6 +63,12 @@ module spi_host (
     mosi = frame[23];
     #(select_setup);
     for (int i = 0; i < edges; i++) begin
+      if (i == 23 && hold_last_edge) begin
+        wait (last_edge_time > 0.0);
+        if (last_edge_time > $realtime) #(last_edge_time - $realtime);
+        hold_last_edge = 1'b0;
+        last_edge_time = 0.0;
+      end
       if (i < 40) seen[i] = miso;
       sclk = 1'b1;
       if (i == 23 && write) begin
