@@ -30,7 +30,7 @@ Every figure comes from the run and commit named. The design is not signed off.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact reference model, the full RTL at full size, the self-checking testbench with its nine runs, the constraints for modes `func` and `shift`, the PLL views, and the flow through placement with scan chains, equivalence and the early constraint check.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact reference model, the full RTL at full size, the self-checking testbench with its eleven runs, the mutant and coverage bars, the constraints for modes `func` and `shift`, the PLL views, and the flow through placement with scan chains, equivalence and the early constraint check.
 
 Open:
 - The clock trees, routing, the sealed and filled GDS and the first full sign-off run.
