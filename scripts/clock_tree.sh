@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 def=${1:-build/flow/results/ihp-sg13g2/baotou/base/6_final.def}
 parasitics=${2:-build/signoff/baotou/parasitics}
-out=build/scripts/clock
+constraints=${3:-constraints/func.sdc}
+out=${CLOCK_TREE_OUT:-build/scripts/clock}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 
@@ -19,11 +20,15 @@ fail() {
 }
 
 test -s "$def" || fail "$def is missing or empty"
+test -s "$constraints" || fail "$constraints is missing or empty"
+if [ "$parasitics" != estimate ]; then
+  test -d "$parasitics" || fail "$parasitics is not a folder of SPEF files"
+fi
 mkdir -p $out
 rm -f $out/*.log $out/*.txt
 
 export DEF_FILE=$def
-export SDC_FILE=constraints/func.sdc
+export SDC_FILE=$constraints
 export RC_FILE=$platform/setRC.tcl
 export LEF_FILES="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef \
   $platform/lef/bondpad_70x70.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -73,7 +78,7 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
   log=$out/$corner.log
   timeout 1800 openroad -exit -no_init -threads 4 scripts/clock_tree.tcl > $log 2>&1
   status=$?
-  grep "^clock_tree:\|^figure\|^Error" $log
+  grep "^clock_tree:\|^figure\|^Error\|^\[ERROR" $log
   test $status -eq 0 || fail "the $corner session ended with status $status (log in $log)"
 
   # Collect the figures, and fail on any that is missing
@@ -85,15 +90,11 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
   set -- $values
   printf "%-17s %9s %8s %8s %8s %8s %8s %8s\n" $corner "$@" >> $table
 
-  # Judge the tree: insertion delay at the slow corner, skews at every corner
-  case $corner in
-    slow*)
-      if above $1 $insertion_limit; then
-        echo "clock_tree: $corner: CLK insertion delay $1 ns is above $insertion_limit ns"
-        failures=$((failures + 1))
-      fi
-      ;;
-  esac
+  # Judge the tree at this corner
+  if above $1 $insertion_limit; then
+    echo "clock_tree: $corner: CLK insertion delay $1 ns is above $insertion_limit ns"
+    failures=$((failures + 1))
+  fi
   if above $2 $skew_limit; then
     echo "clock_tree: $corner: CLK skew $2 ns is above $skew_limit ns"
     failures=$((failures + 1))
