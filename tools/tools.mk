@@ -50,3 +50,7 @@ endef
 # Equivalence, run in the real folder of the job with its inputs one below:
 # $(call eqcheck_run,folder)
 eqcheck_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# Clock tree options of the router's own: a skew bound with room under the
+# plan's 0.6 ns for routing and the corners
+CTS_TOOL_ARGS = -max_skew 0.3
