@@ -41,7 +41,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts route final gds views signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts grt route final gds views signoff FORCE
 all: place
 
 # Synthesis
@@ -90,15 +90,17 @@ LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/baotou/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/baotou/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(abspath $(FUNC_SDC)) PLL_DIR=$(abspath $(PLL_DIR))
 
 # Write a stage's database as DEF, time it at the slow corner, and check
-# its constraints and supplies: $(call stage_views,stage,cells legal)
+# its constraints and supplies:
+# $(call stage_views,stage,cells legal,parasitics from placement, global_routing or extract)
 define stage_views
 	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl) > $(LOGS)/$(1)_def.log 2>&1
 	ODB_FILE=$(RESULTS)/$(1).odb SDC_FILE=$(abspath $(FUNC_SDC)) LIB_FILES="$(SLOW_LIBS)" \
 	  REPORT_FILE=$(REPORTS)/$(1)_timing.rpt SETUP_FILE=$(REPORTS)/$(1)_setup.rpt CELLS_LEGAL=$(2) \
+	  PARASITICS=$(or $(3),placement) \
 	  $(call pnr_script,flow/report_stage.tcl) > $(LOGS)/$(1)_report.log 2>&1 || { tail -5 $(LOGS)/$(1)_report.log; exit 1; }
 	@grep -h "^timing:" $(REPORTS)/$(1)_timing.rpt
 endef
@@ -222,6 +224,47 @@ ci:
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp
 
+# Clock trees
+$(STAMPS)/cts.sum: $(STAMPS)/place_dp.sum FORCE
+	$(call update_stamp,cat $(STAMPS)/place_dp.sum; sha256sum flow/cts.mk flow/post_cts.tcl; echo "$(CTS_TOOL_ARGS)")
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_6_place_repair_timing.odb
+	@rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS) do-cts
+	$(call stage_views,4_1_cts,1,placement)
+
+cts: $(RESULTS)/4_cts.odb
+	@$(call check_flow_logs,4_1_cts)
+
+# Global routing, with repair on its parasitics and antenna repair
+$(STAMPS)/grt.sum: $(STAMPS)/cts.sum FORCE
+	$(call update_stamp,cat $(STAMPS)/cts.sum; sha256sum flow/route.mk $(wildcard flow/pre_grt.tcl flow/post_grt.tcl))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
+	@rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-grt
+	$(call stage_views,5_1_grt,1,global_routing)
+
+grt: $(RESULTS)/5_1_grt.odb
+	@$(call check_flow_logs,5_1_grt)
+
+# Detailed routing and fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_views,5_route,1,extract)
+
+route: $(RESULTS)/5_route.odb
+	@$(call check_flow_logs,5_2_route 5_3_fillcell)
+
+# Final database, report and merged GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	@rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.odb
+
 # Later stages
-cts route final gds views signoff:
-	@echo "make $@: not yet; the flow stops at placement"; exit 1
+views signoff:
+	@echo "make $@: not yet; the flow stops at the routed layout"; exit 1

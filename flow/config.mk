@@ -40,3 +40,5 @@ export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 0
 
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -4,10 +4,30 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
 set stage [file rootname [file tail $::env(ODB_FILE)]]
+
+# Constraints as the stage saw them: from the clock tree on, propagated
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(SDC_FILE)
+
+# Parasitics by stage
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+switch $::env(PARASITICS) {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  extract {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  default {
+    error "report_stage: unknown parasitics '$::env(PARASITICS)'"
+  }
+}
+puts "report_stage: $stage timed with parasitics from $::env(PARASITICS)"
 
 # Summary line first, then the worst paths by group
 set report [open $::env(REPORT_FILE) w]

@@ -1,0 +1,19 @@
+# Clock tree settings
+
+# The cells' fanout limit of 8 holds on the tree too, so leaf clusters take
+# at most eight sinks. A fixed distance between buffers is left out: from the
+# PLL in the south-east it strung some thirty buffers along the trunk.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 80
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  $(CTS_TOOL_ARGS)
+
+# Timing repair after the tree runs in the hook, with the constraints of a
+# built tree (OCLK_FALL, propagated clocks)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export BAOTOU_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# Cell that delays CLK40 at the OCLK flop to the output data flops
+export CLK40_DELAY_CELL = sg13g2_dlygate4sd3_1

@@ -1,0 +1,82 @@
+# After the clock tree
+
+# Constraints of a built tree
+set ::clock_tree_built 1
+source $::env(BAOTOU_SDC)
+
+# Latency of a clock pin's rising edge, in ns from the edge of its clock
+proc baotou_sink_latency {pin_name} {
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "post_cts: no clock arrives at $pin_name"
+  }
+  if {![regexp {^\d+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+    error "post_cts: clock tag not understood at $pin_name: [$path tag]"
+  }
+  set waveform [[get_clocks $clock] waveform]
+  set edge_time [lindex $waveform [expr {$edge eq "v"}]]
+  return [expr {([$path arrival] - $edge_time) * 1e9}]
+}
+
+proc baotou_clock_pins {pattern} {
+  set pins {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      lappend pins [get_full_name [get_pins -of_objects $cell -filter "name == CLK"]]
+    }
+  }
+  return $pins
+}
+
+# Output flops: CLK at the data banks, CLK40 at the OCLK rising-edge flop
+proc baotou_output_latency {} {
+  set data_pins [concat [baotou_clock_pins u_core.u_out.rise_bank*] [baotou_clock_pins u_core.u_out.fall_bank*]]
+  set oclk_pins [baotou_clock_pins u_core.u_out.oclk_rise_q*]
+  if {[llength $data_pins] == 0 || [llength $oclk_pins] != 1} {
+    error "post_cts: found [llength $data_pins] output data flops and [llength $oclk_pins] OCLK flops"
+  }
+  set total 0.0
+  foreach pin $data_pins {
+    set total [expr {$total + [baotou_sink_latency $pin]}]
+  }
+  return [list [expr {$total / [llength $data_pins]}] [baotou_sink_latency [lindex $oclk_pins 0]] [lindex $oclk_pins 0]]
+}
+
+estimate_parasitics -placement
+lassign [baotou_output_latency] data_latency oclk_latency ::baotou_oclk_pin
+puts [format "post_cts: output data flops at %.3f ns on CLK, OCLK flop at %.3f ns on CLK40" $data_latency $oclk_latency]
+
+# Delay CLK40 at the OCLK flop to the output data flops' CLK latency, so
+# that OCLK leaves the pad with the data. The first delay cell is measured,
+# and the chain gets as many as come closest.
+set step 0
+proc baotou_delay_oclk {step} {
+  insert_buffer -buffer_cell $::env(CLK40_DELAY_CELL) -load_pins [get_pins $::baotou_oclk_pin] \
+    -buffer_name oclk_delay_$step -net_name oclk_delay_net_$step
+  estimate_parasitics -placement
+}
+if {$oclk_latency < $data_latency} {
+  set before $oclk_latency
+  baotou_delay_oclk 0
+  lassign [baotou_output_latency] data_latency oclk_latency
+  set cell_delay [expr {$oclk_latency - $before}]
+  set count [expr {int(round(($data_latency - $before) / $cell_delay))}]
+  puts [format "post_cts: a delay cell adds %.3f ns, the chain takes %d" $cell_delay $count]
+  for {set step 1} {$step < min($count, 16)} {incr step} {
+    baotou_delay_oclk $step
+  }
+  lassign [baotou_output_latency] data_latency oclk_latency
+}
+puts [format "post_cts: OCLK flop at %.3f ns, output skew %.3f ns after %d delay cells" \
+  $oclk_latency [expr {$oclk_latency - $data_latency}] $step]
+
+# Repair setup and hold with the tree in place
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
