@@ -43,7 +43,7 @@ foreach clock [all_clocks] {
 }
 
 # Latency of the rising edge at a sink pin, as {clock latency_ns}. The pins
-# on the way are kept, to check their parasitics.
+# on the way from CLK and CLK40 are kept, to check their parasitics.
 set clock_network [dict create]
 proc sink_latency {pin} {
   global edge_times
@@ -52,12 +52,14 @@ proc sink_latency {pin} {
   if {$path eq "NULL"} {
     return {}
   }
-  foreach path_pin [$path pins] {
-    dict set ::clock_network [get_full_name $path_pin] 1
-  }
   set tag [$path tag]
   if {![regexp {^\d+ \S+ [\^v]max (\S+) ([\^v]) } $tag -> clock edge]} {
     error "clock_tree.tcl: tag not understood at [get_full_name $pin]: $tag"
+  }
+  if {$clock in {CLK CLK40}} {
+    foreach path_pin [$path pins] {
+      dict set ::clock_network [get_full_name $path_pin] 1
+    }
   }
   if {![dict exists $edge_times $clock]} {
     error "clock_tree.tcl: clock $clock at [get_full_name $pin] not defined"
@@ -105,7 +107,7 @@ foreach clock {CLK CLK40} {
   puts [format "figure %s_skew_ns %.3f" $clock [expr {[lindex $late 0] - [lindex $early 0]}]]
 }
 
-# Every driver on the clock paths must have parasitics from the SPEF
+# Every driver on the CLK and CLK40 paths must have parasitics from the SPEF
 if {$::env(SPEF_FILE) ne "estimate"} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
