@@ -1,7 +1,7 @@
 Baotou-ISP own checks
 =====================
 
-The sign-off command judges timing, layout, power and the testbench of Baotou-ISP. A few targets of the plan lie outside what it measures: the scan chains must shift, the clock tree must meet its own insertion delay and skew limits, and the VDDA and VSSA straps must stay within the technology LEF's DC current limits. The scripts below cover them. Each one prints its progress, ends with a line that says PASS or FAIL, and exits with a nonzero status on a failure or when it cannot run. A missing file, an unread report or a figure that cannot be found counts as a failure.
+The sign-off command judges timing, layout, power and the testbench of Baotou-ISP. A few targets of the plan lie outside what it measures: the scan chains must shift, the clock tree must meet its own insertion delay and skew limits, the core must be filled to the planned utilization, the VDDA and VSSA straps must stay within the technology LEF's DC current limits, and no control output may be unknown after reset. The scripts below cover them. Each one prints its progress, ends with a line that says PASS or FAIL, and exits with a nonzero status on a failure or when it cannot run. A missing file, an unread report or a figure that cannot be found counts as a failure.
 
 Scan shift simulation
 ---------------------
@@ -32,29 +32,32 @@ Clock tree
 
 .. code-block:: sh
 
-   scripts/clock_tree.sh [LAYOUT.def] [SPEF_FOLDER | estimate]
+   scripts/clock_tree.sh [LAYOUT.def] [SPEF_FOLDER | estimate] [CONSTRAINTS.sdc]
 
 ============================ =====================================================================
 Input                        Default
 ============================ =====================================================================
 routed layout                ``build/flow/results/ihp-sg13g2/baotou/base/6_final.def``
 parasitics                   ``build/signoff/baotou/parasitics``, one ``CORNER.spef`` a corner
+constraints                  ``constraints/func.sdc``
 ============================ =====================================================================
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, as in the sign-off configuration, and each is timed in an OpenROAD session of its own with the Liberty of the cells, pads, SRAMs and PLL at that corner. The session reads ``constraints/func.sdc`` with ``::clock_tree_built`` set to 1. Every driver on a clock path must have parasitics in the SPEF, or the corner fails. With ``estimate`` in place of a folder the parasitics are estimated from placement, which lets you run the script on a placed layout before a routed one exists. Without a tree the figures are then far above the limits.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, as in the sign-off configuration, and each is timed in an OpenROAD session of its own with the Liberty of the cells, pads, SRAMs and PLL at that corner. The session reads the constraints with ``::clock_tree_built`` set to 1. The sign-off run writes one SPEF a corner into its ``parasitics`` folder, under the corner's name, and the script reads each in its own corner's session. A missing SPEF fails the check, and so does a driver on a CLK or CLK40 path without parasitics in it. With ``estimate`` in place of a folder the parasitics are estimated from placement, which lets you run the script on a placed layout before a routed one exists. Without a tree the figures are then far above the limits.
 
 The script measures the latency of the active edge at every sink from the PLL pin, without the 5% OCV derate, since the output window budget of the plan takes the derate separately. It drops the generated clocks on the output bank gates for this, so that each sink shows the edge of CLK or CLK40 that reaches it. Sinks are the edge-triggered registers and the SRAMs' clock pins. The lockup latches of the scan chains are left out.
 
 ================================================ ======================== ==============
 Figure                                           Corners                  Limit
 ================================================ ======================== ==============
-CLK insertion delay, the latest CLK sink         slow                     3.0 ns
+CLK insertion delay, the latest CLK sink         every corner             3.0 ns
 CLK skew, latest minus earliest CLK sink         every corner             0.6 ns
 CLK at the output flops against CLK40 at the     every corner             0.6 ns
 OCLK rising-edge flop, the larger difference
 ================================================ ======================== ==============
 
 The output flops on CLK are the ``rise_bank`` and ``fall_bank`` flops of u_core.u_out and the OCLK falling-edge flop ``oclk_fall_q``. The CLK40 side is ``oclk_rise_q``. The script also prints the load on the PLL pins CLK and CLK40 and the slew at REF. These are for your information only, because the sign-off electrical check holds them to the PLL's Liberty limits.
+
+``tests/unit/clock_tree_run.sh`` runs the script on a small hand-written layout in ``tests/cases/clock_tree``: the PLL, a buffer on each of its clock pins, the four output flops and one far CLK flop, with its own constraints and SPEF. The SPEF within the limits must pass. The check must fail on a CLK40 branch that arrives 1.4 ns late at the OCLK flop, on a CLK branch that makes the far flop 3.7 ns late, on a SPEF without the net of the CLK flops, on a SPEF cut short inside a net and on a missing fast-corner SPEF.
 
 Analog supply current
 ---------------------
@@ -84,4 +87,64 @@ The sign-off run writes each segment of the power-grid solver with its two nodes
 Utilization
 -----------
 
-No script of this kind is needed for utilization. ``scripts/check_floorplan.tcl`` gives the core utilization by the plan's definition (standard cells and macros over the core area), and the sign-off placement check reports the die and core width, height and area with the utilization.
+``scripts/utilization.tcl`` measures the core utilization by the plan's definition, standard cells and macros over the core area, and prints the die and core outline in um.
+
+.. code-block:: sh
+
+   LEF_FILES="..." DEF_FILE=LAYOUT.def openroad -exit -no_init -threads 4 scripts/utilization.tcl
+
+The core is the box of the rows. Every instance is sorted by the class of its master:
+
+================================================ ===========
+Class                                            Counted
+================================================ ===========
+standard cells (CORE, antenna cells included)    yes
+macros (BLOCK: the twelve SRAMs and the PLL)     yes
+fill and decap cells (CORE SPACER)               no
+tap cells (CORE WELLTAP, none in this kit)       no
+pads, corners, I/O fillers and bond pads         no
+================================================ ===========
+
+The figure passes within 1.0 point of 53%. The plan gives no tolerance, so this band is the check's own, and ``UTILIZATION_TOLERANCE`` sets another. The script fails on a DEF that it cannot read fully (a read error, no END DESIGN, or not every component, pin and net that the DEF declares), on a layout without rows or standard cells, and on a cell or macro that is not placed or lies outside the core.
+
+``tests/unit/utilization_run.sh`` runs it on hand-written cases in ``tests/cases/utilization``. A core of 1,000 sites filled to exactly 53% must pass. A core filled to 58.8%, a component of an unknown master, a DEF cut short, a DEF without rows and a DEF without standard cells must each fail with their own reason.
+
+Four-state reset
+----------------
+
+``scripts/xcheck_reset.sh`` simulates the chip from unknown state through RST_N in four states and fails when an output port is still unknown after reset. It simulates the RTL with the kit's cell, pad and SRAM models and the PLL model, and takes no netlist. With ``+inject=test_mode`` TEST_MODE is left unknown, and the check must fail.
+
+All checks on the final layout
+------------------------------
+
+``scripts/own_checks.sh`` runs the checks above in turn on the layout that was signed off, prints a PASS or FAIL line for each, and exits with a nonzero status when any check fails or cannot run.
+
+.. code-block:: sh
+
+   scripts/own_checks.sh [FINAL.def] [FINAL.v] [SIGNOFF_FOLDER]
+
+============================ =====================================================================
+Input                        Default
+============================ =====================================================================
+final layout                 ``build/flow/results/ihp-sg13g2/baotou/base/6_final.def``
+final netlist                ``build/signoff/baotou/layout/final.v``
+sign-off run's output        ``build/signoff/baotou``
+============================ =====================================================================
+
+================ ======================================================================
+Check            Inputs
+================ ======================================================================
+scan shift       the final netlist, or the final DEF in its place, and ``scan_chains.txt``
+                 beside the final DEF (``SCAN_CHAINS`` sets another)
+clock tree       the final DEF and the sign-off run's ``parasitics`` folder
+utilization      the final DEF
+supply current   the final DEF and the sign-off run's ``ir`` folder
+four-state reset the RTL
+================ ======================================================================
+
+The logs and a table of the verdicts go to ``build/scripts/own``.
+
+Unit tests
+----------
+
+``make unit`` runs the model self-checks (``model/test_model.py``) and every runner in ``tests/unit`` (each ``*_run.sh`` and ``regress_lane_test.sh``) as one unittest test each, through ``tests/test_checks.py``. A test passes when its check exits with status 0. The model self-checks keep their listed misses in ``model/misses``.
