@@ -215,14 +215,33 @@ doc/layout.png: $(RESULTS)/3_6_place_repair_timing.odb flow/picture.tcl
 	convert $(REPORTS)/layout.png -colors 16 -strip $@
 	@ls -l $@
 
+# Model self-checks and unit runners, as unittest tests
+.PHONY: unit
+unit:
+	python3 -m unittest -v tests/test_checks.py
+
 # Continuous integration: the sign-off command's fast checks, placement
-# through global placement with its checks, equivalence and the early check
+# through global placement with its checks, equivalence and the early
+# check, then the model self-checks and unit runners. Every step runs after
+# a failure too, and the last line counts the steps that passed.
 ci:
-	python3 model/test_model.py
-	signoff run signoff/baotou.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp
+	@passed=0; total=0; failed=""; \
+	run_step() { \
+	  name=$$1; shift; total=$$((total + 1)); echo "ci: $$name: $$*"; \
+	  if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; echo "ci: $$name FAILED"; fi; \
+	}; \
+	run_step sign-off signoff run signoff/baotou.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci; \
+	run_step placement $(MAKE) --no-print-directory ci-place; \
+	if [ -f $(RESULTS)/3_3_place_gp.odb ]; then \
+	  run_step equivalence $(MAKE) --no-print-directory eqcheck; \
+	  run_step early $(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp; \
+	else \
+	  total=$$((total + 2)); failed="$$failed equivalence early"; \
+	  echo "ci: equivalence and early not run, because placement left no database"; \
+	fi; \
+	run_step unit $(MAKE) --no-print-directory unit; \
+	echo "ci: $$passed of $$total checks passed$${failed:+, failed:$$failed}"; \
+	test $$passed -eq $$total
 
 # Clock trees
 $(STAMPS)/cts.sum: $(STAMPS)/place_dp.sum FORCE
