@@ -54,3 +54,8 @@ eqcheck_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 # Clock tree options of the router's own: a skew bound with room under the
 # plan's 0.6 ns for routing and the corners
 CTS_TOOL_ARGS = -max_skew 0.3
+
+# Extraction options of the router's own for the stage reports: the pad
+# nets join their bond pads by abutment alone, which the extractor counts
+# as opens, so its faults only warn there
+PNR_EXTRACT_ARGS = -for_timing
