@@ -100,7 +100,7 @@ define stage_views
 	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl) > $(LOGS)/$(1)_def.log 2>&1
 	ODB_FILE=$(RESULTS)/$(1).odb SDC_FILE=$(abspath $(FUNC_SDC)) LIB_FILES="$(SLOW_LIBS)" \
 	  REPORT_FILE=$(REPORTS)/$(1)_timing.rpt SETUP_FILE=$(REPORTS)/$(1)_setup.rpt CELLS_LEGAL=$(2) \
-	  PARASITICS=$(or $(3),placement) \
+	  PARASITICS=$(or $(3),placement) EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
 	  $(call pnr_script,flow/report_stage.tcl) > $(LOGS)/$(1)_report.log 2>&1 || { tail -5 $(LOGS)/$(1)_report.log; exit 1; }
 	@grep -h "^timing:" $(REPORTS)/$(1)_timing.rpt
 endef

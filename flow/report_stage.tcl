@@ -21,7 +21,7 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extract {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
   }
   default {
     error "report_stage: unknown parasitics '$::env(PARASITICS)'"
