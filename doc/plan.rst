@@ -398,34 +398,34 @@ Column, west to east        Width          Contents
 =========================== ============== =========================================
 Receiver band               60 um          u_rx, u_rxfifo, beside the PCLK pad
 Line-store column           416.64 um      six 512x32 SRAMs, u_guide and u_frame below
-Channel                     90 um          vertical routes between the stacks
+Channel                     150 um         vertical routes between the stacks
 Box-sum column              784.48 um      six 512x64 SRAMs, u_creg and u_asum below
 East band                   400 um         u_areg, u_stokes, u_out, the PLL at its south end
 =========================== ============== =========================================
 
-The synthesized netlist of run r4 gives the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.04 mm2 (72,023 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
+The synthesized netlist of run r5 gives the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.05 mm2 (about 72,000 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
 
 =============================== ====================
-Quantity                        Run r4
+Quantity                        Run r5
 =============================== ====================
-Standard cells                  1,039,629 um2
-Scan flops over plain flops     131,000 um2
+Standard cells                  1,046,092 um2
+Scan flops over plain flops     133,032 um2
 SRAMs and PLL                   1,468,534 um2
-Core                            1,751.52 x 2,846.34 um
-Die                             2,477.28 x 3,572.10 um
-Utilization at the floorplan    52.9%
+Core                            1,811.52 x 2,759.40 um
+Die                             2,537.28 x 3,485.16 um
+Utilization at the floorplan    53.0%
 =============================== ====================
 
 Macros
 ~~~~~~
 
-Each SRAM has all its signal pins on one long edge. The SRAMs stand in facing pairs: the upper one keeps its pins on its south edge (R0), the lower one is mirrored to face it (MX), and the pins of both open into a channel that runs west to east. The channel is 50 um in the line-store stack and 80 um in the box-sum stack, where it holds logic of u_csum and u_cstore. The backs of neighbouring pairs meet across a 3.78 um gap, and rows end 4 um from every macro, so no cell sits between two backs. Each stack starts at the north edge of the core. The SRAMs lie as horizontal strips, so that Metal5 can cross them west to east.
+Each SRAM has all its signal pins on one long edge. The SRAMs stand in facing pairs: the upper one keeps its pins on its south edge (R0), the lower one is mirrored to face it (MX), and the pins of both open into a channel that runs west to east. The channel is 50 um in the line-store stack and 120 um in the box-sum stack, where it holds logic of u_csum and u_cstore among the pin nets of two 64-bit SRAMs. The backs of neighbouring pairs meet across a 3.78 um gap, and rows end 4 um from every macro, so no cell sits between two backs. Each stack starts at the north edge of the core. The SRAMs lie as horizontal strips, so that Metal5 can cross them west to east.
 
 ================== ================================================= =======
 Stack, north first Pairs                                             Channel
 ================== ================================================= =======
 Line store         u_lstore.u_ram[0, 1], [2, 3], [4, 5]              50 um
-Box sums           u_csum.u_ram[0, 1], [2, 3], u_cstore.u_ram[0, 1]  80 um
+Box sums           u_csum.u_ram[0, 1], [2, 3], u_cstore.u_ram[0, 1]  120 um
 ================== ================================================= =======
 
 The PLL sits at the south end of the east band, 40 um from the east and south edges of the core, with its pins on its north edge facing the core. Its 40 um halo is a hard placement blockage and no routing blockage, so the PLL's signal nets reach its pins across the halo.

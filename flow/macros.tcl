@@ -66,14 +66,19 @@ proc place_stack {insts x top channel back_gap} {
 
 # Columns west to east: receiver band, line store, channel, box sums, east band
 set receiver_band 60.0
-set channel 90.0
+set channel 150.0
 set back_gap 3.78
 set line_store_x [expr {$core_x0 + $receiver_band}]
 set line_store_width [expr {double([[[lindex $line_store 0] getMaster] getWidth]) / $dbu}]
 set box_sum_x [expr {$line_store_x + $line_store_width + $channel}]
 
 place_stack $line_store $line_store_x $core_y1 50.0 $back_gap
-place_stack [concat $column_sums $color_store] $box_sum_x $core_y1 80.0 $back_gap
+
+# The box-sum channels hold the read data registers and the column update
+# logic among the pin nets of two 64-bit SRAMs. At 80 um the channel between
+# u_csum.u_ram[2] and [3] overflowed on Metal3, so these channels are 120 um.
+set box_sum_channel 120.0
+place_stack [concat $column_sums $color_store] $box_sum_x $core_y1 $box_sum_channel $back_gap
 
 # Put the PLL at the south end of the east band with its halo inside the
 # core, clear of the supply ring below it

@@ -4,7 +4,7 @@
 # each unit together without crowding the channels
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Stitch the scan chains by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -42,7 +42,7 @@ set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 
 # Take the width from the columns of the plan, west to east
 set receiver_band 60.0
-set channel 90.0
+set channel 150.0
 set east_band 400.0
 set line_store_width [lindex [master_size RM_IHPSG13_1P_512x32_c2_bm_bist] 0]
 set box_sum_width [lindex [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] 0]

@@ -108,7 +108,7 @@ proc check_stack {name insts channel} {
   return $column
 }
 set line_store_x [check_stack "line-store stack" $line_store 50.0]
-set box_sum_x [check_stack "box-sum stack" $box_sums 80.0]
+set box_sum_x [check_stack "box-sum stack" $box_sums 120.0]
 if {$line_store_x >= $box_sum_x} {
   fail "the line-store column is not west of the box-sum column"
 }
