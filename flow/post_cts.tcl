@@ -72,6 +72,42 @@ if {$oclk_latency < $data_latency} {
 puts [format "post_cts: OCLK flop at %.3f ns, output skew %.3f ns after %d delay cells" \
   $oclk_latency [expr {$oclk_latency - $data_latency}] $step]
 
+# Bring each SRAM's clock buffer to its clock pin. The tree builder left
+# some of them up to 400 um away along the box-sum channels, which gave
+# the clock pins slews up to 0.52 ns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$macro findITerm A_CLK]
+  set net [$clock_pin getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength [$net getITerms]] != 2 || [llength $drivers] != 1} {
+    puts "post_cts: [$macro getName] shares its clock net [$net getName], left as it is"
+    continue
+  }
+  set buffer [[lindex $drivers 0] getInst]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+    set y [expr {$pin_y + round(2.0 * $dbu)}]
+  } else {
+    set y [expr {$pin_y - round(6.0 * $dbu)}]
+  }
+  set old_x [[$buffer getBBox] xMin]
+  set old_y [[$buffer getBBox] yMin]
+  $buffer setLocation $pin_x $y
+  puts [format "post_cts: clock buffer of %s moved %.0f um to its pin" [$macro getName] \
+    [expr {(abs($old_x - $pin_x) + abs($old_y - $y)) / double($dbu)}]]
+}
+
 # Repair setup and hold with the tree in place
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -28,23 +28,41 @@ proc pin_shapes {inst pin layer} {
   return $shapes
 }
 
-# Fill a rectangle with single-cut vias at a pitch, clear of its edges
-proc via_array {swire via_name x0 y0 x1 y1 pitch margin} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set via [[[ord::get_db] getTech] findVia $via_name]
-  set step [expr {round($pitch * $dbu)}]
-  set edge [expr {round($margin * $dbu)}]
-  set count 0
-  for {set x [expr {$x0 + $edge}]} {$x <= $x1 - $edge} {incr x $step} {
-    for {set y [expr {$y0 + $edge}]} {$y <= $y1 - $edge} {incr y $step} {
-      odb::dbSBox_create $swire $via [expr {$x / 10 * 10}] [expr {$y / 10 * 10}] STRIPE
-      incr count
-    }
+# Join two layers over a rectangle with one via of many cuts. The kit asks
+# for two cuts or more on any wire wider than 1.4 um, so single-cut vias
+# side by side do not count.
+proc via_block {swire name bottom cut top x0 y0 x1 y1 size spacing enclosure} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set size_dbu [expr {round($size * $dbu)}]
+  set spacing_dbu [expr {round($spacing * $dbu)}]
+  set enclosure_dbu [expr {round($enclosure * $dbu)}]
+  set columns [expr {($x1 - $x0 - 2 * $enclosure_dbu + $spacing_dbu) / ($size_dbu + $spacing_dbu)}]
+  set rows [expr {($y1 - $y0 - 2 * $enclosure_dbu + $spacing_dbu) / ($size_dbu + $spacing_dbu)}]
+  if {$columns < 2 || $rows < 1} {
+    error "supply_feeds: no room for two cuts of $cut in ($x0 $y0) ($x1 $y1)"
   }
-  if {$count == 0} {
-    error "supply_feeds: no room for $via_name in ($x0 $y0) ($x1 $y1)"
-  }
-  return $count
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer $bottom]
+  $params setCutLayer [$tech findLayer $cut]
+  $params setTopLayer [$tech findLayer $top]
+  $params setXCutSize $size_dbu
+  $params setYCutSize $size_dbu
+  $params setXCutSpacing $spacing_dbu
+  $params setYCutSpacing $spacing_dbu
+  $params setXBottomEnclosure $enclosure_dbu
+  $params setYBottomEnclosure $enclosure_dbu
+  $params setXTopEnclosure $enclosure_dbu
+  $params setYTopEnclosure $enclosure_dbu
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  set center_x [expr {($x0 + $x1) / 2 / 10 * 10}]
+  set center_y [expr {($y0 + $y1) / 2 / 10 * 10}]
+  odb::dbSBox_create $swire $via $center_x $center_y STRIPE
+  return [expr {$rows * $columns}]
 }
 
 # Refuse a new shape that touches a shape of another net on its layer
@@ -101,6 +119,12 @@ foreach supply {VDDA VSSA} {
   set pad [$block findInst u_pad_$supply]
   $pad setDoNotTouch 0
   [$pad findITerm pad] connect $net
+  set bond [$block findInst IO_BOND_u_pad_$supply]
+  if {$bond ne "NULL"} {
+    $bond setDoNotTouch 0
+    [$bond findITerm pad] connect $net
+    $bond setDoNotTouch 1
+  }
   $pad setDoNotTouch 1
   $net setSpecial
 
@@ -119,9 +143,9 @@ foreach supply {VDDA VSSA} {
   }
   check_clear $net TopMetal1 $bar_x0 $stack_y0 $bar_x1 $strap_y1
   odb::dbSBox_create $swire [$tech findLayer TopMetal1] $bar_x0 $stack_y0 $bar_x1 $strap_y1 STRIPE
-  via_array $swire Via3_s $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.48 0.3
-  via_array $swire Via4_s $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.48 0.3
-  via_array $swire TopVia1EWNS $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.84 0.7
+  via_block $swire feed_via3_$supply Metal3 Via3 Metal4 $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.19 0.29 0.3
+  via_block $swire feed_via4_$supply Metal4 Via4 Metal5 $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.19 0.29 0.3
+  via_block $swire feed_topvia1_$supply Metal5 TopVia1 TopMetal1 $bar_x0 $stack_y0 $bar_x1 $stack_y1 0.42 0.42 0.7
   puts [format "supply_feeds: %s strap %.2f um wide from u_pad_%s to the PLL" $supply \
     [expr {double($bar_x1 - $bar_x0) / $dbu}] $supply]
 }
