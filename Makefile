@@ -91,7 +91,8 @@ REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/baotou/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(abspath $(FUNC_SDC)) PLL_DIR=$(abspath $(PLL_DIR))
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(abspath $(FUNC_SDC)) PLL_DIR=$(abspath $(PLL_DIR)) \
+  PLL_GDS=$(CURDIR)/$(BUILD)/pll/baotou_pll.gds
 
 # Write a stage's database as DEF, time it at the slow corner, and check
 # its constraints and supplies:
@@ -277,9 +278,19 @@ route: $(RESULTS)/5_route.odb
 	@$(call check_flow_logs,5_2_route 5_3_fillcell)
 
 # Final database, report and merged GDS
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+# PLL placeholder layout for the GDS merge
+PLL_GDS := $(CURDIR)/$(BUILD)/pll/baotou_pll.gds
+
+$(PLL_GDS): pll/make_gds.py pll/baotou_pll.lef
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) pll/make_gds.py $@
+
+# The flow's own final report is left without extraction: the pad nets
+# join their bond pads by abutment, which its extractor refuses as opens.
+# Sign-off extracts the final layout itself.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(PLL_GDS)
 	@rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS) do-finish RCX_RULES=
 	$(ORFS) do-gds
 
 final: $(RESULTS)/6_final.odb

@@ -16,7 +16,8 @@ PLL_DIR ?= $(PROJECT_DIR)/pll
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PLL_DIR)/baotou_pll.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+PLL_GDS ?= $(PROJECT_DIR)/build/pll/baotou_pll.gds
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PLL_GDS)
 
 # Corners: the pad ring adds the I/O cells' views to each list
 export CORNERS = slow fast
