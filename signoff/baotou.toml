@@ -5,10 +5,14 @@ patience = 3
 # CLK40 is CLK divided by three in the PLL, phase-aligned within 80 ps
 related_clocks = [["CLK", "CLK40"]]
 
+# build folder of the layout: signoff run ... -D build=build/r5
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/baotou/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/baotou/base/6_final.gds"
+synth = "$build/flow/results/ihp-sg13g2/baotou/base/1_2_yosys.v"
+def = "$build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
+gds = "$build/finish/baotou.gds"
 
 # modes
 [[mode]]
@@ -48,6 +52,13 @@ name = "baotou_pll"
 lef = "pll/baotou_pll.lef"
 lib = { slow = "pll/baotou_pll_slow.lib", typical = "pll/baotou_pll_typ.lib", fast = "pll/baotou_pll_fast.lib" }
 model = ["tb/pll_control_pkg.sv", "pll/baotou_pll_model.sv"]
+
+# Scan chains stitched after placement: D[i] to OQ[i] through the scan
+# flops and lockup latches, under SCAN_EN and TEST_MODE, which stand in the RTL
+[[inserted]]
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the ten chains stitched by location after global placement"
 
 # Timing entries that follow the implementation
 [timing]
