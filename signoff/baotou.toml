@@ -53,6 +53,22 @@ lef = "pll/baotou_pll.lef"
 lib = { slow = "pll/baotou_pll_slow.lib", typical = "pll/baotou_pll_typ.lib", fast = "pll/baotou_pll_fast.lib" }
 model = ["tb/pll_control_pkg.sv", "pll/baotou_pll_model.sv"]
 
+# Pad ring: the kit's I/O cells, with corners and fillers from the same
+# LEF, and the flow's bond pads
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "pads/bondpad_70x70_slow.lib", typical = "pads/bondpad_70x70_typ.lib", fast = "pads/bondpad_70x70_fast.lib" }
+model = ["pads/bondpad_70x70.v"]
+
 # Scan chains stitched after placement: D[i] to OQ[i] through the scan
 # flops and lockup latches, under SCAN_EN and TEST_MODE, which stand in the RTL
 [[inserted]]

@@ -1,0 +1,6 @@
+// Bond pad model
+
+module bondpad_70x70 (
+  input pad
+);
+endmodule
