@@ -176,10 +176,27 @@ proc net_of {iterm name} {
   return $net
 }
 
+# Put a lockup latch after a flop, open while its clock is low, so that
+# the flop's data are held through its clock's high phase
+proc add_lockup {name previous source} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  foreach cell [list $latch $tie] {
+    $cell setLocation [lindex $previous 1] [lindex $previous 2]
+    $cell setPlacementStatus PLACED
+  }
+  set tie_net [odb::dbNet_create $block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[[lindex $previous 0] findITerm CLK] getNet]
+  [$latch findITerm D] connect $source
+  return [net_of [$latch findITerm Q] ${name}_q]
+}
+
 # Stitch each chain: scan input pad, flops in order with a lockup latch
 # wherever the domain or edge changes, then the scan output tap
-set tie_high [$db findMaster sg13g2_tiehi]
-set latch_master [$db findMaster sg13g2_dllrq_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set latch_count 0
@@ -192,20 +209,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach flop [lindex $chains $chain] {
     lassign $flop inst x y domain
     if {$previous ne {} && [lindex $previous 3] ne $domain} {
-      # Hold the previous flop's data through its clock's high phase
       set name scan_lockup_${chain}_$latches
-      set latch [odb::dbInst_create $block $latch_master $name]
-      set tie [odb::dbInst_create $block $tie_high ${name}_tie]
-      foreach cell [list $latch $tie] {
-        $cell setLocation [lindex $previous 1] [lindex $previous 2]
-        $cell setPlacementStatus PLACED
-      }
-      set tie_net [odb::dbNet_create $block ${name}_reset_n]
-      [$tie findITerm L_HI] connect $tie_net
-      [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm GATE_N] connect [[[lindex $previous 0] findITerm CLK] getNet]
-      [$latch findITerm D] connect $source
-      set source [net_of [$latch findITerm Q] ${name}_q]
+      set source [add_lockup $name $previous $source]
       puts $order_file "chain $chain latch $name"
       incr latches
     }
@@ -214,6 +219,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
     puts $order_file "chain $chain flop [$inst getName] $domain"
     set previous $flop
+  }
+
+  # A chain that ends on a falling-edge flop would change the scan output
+  # half a period late, so a lockup latch moves that change to the rising edge
+  if {[string match *:1 [lindex $previous 3]]} {
+    set name scan_lockup_${chain}_$latches
+    set source [add_lockup $name $previous $source]
+    puts $order_file "chain $chain latch $name"
+    incr latches
   }
 
   # Move the scan output tap from its tie cell to the end of the chain
