@@ -29,6 +29,12 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
   $(PLL_DIR)/baotou_pll_slow.lib
+# Fast views for hold repair, macros last
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(PLL_DIR)/baotou_pll_fast.lib
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(PLL_DIR)/baotou_pll.lef
@@ -207,11 +213,11 @@ EARLY_STAGE ?= 3_6_place_repair_timing
 early: $(RESULTS)/$(EARLY_STAGE).odb
 	signoff run signoff/baotou.toml --early $(RESULTS)/$(EARLY_STAGE).def --out $(BUILD)/signoff/early
 
-# Picture of the placed layout
+# Picture of the final layout
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS)/3_6_place_repair_timing.odb flow/picture.tcl
-	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/3_6_place_repair_timing.def IMAGE_FILE=$(REPORTS)/layout.png IMAGE_WIDTH=700 \
+doc/layout.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(REPORTS)/layout.png IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(REPORTS)/layout.png -colors 16 -strip $@
 	@ls -l $@
@@ -246,11 +252,17 @@ ci:
 
 # Clock trees
 $(STAMPS)/cts.sum: $(STAMPS)/place_dp.sum FORCE
-	$(call update_stamp,cat $(STAMPS)/place_dp.sum; sha256sum flow/cts.mk flow/post_cts.tcl; echo "$(CTS_TOOL_ARGS)")
+	$(call update_stamp,cat $(STAMPS)/place_dp.sum; sha256sum flow/cts.mk flow/post_cts.tcl flow/shift_hold.tcl constraints/shift.sdc; echo "$(CTS_TOOL_ARGS)")
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_6_place_repair_timing.odb
+# Hold in scan shift is repaired after the functional repair, on the tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_6_place_repair_timing.odb flow/shift_hold.tcl
 	@rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
 	$(ORFS) do-cts
+	ODB_FILE=$(RESULTS)/4_1_cts.odb OUTPUT_ODB_FILE=$(RESULTS)/4_cts.odb SHIFT_SDC=$(abspath constraints/shift.sdc) \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
+	  HOLD_SLACK_MARGIN=0.1 $(call pnr_script,flow/shift_hold.tcl) > $(LOGS)/4_2_shift_hold.log 2>&1 \
+	  || { tail -5 $(LOGS)/4_2_shift_hold.log; exit 1; }
+	@grep -h "^shift_hold:" $(LOGS)/4_2_shift_hold.log
 	$(call stage_views,4_1_cts,1,placement)
 
 cts: $(RESULTS)/4_cts.odb
