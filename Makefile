@@ -47,7 +47,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts grt route final gds views signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts grt route final signoff FORCE
 all: place
 
 # Synthesis
@@ -143,9 +143,11 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/place_dp.sum $(RESULTS)/3_3_pl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-# Checks on the placed design and on the flow's own logs. Lockup latches,
-# timing-driven placement and repair add cells after the floorplan sized
-# the core for 53%, by up to the allowance given here for each stage
+# Checks on the placed design and on the flow's own logs. The floorplan
+# sizes the core for 53% in the final layout, so earlier stages may lie up
+# to the reserve below it. Lockup latches, timing-driven placement and
+# repair add cells, by up to the allowance given here for each stage.
+UTILIZATION_RESERVE := 2.5
 GROWTH_2_floorplan := 1.0
 GROWTH_3_3_place_gp := 3.0
 GROWTH_3_5_place_dp := 6.0
@@ -155,7 +157,7 @@ LEGAL_3_5_place_dp := 1
 LEGAL_3_6_place_repair_timing := 1
 
 # $(call check_floorplan,DEF,placement settings,growth,chains required,cells legal)
-check_floorplan = LEF_FILES="$(LEFS)" DEF_FILE=$(1) PLACE_SETTINGS=$(2) UTILIZATION_GROWTH=$(3) \
+check_floorplan = LEF_FILES="$(LEFS)" DEF_FILE=$(1) PLACE_SETTINGS=$(2) UTILIZATION_GROWTH=$(3) UTILIZATION_RESERVE=$(UTILIZATION_RESERVE) \
   REQUIRE_CHAINS=$(4) CELLS_LEGAL=$(5) $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/check_floorplan.tcl
 
 check-floorplan-%: $(RESULTS)/%.odb
@@ -307,6 +309,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(PLL_GDS)
 
 final: $(RESULTS)/6_final.odb
 
-# Later stages
-views signoff:
-	@echo "make $@: not yet; the flow stops at the routed layout"; exit 1
+# Sign-off of the sealed, filled layout: the sign-off command, then the
+# project's own checks on the same layout and the sign-off run's outputs.
+# Both always run, and either failing fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff/baotou
+
+signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
+	@status=0; \
+	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT) || status=1; \
+	exit $$status

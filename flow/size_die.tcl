@@ -36,9 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the planned utilization, cells and macros over the core
+# Size the core for the planned utilization of the final layout, cells and
+# macros over the core. The clock trees, repair and hold buffers added 10.5%
+# to the cell area from the scan netlist to the routed layout in run r6.
 set utilization 0.53
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set layout_growth 0.105
+set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $layout_growth)}]
+set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 
 # Take the width from the columns of the plan, west to east
 set receiver_band 60.0
@@ -80,4 +84,6 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_offset $core_offset \
 puts [format "floorplan: standard cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (height for area %.2f, for the east pads %.2f), die %.2f x %.2f um" \
   $core_width $core_height $core_height_for_area $core_height_for_pads $die_width $die_height]
-puts [format "floorplan: utilization %.1f%%" [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: utilization %.1f%% now, %.1f%% with the growth to the final layout" \
+  [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -39,11 +39,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The core leaves room for the growth from the clock trees and repair, so
+# placed stages lie up to that reserve below the planned figure
 set planned 53.0
 set growth $::env(UTILIZATION_GROWTH)
-if {$utilization < $planned - 1.0 || $utilization > $planned + $growth} {
-  fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%% (planned %.0f%%, growth allowed at this stage %.1f points)" \
-    $utilization [expr {$planned - 1.0}] [expr {$planned + $growth}] $planned $growth]
+set reserve $::env(UTILIZATION_RESERVE)
+if {$utilization < $planned - 1.0 - $reserve || $utilization > $planned + $growth} {
+  fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%% (planned %.0f%%, reserve %.1f points, growth allowed at this stage %.1f points)" \
+    $utilization [expr {$planned - 1.0 - $reserve}] [expr {$planned + $growth}] $planned $reserve $growth]
 } else {
   pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 }
