@@ -131,6 +131,25 @@ proc serpentine {flops from_x from_y} {
   return $walk
 }
 
+# End no part of a chain on a synchronizer's first stage: a lockup latch or
+# the scan output follows the last flop of each part, and a first stage
+# must feed nothing but its second
+proc end_off_synchronizer {part chain} {
+  set end [expr {[llength $part] - 1}]
+  if {![lindex $part $end 4]} {
+    return $part
+  }
+  for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
+    if {![lindex $part $k 4]} {
+      set swap [lindex $part $k]
+      lset part $k [lindex $part $end]
+      lset part $end $swap
+      return $part
+    }
+  }
+  error "scan_stitch: a part of chain $chain holds only synchronizer first stages"
+}
+
 # Order each chain from its scan input pad, domain by domain
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -141,28 +160,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach entry $domains {
     set part $share([lindex $entry 0],$chain)
     if {[llength $part] > 0} {
-      set part [serpentine $part $at_x $at_y]
+      set part [end_off_synchronizer [serpentine $part $at_x $at_y] $chain]
       lappend order {*}$part
       set at_x [lindex $part end 1]
       set at_y [lindex $part end 2]
     }
   }
 
-  # End no chain on a synchronizer's first stage
-  set end [expr {[llength $order] - 1}]
-  if {[lindex $order $end 4]} {
-    for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
-      if {![lindex $order $k 4] && [lindex $order $k 3] eq [lindex $order $end 3]} {
-        set swap [lindex $order $k]
-        lset order $k [lindex $order $end]
-        lset order $end $swap
-        break
-      }
-    }
-    if {[lindex $order $end 4]} {
-      error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
-    }
-  }
   lappend chains $order
 }
 
