@@ -117,4 +117,40 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bondpad_size}]]
 place_io_terminals u_pad_*/pad
+
+# Keep each signal port on the pad cell's Metal2 pin at its outer edge,
+# where the bond pad abuts. Signal nets then stay at Metal5 and below, and
+# the bond pad joins each net through its own pin.
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set pad_pin {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq {}} {
+    error "pads: port [$bterm getName] reaches no pad"
+  }
+  set edge {}
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $metal2 && ($edge eq {} || [$box yMin] < [$edge yMin])} {
+        set edge $box
+      }
+    }
+  }
+  set rect [odb::Rect]
+  $rect init [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]
+  [[$pad_pin getInst] getTransform] apply $rect
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal2 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  $bpin setPlacementStatus FIRM
+}
 remove_io_rows
