@@ -53,21 +53,10 @@ lef = "pll/baotou_pll.lef"
 lib = { slow = "pll/baotou_pll_slow.lib", typical = "pll/baotou_pll_typ.lib", fast = "pll/baotou_pll_fast.lib" }
 model = ["tb/pll_control_pkg.sv", "pll/baotou_pll_model.sv"]
 
-# Pad ring: the kit's I/O cells, with corners and fillers from the same
-# LEF, and the flow's bond pads
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = { slow = "pads/bondpad_70x70_slow.lib", typical = "pads/bondpad_70x70_typ.lib", fast = "pads/bondpad_70x70_fast.lib" }
-model = ["pads/bondpad_70x70.v"]
+# Pad ring: the kit's I/O cells and the flow's bond pads join the kit's
+# views of the standard cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # Scan chains stitched after placement: D[i] to OQ[i] through the scan
 # flops and lockup latches, under SCAN_EN and TEST_MODE, which stand in the RTL
@@ -75,6 +64,17 @@ model = ["pads/bondpad_70x70.v"]
 hold = { SCAN_EN = 0, TEST_MODE = 0 }
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the ten chains stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock of the flop before them is low; they carry scan data alone"
+
+# Analog supply: VDDA and VSSA enter through analog pads, whose pad pins are
+# signal pins, so each is fed where its TopMetal1 strap leaves the pad
+[power]
+sources.VDDA = [["TopMetal1", 1934.6, 330.0]]
+sources.VSSA = [["TopMetal1", 2014.4, 330.0]]
 
 # Timing entries that follow the implementation
 [timing]
