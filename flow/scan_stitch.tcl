@@ -73,6 +73,8 @@ foreach entry $domains {
   puts [format "scan_stitch: domain %-36s %6d flops, mean x %8.1f um" [lindex $entry 0] [lindex $entry 2] [expr {[lindex $entry 1] / $dbu}]]
 }
 
+set core [$block getCoreArea]
+
 # Share each domain among the chains by height, south to north, so that
 # every chain starts in the receiver's domain beside the D pads and ends in
 # the output port's domain beside the OQ pads. The largest domain takes up
@@ -85,6 +87,16 @@ foreach entry $domains {
   if {$domain ne $largest} {
     set sorted [lsort -integer -index 2 $domain_flops($domain)]
     set count [llength $sorted]
+    if {$count < 2 * $chain_count} {
+      # A small domain stays whole, in the chain at the height of its flops
+      set mean_y [expr {([lindex $sorted 0 2] + [lindex $sorted end 2]) / 2.0}]
+      set whole [expr {min($chain_count - 1, int(($mean_y - [$core yMin]) * $chain_count / [$core dy]))}]
+      for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set share($domain,$chain) [expr {$chain == $whole ? $sorted : {}}]
+        incr chain_length($chain) [llength $share($domain,$chain)]
+      }
+      continue
+    }
     for {set chain 0} {$chain < $chain_count} {incr chain} {
       set share($domain,$chain) [lrange $sorted [expr {$chain * $count / $chain_count}] [expr {($chain + 1) * $count / $chain_count - 1}]]
       incr chain_length($chain) [llength $share($domain,$chain)]
@@ -101,6 +113,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set share($largest,$chain) [lrange $sorted $first [expr {$first + $take - 1}]]
   incr first $take
+}
+
+# A part of synchronizer first stages alone cannot end on a plain flop, so
+# it trades one of them for a plain flop of the same domain from a part
+# that keeps a plain flop after the trade
+foreach entry $domains {
+  set domain [lindex $entry 0]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set part $share($domain,$chain)
+    if {[llength $part] == 0 || [llength [lsearch -all -index 4 -exact $part 0]] > 0} {
+      continue
+    }
+    set traded 0
+    for {set other 0} {$other < $chain_count && !$traded} {incr other} {
+      set donor $share($domain,$other)
+      set plain [lsearch -all -index 4 -exact $donor 0]
+      if {[llength $plain] >= 2} {
+        set index [lindex $plain 0]
+        set flop [lindex $donor $index]
+        lset donor $index [lindex $part 0]
+        lset part 0 $flop
+        set share($domain,$other) $donor
+        set share($domain,$chain) $part
+        set traded 1
+      }
+    }
+    if {!$traded} {
+      error "scan_stitch: no plain flop of $domain to trade into chain $chain"
+    }
+  }
 }
 
 # Walk a set of flops in strips 40 um high, turning at the end of each
