@@ -23,21 +23,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# corners, with the pad ring's own Liberty
+# corners, with the pad ring's own Liberty and the bond pads'
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "pads/bondpad_70x70_slow.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "pads/bondpad_70x70_typ.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "pads/bondpad_70x70_fast.lib"]
 
 # memories
 [[macro]]
@@ -57,6 +57,11 @@ model = ["tb/pll_control_pkg.sv", "pll/baotou_pll_model.sv"]
 # views of the standard cells
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# The kit's Liberty gives the analog pad's pin the function of itself,
+# which makes a loop in simulation; the model joins nothing
+[sim]
+models = ["pads/sg13g2_IOPadAnalog.v"]
 
 # Scan chains stitched after placement: D[i] to OQ[i] through the scan
 # flops and lockup latches, under SCAN_EN and TEST_MODE, which stand in the RTL
