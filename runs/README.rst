@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with ideal clocks, placement parasitics and the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Detailed routing has not been run, so there is no DRC count yet, and the one overflow figure comes from a global route of r4's placement before the clock tree (r4.rst). Utilization is standard cells and macros over the core, as the floorplan check counts it. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -23,6 +23,18 @@ r4     78c6189 placement repair           0.350    0.000     0.114   1,407    no
 t1     29dc948 global placement           -0.497   -2.918    -0.636  not run  not run --
 t1     29dc948 detailed placement         -0.220   -0.315    -0.681  not run  not run --
 t1     29dc948 placement repair           0.142    0.000     0.081   not run  not run 54.4%
+r4b    db504a7 clock tree                 -0.075   -0.320    -0.075  not run  not run --
+r4b    db504a7 global route               -1.294   -5.198    -0.036  4,927    not run --
+r5     0451402 detailed placement         0.084    0.000     -0.682  not run  not run --
+r5     0451402 clock tree                 0.664    0.000     0.088   not run  not run --
+r5     0451402 global route               0.596    0.000     0.217   145      not run --
+r5     0451402 detailed route             0.516    0.000     0.128   145      0       55.4%
+r6     b3d207f detailed route             0.135    0.000     0.040   --       0       55.4%
+r7     d174f90 detailed route             0.240    0.000     0.118   --       0       --
+r8     baff0da detailed placement         -0.377   -0.377    -0.668  not run  not run --
+r8     baff0da clock tree                 0.285    0.000     0.163   not run  not run --
+r8     baff0da global route               0.100    0.000     0.219   87       not run --
+r8     baff0da detailed route             0.145    0.000     0.110   87       0       52.9%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -34,3 +46,7 @@ Records
 - ``r2.rst``: the scan enable chain and the supply pins of the new scan cells.
 - ``r3.rst``: the size of the scan enable tree.
 - ``r4.rst``: placement of the current RTL, with the worst paths for the RTL.
+- ``t1.rst``: local selects in the guide and the color sums.
+- ``r5.rst``: the first routed layout: the street between the stacks, the box-sum channels and the analog feeds.
+- ``r6.rst``: scan shift timing: lockup latches at chain ends and hold repair in shift mode.
+- ``r8.rst``: the core sized for the final layout (r7), and the sign-off findings on the chains, the pad ports, the analog feeds and the analog pad model.
