@@ -104,8 +104,10 @@ module baotou (
 
   // South pads: supplies
   // The analog pads join VDDA and VSSA of the PLL as special nets in the layout.
-  sg13g2_IOPadAnalog u_pad_VDDA (.pad(), .padres());
-  sg13g2_IOPadAnalog u_pad_VSSA (.pad(), .padres());
+  wire VDDA;
+  wire VSSA;
+  sg13g2_IOPadAnalog u_pad_VDDA (.pad(VDDA), .padres());
+  sg13g2_IOPadAnalog u_pad_VSSA (.pad(VSSA), .padres());
   sg13g2_IOPadIOVdd u_pad_IOVDD_S ();
   sg13g2_IOPadIOVss u_pad_IOVSS_S ();
   sg13g2_IOPadVdd u_pad_VDD_S ();
