@@ -103,11 +103,10 @@ module baotou (
   sg13g2_IOPadIn u_pad_SCAN_EN (.pad(SCAN_EN), .p2c(scan_en_pad));
 
   // South pads: supplies
-  // The analog pads join VDDA and VSSA of the PLL as special nets in the layout.
-  wire VDDA;
-  wire VSSA;
-  sg13g2_IOPadAnalog u_pad_VDDA (.pad(VDDA), .padres());
-  sg13g2_IOPadAnalog u_pad_VSSA (.pad(VSSA), .padres());
+  // The analog pads join VDDA and VSSA of the PLL as special nets in the
+  // layout. Nothing reads them in the RTL, so they are kept by attribute.
+  (* keep *) sg13g2_IOPadAnalog u_pad_VDDA (.pad(), .padres());
+  (* keep *) sg13g2_IOPadAnalog u_pad_VSSA (.pad(), .padres());
   sg13g2_IOPadIOVdd u_pad_IOVDD_S ();
   sg13g2_IOPadIOVss u_pad_IOVSS_S ();
   sg13g2_IOPadVdd u_pad_VDD_S ();
