@@ -6,19 +6,18 @@ Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make signoff`` builds every view below from a clean checkout with the installed tools, under build/. The die is the top level, so no abstract or timing model of it is made.
 
-================ =================================================================================================
-View             Contents
-================ =================================================================================================
-GDS              the whole die, sealed and filled, with the PLL's placeholder layout in place
-LEF              the die's abstract, with its 62 pads
-Liberty          timing model of the die at the slow and fast corners
-Netlist          the final gate-level Verilog netlist, with the pads, the SRAMs and the PLL as instances
-SPEF             parasitics extracted from the routed die
-SDC              one constraint file for each mode, ``func`` and ``shift``
-PLL views        LEF, Liberty at the three corners, placeholder GDS and the simulation model, from the datasheet figures
-================ =================================================================================================
+========= ========================================================= =======================================================================================================
+View      File                                                      Contents
+========= ========================================================= =======================================================================================================
+GDS       ``build/finish/baotou.gds``                               the whole die, sealed and filled, with the PLL's placeholder layout
+DEF       ``build/flow/results/ihp-sg13g2/baotou/base/6_final.def`` the routed die, with the scan chain order in ``scan_chains.txt`` beside it
+Netlist   ``build/flow/results/ihp-sg13g2/baotou/base/6_final.v``   the final gate-level Verilog, with the pads, the SRAMs and the PLL as instances
+SPEF      ``build/signoff/baotou/parasitics/CORNER.spef``           parasitics extracted from the routed die at each corner
+SDC       ``constraints/``                                          ``func.sdc`` and ``shift.sdc``, one constraint file for each mode
+PLL views ``pll/``                                                  LEF, Liberty at the three corners, placeholder GDS and the simulation model, from the datasheet figures
+========= ========================================================= =======================================================================================================
 
 The PLL arrives as a datasheet only, so its views encode the datasheet figures and no more. Its placeholder GDS must be replaced by the analog team's layout before the die is released for manufacture, and the DRC and LVS results of the die do not cover the PLL's contents.
 
