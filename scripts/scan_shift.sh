@@ -49,6 +49,7 @@ lengths=$(awk '{printf "+length%s=%s ", $2, $8}' $out/lengths.txt)
   echo $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   echo $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   echo $kit/sg13g2_io/verilog/sg13g2_io.v
+  echo pads/bondpad_70x70.v
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
