@@ -447,6 +447,48 @@ South  IOVDD, RST_N, TEST_MODE, VDD, VSS, SCAN_EN, IOVSS, REFCLK, VDDA, VSSA
 North  VDD, VSS, IOVDD, SCLK, CS_N, MOSI, MISO, IOVSS, VDD, VSS
 ====== ====================================================================================
 
+Seal ring and fill
+~~~~~~~~~~~~~~~~~~
+
+``make finish`` turns the merged GDS of the final layout into the sign-off GDS, ``build/finish/baotou.gds``. The seal ring and the fill are added as shapes of the top cell ``baotou``, so the GDS still holds the database's cells in the database's places. ``flow/finish.py`` does the work, at four threads.
+
+The seal ring comes from the kit's generator, sized to the die in the final DEF. It lies between 25 um and 36.4 um from the die edge, inside the 70 um gap that the pad ring leaves, and so stays 33.6 um from the bond pad openings. The script fails when the ring touches a pad ring cell or comes within 25 um of a bond pad opening, the distance that the kit recommends for wire bonding (rule Pad.dR).
+
+Every layer with a density rule is filled:
+
+==================== ============================================================= ====================================================
+Layers               Fill                                                          Kept out of
+==================== ============================================================= ====================================================
+Activ, GatPoly       an Activ tile of 2.8 x 4.55 um with a GatPoly bar of           every cell, with 1.5 um to spare
+                     1.25 x 4.15 um beside it, on a 5 um pitch
+Metal1 to Metal5     the free space 0.5 um from the layer's shapes, cut into        the SRAMs (Metal1 to Metal4 only) and the logic
+                     squares of at most 4.55 um on a 5 um pitch                     cells (Metal1 only); Metal1 fills the row fill cells
+TopMetal1, TopMetal2 the free space 3.1 um from the layer's shapes, cut into        nothing else
+                     squares of at most 9.4 um on a 12.5 um pitch
+==================== ============================================================= ====================================================
+
+On every layer the fill also keeps 5 um inside the seal ring, 4 um from the pad ring cells and bond pads, and 5 um from the PLL, so that no metal but its own supply crosses it. The SRAMs obstruct Metal1 to Metal4 in their LEF and are dense there already, and the Metal5 straps cross them, so Metal5 and the top metals are filled over them. In each 100 um tile the metal fill takes the largest square size that keeps the tile at or below 55% of the layer, which leaves room below the kit's 60% die and 75% window maxima. Pieces narrower than the minimum fill width, or breaking the fill space where the free space ends in steps, are dropped. Note that sign-off extracts the database and not the GDS, so the coupling of fill to signal wires 0.5 um away is not in its timing.
+
+``make density`` runs the kit's density deck (``run_drc.py --density_only``) on the sign-off GDS and writes ``build/finish/density.txt``: the density of each layer over the die, its lowest and highest 800 um window, and the three lowest windows of each layer. ``build/finish/density.png`` maps the density of every 100 um tile. The target fails when the deck reports a marker or when its log or report cannot be read.
+
+On the final layout of run r8 the deck found no marker. The die figures are the deck's and the window figures come from ``density.txt``:
+
+========== ========== ============= ============= ==============
+Layer      Die        Die limits    Lowest window Window minimum
+========== ========== ============= ============= ==============
+Activ      37.8%      35% to 55%    30.4%         25%
+GatPoly    16.9%      15% or more   none          none
+Metal1     44.9%      35% to 60%    36.9%         25%
+Metal2     36.9%      35% to 60%    27.7%         25%
+Metal3     50.0%      35% to 60%    39.3%         25%
+Metal4     50.9%      35% to 60%    40.1%         25%
+Metal5     51.1%      35% to 60%    40.3%         25%
+TopMetal1  52.9%      25% to 70%    none          none
+TopMetal2  49.8%      25% to 70%    none          none
+========== ========== ============= ============= ==============
+
+Metal2 has the least margin, in the south-east corner where the PLL and its pads take much of the window. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
+
 Power grid
 ~~~~~~~~~~
 
