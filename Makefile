@@ -309,6 +309,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(PLL_GDS)
 
 final: $(RESULTS)/6_final.odb
 
+# Seal ring, fill and density
+include flow/finish.mk
+
 # Sign-off of the sealed, filled layout: the sign-off command, then the
 # project's own checks on the same layout and the sign-off run's outputs.
 # Both always run, and either failing fails the target.
