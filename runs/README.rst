@@ -35,6 +35,10 @@ r8     baff0da detailed placement         -0.377   -0.377    -0.668  not run  no
 r8     baff0da clock tree                 0.285    0.000     0.163   not run  not run --
 r8     baff0da global route               0.100    0.000     0.219   87       not run --
 r8     baff0da detailed route             0.145    0.000     0.110   87       0       52.9%
+r10    20c79e2 detailed placement         -0.164   -0.164    -0.667  not run  not run --
+r10    20c79e2 clock tree                 0.582    0.000     0.163   not run  not run --
+r10    20c79e2 global route               0.555    0.000     0.217   160      not run --
+r10    20c79e2 detailed route             0.570    0.000     0.154   160      0       52.8%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -50,3 +54,4 @@ Records
 - ``r5.rst``: the first routed layout: the street between the stacks, the box-sum channels and the analog feeds.
 - ``r6.rst``: scan shift timing: lockup latches at chain ends and hold repair in shift mode.
 - ``r8.rst``: the core sized for the final layout (r7), and the sign-off findings on the chains, the pad ports, the analog feeds and the analog pad model.
+- ``r10.rst``: the full sign-off runs on r8 and r10, the fill rules, and the PLL's supply power.
