@@ -1,7 +1,7 @@
 Run r10: full sign-off
 ======================
 
-Sign-off ran in full twice: on run r8 (commit baff0da, with the analog pads kept in the RTL by commit 17c7196, which leaves the synthesized netlist unchanged) and on run r10 (commit 20c79e2). Both layouts went through the seal ring and fill step of commit a00930c in an earlier state, as noted below.
+Sign-off ran in full on run r8 (commit baff0da, with the analog pads kept in the RTL by commit 17c7196, which leaves the synthesized netlist unchanged) and on run r10 (commit 20c79e2), where it did not finish. Both layouts went through the seal ring and fill step of commits 9e163f8 and a00930c in earlier states; for r10 the committed step differs only on Metal1, with 999 fewer fill pieces.
 
 Run r8
 ------
@@ -23,22 +23,22 @@ The PLL's Liberty views gave its supply power in uW where the unit is nW, so VDD
 Run r10
 -------
 
-RESULTS_R10
+Every check from lock to the RTL comparison passed on r10, 25 in all, with the decks still running. The sign-off process was then stopped by the machine's out-of-memory killer (11.6 GB, while the decks, another project job and a density run shared the machine), so DRC and LVS of r10 have no result and no verdict was printed. A run of the decks alone on r10 was started after it and had not finished when this record was written. The record check has no runs/signoff.csv row yet, because no full run has finished with --record.
 
 ==================================== ============ ============
 Figure                               r8           r10
 ==================================== ============ ============
-Setup slack, worst (func, slow)      +0.056 ns    SETUP_R10
-Hold slack, worst                    +0.026 ns    HOLD_R10
+Setup slack, worst (func, slow)      +0.056 ns    not read
+Hold slack, worst                    +0.026 ns    not read
 CLK insertion, slow corner           2.463 ns     2.791 ns
 CLK skew, slow corner                0.241 ns     0.332 ns
 CLK to CLK40 skew at the outputs     0.065 ns     0.118 ns
 Utilization, final layout            52.92%       52.79%
-Power                                153.7 mW     POWER_R10
+Power                                153.7 mW     not read
 IR drop, VDD / VDDA                  0.83% / --   1.11% / 0.30%
 VDDA current, TopMetal1 strap        0.010 mA     7.50 mA (limit 150 mA)
-DRC markers                          4,233        DRC_R10
-LVS                                  clean        LVS_R10
+DRC markers                          4,233        not run
+LVS                                  clean        not run
 Scan shift, final netlist            not run      10 of 10 chains
 ==================================== ============ ============
 
