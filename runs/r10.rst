@@ -23,7 +23,7 @@ The PLL's Liberty views gave its supply power in uW where the unit is nW, so VDD
 Run r10
 -------
 
-Every check from lock to the RTL comparison passed on r10, 25 in all, with the decks still running. The sign-off process was then stopped by the machine's out-of-memory killer (11.6 GB, while the decks, another project job and a density run shared the machine), so DRC and LVS of r10 have no result and no verdict was printed. A run of the decks alone on r10 followed. LVS passed, 28 of 28 items. Of DRC, the main deck, the density rules and five of the six parts of the extra rules had ended with no counted marker (the fill rules that failed on r8 among them, and only the Pad.fR markers of the kit's bond pads, which sign-off does not count); the last part of the extra rules was still running when this record was written, so DRC has no verdict. The record check has no runs/signoff.csv row yet, because no full run has finished with --record.
+Every check from lock to the RTL comparison passed on r10, 25 in all, with the decks still running. The sign-off process was then stopped by the machine's out-of-memory killer (11.6 GB, while the decks, another project job and a density run shared the machine), so DRC and LVS of r10 have no result and no verdict was printed. A run of the decks alone on r10 followed. LVS passed, 28 of 28 items. Of DRC, the main deck, the density rules and five of the six parts of the extra rules had ended with no counted marker (the fill rules that failed on r8 among them, and only the Pad.fR markers of the kit's bond pads, which sign-off does not count); the last part of the extra rules ended clean too, and DRC passed, 3 of 3 items, with the 866 Pad.fR markers not counted. The record check has no runs/signoff.csv row yet, because no full run has finished with --record.
 
 ==================================== ============ ============
 Figure                               r8           r10
@@ -37,7 +37,7 @@ Utilization, final layout            52.92%       52.79%
 Power                                153.7 mW     not read
 IR drop, VDD / VDDA                  0.83% / --   1.11% / 0.30%
 VDDA current, TopMetal1 strap        0.010 mA     7.50 mA (limit 150 mA)
-DRC markers                          4,233        0 in 8 of 9 decks, one running
+DRC markers                          4,233        0 counted
 LVS                                  clean        clean
 Scan shift, final netlist            not run      10 of 10 chains
 ==================================== ============ ============
