@@ -316,9 +316,11 @@ include flow/finish.mk
 # project's own checks on the same layout and the sign-off run's outputs.
 # Both always run, and either failing fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/baotou
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS :=
 
 signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 	@status=0; \
-	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT) || status=1; \
 	exit $$status
