@@ -32,15 +32,15 @@ check_flow_logs = python3 tools/check_flow.py $(LOGS) $(REPORTS) $(1)
 # A script on a saved database of the router: $(call pnr_script,script)
 pnr_script = $(LAYPNR) -exit -no_init -threads $(SIDE_THREADS) $(1)
 
-# Reference for equivalence: $(call eqcheck_reference,file list,top,output,libraries,black boxes)
-eqcheck_reference = $(GATESYN) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) \
+# Reference for equivalence: $(call equiv_reference,file list,top,output,libraries,black boxes)
+equiv_reference = $(GATESYN) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) \
   $(foreach box,$(5),--blackbox $(box)) -o $(3) --findings $(3).findings \
   --threads $(SIDE_THREADS) -f $(1)
 
 # Equivalence inputs in a folder: the stages of synthesis guide the search,
 # and each needs the PLL box and the pad models, which it does not define:
-# $(call eqcheck_prepare,folder,libraries)
-define eqcheck_prepare
+# $(call equiv_prepare,folder,libraries)
+define equiv_prepare
 	cp tools/eqcheck_pads.v $(1)/in/pads.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes $(1)/in/pads.v >> $$stage; done
@@ -48,8 +48,12 @@ define eqcheck_prepare
 endef
 
 # Equivalence, run in the real folder of the job with its inputs one below:
-# $(call eqcheck_run,folder)
-eqcheck_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+# $(call equiv_run,folder)
+equiv_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# The equivalence run passes only on a proved verdict, never on an undecided one:
+# $(call equiv_passed,folder)
+equiv_passed = grep -h "Verdict: EQUIVALENT" $(1)/run.log
 
 # Clock tree options of the router's own: a skew bound with room under the
 # plan's 0.6 ns for routing and the corners
