@@ -47,7 +47,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan eqcheck early picture ci cts grt route final signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-region-density equivalence early picture ci cts grt route final signoff FORCE
 all: place
 
 # Synthesis
@@ -182,6 +182,30 @@ test-check-floorplan: $(RESULTS)/3_6_place_repair_timing.odb
 	  echo "test-check-floorplan: the check passed signals above Metal5"; exit 1; fi
 	@grep "FAIL" $(BAD_DIR)/layers.log
 
+# Placement density by floorplan region after global placement (design
+# review finding 12). A region at most 65% full after global placement
+# reaches at most 72% after the plan's 10.5% growth to the final layout,
+# below the 74% that the finding showed to be too full.
+REGION_DENSITY_LIMIT := 0.65
+
+# $(call region_density,DEF,limit)
+region_density = LEF_FILES="$(LEFS)" DEF_FILE=$(1) REGION_DENSITY_LIMIT=$(2) \
+  $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS) scripts/region_density.tcl
+
+region-density-%: $(RESULTS)/%.odb
+	@$(call region_density,$(RESULTS)/$*.def,$(REGION_DENSITY_LIMIT)) \
+	  | tee $(REPORTS)/$*_region_density.rpt | grep "^region_density"
+
+# The region check must fail on a placement that crowds the east band
+test-region-density: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BAD_DIR)
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/3_3_place_gp.def BAD_DEF_FILE=$(BAD_DIR)/crowded.def \
+	  $(OPENROAD) -exit -no_init tests/cases/crowd_east_band.tcl > $(BAD_DIR)/crowd_case.log 2>&1
+	@echo "test-region-density: every cell below the box-sum stack moved into the east band"
+	@if $(call region_density,$(BAD_DIR)/crowded.def,$(REGION_DENSITY_LIMIT)) > $(BAD_DIR)/crowded.log 2>&1; then \
+	  echo "test-region-density: the check passed a crowded east band"; exit 1; fi
+	@grep "FAIL" $(BAD_DIR)/crowded.log
+
 place: $(RESULTS)/3_6_place_repair_timing.odb
 	@status=0; \
 	$(call check_flow_logs,3_3_place_gp 3_5_place_dp 3_6_place_repair_timing) || status=1; \
@@ -192,22 +216,23 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	@status=0; \
 	$(call check_flow_logs,3_3_place_gp) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-3_3_place_gp || status=1; \
+	$(MAKE) --no-print-directory region-density-3_3_place_gp || status=1; \
 	exit $$status
 
 # Equivalence of the last netlist of the CI flow against the RTL
-EQ_DIR := $(CURDIR)/$(BUILD)/eqcheck
+EQ_DIR := $(CURDIR)/$(BUILD)/equivalence
 EQ_STAGE := 3_3_place_gp
 REF_LIBS := $(filter-out %/baotou_pll_slow.lib,$(SLOW_LIBS))
 EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib %/sg13g2_io_dummy.lib,$(REF_LIBS))
 
-eqcheck: $(RESULTS)/$(EQ_STAGE).odb
+equivalence: $(RESULTS)/$(EQ_STAGE).odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	ODB_FILE=$(RESULTS)/$(EQ_STAGE).odb VERILOG_FILE=$(EQ_DIR)/in/layout.v \
 	  $(call pnr_script,flow/write_netlist.tcl) > $(EQ_DIR)/netlist.log 2>&1
-	$(call eqcheck_reference,$(RTL_LIST),baotou,$(EQ_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_DIR)/reference.log 2>&1
-	$(call eqcheck_prepare,$(EQ_DIR),$(EQ_LIBS))
-	$(call eqcheck_run,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -5 $(EQ_DIR)/run.log; exit 1; }
-	@grep -h "Verdict" $(EQ_DIR)/run.log
+	$(call equiv_reference,$(RTL_LIST),baotou,$(EQ_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_DIR)/reference.log 2>&1
+	$(call equiv_prepare,$(EQ_DIR),$(EQ_LIBS))
+	$(call equiv_run,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -5 $(EQ_DIR)/run.log; exit 1; }
+	@$(call equiv_passed,$(EQ_DIR)) || { echo "equivalence: no proof of equivalence in $(EQ_DIR)/run.log"; exit 1; }
 
 # Sign-off's early check of constraints on the placed design
 EARLY_STAGE ?= 3_6_place_repair_timing
@@ -242,11 +267,12 @@ ci:
 	run_step sign-off signoff run signoff/baotou.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci; \
 	run_step placement $(MAKE) --no-print-directory ci-place; \
 	if [ -f $(RESULTS)/3_3_place_gp.odb ]; then \
-	  run_step equivalence $(MAKE) --no-print-directory eqcheck; \
+	  run_step equivalence $(MAKE) --no-print-directory equivalence; \
 	  run_step early $(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp; \
+	  run_step region-density-case $(MAKE) --no-print-directory test-region-density; \
 	else \
-	  total=$$((total + 2)); failed="$$failed equivalence early"; \
-	  echo "ci: equivalence and early not run, because placement left no database"; \
+	  total=$$((total + 3)); failed="$$failed equivalence early region-density-case"; \
+	  echo "ci: equivalence, early and the region density case not run, because placement left no database"; \
 	fi; \
 	run_step unit $(MAKE) --no-print-directory unit; \
 	echo "ci: $$passed of $$total checks passed$${failed:+, failed:$$failed}"; \
@@ -313,8 +339,9 @@ final: $(RESULTS)/6_final.odb
 include flow/finish.mk
 
 # Sign-off of the sealed, filled layout: the sign-off command, then the
-# project's own checks on the same layout and the sign-off run's outputs.
-# Both always run, and either failing fails the target.
+# project's own checks on the same layout and the sign-off run's outputs,
+# then equivalence of the final netlist with the RTL. All always run, and
+# any failing fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/baotou
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
@@ -323,4 +350,5 @@ signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 	@status=0; \
 	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final || status=1; \
 	exit $$status
