@@ -109,6 +109,22 @@ The figure passes within 1.0 point of 53%. The plan gives no tolerance, so this 
 
 ``tests/unit/utilization_run.sh`` runs it on hand-written cases in ``tests/cases/utilization``. A core of 1,000 sites filled to exactly 53% must pass. A core filled to 58.8%, a component of an unknown master, a DEF cut short, a DEF without rows and a DEF without standard cells must each fail with their own reason.
 
+Placement density by region
+---------------------------
+
+``scripts/region_density.tcl`` holds the placed design to design review finding 12: no region of the floorplan may be crowded while another stays empty. ``make region-density-STAGE`` runs it on a stage's DEF, and ``make ci-place`` runs it after global placement (``3_3_place_gp``), with the report in the flow's reports folder.
+
+The script finds the two SRAM stacks by master and splits the core into the columns of the plan (doc/plan.rst, section Floorplan): the west band, the line-store column below its stack, the channels inside the line-store stack, the street between the stacks, the box-sum column below its stack, the channels inside the box-sum stack, and the east band, with the PLL in it. A region's density is the area of the standard cells inside it, each clipped to the region, over its free row area: the rows inside the region less the hard placement blockages, such as the PLL halo. Fill and decap cells are not counted. The limit is 65% in every region (``REGION_DENSITY_LIMIT`` in the Makefile): a region that full after global placement reaches about 72% after the plan's 10.5% growth to the final layout, below the 74% that the finding showed to be too full. The script also fails when the regions do not tile the core, when more than 1% of the cell area lies outside every region, when a region without rows holds more than 0.1% of the cell area, and when it does not find six SRAMs in each stack in the plan's order.
+
+``make test-region-density`` moves every cell below the box-sum stack into the east band (``tests/cases/crowd_east_band.tcl``) and requires the check to fail; CI runs it. On the placement of commit d88b34b the check passes with 51.7% in the line-store stack channels at most, and the crowded case fails with the east band 69.8% full. On the final layout of run r11 the same script reads 54.6% at most, in the line-store stack channels.
+
+Equivalence of the final netlist
+--------------------------------
+
+``make equivalence`` writes the netlist of a stage's database (``EQ_STAGE``, global placement by default, which CI runs) and proves it equal to the RTL with the equivalence tool, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. The target passes only on a proved verdict; a difference, an undecided proof, a time-out or a netlist that cannot be read fails it. ``make signoff`` runs it on the final layout (``EQ_STAGE=6_final``) into ``build/equivalence_final``, beside sign-off's own comparison with the RTL, which proves most registers and matches the rest by random simulation.
+
+On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed.
+
 Four-state reset
 ----------------
 

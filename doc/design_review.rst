@@ -1,9 +1,9 @@
 Baotou-ISP design review
 ========================
 
-The plan was reviewed before design work began, by reviewers who had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and each fault they could show is listed below with its failing case. The plan and this specification carry every fix. A second review of the specification added five more cases.
+The plan was reviewed before design work began, from the requirements and the plan alone: concrete cases were worked through it and its budgets recomputed, and each fault that a case could show is listed below with that case. The plan and this specification carry every fix. A second review of the specification added five more cases.
 
-Bench runs are those of the top-level testbench, selected by name (``workload``, ``resets``, ``fifo``, ``spi``, ``settings``, ``edges``, ``short``, ``drop``, ``window``, ``cuts``, ``scan``). All eleven pass on the RTL of commit bb597dc in ``signoff run --only lock,design,bench,mutants,coverage``, and the RTL has changed since only in how it keeps the two analog pads. Gate-level runs are the sign-off check that repeats every bench run on the synthesized and the final netlist of run r8, from three random starts and from all ones. The random starts fill the SRAM models with random contents as well. The model self-check is ``python3 model/test_model.py``. Layout checks are the sign-off checks on the routed layout of run r8 (commit baff0da) and the project's own scripts on the same layout (doc/checks.rst). The column Run gives each result with the run or commit that produced it, and nothing is marked as passing that has not been run.
+Bench runs are those of the top-level testbench, selected by name (``workload``, ``resets``, ``fifo``, ``spi``, ``settings``, ``edges``, ``short``, ``drop``, ``window``, ``cuts``, ``scan``). All eleven pass on the RTL of commit bb597dc in ``signoff run --only lock,design,bench,mutants,coverage``, and the RTL has changed since only in how it keeps the two analog pads. Gate-level runs are the sign-off check that repeats every bench run on the synthesized and the final netlist of run r11 (commit d88b34b), from three random starts and from all ones. The random starts fill the SRAM models with random contents as well. The model self-check is ``python3 model/test_model.py``. Layout checks are the sign-off checks on the routed layout of run r11 (commit d88b34b, ``make signoff`` from a clean checkout, SIGNOFF PASS) and the project's own scripts on the same layout (doc/checks.rst). The column Run gives each result with the run or commit that produced it, and nothing is marked as passing that has not been run.
 
 First review
 ------------
@@ -23,13 +23,13 @@ First review
      - high
      - A toggle flop on CLK40, sampled by CLK one period later on a timed path, gives the phase. The sequencer aligns to it and sets STATUS[2] on a mismatch.
      - Bench run ``window``: release of RST_N and relock on each of the three CLK edges, every change checked at 1.5 to 7.0 ns after its OCLK edge.
-     - Bench: pass at bb597dc. Gate-level: pass on both netlists of r8.
+     - Bench: pass at bb597dc. Gate-level: pass on both netlists of r11.
    * - 2
      - With OCLK taken straight from CLK40, the slow corner left about 0.05 ns of setup at 0.6 ns skew. The timer also launched every CLK edge, so the unused launch at 20.83 ns failed by 1.3 ns.
      - high
      - OCLK leaves through a flop pair, the same XOR and the same pad type as the data, so changes land near 4.17 ns. The timer sees only the update edges.
      - Sign-off timing of the output ports in mode func at the slow and fast corners, and the skew of CLK against CLK40 at the output flops.
-     - r8: pass at every corner with 8 pF on each output. Worst output setup +1.188 ns and hold +1.153 ns at the slow corner, +1.732 ns and +1.640 ns at the fast corner. CLK at the output flops against CLK40 at the OCLK flop 0.065, 0.028 and 0.025 ns (slow, typical, fast, limit 0.6 ns) from ``scripts/clock_tree.sh`` with the sign-off run's SPEF.
+     - r11: pass at every corner with 8 pF on each output. Worst output setup +1.229 ns and hold +1.123 ns at the slow corner, +1.815 ns and +1.646 ns at the fast corner. CLK at the output flops against CLK40 at the OCLK flop 0.118, 0.119 and 0.089 ns (slow, typical, fast, limit 0.6 ns) from ``scripts/clock_tree.sh`` with the sign-off run's SPEF.
    * - 3
      - Clipped boxes leave planes with no sample at the frame edges (n = 0), for example three B planes and one G plane at (0, 0), so est and a become 0/0.
      - high
@@ -41,7 +41,7 @@ First review
      - high
      - The first update of a column in each frame writes the entering terms without using the read data.
      - Bench run ``drop`` (frames back to back against the model). Gate-level runs from random SRAM contents.
-     - Bench: pass at bb597dc. Gate-level: pass on both netlists of r8 from three random starts and from all ones.
+     - Bench: pass at bb597dc. Gate-level: pass on both netlists of r11 from three random starts and from all ones.
    * - 5
      - The leaving column of row y+2 was read from u_cstore before its 8-pixel word was written, in 2 of every 8 columns.
      - high
@@ -89,13 +89,13 @@ First review
      - medium
      - Both SRAM stacks move toward the north edge, the color lane and angle sums go south of them, and each region is sized from its units' cell area.
      - Density per region after global placement, in the CI placement run.
-     - Density per region after global placement: not measured, since no script reports it yet. The whole core is 52.92% full in r8's final layout (``scripts/utilization.tcl``). The density map by region that the fill step writes: not yet run.
+     - ``scripts/region_density.tcl`` after global placement in ``make ci-place`` (doc/checks.rst), limit 65% in each region: pass on the placement of d88b34b, with the line-store stack channels fullest at 51.7%, the box-sum stack channels at 45.0% and the east band at 32.3%. On the final layout of r11 the fullest region is 54.6%, and the whole core is 52.79% full (``scripts/utilization.tcl``). The check fails on a placement with every cell below the box-sum stack moved into the east band (69.8%).
    * - 13
      - A routing blockage on the whole PLL halo left the PLL's 16 signal nets unroutable, and REFCLK below the PLL had to detour about 0.8 mm.
      - medium
      - The halo is a placement blockage only, the PLL's LEF obstructs every metal layer over its body, and REFCLK uses the pad just west of the PLL.
      - Detailed routing with no open on the PLL nets, and the sign-off electrical check of the REFCLK transition at the PLL pin (at most 1 ns) at every corner.
-     - r8: pass. The sign-off routing check finds no open among the 84,816 signal nets, no short and no marker, with signals at Metal5 and below. REFCLK transition at the REF pin 0.035, 0.022 and 0.015 ns (slow, typical, fast, limit 1 ns), and the load on the PLL's CLK pin 7.7, 7.5 and 7.2 fF and on CLK40 25.8, 26.1 and 26.8 fF (limit 60 fF), from ``scripts/clock_tree.sh``. The sign-off electrical check, which holds these pins to the PLL's Liberty limits, passes at every corner.
+     - r11: pass. The sign-off routing check finds no open among the 83,919 signal nets, no short and no marker, with signals at Metal5 and below. REFCLK transition at the REF pin 0.034, 0.022 and 0.015 ns (slow, typical, fast, limit 1 ns), and the load on the PLL's CLK pin 7.3, 7.1 and 6.8 fF and on CLK40 16.7, 16.4 and 16.4 fF (limit 60 fF), from ``scripts/clock_tree.sh``. The sign-off electrical check, which holds these pins to the PLL's Liberty limits, passes at every corner.
    * - 14
      - Setting ANGLE_LANES to approach 32,000 cells could pick 3 lanes that add nothing, or 1 lane that halves the throughput, only to match an estimate.
      - medium
@@ -113,7 +113,7 @@ First review
      - low
      - The pads' outside pins are listed as macro pins in the sign-off configuration, with this reason, and held to the range of their delay tables.
      - Sign-off electrical check.
-     - r8: pass at every corner in both modes. The 22 pad pins that face the 8 pF and 10 pF board loads are listed as macro pins and held to the range of their delay tables (8,000 fF on OCLK against 30,000 fF).
+     - r11: pass at every corner in both modes. The 22 pad pins that face the 8 pF and 10 pF board loads are listed as macro pins and held to the range of their delay tables (8,000 fF on OCLK against 30,000 fF).
 
 Second review
 -------------
@@ -131,7 +131,7 @@ Second review
      - The output window budget left out the duty cycle of the PLL clocks. With CLK40 high 55% of its period, OCLK falls 1.25 ns late and the 1.5 ns hold at the pads fails.
      - high
      - Fixed in the plan (section Output port timing) and built. OCLK's falling edge is launched from a CLK falling-edge flop, so only CLK's duty cycle counts, and the budget keeps 0.65 ns of hold and 0.81 ns of setup margin at 50% +/- 2%. The func constraints carry the duty limit as clock uncertainty on the falling edges (0.167 ns on CLK, 0.5 ns on CLK40), as the PLL page states.
-     - Sign-off timing of the output ports on r8: pass, worst hold +1.153 ns and setup +1.188 ns at the slow corner. Bench run ``window``: pass at bb597dc.
+     - Sign-off timing of the output ports on r11: pass, worst hold +1.123 ns and setup +1.229 ns at the slow corner. Bench run ``window``: pass at bb597dc.
    * - 18
      - A receiver reset cleared the FIFO under a running pipeline and left a partial frame.
      - high
@@ -146,7 +146,7 @@ Second review
      - A timing exception on the SCLK-domain reset also hid the real recovery path from CS_N to the first SCLK edge.
      - medium
      - Built in the func constraints. The exception covers only the release by RST_N, which gets a bounded delay of 8 ns with this reason, and CS_N keeps the port's input delay of 45 ns, so its recovery and removal against SCLK are timed.
-     - Sign-off timing of mode func on r8: recovery and removal pass at every corner, and the sign-off exceptions check finds a reason for every exception.
+     - Sign-off timing of mode func on r11: recovery and removal pass at every corner, and the sign-off exceptions check finds a reason for every exception.
    * - 21
      - A configuration write during a frame corrupted the running plane sums.
      - medium

@@ -83,42 +83,43 @@ For scan, set TEST_MODE and SCAN_EN to 1 and drive REFCLK at 20 MHz. The PLL is 
 Status
 ------
 
-The newest layout is that of run r8 (commit baff0da). It is routed and passes the sign-off checks of timing and layout, but it has no seal ring or fill yet, and the die is not signed off.
+The die is signed off. Run r11 (commit d88b34b) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS, and the project's own checks passed (runs/r11.rst). Its routed layout is byte for byte that of run r10 (commit 20c79e2).
 
 =============================== ==================================================================
-Item                            Run r8
+Item                            Run r11
 =============================== ==================================================================
 Die                             2,537.28 x 3,613.68 um
-Core                            1,811.52 x 2,887.92 um
-Core utilization                52.92% (cells 1,299,813 um2, macros 1,468,534 um2)
+Core                            1,811.52 x 2,887.92 um at (362.88, 362.88)
+Core utilization                52.79% (cells 1,292,974 um2, macros 1,468,534 um2)
 Pad ring                        62 pads with their bond pads, in the order of the pad list page
 Scan                            10 chains of 916 or 917 flops, chain i from D[i] to OQ[i]
-Power on the workload           153.7 mW
-Static drop                     at most 0.83% on VDD and on VDDA (limit 2%)
+Power on the workload           162.6 mW at the typical corner, the PLL's 9 mW included
+Static drop                     1.11% on VDD, 0.30% on VDDA (limit 2%)
 =============================== ==================================================================
 
 =================================================== ============================================================================
-Check on run r8                                     Result
+Check on run r11                                    Result
 =================================================== ============================================================================
-Setup and hold, modes ``func`` and ``shift``        pass at the slow, typical and fast corners with extracted parasitics
-Output port against both OCLK edges, 8 pF loads     pass, worst setup +1.188 ns and hold +1.153 ns at the slow corner
-CLK insertion delay and skew                        at most 2.463 ns and 0.241 ns, at the slow corner (limits 3.0 ns and 0.6 ns)
-CLK at the output flops against CLK40 at OCLK       at most 0.065 ns (limit 0.6 ns)
-PLL output loads and REFCLK transition at REF       at most 26.8 fF (limit 60 fF) and 0.035 ns (limit 1 ns)
+Setup and hold, modes ``func`` and ``shift``        pass at the slow, typical and fast corners with extracted parasitics; worst setup +0.531 ns, worst hold +0.027 ns
+Output port against both OCLK edges, 8 pF loads     pass, worst setup +1.229 ns and hold +1.123 ns at the slow corner
+CLK insertion delay and skew                        at most 2.791 ns and 0.332 ns, at the slow corner (limits 3.0 ns and 0.6 ns)
+CLK at the output flops against CLK40 at OCLK       at most 0.119 ns (limit 0.6 ns)
+PLL output loads and REFCLK transition at REF       at most 16.7 fF (limit 60 fF) and 0.034 ns (limit 1 ns)
 Slew, capacitance and fanout                        pass, with the 22 pad pins that face the board held to their delay tables
 Routing and antennas                                pass, no open, short or router marker, signals at Metal5 and below
-Power grid and static drop                          pass
-Final netlist against the synthesized netlist       proved equal in mode ``func``
+Power grid, static drop, VDDA current density       pass
+Final netlist against the synthesized netlist       proved equal with SCAN_EN = 0 and TEST_MODE = 0
+Final netlist against the RTL                       proved equal with SCAN_EN = 0 and TEST_MODE = 0 (``make equivalence EQ_STAGE=6_final``, run after r11)
 Netlist structure and clock-domain crossings        pass
 Gate-level simulation                               every testbench run passes on the synthesized and the final netlist
-Scan shift simulation of the final netlist          run by ``make signoff``
-DRC, LVS and density of the sealed, filled GDS      not yet run
+Scan shift simulation of the final netlist          10 of 10 chains
+DRC, LVS and density of the sealed, filled GDS      pass; LVS 28 of 28 items, DRC with the density and extra rules
 =================================================== ============================================================================
 
 The clock figures come from ``scripts/clock_tree.sh`` with the SPEF of the sign-off run at each corner (own checks page). CLK40 passes three delay cells before the OCLK flop, so that it arrives with CLK at the output data flops.
 
 The following items are open:
 
-* The seal ring and fill are not added yet, so DRC, LVS and the density rules have not been run on the die. The Makefile does not build the die's LEF and Liberty yet either. Until then you can take the routed DEF, the netlist and a GDS with the PLL placeholder but without seal ring or fill from ``make final``, the SDC of each mode from ``constraints/``, and the SPEF from the sign-off run.
-* Sign-off's comparison of the final netlist with the RTL failed on run r8 because the two analog pads were in the final netlist only. The RTL now keeps them, and the comparison has not been run again. The rest of that comparison matched, with 1,322 of its 30,167 compare points shown equal by 64 random runs of 20,000 cycles rather than by proof.
 * Design review findings 10 and 11 are open (design review page). In the reference model an unpolarized step edge gives S1 and S2 up to 28 at a vertical edge and 75 at a horizontal edge, against the project's limit of 4, so expect false polarization along sharp edges. At EPS_COLOR 1 a noisy flat frame gives color values up to 7.26 DN from full precision (limit 1.5 DN), while at its reset value of 64 the error is 1.07 DN, so keep EPS_COLOR well above 1.
+* The PLL in the GDS is a placeholder with its pins and outline only. DRC and LVS treat it, the SRAMs and the kit's pads as black boxes, and the power and drop figures take the PLL's power from its Liberty views. Put the real PLL layout in its place and run DRC and LVS again.
+* Sign-off's antenna item reads the gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so the nets into the output pads are not judged by it.

@@ -183,7 +183,7 @@ Margin                                      0.85 ns      1.06 ns      0.93 ns   
 
 The PLL's datasheet allows a duty cycle of 50% +/- 2% on both outputs. A falling edge of CLK may then come up to 0.17 ns (2% of 8.33 ns) early or late against the rising edges. Change A leaves on a CLK falling edge and is judged against an OCLK rising edge from CLK40, so it may come 0.17 ns nearer its hold edge. Change B leaves on a CLK rising edge and is judged against an OCLK falling edge, which may come 0.17 ns late, so it too loses 0.17 ns on the hold side. On the setup side each change and the OCLK edge it is judged against move together: change A and OCLK's falling edge are both CLK falling edges, and change B and OCLK's rising edge are both rising edges. CLK40's own duty cycle plays no part, because only its rising edge launches anything. The hold margins leave room for a CLK duty cycle of about 50% +/- 12% before the window closes.
 
-The constraints carry the duty cycle as edge-specific clock uncertainty: 0.167 ns is added to every check between a CLK falling edge and a rising edge, and 0.5 ns to every check that involves a CLK40 falling edge, which no path on this port does. The timer sees exactly the CLK edges that update the output flops, through generated clocks on the output clock gates, and it times OCLK's rising and falling edges along their own paths from CLK40 and CLK. The sign-off timing replaces each row of this budget with the figure of the routed layout, and the skew between the output flops is held by the sign-off clock check. The budget is derived from the pad tables and the clock limits. No routed layout has been timed yet, and runs/ records the sign-off figures once one is.
+The constraints carry the duty cycle as edge-specific clock uncertainty: 0.167 ns is added to every check between a CLK falling edge and a rising edge, and 0.5 ns to every check that involves a CLK40 falling edge, which no path on this port does. The timer sees exactly the CLK edges that update the output flops, through generated clocks on the output clock gates, and it times OCLK's rising and falling edges along their own paths from CLK40 and CLK. The sign-off timing replaces each row of this budget with the figure of the routed layout, and the skew between the output flops is held by the sign-off clock check. The budget is derived from the pad tables and the clock limits. On the signed-off layout of run r11 the output ports keep +1.229 ns of setup and +1.123 ns of hold against the OCLK edges at the slow corner, and +1.815 ns and +1.646 ns at the fast corner (runs/r11.rst).
 
 SPI port
 --------

@@ -471,7 +471,7 @@ On every layer the fill also keeps 5 um inside the seal ring, 4 um from the pad 
 
 ``make density`` runs the kit's density deck (``run_drc.py --density_only``) on the sign-off GDS and writes ``build/finish/density.txt``: the density of each layer over the die, its lowest and highest 800 um window, and the three lowest windows of each layer. ``build/finish/density.png`` maps the density of every 100 um tile. The target fails when the deck reports a marker or when its log or report cannot be read.
 
-On the final layout of run r8 the deck found no marker. The die figures are the deck's and the window figures come from ``density.txt``:
+On the final layout of run r8 the deck found no marker, and on run r11 (commit d88b34b) it found none again, with the same figures to the tenth of a percent. The die figures are the deck's and the window figures come from ``density.txt``:
 
 ========== ========== ============= ============= ==============
 Layer      Die        Die limits    Lowest window Window minimum
