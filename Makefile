@@ -255,8 +255,9 @@ unit:
 	python3 -m unittest -v tests/test_checks.py
 
 # Continuous integration: the sign-off command's fast checks, placement
-# through global placement with its checks, equivalence and the early
-# check, then the model self-checks and unit runners. Every step runs after
+# through global placement with its checks, equivalence, the early check and
+# the region density case, the antenna case, then the model self-checks and
+# unit runners. Every step runs after
 # a failure too, and the last line counts the steps that passed.
 ci:
 	@passed=0; total=0; failed=""; \
@@ -274,6 +275,7 @@ ci:
 	  total=$$((total + 3)); failed="$$failed equivalence early region-density-case"; \
 	  echo "ci: equivalence, early and the region density case not run, because placement left no database"; \
 	fi; \
+	run_step antenna-case $(MAKE) --no-print-directory test-antenna; \
 	run_step unit $(MAKE) --no-print-directory unit; \
 	echo "ci: $$passed of $$total checks passed$${failed:+, failed:$$failed}"; \
 	test $$passed -eq $$total
@@ -340,8 +342,8 @@ include flow/finish.mk
 
 # Sign-off of the sealed, filled layout: the sign-off command, then the
 # project's own checks on the same layout and the sign-off run's outputs,
-# then equivalence of the final netlist with the RTL. All always run, and
-# any failing fails the target.
+# then equivalence of the final netlist with the RTL and the kit's antenna
+# deck on the sign-off GDS. All always run, and any failing fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/baotou
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
@@ -351,4 +353,5 @@ signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final || status=1; \
+	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status

@@ -125,6 +125,20 @@ Equivalence of the final netlist
 
 On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed.
 
+Antenna rules on the sign-off GDS
+---------------------------------
+
+Sign-off's antenna item reads gate areas from the LEFs, and the LEFs of the output pads and the bond pads give none, so the nets into them are not judged there. ``make antenna`` therefore runs the kit's antenna deck on the whole sign-off GDS, ``build/finish/baotou.gds``, in two forms side by side, and ``make signoff`` runs it last:
+
+- the deck as the kit ships it. It credits a net with a diode when any diffusion joins it, on any layer, so a gate whose driver it reaches only through a higher metal is held to the far larger limit with a diode;
+- a per-layer form, written into ``build/finish/antenna`` from the shipped deck by ``sed`` at run time (``flow/finish.mk``). On each layer it counts a diode only where it joins the net at or below that layer, and otherwise holds the cumulative ratio to the limit without a diode (200).
+
+``scripts/deck_markers.py`` counts the markers of both reports by rule. The target fails on a marker in either, on a deck that exits with an error, on a report that cannot be read or that lists no rule, and when the per-layer form was not written as intended.
+
+``make test-antenna`` writes a gate of 0.13 um2 joined to a 300 x 0.5 um Metal1 strip with no diffusion on the net (``tests/cases/antenna_gate.py``), runs both decks on it and requires both to mark it; CI runs it. Both decks gave seven markers on it, one a metal layer from Metal1 to TopMetal2 (rule Ant.b).
+
+On the sign-off GDS of run r11 (commit d88b34b), both decks found no marker over their 31 rules. The shipped deck took 28 minutes and 8.5 GB, and the per-layer form 25 minutes and 4.5 GB. These runs used the same two decks by hand, before the target was committed.
+
 Four-state reset
 ----------------
 

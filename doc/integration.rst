@@ -122,4 +122,4 @@ The following items are open:
 
 * Design review findings 10 and 11 are open (design review page). In the reference model an unpolarized step edge gives S1 and S2 up to 28 at a vertical edge and 75 at a horizontal edge, against the project's limit of 4, so expect false polarization along sharp edges. At EPS_COLOR 1 a noisy flat frame gives color values up to 7.26 DN from full precision (limit 1.5 DN), while at its reset value of 64 the error is 1.07 DN, so keep EPS_COLOR well above 1.
 * The PLL in the GDS is a placeholder with its pins and outline only. DRC and LVS treat it, the SRAMs and the kit's pads as black boxes, and the power and drop figures take the PLL's power from its Liberty views. Put the real PLL layout in its place and run DRC and LVS again.
-* Sign-off's antenna item reads the gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so the nets into the output pads are not judged by it.
+* Sign-off's antenna item reads the gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so the nets into the output pads are not judged by it. The kit's antenna deck, run on the whole GDS of r11 as shipped and in a stricter per-layer form (``make antenna``), found no marker.

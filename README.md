@@ -35,6 +35,7 @@ Baotou-ISP is signed off: one `make signoff` from a clean checkout of commit d88
 | Four-state reset | no control output unknown | none unknown | `scripts/xcheck_reset.sh`, r11 (d88b34b) |
 | LVS | clean | clean, 28 of 28 items | sign-off lvs, r11 (d88b34b) |
 | DRC and density | clean | clean; 866 Pad.fR markers where the kit's bond pads meet their I/O cells, which sign-off does not count | sign-off drc, r11 (d88b34b) |
+| Antenna rules on the whole GDS, output pads included | clean | no marker from the kit's antenna deck, as shipped and in a per-layer form | `make antenna` decks, run by hand on r11's GDS (d88b34b) |
 
 Run r11's routed layout is byte for byte that of run r10 (commit 20c79e2), whose checks had passed in two sign-off runs; r8 (baff0da) is the earlier layout, before the PLL's supply power was corrected in its Liberty views (runs/r10.rst).
 
@@ -48,14 +49,14 @@ Open:
 - Design review finding 11: the 5 x 9 angle box leaves S1 and S2 up to 28 at vertical and 75 at horizontal unpolarized step edges in the reference model, against the project's own limit of 4 (model/misses). Finding 10 holds on flat frames but not on a noisy frame at the eps floor (7.26 DN against 1.5).
 - The cell count is more than twice the plan's estimate of 32,000, because each regression lane takes about 13,000 cells. ANGLE_LANES stays at 2 by the plan's rule.
 - The PLL is a placeholder layout; DRC and LVS do not cover its contents, and its power is what its Liberty views state.
-- Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains. `make signoff` now also proves the final netlist equal to the RTL; that step was added after run r11 and was run on r11's layout by itself.
-- Sign-off's antenna item does not judge the nets into the output pads and bond pads, whose LEFs give no gate area.
+- Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains. `make signoff` now also proves the final netlist equal to the RTL and runs the antenna decks; both steps were added after run r11 and were run on r11's layout by themselves.
+- Sign-off's antenna item does not judge the nets into the output pads and bond pads, whose LEFs give no gate area; `make antenna` runs the kit's antenna deck on the whole GDS instead, and found no marker on r11's GDS.
 
 Open items stand in signoff/pending and model/misses, each with its figure and cause. doc/design_review.rst gives the state of every review finding, and runs/README.rst the run table.
 
 ## Using the repository
 
-The test command is `make ci`, which .ci/run calls. It runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its log, floorplan and region density checks, the case that the region density check must fail, the equivalence check of that netlist, the early sign-off check on the placed layout, and the unit tests (`make unit`: the model self-checks and the runners of the project's own checks).
+The test command is `make ci`, which .ci/run calls. It runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its log, floorplan and region density checks, the case that the region density check must fail, the case that the antenna decks must mark, the equivalence check of that netlist, the early sign-off check on the placed layout, and the unit tests (`make unit`: the model self-checks and the runners of the project's own checks).
 
 | Command | What it does |
 | --- | --- |
@@ -63,7 +64,7 @@ The test command is `make ci`, which .ci/run calls. It runs the sign-off command
 | `make place` | synthesis through detailed placement and placement repair, in build/flow |
 | `make final`, `make finish` | the flow to the routed, merged GDS, then the seal ring and fill in build/finish |
 | `make equivalence`, `make early` | equivalence of a stage's netlist (EQ_STAGE, global placement by default) with the RTL, and the early sign-off check on a placed stage |
-| `make signoff` | full rebuild, the sign-off command on the sealed, filled layout, the project's own checks (scripts/own_checks.sh) and the equivalence of the final netlist with the RTL, about 85 minutes and 15 GB alone on the machine; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | full rebuild, the sign-off command on the sealed, filled layout, the project's own checks (scripts/own_checks.sh), the equivalence of the final netlist with the RTL and the kit's antenna deck, about 115 minutes and 15 GB alone on the machine; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `python3 model/make_case.py --help` | test cases from the reference model |
 
 Required tools: the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, KLayout and Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools listed with their versions in tools/README.rst. build/ holds every result and is never committed.
