@@ -123,7 +123,7 @@ Equivalence of the final netlist
 
 ``make equivalence`` writes the netlist of a stage's database (``EQ_STAGE``, global placement by default, which CI runs) and proves it equal to the RTL with the equivalence tool, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. The target passes only on a proved verdict; a difference, an undecided proof, a time-out or a netlist that cannot be read fails it. ``make signoff`` runs it on the final layout (``EQ_STAGE=6_final``) into ``build/equivalence_final``, beside sign-off's own comparison with the RTL, which proves most registers and matches the rest by random simulation.
 
-On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed.
+On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed. In run r12 (commit f8f0529) ``make signoff`` ran the proof on its own final netlist, and it passed.
 
 Antenna rules on the sign-off GDS
 ---------------------------------
@@ -137,7 +137,7 @@ Sign-off's antenna item reads gate areas from the LEFs, and the LEFs of the outp
 
 ``make test-antenna`` writes a gate of 0.13 um2 joined to a 300 x 0.5 um Metal1 strip with no diffusion on the net (``tests/cases/antenna_gate.py``), runs both decks on it and requires both to mark it; CI runs it. Both decks gave seven markers on it, one a metal layer from Metal1 to TopMetal2 (rule Ant.b).
 
-On the sign-off GDS of run r11 (commit d88b34b), both decks found no marker over their 31 rules. The shipped deck took 28 minutes and 8.5 GB, and the per-layer form 25 minutes and 4.5 GB. These runs used the same two decks by hand, before the target was committed.
+On the sign-off GDS of run r11 (commit d88b34b), both decks found no marker over their 31 rules. The shipped deck took 28 minutes and 8.5 GB, and the per-layer form 25 minutes and 4.5 GB. These runs used the same two decks by hand, before the target was committed. In run r12 (commit f8f0529) ``make signoff`` ran the target on its own GDS, and both decks again found no marker.
 
 Four-state reset
 ----------------

@@ -83,7 +83,7 @@ For scan, set TEST_MODE and SCAN_EN to 1 and drive REFCLK at 20 MHz. The PLL is 
 Status
 ------
 
-The die is signed off. Run r11 (commit d88b34b) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS, and the project's own checks passed (runs/r11.rst). Its routed layout is byte for byte that of run r10 (commit 20c79e2).
+The die is signed off. Run r11 (commit d88b34b) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS, and the project's own checks passed (runs/r11.rst). Its routed layout is byte for byte that of run r10 (commit 20c79e2). Run r12 (commit f8f0529) repeated the call from a clean checkout and passed again, its figures held to r11's record (runs/r12.rst).
 
 =============================== ==================================================================
 Item                            Run r11
@@ -109,7 +109,7 @@ Slew, capacitance and fanout                        pass, with the 22 pad pins t
 Routing and antennas                                pass, no open, short or router marker, signals at Metal5 and below
 Power grid, static drop, VDDA current density       pass
 Final netlist against the synthesized netlist       proved equal with SCAN_EN = 0 and TEST_MODE = 0
-Final netlist against the RTL                       proved equal with SCAN_EN = 0 and TEST_MODE = 0 (``make equivalence EQ_STAGE=6_final``, run after r11)
+Final netlist against the RTL                       proved equal with SCAN_EN = 0 and TEST_MODE = 0 (``make equivalence EQ_STAGE=6_final``, in run r12)
 Netlist structure and clock-domain crossings        pass
 Gate-level simulation                               every testbench run passes on the synthesized and the final netlist
 Scan shift simulation of the final netlist          10 of 10 chains
@@ -122,4 +122,4 @@ The following items are open:
 
 * Design review findings 10 and 11 are open (design review page). In the reference model an unpolarized step edge gives S1 and S2 up to 28 at a vertical edge and 75 at a horizontal edge, against the project's limit of 4, so expect false polarization along sharp edges. At EPS_COLOR 1 a noisy flat frame gives color values up to 7.26 DN from full precision (limit 1.5 DN), while at its reset value of 64 the error is 1.07 DN, so keep EPS_COLOR well above 1.
 * The PLL in the GDS is a placeholder with its pins and outline only. DRC and LVS treat it, the SRAMs and the kit's pads as black boxes, and the power and drop figures take the PLL's power from its Liberty views. Put the real PLL layout in its place and run DRC and LVS again.
-* Sign-off's antenna item reads the gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so the nets into the output pads are not judged by it. The kit's antenna deck, run on the whole GDS of r11 as shipped and in a stricter per-layer form (``make antenna``), found no marker.
+* Sign-off's antenna item reads the gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so the nets into the output pads are not judged by it. The kit's antenna deck, run on the whole GDS as shipped and in a stricter per-layer form (``make antenna``), found no marker on r11's GDS by hand and on r12's inside ``make signoff``.

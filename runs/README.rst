@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -40,6 +40,7 @@ r10    20c79e2 clock tree                 0.582    0.000     0.163   not run  no
 r10    20c79e2 global route               0.555    0.000     0.217   160      not run --
 r10    20c79e2 detailed route             0.570    0.000     0.154   160      0       52.8%
 r11    d88b34b sign-off, SIGNOFF PASS     0.570    0.000     0.154   160      0       52.8%
+r12    f8f0529 sign-off, SIGNOFF PASS     0.570    0.000     0.154   160      0       52.8%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -57,5 +58,6 @@ Records
 - ``r8.rst``: the core sized for the final layout (r7), and the sign-off findings on the chains, the pad ports, the analog feeds and the analog pad model.
 - ``r10.rst``: the full sign-off runs on r8 and r10, the fill rules, and the PLL's supply power.
 - ``r11.rst``: ``make signoff`` from a clean checkout in one call, with the first SIGNOFF PASS and the recorded figures.
+- ``r12.rst``: ``make signoff`` from a clean checkout held to r11's record, with the final netlist's equivalence and the antenna decks in the same call.
 
 ``signoff.csv`` holds the sign-off figures that run r11 wrote with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); the sign-off command writes it, and its record check holds every later run to it.

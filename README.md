@@ -8,7 +8,7 @@ The picture is the routed layout of run r10 (commit 20c79e2), which run r11 rebu
 
 ## Targets and results
 
-Baotou-ISP is signed off: one `make signoff` from a clean checkout of commit d88b34b (run r11, runs/r11.rst) rebuilt the chip to a sealed, filled GDS and ended with SIGNOFF PASS, and the project's own checks passed in the same call. Figures come from that run unless the row names another source. The chip is one level, so its flat timing in that run, in modes func and shift at the slow, typical and fast corners with extracted parasitics, is the chip's sign-off timing.
+Baotou-ISP is signed off: one `make signoff` from a clean checkout of commit d88b34b (run r11, runs/r11.rst) rebuilt the chip to a sealed, filled GDS and ended with SIGNOFF PASS, and the project's own checks passed in the same call. Run r12 repeated it from a clean checkout of commit f8f0529 without `--record` (runs/r12.rst): SIGNOFF PASS with the record check holding all 19 recorded items to r11's figures, and in the same call the own checks, the equivalence of the final netlist with the RTL and the kit's antenna deck passed. Figures come from run r11, which r12 matched, unless the row names another source. The chip is one level, so its flat timing in that run, in modes func and shift at the slow, typical and fast corners with extracted parasitics, is the chip's sign-off timing.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -29,13 +29,13 @@ Baotou-ISP is signed off: one `make signoff` from a clean checkout of commit d88
 | VDDA current density | technology LEF's DC limits | 7.50 mA on a 10 um TopMetal1 strap (limit 150 mA), every layer within | `scripts/supply_current.sh`, r11 (d88b34b) |
 | Power, workload, typical corner | none given | 162.6 mW | sign-off power, r11 (d88b34b) |
 | Equivalence, final netlist against synthesis | proven | proven in full with SCAN_EN = 0 and TEST_MODE = 0 | sign-off equiv, r11 (d88b34b) |
-| Equivalence, final netlist against RTL | proven | proved equal with SCAN_EN = 0 and TEST_MODE = 0 by the equivalence tool; sign-off's own comparison proved 7,848 of 9,168 registers and matched the other 1,320 in 64 random runs of 20,000 cycles | `make equivalence EQ_STAGE=6_final` on r11's layout, run after r11; sign-off rtl, r11 (d88b34b) |
+| Equivalence, final netlist against RTL | proven | proved equal with SCAN_EN = 0 and TEST_MODE = 0 by the equivalence tool; sign-off's own comparison proved 7,848 of 9,168 registers and matched the other 1,320 in 64 random runs of 20,000 cycles | `make equivalence EQ_STAGE=6_final` in `make signoff`, r12 (f8f0529); sign-off rtl, r11 (d88b34b) |
 | Placement density by floorplan region | no crowded region (review finding 12) | 51.7% at most after global placement, limit 65% | `scripts/region_density.tcl`, placement of d88b34b |
 | Scan | 10 chains, D[i] to OQ[i] | 10 of 10 chains shift on the final netlist, 917 to 919 cycles, lockup latches at each domain or edge change | `scripts/scan_shift.sh`, r11 (d88b34b) |
 | Four-state reset | no control output unknown | none unknown | `scripts/xcheck_reset.sh`, r11 (d88b34b) |
 | LVS | clean | clean, 28 of 28 items | sign-off lvs, r11 (d88b34b) |
 | DRC and density | clean | clean; 866 Pad.fR markers where the kit's bond pads meet their I/O cells, which sign-off does not count | sign-off drc, r11 (d88b34b) |
-| Antenna rules on the whole GDS, output pads included | clean | no marker from the kit's antenna deck, as shipped and in a per-layer form | `make antenna` decks, run by hand on r11's GDS (d88b34b) |
+| Antenna rules on the whole GDS, output pads included | clean | no marker from the kit's antenna deck, as shipped and in a per-layer form | `make antenna` in `make signoff`, r12 (f8f0529) |
 
 Run r11's routed layout is byte for byte that of run r10 (commit 20c79e2), whose checks had passed in two sign-off runs; r8 (baff0da) is the earlier layout, before the PLL's supply power was corrected in its Liberty views (runs/r10.rst).
 
@@ -43,14 +43,14 @@ Run r11's routed layout is byte for byte that of run r10 (commit 20c79e2), whose
 
 The RTL is ready to freeze at commit 17c7196 (functionally unchanged since): utilization 52.79% of the core in the final layout of run r11, core 1,811.52 x 2,887.92 um at (362.88, 362.88), die 2,537.28 x 3,613.68 um.
 
-Closed: the specification, the bit-exact reference model, the RTL at full size, the testbench with its eleven runs, the mutant and coverage bars, the constraints for modes `func` and `shift`, the PLL views, the flow from synthesis to a sealed, filled GDS (clock trees with CLK40 aligned to the output flops, routing with no router violation, seal ring and fill), and sign-off: `make signoff` from a clean checkout ended with SIGNOFF PASS and the project's own checks passing (run r11), and runs/signoff.csv holds that run's figures.
+Closed: the specification, the bit-exact reference model, the RTL at full size, the testbench with its eleven runs, the mutant and coverage bars, the constraints for modes `func` and `shift`, the PLL views, the flow from synthesis to a sealed, filled GDS (clock trees with CLK40 aligned to the output flops, routing with no router violation, seal ring and fill), and sign-off: `make signoff` from a clean checkout ended with SIGNOFF PASS and the project's own checks passing (run r11), runs/signoff.csv holds that run's figures, and run r12 (commit f8f0529) passed again against them, with the final netlist's equivalence and the antenna decks in the same call.
 
 Open:
 - Design review finding 11: the 5 x 9 angle box leaves S1 and S2 up to 28 at vertical and 75 at horizontal unpolarized step edges in the reference model, against the project's own limit of 4 (model/misses). Finding 10 holds on flat frames but not on a noisy frame at the eps floor (7.26 DN against 1.5).
 - The cell count is more than twice the plan's estimate of 32,000, because each regression lane takes about 13,000 cells. ANGLE_LANES stays at 2 by the plan's rule.
 - The PLL is a placeholder layout; DRC and LVS do not cover its contents, and its power is what its Liberty views state.
-- Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains. `make signoff` now also proves the final netlist equal to the RTL and runs the antenna decks; both steps were added after run r11 and were run on r11's layout by themselves.
-- Sign-off's antenna item does not judge the nets into the output pads and bond pads, whose LEFs give no gate area; `make antenna` runs the kit's antenna deck on the whole GDS instead, and found no marker on r11's GDS.
+- Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains.
+- Sign-off's antenna item does not judge the nets into the output pads and bond pads, whose LEFs give no gate area; `make antenna` runs the kit's antenna deck on the whole GDS instead, and found no marker on the GDS of run r12.
 
 Open items stand in signoff/pending and model/misses, each with its figure and cause. doc/design_review.rst gives the state of every review finding, and runs/README.rst the run table.
 
@@ -64,7 +64,7 @@ The test command is `make ci`, which .ci/run calls. It runs the sign-off command
 | `make place` | synthesis through detailed placement and placement repair, in build/flow |
 | `make final`, `make finish` | the flow to the routed, merged GDS, then the seal ring and fill in build/finish |
 | `make equivalence`, `make early` | equivalence of a stage's netlist (EQ_STAGE, global placement by default) with the RTL, and the early sign-off check on a placed stage |
-| `make signoff` | full rebuild, the sign-off command on the sealed, filled layout, the project's own checks (scripts/own_checks.sh), the equivalence of the final netlist with the RTL and the kit's antenna deck, about 115 minutes and 15 GB alone on the machine; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | full rebuild, the sign-off command on the sealed, filled layout, the project's own checks (scripts/own_checks.sh), the equivalence of the final netlist with the RTL and the kit's antenna deck, about 100 minutes (1 h 41 min in run r12) and 15 GB alone on the machine; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `python3 model/make_case.py --help` | test cases from the reference model |
 
 Required tools: the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, KLayout and Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools listed with their versions in tools/README.rst. build/ holds every result and is never committed.
