@@ -52,16 +52,9 @@ if {$utilization < $planned - 1.0 - $reserve || $utilization > $planned + $growt
 }
 
 # Macros by master, found by query
-set line_store {}
-set box_sums {}
-set pll {}
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    RM_IHPSG13_1P_512x32_c2_bm_bist { lappend line_store $inst }
-    RM_IHPSG13_1P_512x64_c2_bm_bist { lappend box_sums $inst }
-    baotou_pll { lappend pll $inst }
-  }
-}
+source [file join [file dirname [info script]] plan_macros.tcl]
+set found [plan_macros $block]
+dict with found {}
 if {[llength $line_store] != 6 || [llength $box_sums] != 6 || [llength $pll] != 1} {
   fail "expected 6 SRAMs of 512x32, 6 of 512x64 and one PLL, found [llength $line_store], [llength $box_sums] and [llength $pll]"
 }

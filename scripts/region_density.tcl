@@ -65,14 +65,9 @@ set core [rect [$block getCoreArea]]
 lassign $core cxl cyl cxh cyh
 
 # The two SRAM stacks, found by master
-set line_store {}
-set box_sums {}
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    RM_IHPSG13_1P_512x32_c2_bm_bist { lappend line_store $inst }
-    RM_IHPSG13_1P_512x64_c2_bm_bist { lappend box_sums $inst }
-  }
-}
+source [file join [file dirname [info script]] plan_macros.tcl]
+set found [plan_macros $block]
+dict with found {}
 if {[llength $line_store] != 6 || [llength $box_sums] != 6} {
   fail "expected six SRAMs in each stack, found [llength $line_store] and [llength $box_sums]"
   exit 1
