@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells planned, held as a ceiling
-cells = 64000
+# planned size: about 72,000 cells at two angle lanes, from the first
+# synthesis (72,529); the size check allows 1.5 times this
+cells = 72000
 
 [limits]
 ir_drop_pct = 2.0
@@ -94,3 +95,9 @@ max = 6.0
 figure = "latency_margin_cycles"
 value = "7 * bench_line_cycles + 150 - bench_latency_cycles"
 min = 0
+
+# outline at RTL freeze: cells and macros fill 53% of the core in the final
+# layout, die 2,537.28 x 3,613.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 9169000
