@@ -97,11 +97,11 @@ First review
      - Detailed routing with no open on the PLL nets, and the sign-off electrical check of the REFCLK transition at the PLL pin (at most 1 ns) at every corner.
      - r11: pass. The sign-off routing check finds no open among the 83,919 signal nets, no short and no marker, with signals at Metal5 and below. REFCLK transition at the REF pin 0.034, 0.022 and 0.015 ns (slow, typical, fast, limit 1 ns), and the load on the PLL's CLK pin 7.3, 7.1 and 6.8 fF and on CLK40 16.7, 16.4 and 16.4 fF (limit 60 fF), from ``scripts/clock_tree.sh``. The sign-off electrical check, which holds these pins to the PLL's Liberty limits, passes at every corner.
    * - 14
-     - Setting ANGLE_LANES to approach 32,000 cells could pick 3 lanes that add nothing, or 1 lane that halves the throughput, only to match an estimate.
+     - Setting ANGLE_LANES to approach the first estimate of 32,000 cells could pick 3 lanes that add nothing, or 1 lane that halves the throughput, only to match an estimate.
      - medium
      - The rule picks 2 or 3, both at 20 Mpix/s, and 1 only if 2 cannot meet timing. Otherwise the planned size is corrected.
      - The first synthesis cell count, recorded in runs/ beside the workload's pixel_cycles.
-     - s1 (commit 4d42b9a): 72,529 cells at two lanes and 93,079 at three, so ANGLE_LANES stays at 2, and the core is sized from the synthesized area (plan, section Die and core). Bench ``workload``: pixel_cycles 6.000 at bb597dc.
+     - s1 (commit 4d42b9a): 72,529 cells at two lanes and 93,079 at three, so ANGLE_LANES stays at 2, the planned size is 72,000 cells (plan, section Planned size), and the core is sized from the synthesized area (plan, section Die and core). Bench ``workload``: pixel_cycles 6.000 at bb597dc.
    * - 15
      - The slot table claimed at most two accesses per SRAM per slot. One line-store SRAM needs three when x mod 3 = 0, and u_cstore.u_ram[0] five without prefetch.
      - low

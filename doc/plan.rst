@@ -148,15 +148,49 @@ Angle lanes
 
 A pixel needs twelve angle-pass regressions. Each lane of u_areg is a fully pipelined regression datapath that accepts one regression a cycle, so the number of lanes sets the slot length. The parameter ANGLE_LANES of isp_core takes 1 to 3 and defaults to 2.
 
-=========== ========= ========= ======== ===================================================
+=========== ========= ========= ======== ==========================================
 ANGLE_LANES Slot      Rate      PCLK max Used when
-=========== ========= ========= ======== ===================================================
+=========== ========= ========= ======== ==========================================
 1           12 cycles 10 Mpix/s 9 MHz    only if 2 lanes cannot meet timing
-2           6 cycles  20 Mpix/s 18 MHz   default, and kept if nearer 32,000 cells than 3
-3           6 cycles  20 Mpix/s 18 MHz   chosen if nearer 32,000 cells than 2
-=========== ========= ========= ======== ===================================================
+2           6 cycles  20 Mpix/s 18 MHz   default, the planned size
+3           6 cycles  20 Mpix/s 18 MHz   only if its count lies nearer the plan
+=========== ========= ========= ======== ==========================================
 
-A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The first synthesis counts cells at 2 lanes, and the parameter is then set to 2 or 3, whichever count lies nearer the planned 32,000 cells. One lane is never chosen to approach the cell estimate. If neither count lies near 32,000, the planned size in this specification is corrected instead. With one lane the derivations above hold with 12-cycle slots: a row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line, and the flush of 72W cycles ends within 93.3(W+1) cycles.
+A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The parameter is set to 2 or 3, whichever count of the first synthesis lies nearer the planned size below, and one lane is never chosen to approach a cell count. With one lane the derivations above hold with 12-cycle slots: a row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line, and the flush of 72W cycles ends within 93.3(W+1) cycles.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size of the chip is 72,000 standard cells at two angle lanes. The first estimate of 32,000 cells left far too little for the regressions, because each regression lane takes about 13,000 cells for its reciprocal, its multipliers (section Regression) and the pipeline registers that carry them through the period. At two lanes the color lane and the two angle lanes hold 39,171 cells, more than that estimate gave the whole chip.
+
+The first synthesis (run s1, commit 4d42b9a) counted the cells of each unit at both lane counts, with the units kept apart. The counts include the buffers of synthesis. The rows also count the 75 macros (62 pads, 12 SRAMs and the PLL), which the last row leaves out.
+
+======================== ======= =======
+Unit                     2 lanes 3 lanes
+======================== ======= =======
+angle lanes (u_areg)     25,748  39,958
+color lane (u_creg)      13,423  13,945
+angle_sums               11,232  16,010
+color_sums               6,475   6,546
+guide_box                3,319   3,520
+line_store               3,048   3,308
+stokes                   2,810   3,099
+color_store              2,194   2,219
+pixel_fifo               1,007   1,019
+out_port                 998     982
+frame_ctrl               665     688
+reg_file                 570     571
+spi_slave                158     158
+clock_reset              57      53
+sensor_rx                51      54
+baotou, with pads        849     1,024
+All units                72,604  93,154
+Standard cells           72,529  93,079
+======================== ======= =======
+
+Two lanes lie nearer the plan, so ANGLE_LANES stays at 2. The lanes are the whole function of the angle pass at the rate of section Throughput and latency, so no unit is cut and nothing is added to reach the count.
+
+Sign-off's size check holds the synthesized netlist to 1.5 times the planned cells, buffers and ties aside, which is 108,000 cells. In run r12 (commit f8f0529) the synthesized netlist held 72,002 cells, or 70,250 without buffers and ties.
 
 Memories
 --------
