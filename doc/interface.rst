@@ -56,14 +56,14 @@ Output port
 
 Each output pixel carries 72 bits, sent as four half-words of 18 bits on OQ over two OCLK periods. A half-word is sent on each OCLK edge, rising and falling, so a pixel takes 50 ns and the port carries at most 20 Mpix/s.
 
-========= ======== =========================================
+========= ========= ======================
 Half-word OCLK edge Bits of the pixel word
-========= ======== =========================================
-0         rising   [71:54]
-1         falling  [53:36]
-2         rising   [35:18]
-3         falling  [17:0]
-========= ======== =========================================
+========= ========= ======================
+0         rising    [71:54]
+1         falling   [53:36]
+2         rising    [35:18]
+3         falling   [17:0]
+========= ========= ======================
 
 The pixel word is, from the most significant byte: R S0, R S1, R S2, G S0, G S1, G S2, B S0, B S1, B S2. S0 is unsigned, and S1 and S2 are two's complement.
 
