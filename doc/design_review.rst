@@ -81,9 +81,9 @@ First review
    * - 11
      - In a 5 x 5 angle box an R or B plane has a single sample at 9 of 16 phases, so an unpolarized step edge gives large S1 and S2.
      - medium
-     - The angle box is 5 rows by 9 columns (2, 3, 4 or 6 samples a plane), at two pixel times of latency.
+     - The angle box is 5 rows by 9 columns (2, 3, 4 or 6 samples a plane), at two pixel times of latency. It cannot take more rows, because each row of reach costs a line time against the latency limit (plan, section Angle pass), so the architecture is not changed.
      - Model self-check with unpolarized vertical and horizontal edges from 200 to 800, S1 and S2 held within 4. Bench run ``edges`` with the same frames.
-     - model: fails. Vertical edge up to 28 (75 with a 5 x 5 box), horizontal edge 75, limit 4. Still open. Bench ``edges``: pass at bb597dc, which shows that the RTL gives the model's values on these frames, not that S1 and S2 stay within 4.
+     - model: fails. Vertical edge up to 28 (75 with a 5 x 5 box), horizontal edge 75, limit 4. Kept as a known limit of image quality (integration notes, section Image quality). Bench ``edges``: pass at bb597dc, which shows that the RTL gives the model's values on these frames, not that S1 and S2 stay within 4.
    * - 12
      - The 400 um east band minus the PLL keep-out held all lanes at about 74% after scan, tree and repair, while 0.7 mm2 beside the SRAM stacks held no logic.
      - medium
