@@ -144,6 +144,13 @@ Four-state reset
 
 ``scripts/xcheck_reset.sh`` simulates the chip from unknown state through RST_N in four states and fails when an output port is still unknown after reset. It simulates the RTL with the kit's cell, pad and SRAM models and the PLL model, and takes no netlist. With ``+inject=test_mode`` TEST_MODE is left unknown, and the check must fail.
 
+Slack at the pads
+-----------------
+
+``make pad-slack RUN="run NAME (commit HASH)"`` writes the slack tables of the pad list page (section Slack at the pads) from a sign-off run's output. ``scripts/pad_slack.py`` reads the modes and their constraints, the slow and fast corners with their pad views, and the port budgets from the sign-off configuration, and the ports from the chip top (``rtl/baotou.sv``). It then runs ``scripts/pad_slack.tcl`` in the timer once a mode and corner, on ``layout/final.v`` and ``parasitics/CORNER.spef`` of the sign-off run, with the constraints read as after the clock tree. The Tcl script writes one record a port (direction, clock, constant value) and the worst path from each input or to each output in every path group, late and early, with its check and reference clock, and ends each mode and corner with a count. The records and the timer's logs go to ``build/scripts/pad_slack``. The script fails on a timer that ends with an error, a missing port, mode or corner, a record it cannot read, a port with a budget and no timed path, and a negative slack. PCLK, SCLK and CS_N in mode ``shift`` are the only ports listed as having a budget and no path, and such a port fails if a path appears.
+
+``make test-pad-slack`` requires three failures, and ``tests/unit/pad_slack_run.sh`` runs it in ``make unit``. The case ``tests/cases/pad_slack_negative.txt`` holds the records of run r12 (commit f8f0529) with the hold slack of OQ[3] in mode ``func`` at the slow corner set to -0.012 ns. The target also drops D[4] from mode ``shift`` at the fast corner, and spoils one record line, in copies of that case with the slack put back. Each fails with its own reason.
+
 All checks on the final layout
 ------------------------------
 
