@@ -1,7 +1,7 @@
 Pads and board timing
 =====================
 
-Baotou-ISP has a full ring of 62 pads from the kit's 3.3 V I/O library, on a die that is taller than wide. The sensor port enters on the west edge, the output port leaves on the east edge, the SPI port sits on the north edge, and the reference clock, reset, test pins and the PLL's analog supply sit on the south edge. This page gives the pad order and the timing that the board must meet at each port, as the constraints time the chip. The pins, registers and data formats are in the interface page, and package and supply notes in the integration page.
+Baotou-ISP has a full ring of 62 pads from the kit's 3.3 V I/O library, on a die that is taller than wide. The sensor port enters on the west edge, the output port leaves on the east edge, the SPI port sits on the north edge, and the reference clock, reset, test pins and the PLL's analog supply sit on the south edge. This page gives the pad order, the timing that the board must meet at each port, as the constraints time the chip, and the slack that the signed-off layout keeps at each pad. The pins, registers and data formats are in the interface page, and package and supply notes in the integration page.
 
 Pad list
 --------
@@ -183,7 +183,7 @@ Margin                                      0.85 ns      1.06 ns      0.93 ns   
 
 The PLL's datasheet allows a duty cycle of 50% +/- 2% on both outputs. A falling edge of CLK may then come up to 0.17 ns (2% of 8.33 ns) early or late against the rising edges. Change A leaves on a CLK falling edge and is judged against an OCLK rising edge from CLK40, so it may come 0.17 ns nearer its hold edge. Change B leaves on a CLK rising edge and is judged against an OCLK falling edge, which may come 0.17 ns late, so it too loses 0.17 ns on the hold side. On the setup side each change and the OCLK edge it is judged against move together: change A and OCLK's falling edge are both CLK falling edges, and change B and OCLK's rising edge are both rising edges. CLK40's own duty cycle plays no part, because only its rising edge launches anything. The hold margins leave room for a CLK duty cycle of about 50% +/- 12% before the window closes.
 
-The constraints carry the duty cycle as edge-specific clock uncertainty: 0.167 ns is added to every check between a CLK falling edge and a rising edge, and 0.5 ns to every check that involves a CLK40 falling edge, which no path on this port does. The timer sees exactly the CLK edges that update the output flops, through generated clocks on the output clock gates, and it times OCLK's rising and falling edges along their own paths from CLK40 and CLK. The sign-off timing replaces each row of this budget with the figure of the routed layout, and the skew between the output flops is held by the sign-off clock check. The budget is derived from the pad tables and the clock limits. On the signed-off layout of run r11 the output ports keep +1.229 ns of setup and +1.123 ns of hold against the OCLK edges at the slow corner, and +1.815 ns and +1.646 ns at the fast corner (runs/r11.rst).
+The constraints carry the duty cycle as edge-specific clock uncertainty: 0.167 ns is added to every check between a CLK falling edge and a rising edge, and 0.5 ns to every check that involves a CLK40 falling edge, which no path on this port does. The timer sees exactly the CLK edges that update the output flops, through generated clocks on the output clock gates, and it times OCLK's rising and falling edges along their own paths from CLK40 and CLK. The sign-off timing replaces each row of this budget with the figure of the routed layout, and the skew between the output flops is held by the sign-off clock check. The budget is derived from the pad tables and the clock limits. What the routed layout keeps at each output pad is given in section Slack at the pads.
 
 SPI port
 --------
@@ -231,3 +231,114 @@ MISO                               REFCLK fall     output 0 ns            output
 ================================== =============== ====================== ====================
 
 The tester must drive the inputs between 5 ns and 20 ns after a rising edge of REFCLK, and strobe OQ[9:0] at the next rising edge. Each scan output is valid at least 20 ns before that edge and holds until it. MISO carries no scan data, but its flop shifts on the falling edge of REFCLK in this mode, so it is timed against the falling edges. OQ[17:10], OVALID, OSYNC and OCLK are held at 0 in this mode.
+
+Slack at the pads
+-----------------
+
+The tables below give the slack of every signal pad in each mode, at the slow and the fast corner, against the port budgets of the sign-off configuration. A budget is the input or output delay at the pin, minimum and maximum, against the reference clock of the port. The setup columns hold the late checks, which are recovery for CS_N and RST_N and the maximum delay for RST_N, and the hold columns the early ones, removal included. RST_N has no clock, so only its maximum delay of 8 ns to the reset synchronizers and the SPI registers is timed. MISO leaves on a falling edge of SCLK, half a period after the rising edge that its hold is checked against, which gives its large hold slack.
+
+The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from the output of a sign-off run (``build/signoff/baotou``). ``scripts/pad_slack.py`` times the sign-off run's final netlist (``layout/final.v``) with its extracted parasitics (``parasitics/CORNER.spef``) and each mode's constraints in one timer session a mode and corner, takes the worst path from each input and to each output, and writes the lines between the markers below. It fails, and leaves this page as it is, when a port, mode or corner is missing, when a line of the timer's records cannot be read, when a port with a budget has no timed path, and on any negative slack. In scan shift PCLK, SCLK and CS_N have a tester budget but reach no register, because the root multiplexers take REFCLK and every reset comes from RST_N, and the script expects exactly these three to have no path.
+
+.. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
+
+Slacks of run r12 (commit f8f0529), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+
+Functional mode (``func``):
+
+========= ============= =============== =========== ========== =========== ==========
+Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
+========= ============= =============== =========== ========== =========== ==========
+PCLK      none          clock           none        none       none        none
+LV        2.0 / 25.0    PCLK            +29.845     +0.928     +29.727     +1.498
+FV        2.0 / 25.0    PCLK            +29.809     +0.939     +29.721     +1.492
+D[0]      2.0 / 25.0    PCLK            +29.823     +0.946     +29.728     +1.490
+D[1]      2.0 / 25.0    PCLK            +29.830     +0.940     +29.731     +1.488
+D[2]      2.0 / 25.0    PCLK            +29.805     +0.964     +29.724     +1.494
+D[3]      2.0 / 25.0    PCLK            +29.805     +0.959     +29.719     +1.497
+D[4]      2.0 / 25.0    PCLK            +29.782     +0.983     +29.710     +1.506
+D[5]      2.0 / 25.0    PCLK            +29.718     +1.029     +29.693     +1.519
+D[6]      2.0 / 25.0    PCLK            +29.809     +0.938     +29.727     +1.484
+D[7]      2.0 / 25.0    PCLK            +29.771     +1.001     +29.708     +1.506
+D[8]      2.0 / 25.0    PCLK            +29.804     +0.966     +29.718     +1.497
+D[9]      2.0 / 25.0    PCLK            +29.825     +0.939     +29.724     +1.491
+OCLK      none          clock           none        none       none        none
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.546      +1.300     +1.902      +1.713
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +1.298     +1.965      +1.694
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.229      +1.364     +1.815      +1.731
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.292      +1.347     +1.836      +1.722
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.689      +1.150     +1.962      +1.657
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.739      +1.123     +1.980      +1.646
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.758      +1.232     +1.989      +1.672
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.734      +1.182     +1.975      +1.664
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.523      +1.323     +1.882      +1.732
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.567      +1.292     +1.894      +1.724
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.524      +1.331     +1.884      +1.733
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +1.149     +1.966      +1.653
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.484      +1.244     +1.902      +1.685
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.416      +1.278     +1.881      +1.695
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.371      +1.298     +1.872      +1.697
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.553      +1.214     +1.919      +1.677
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.732      +1.200     +1.960      +1.684
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.739      +1.202     +1.958      +1.690
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.711      +1.221     +1.953      +1.690
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.665      +1.253     +1.932      +1.707
+REFCLK    none          clock           none        none       none        none
+RST_N     max delay 8.0 no clock        +4.998      none       +6.315      none
+TEST_MODE none          held at 0       none        none       none        none
+SCAN_EN   none          held at 0       none        none       none        none
+SCLK      none          clock           none        none       none        none
+CS_N      0.0 / 45.0    SCLK            +4.135      +1.447     +4.525      +0.905
+MOSI      0.0 / 45.0    SCLK            +50.951     +0.700     +52.878     +0.198
+MISO      0.0 / 20.0    SCLK            +10.914     +57.449    +15.541     +53.327
+========= ============= =============== =========== ========== =========== ==========
+
+Scan shift mode (``shift``):
+
+========= =========== =========================== =========== ========== =========== ==========
+Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
+========= =========== =========================== =========== ========== =========== ==========
+PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
+LV        5.0 / 20.0  REFCLK                      +30.871     +2.180     +29.831     +3.768
+FV        5.0 / 20.0  REFCLK                      +30.835     +2.191     +29.826     +3.762
+D[0]      5.0 / 20.0  REFCLK                      +30.849     +2.197     +29.832     +3.761
+D[1]      5.0 / 20.0  REFCLK                      +30.856     +2.191     +29.835     +3.758
+D[2]      5.0 / 20.0  REFCLK                      +30.831     +2.216     +29.828     +3.764
+D[3]      5.0 / 20.0  REFCLK                      +30.831     +2.211     +29.823     +3.767
+D[4]      5.0 / 20.0  REFCLK                      +30.808     +2.235     +29.814     +3.776
+D[5]      5.0 / 20.0  REFCLK                      +30.744     +2.280     +29.797     +3.789
+D[6]      5.0 / 20.0  REFCLK                      +30.835     +2.190     +29.831     +3.754
+D[7]      5.0 / 20.0  REFCLK                      +30.797     +2.253     +29.812     +3.776
+D[8]      5.0 / 20.0  REFCLK                      +30.830     +2.217     +29.822     +3.767
+D[9]      5.0 / 20.0  REFCLK                      +30.851     +2.191     +29.829     +3.761
+OCLK      none        held at 0                   none        none       none        none
+OVALID    none        held at 0                   none        none       none        none
+OSYNC     none        held at 0                   none        none       none        none
+OQ[0]     0.0 / 20.0  REFCLK                      +20.882     +7.436     +26.003     +2.895
+OQ[1]     0.0 / 20.0  REFCLK                      +20.936     +7.406     +26.022     +2.884
+OQ[2]     0.0 / 20.0  REFCLK                      +21.300     +7.239     +26.139     +2.827
+OQ[3]     0.0 / 20.0  REFCLK                      +21.316     +7.243     +26.146     +2.825
+OQ[4]     0.0 / 20.0  REFCLK                      +21.480     +7.246     +26.207     +2.812
+OQ[5]     0.0 / 20.0  REFCLK                      +21.309     +7.308     +26.144     +2.840
+OQ[6]     0.0 / 20.0  REFCLK                      +21.001     +7.513     +26.023     +2.925
+OQ[7]     0.0 / 20.0  REFCLK                      +21.034     +7.493     +26.023     +2.929
+OQ[8]     0.0 / 20.0  REFCLK                      +20.584     +7.840     +25.890     +3.031
+OQ[9]     0.0 / 20.0  REFCLK                      +20.649     +7.746     +25.932     +2.986
+OQ[10]    none        held at 0                   none        none       none        none
+OQ[11]    none        held at 0                   none        none       none        none
+OQ[12]    none        held at 0                   none        none       none        none
+OQ[13]    none        held at 0                   none        none       none        none
+OQ[14]    none        held at 0                   none        none       none        none
+OQ[15]    none        held at 0                   none        none       none        none
+OQ[16]    none        held at 0                   none        none       none        none
+OQ[17]    none        held at 0                   none        none       none        none
+REFCLK    none        clock                       none        none       none        none
+RST_N     none        held at 1                   none        none       none        none
+TEST_MODE none        held at 1                   none        none       none        none
+SCAN_EN   none        held at 1                   none        none       none        none
+SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
+CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
+MOSI      5.0 / 20.0  REFCLK                      +27.395     +4.103     +28.448     +4.568
+MISO      0.0 / 20.0  REFCLK                      +19.644     +8.598     +25.043     +3.778
+========= =========== =========================== =========== ========== =========== ==========
+
+.. pad-slack end
