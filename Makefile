@@ -356,5 +356,6 @@ signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status
 
-# Pad list tables and their cases
+# Pad list and PLL view tables, and their cases
 include pads.mk
+include pll.mk

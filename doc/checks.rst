@@ -151,6 +151,11 @@ Slack at the pads
 
 ``make test-pad-slack`` requires three failures, and ``tests/unit/pad_slack_run.sh`` runs it in ``make unit``. The case ``tests/cases/pad_slack_negative.txt`` holds the records of run r12 (commit f8f0529) with the hold slack of OQ[3] in mode ``func`` at the slow corner set to -0.012 ns. The target also drops D[4] from mode ``shift`` at the fast corner, and spoils one record line, in copies of that case with the slack put back. Each fails with its own reason.
 
+PLL views
+---------
+
+``make pll-views`` holds the PLL's LEF, its three Liberty files, its simulation model and the functional constraints to the datasheet figures, which ``scripts/pll_views.py`` carries. The PLL page (section Datasheet figures) lists each figure with the line that encodes it. The script fails on a figure that disagrees, on a line it cannot find and on Liberty units other than ns, pF and nW. ``make test-pll-views`` requires it to fail on a fast Liberty view that allows 80 fF on CLK40 and on constraints with CLK at 8.0 ns, and ``tests/unit/pll_views_run.sh`` runs both targets in ``make unit``.
+
 All checks on the final layout
 ------------------------------
 
