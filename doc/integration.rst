@@ -129,7 +129,7 @@ Their inputs are tied, their outputs left open, and their instance names begin w
 Status
 ------
 
-The die is signed off. Run r12 (commit f8f0529) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS with every recorded figure held to run r11's, and the project's own checks, the equivalence of the final netlist with the RTL and the kit's antenna deck passed in the same call (runs/r12.rst). The figures below are those of run r12.
+The die is signed off. Run r12 (commit f8f0529) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS with every recorded figure held to run r11's, and the project's own checks, the equivalence of the final netlist with the RTL and the kit's antenna deck passed in the same call (run record r12). The figures below are those of run r12.
 
 =============================== ==================================================================
 Item                            Run r12
