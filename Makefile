@@ -47,7 +47,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-region-density equivalence early picture ci cts grt route final signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-region-density equivalence early picture ci cts grt route final signoff release FORCE
 all: place
 
 # Synthesis
@@ -340,20 +340,52 @@ final: $(RESULTS)/6_final.odb
 # Seal ring, fill and density
 include flow/finish.mk
 
-# Sign-off of the sealed, filled layout: the sign-off command, then the
-# project's own checks on the same layout and the sign-off run's outputs,
-# then equivalence of the final netlist with the RTL and the kit's antenna
-# deck on the sign-off GDS. All always run, and any failing fails the target.
+# Sign-off of the sealed, filled layout. The steps that read nothing of the
+# sign-off run go beside it: the equivalence of the final netlist with the
+# RTL, the kit's antenna deck, the fill's effect on timing and the PLL views
+# against the datasheet. The steps that read its output follow it: the own
+# checks, the PLL pin table, the hand-off views and the pad slack table.
+# Every step runs, and any failing fails the target. make release runs the
+# sign-off command with its release bars, which compare the figures with
+# runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/baotou
+SIGNOFF_LOGS := $(BUILD)/signoff/steps
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
+BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
+AFTER_STEPS := own-checks pll-doc views pad-slack
+# The run that the generated tables of the pad list and the PLL page name
+RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+export RUN
+# The steps take the layout as built, so that side runs never redo its stamps at once
+STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds
 
-signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
+.PHONY: release equivalence-final own-checks
+
+equivalence-final: $(RESULTS)/6_final.odb
+	@$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final
+
+own-checks: $(RESULTS)/6_final.odb
+	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)
+
+signoff release: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final || status=1; \
-	$(MAKE) --no-print-directory antenna || status=1; \
+	for step in $(BESIDE_STEPS); do \
+	  echo "$@: $$step beside the sign-off command, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	  { $(STEP_MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } & \
+	done; \
+	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(filter release,$@),--release) $(SIGNOFF_ARGS) \
+	  || status=1; \
+	for step in $(AFTER_STEPS); do \
+	  echo "$@: $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	  $(STEP_MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+	done; \
+	wait; \
+	for step in $(BESIDE_STEPS) $(AFTER_STEPS); do \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo none); \
+	  if [ "$$result" = 0 ]; then echo "$@: $$step PASS"; else echo "$@: $$step FAIL (exit $$result)"; tail -5 $(SIGNOFF_LOGS)/$$step.log; status=1; fi; \
+	done; \
 	exit $$status
 
 # Pad list and PLL view tables, and their cases
