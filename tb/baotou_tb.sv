@@ -956,41 +956,83 @@ module baotou_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Scan mode: the east pins, and the resets taken straight from RST_N
+  // Scan mode: the east pins, shift and capture in mid-frame, and the resets taken straight from RST_N
 
   realtime pclk_fall = 0.0;
 
   always @(negedge pclk) pclk_fall = $realtime;
 
+  // Shift cycles that a zero flush allows for the longest chain, with a margin over its 917 flops
+  localparam int CHAIN_LIMIT = 1200;
+
+  // OCLK, OVALID, OSYNC and OQ[17:10] must not move while the test multiplexers select 0
+  bit scan_watch = 1'b0;
+
+  always @(oclk or ovalid or osync or oq[17:10]) begin
+    if (scan_watch) begin
+      fail($sformatf("scan mode: OCLK %b OVALID %b OSYNC %b OQ[17:10] %02h moved", oclk, ovalid, osync, oq[17:10]));
+    end
+  end
+
+  task automatic enter_test_mode();
+    @(negedge refclk);
+    #(0.3 * refclk_ns);
+    test_mode = 1'b1;
+    #(1.0);
+    scan_watch = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge refclk);
+    #(0.3 * refclk_ns);
+    scan_watch = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  // One REFCLK cycle of scan: SCAN_EN and D change 10 ns after the rising edge and the pins
+  // are strobed 40 ns after it. OQ[9:0] is judged only where the chains must hold zeros,
+  // because the RTL and the synthesized netlist tie the scan outputs low, and MISO only
+  // while its flop is held in reset.
+  task automatic scan_cycle(bit enable, logic [9:0] data, bit chains_zero, bit miso_zero, string what);
+    @(posedge refclk);
+    #(0.2 * refclk_ns);
+    scan_en = enable;
+    u_sensor.drive(u_sensor.fv, u_sensor.lv, data);
+    #(0.6 * refclk_ns);
+    if ({oclk, ovalid, osync, oq[17:10]} !== '0) begin
+      fail($sformatf("%s: OCLK %b OVALID %b OSYNC %b OQ[17:10] %02h", what, oclk, ovalid, osync, oq[17:10]));
+    end
+    if (chains_zero && oq[9:0] !== '0) fail($sformatf("%s: OQ[9:0] %03h, expected 0", what, oq[9:0]));
+    if (miso_zero && miso !== 1'b0) fail($sformatf("%s: MISO %b, expected 0", what, miso));
+  endtask
+
   task automatic run_scan();
     int frame;
+    int cut;
+    int after;
     int sent;
     int base;
 
     frame = load_case("edge_16x8", 16, 8, 1);
+    cut = load_case("random_32x12", 32, 12, 1);
+    after = load_case("polar_64x16", 64, 16, 2);
     play(frame);
     wait_output(20_000.0, "before scan mode");
 
-    // In scan mode OCLK, OVALID, OSYNC and OQ[17:10] rest at 0, with RST_N high or low.
-    // OQ[9:0] carry the chains, which are only stitched in the netlist, and MISO follows the
-    // SPI logic on REFCLK, so neither is checked. SCAN_EN stays 0, because the RTL's
-    // assertions are not written for clock gates held open by a shift.
+    // With SCAN_EN at 0, RST_N high and then low
     note("scan mode at the pins");
     set_quiet(1'b1);
     u_spi.checking = 1'b0;
-    test_mode = 1'b1;
+    enter_test_mode();
     for (int k = 0; k < 60; k++) begin
       rst_n = !(k >= 20 && k < 40);
-      @(negedge refclk);
-      if ({oclk, ovalid, osync, oq[17:10]} !== '0) begin
-        fail($sformatf("scan mode: OCLK %b OVALID %b OSYNC %b OQ[17:10] %02h", oclk, ovalid, osync, oq[17:10]));
-      end
+      scan_cycle(1'b0, d, k >= 22 && k < 40, k >= 21 && k < 40, "scan mode, SCAN_EN 0");
     end
 
     // Leave scan mode under RST_N and run a frame
     rst_n = 1'b0;
     #(500.0);
-    test_mode = 1'b0;
+    leave_test_mode();
     #(500.0);
     release_rst_n();
     u_spi.checking = 1'b1;
@@ -1020,6 +1062,7 @@ module baotou_tb;
     u_spi.checking = 1'b0;
     test_mode = 1'b1;
     #(1.0);
+    scan_watch = 1'b1;
     pll_control_pkg::unlock_request = 1'b0;
     #(2.0);
     u_sensor.drive(1'b1, 1'b1, raw_pixels[base][9:0]);
@@ -1036,6 +1079,7 @@ module baotou_tb;
     @(negedge refclk);
     #(15.0);
     if (pclk !== 1'b0) fail("PCLK high when leaving scan mode");
+    scan_watch = 1'b0;
     test_mode = 1'b0;
     #(2000.0);
     set_quiet(1'b0);
@@ -1053,6 +1097,54 @@ module baotou_tb;
     check_reset_values("after the scan mode runs");
     play(frame);
     wait_output(20_000.0, "after the scan mode runs");
+
+    // Stop PCLK in the middle of line 7 of a frame, so that REFCLK is the only clock
+    note("scan shift and capture in mid-frame");
+    sent = plan(cut, 1'b1, 1'b1);
+    fork
+      u_sensor.send_frame(sent, 7);
+    join_none
+    wait_line(sent, 7, 12);
+    u_monitor.cut_frame(sent);
+    set_quiet(1'b1);
+    u_spi.checking = 1'b0;
+    u_sensor.stopped = 1'b1;
+    wait (pclk == 1'b0);
+    if (u_monitor.row_sent == sent) note($sformatf("output of frame %0d is at row %0d", sent, u_monitor.row_started));
+    enter_test_mode();
+
+    // Capture, then shift random data with a capture every 40 cycles and one of two cycles
+    for (int k = 0; k < 4; k++) scan_cycle(1'b0, 10'($urandom), 1'b0, 1'b0, "capture before shift");
+    for (int k = 0; k < 240; k++) begin
+      scan_cycle(k % 40 != 39 && k != 100 && k != 101, 10'($urandom), 1'b0, 1'b0, "shift and capture");
+    end
+
+    // Flush every chain with zeros; OQ[9:0] must then read 0 in the RTL and in both netlists
+    for (int k = 0; k < CHAIN_LIMIT + 40; k++) scan_cycle(1'b1, '0, k >= CHAIN_LIMIT, 1'b0, "zero flush");
+
+    // RST_N in scan mode holds the last flop of each chain and the MISO flop at 0. Each chain
+    // may end on a lockup latch, which passes that 0 within a REFCLK cycle.
+    rst_n = 1'b0;
+    for (int k = 0; k < 8; k++) scan_cycle(k < 4, 10'($urandom), k >= 2, k >= 1, "RST_N in scan mode");
+
+    // Return to mode func under RST_N, with PCLK running again before the release
+    leave_test_mode();
+    u_sensor.stopped = 1'b0;
+    #(1000.0);
+    release_rst_n();
+    counts_base = '0;
+    frames_base = u_monitor.frames_received;
+    if (u_sensor.sending != sent || u_sensor.line >= frame_height[cut]) fail("the frame cut by scan mode ended before RST_N rose");
+    u_spi.checking = 1'b1;
+    wait_lock("after scan shift");
+    check_reset_values("after scan shift");
+
+    // The rest of the cut frame is ignored, and the next frame is exact
+    wait_sensor_idle();
+    play(after);
+    wait_output(30_000.0, "after scan shift");
+    check_counts(0, 1'b0, "after scan shift");
+    spi_expect(STATUS, 16'h0001, 16'hFFFF, "after scan shift");
   endtask
 
   //--------------------------------------------------------------------------

@@ -32,6 +32,9 @@ module sensor_port (
   // Pixels of line 0 that a test has already driven, with FV and LV high
   int skip_pixels = 0;
 
+  // PCLK stops low while set; a frame in progress waits for it
+  bit stopped = 1'b0;
+
   int pending = -1;
   bit mark_start = 1'b0;
 
@@ -42,7 +45,7 @@ module sensor_port (
     d = '0;
     forever begin
       #(half_period);
-      pclk = ~pclk;
+      if (!stopped || pclk) pclk = ~pclk;
     end
   end
 
