@@ -395,6 +395,8 @@ Each mode has its own constraint file. In mode ``func`` the clocks are those of 
 
 The design has full scan. Every flop is on one of ten scan chains, and chain i runs from pad D[i] to pad OQ[i] for i from 0 to 9. The end of each chain reaches its pad through the multiplexer after the output XOR, which TEST_MODE switches. The chains are balanced to within one flop, and their lengths come from scan insertion. The SRAM macros are not on the chains, and their BIST ports are tied off.
 
+Scan mode may be entered at any time, and the shifted state then replaces that of the chip. While TEST_MODE is 1, OCLK, OVALID, OSYNC and OQ[17:10] stay at 0. Scan mode is left only with RST_N low, in this order: SCAN_EN falls, then TEST_MODE, then PCLK may run again, and RST_N rises at least 1 us later. The chip then starts as after power-up: the PLL locks, every register takes its reset value, and the rest of a frame that scan mode cut is ignored, with no dropped frame counted. Each chain holds at most 1,200 flops and lockup latches, so 1,200 shift cycles flush every chain.
+
 Clock gating is used throughout. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on SCAN_EN, so every gated clock runs during shift. Scan capture has no sign-off mode of its own. The scan shift simulation shifts a pattern through every chain in mode ``shift``.
 
 Clocks and resets
