@@ -47,7 +47,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-region-density equivalence early picture ci cts grt route final signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-check-outline test-region-density equivalence early picture ci cts grt route final signoff FORCE
 all: place
 
 # Synthesis
@@ -112,7 +112,7 @@ define stage_views
 	@grep -h "^timing:" $(REPORTS)/$(1)_timing.rpt
 endef
 
-FLOORPLAN_INPUTS := flow/config.mk flow/dont_use.txt flow/size_die.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/dont_use.txt flow/floorplan.tcl flow/macros.tcl \
   flow/pads.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl flow/pdn.tcl flow/supply_feeds.tcl
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
@@ -181,6 +181,18 @@ test-check-floorplan: $(RESULTS)/3_6_place_repair_timing.odb
 	@if $(call check_floorplan,$(PLACED_DEF),tests/cases/place_wrong_layers.mk,6.0,1,1) > $(BAD_DIR)/layers.log 2>&1; then \
 	  echo "test-check-floorplan: the check passed signals above Metal5"; exit 1; fi
 	@grep "FAIL" $(BAD_DIR)/layers.log
+
+# The floorplan check must fail on a die or core other than the frozen
+# outline, on the placement that CI builds
+test-check-outline: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BAD_DIR)
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/3_3_place_gp.def BAD_DEF_FILE=$(BAD_DIR)/outline.def \
+	  $(OPENROAD) -exit -no_init tests/cases/moved_outline.tcl > $(BAD_DIR)/outline_case.log 2>&1
+	@echo "test-check-outline: a die one row taller and a core one row shorter"
+	@if $(call check_floorplan,$(BAD_DIR)/outline.def,flow/place.mk,$(GROWTH_3_3_place_gp),1,0) > $(BAD_DIR)/outline.log 2>&1; then \
+	  echo "test-check-outline: the check passed a moved outline"; exit 1; fi
+	@grep "FAIL die" $(BAD_DIR)/outline.log
+	@grep "FAIL core" $(BAD_DIR)/outline.log
 
 # Placement density by floorplan region after global placement (design
 # review finding 12). A region at most 65% full after global placement
@@ -255,10 +267,10 @@ unit:
 	python3 -m unittest -v tests/test_checks.py
 
 # Continuous integration: the sign-off command's fast checks, placement
-# through global placement with its checks, equivalence, the early check and
-# the region density case, the antenna case, then the model self-checks and
-# unit runners. Every step runs after
-# a failure too, and the last line counts the steps that passed.
+# through global placement with its checks, equivalence, the early check,
+# the region density and outline cases, the antenna case, then the model
+# self-checks and unit runners. Every step runs after a failure too, and
+# the last line counts the steps that passed.
 ci:
 	@passed=0; total=0; failed=""; \
 	run_step() { \
@@ -271,9 +283,10 @@ ci:
 	  run_step equivalence $(MAKE) --no-print-directory equivalence; \
 	  run_step early $(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp; \
 	  run_step region-density-case $(MAKE) --no-print-directory test-region-density; \
+	  run_step outline-case $(MAKE) --no-print-directory test-check-outline; \
 	else \
-	  total=$$((total + 3)); failed="$$failed equivalence early region-density-case"; \
-	  echo "ci: equivalence, early and the region density case not run, because placement left no database"; \
+	  total=$$((total + 4)); failed="$$failed equivalence early region-density-case outline-case"; \
+	  echo "ci: equivalence, early, the region density case and the outline case not run, because placement left no database"; \
 	fi; \
 	run_step antenna-case $(MAKE) --no-print-directory test-antenna; \
 	run_step unit $(MAKE) --no-print-directory unit; \

@@ -389,7 +389,9 @@ Data enter on the west edge and leave on the east edge, so the core is laid out 
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized so that standard cells and macros fill 53% of it in the final layout. The standard cells are counted from the synthesized netlist, with the extra area of the scan flops that replace its flops, and 10.5% more for the clock trees, timing repair and hold buffers, which is what they added in run r6. Placed stages therefore lie about 2.4 points below 53%. The width comes from the columns below, and the height follows from the area. The east edge must also hold its 25 pads with a 10 um filler beside each, which needs a die of at least 2 x (140 + 180) + 25 x 80 + 26 x 10 = 2,900 um, or a core of 2,174 um. The core's height is rounded up to whole rows (3.78 um) and its width to the 0.48 um site.
+The outline is frozen. The die is 2,537.28 x 3,613.68 um and the core 1,811.52 x 2,887.92 um, with its lower left corner at (362.88, 362.88). The flow takes both as fixed inputs (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``), so a change of the RTL moves neither. The floorplan check fails on a placed die or core that differs from them, and the sign-off limits hold the die to at most 9,169,000 um2 as a goal.
+
+The outline was derived once, from the synthesized netlist of run r8, and the rest of this section gives that derivation. The core was sized so that standard cells and macros fill 53% of it in the final layout. The standard cells were counted from the synthesized netlist, with the extra area of the scan flops that replace its flops, and 10.5% more for the clock trees, timing repair and hold buffers, which is what they added in run r6. Placed stages therefore lie about 2.4 points below 53%. The width came from the columns below, and the height from the area. The east edge must also hold its 25 pads with a 10 um filler beside each, which needs a die of at least 2 x (140 + 180) + 25 x 80 + 26 x 10 = 2,900 um, or a core of 2,174 um. The core's height was rounded up to whole rows (3.78 um) and its width to the 0.48 um site.
 
 Each side of the die holds, from the edge inwards, the 70 um gap that the kit's seal ring needs, the 70 um bond pad, the 180 um pad and a 40 um margin for the supply ring and the pad connections. This 360 um is rounded up to 362.88 um, a multiple of 3.36 um, so that the core's corner lies on the common grid of the 0.48 um and 0.42 um routing tracks.
 
@@ -403,7 +405,7 @@ Box-sum column              784.48 um      six 512x64 SRAMs, u_creg and u_asum b
 East band                   400 um         u_areg, u_stokes, u_out, the PLL at its south end
 =========================== ============== =========================================
 
-The synthesized netlist of run r8 gives the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.05 mm2 (about 72,000 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
+The synthesized netlist of run r8 gave the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.05 mm2 (about 72,000 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
 
 =============================== ====================
 Quantity                        Run r8
@@ -417,6 +419,8 @@ Die                             2,537.28 x 3,613.68 um
 Utilization at the floorplan    50.6%
 Utilization, final layout       52.9%
 =============================== ====================
+
+A later netlist is not fitted to the outline again. The utilization check at each placed stage and on the final layout shows how far it moves from 53%.
 
 Macros
 ~~~~~~

@@ -28,8 +28,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 # Cells kept out of repair and placement
 export DONT_USE_CELLS = $(shell grep -v '^\#' $(FLOW_DIR)/dont_use.txt)
 
-# Floorplan: size, pad ring and macros, scan swap before the grid
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_die.tcl
+# Die and core, frozen at RTL freeze. Set them here rather than from the
+# netlist, so that a change of the RTL leaves the outline where it is.
+export DIE_AREA = 0 0 2537.28 3613.68
+export CORE_AREA = 362.88 362.88 2174.40 3250.80
+
+# Floorplan: pad ring and macros, scan swap before the grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

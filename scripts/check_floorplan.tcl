@@ -24,6 +24,22 @@ proc pass {message} {
   puts "check_floorplan: ok   $message"
 }
 
+# Die and core against the outline frozen at RTL freeze, in um
+proc outline {x0 y0 x1 y1} {
+  return [format "%.2f x %.2f um at (%.2f, %.2f)" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+}
+
+set frozen [dict create die {0 0 2537.28 3613.68} core {362.88 362.88 2174.40 3250.80}]
+foreach {name box} [list die $die core $core] {
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set planned [dict get $frozen $name]
+  if {$placed ne [lmap value $planned {expr {round($value * $dbu)}}]} {
+    fail "$name [outline {*}[lmap value $placed {um $value}]] differs from the frozen [outline {*}$planned]"
+  } else {
+    pass "$name [outline {*}$planned], as frozen"
+  }
+}
+
 # Utilization: standard cells and macros over the core
 set cell_area 0.0
 set macro_area 0.0
