@@ -13,6 +13,9 @@ EMPTY_CONSTRAINT = re.compile(r"\[WARNING STA-0(3[5-6][0-9]|47[0-9])\].*")
 # Coverage lines of check_setup
 SETUP_LINE = re.compile(r"^Warning: There (?:is|are) (\d+) (.+?)\.$")
 
+# Clock pins of the spare flops, which are tied low until an ECO uses them
+SPARE_CLOCK_PIN = re.compile(r"^spare_g\d+_sdff_\d+/CLK$")
+
 
 def main():
     if len(sys.argv) < 4:
@@ -69,6 +72,9 @@ def main():
                 # themselves, and listed endpoints are judged again below
                 if "set_input_delay" in kind or "unconstrained endpoint" in kind or "set_output_delay" in kind:
                     print(f"check_flow: note {stage}: {count} {kind}: {', '.join(listed[:5])}")
+                elif kind == "unclocked register/latch pins" and len(listed) == int(count) \
+                        and all(SPARE_CLOCK_PIN.match(pin) for pin in listed):
+                    print(f"check_flow: note {stage}: {count} spare flops with their clock tied low")
                 else:
                     failures.append(f"{stage}: {count} {kind}: {', '.join(listed[:5])}")
             for line in lines:
