@@ -47,7 +47,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-check-outline test-region-density equivalence early picture ci cts grt route final signoff FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-check-outline test-check-spares test-region-density equivalence early picture ci cts grt route final signoff FORCE
 all: place
 
 # Synthesis
@@ -124,7 +124,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call stage_views,2_floorplan,0)
 
 $(STAMPS)/place_gp.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call update_stamp,cat $(STAMPS)/floorplan.sum; sha256sum flow/place.mk flow/scan_stitch.tcl)
+	$(call update_stamp,cat $(STAMPS)/floorplan.sum; sha256sum flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/plan_macros.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place_gp.sum $(RESULTS)/2_floorplan.odb
 	@rm -f $(RESULTS)/3_* $(LOGS)/3_*
@@ -193,6 +193,17 @@ test-check-outline: $(RESULTS)/3_3_place_gp.odb
 	  echo "test-check-outline: the check passed a moved outline"; exit 1; fi
 	@grep "FAIL die" $(BAD_DIR)/outline.log
 	@grep "FAIL core" $(BAD_DIR)/outline.log
+
+# The floorplan check must fail on a lost spare flop and a floating spare input
+test-check-spares: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BAD_DIR)
+	LEF_FILES="$(LEFS)" DEF_FILE=$(RESULTS)/3_3_place_gp.def BAD_DEF_FILE=$(BAD_DIR)/spares.def \
+	  $(OPENROAD) -exit -no_init tests/cases/lost_spares.tcl > $(BAD_DIR)/spares_case.log 2>&1
+	@echo "test-check-spares: spare_g00_sdff_0 removed, spare_g01_nand2_0/A floating"
+	@if $(call check_floorplan,$(BAD_DIR)/spares.def,flow/place.mk,$(GROWTH_3_3_place_gp),1,0) > $(BAD_DIR)/spares.log 2>&1; then \
+	  echo "test-check-spares: the check passed a lost spare flop and a floating spare input"; exit 1; fi
+	@grep "FAIL spares: group g00 holds 0 sdff spares" $(BAD_DIR)/spares.log
+	@grep "FAIL spares: spare_g01_nand2_0/A is not tied" $(BAD_DIR)/spares.log
 
 # Placement density by floorplan region after global placement (design
 # review finding 12). A region at most 65% full after global placement
@@ -268,9 +279,9 @@ unit:
 
 # Continuous integration: the sign-off command's fast checks, placement
 # through global placement with its checks, equivalence, the early check,
-# the region density and outline cases, the antenna case, then the model
-# self-checks and unit runners. Every step runs after a failure too, and
-# the last line counts the steps that passed.
+# the region density, outline and spares cases, the antenna case, then the
+# model self-checks and unit runners. Every step runs after a failure too,
+# and the last line counts the steps that passed.
 ci:
 	@passed=0; total=0; failed=""; \
 	run_step() { \
@@ -284,9 +295,10 @@ ci:
 	  run_step early $(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp; \
 	  run_step region-density-case $(MAKE) --no-print-directory test-region-density; \
 	  run_step outline-case $(MAKE) --no-print-directory test-check-outline; \
+	  run_step spares-case $(MAKE) --no-print-directory test-check-spares; \
 	else \
-	  total=$$((total + 4)); failed="$$failed equivalence early region-density-case outline-case"; \
-	  echo "ci: equivalence, early, the region density case and the outline case not run, because placement left no database"; \
+	  total=$$((total + 5)); failed="$$failed equivalence early region-density-case outline-case spares-case"; \
+	  echo "ci: equivalence, early and the region density, outline and spares cases not run, because placement left no database"; \
 	fi; \
 	run_step antenna-case $(MAKE) --no-print-directory test-antenna; \
 	run_step unit $(MAKE) --no-print-directory unit; \

@@ -6,8 +6,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Stitch the scan chains by location after global placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Stitch the scan chains by location after global placement, then add the
+# spare cells
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Routing layers: signals on Metal1 to Metal5, the grid above
 export MIN_ROUTING_LAYER = Metal2

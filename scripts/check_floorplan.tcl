@@ -350,9 +350,10 @@ proc next_in_chain {net} {
   return $found
 }
 
+# The spare flops are scan flops that no chain holds
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -458,6 +459,68 @@ if {$stitched == 0 && !$::env(REQUIRE_CHAINS)} {
   } else {
     pass "scan: 10 chains of $shortest to $longest flops from D\[i\] to u_scan_out_i, lockup latches at every domain change"
   }
+}
+
+# Spare cells: every group holds the planned mix, each input is tied to a
+# tie cell of its level, and each output is left open
+set spare_groups 33
+set spare_mix {nand2 sg13g2_nand2_1 4 nor2 sg13g2_nor2_1 4 inv sg13g2_inv_2 4 buf sg13g2_buf_2 2 mux2 sg13g2_mux2_1 1 sdff sg13g2_sdfrbp_1 1}
+set tied_high {RESET_B}
+array set planned_master {}
+foreach {kind master count} $spare_mix {
+  set planned_master($kind) $master
+}
+array set spare_count {}
+set spare_problems {}
+set spare_total 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> group kind]} {
+    continue
+  }
+  incr spare_total
+  if {$kind in {tielo tiehi}} {
+    continue
+  }
+  incr spare_count($group,$kind)
+  if {![info exists planned_master($kind)] || [[$inst getMaster] getName] ne $planned_master($kind)} {
+    lappend spare_problems "[$inst getName] is a [[$inst getMaster] getName], not a planned spare"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set tie [expr {$pin in $tied_high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie} {
+        lappend spare_problems "[$inst getName]/$pin is not tied by a $tie"
+      }
+    } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      lappend spare_problems "[$inst getName]/$pin drives [$net getName]"
+    }
+  }
+}
+set groups [lsort -unique [lmap key [array names spare_count] {lindex [split $key ,] 0}]]
+foreach group $groups {
+  foreach {kind master count} $spare_mix {
+    set found [expr {[info exists spare_count($group,$kind)] ? $spare_count($group,$kind) : 0}]
+    if {$found != $count} {
+      lappend spare_problems "group g$group holds $found $kind spares, planned $count"
+    }
+  }
+}
+if {[llength $groups] != $spare_groups} {
+  lappend spare_problems "[llength $groups] spare groups, planned $spare_groups"
+}
+if {[llength $spare_problems] > 0} {
+  foreach problem [lrange $spare_problems 0 19] {
+    fail "spares: $problem"
+  }
+} else {
+  pass "spares: $spare_groups groups of the planned mix, $spare_total cells with their ties, inputs tied and outputs open"
 }
 
 if {$failures > 0} {
