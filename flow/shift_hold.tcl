@@ -26,7 +26,25 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 set_dont_use $dont_use
 puts [format "shift_hold: worst hold slack before repair %.3f ns" [sta::worst_slack -min]]
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Keep the new hold cells through the later repair, which times mode func
+# alone and would size the delay cells down to buffers: one such swap took
+# 0.25 ns off a lockup latch path into u_out and failed hold in shift.
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added] > 0} {
+  set_dont_touch [get_cells $added]
+}
+puts "shift_hold: [llength $added] hold cells kept with dont_touch"
 detailed_placement
 check_placement
 estimate_parasitics -placement
