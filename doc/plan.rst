@@ -521,6 +521,46 @@ After the floorplan, every flop is rebuilt as its scan twin (sg13g2_dfrbp to sg1
 
 In run r4 the chains hold 902 or 903 flops each, with 35 lockup latches in all. The stitched order, one element a line, is written to ``scan_chains.txt`` beside the placed database.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a later fix in the metal layers alone. ``flow/spare_cells.tcl`` adds them right after global placement, once the chains are stitched, so no chain runs through them and the placement that CI checks already holds them. There are 33 groups of 22 cells, 726 cells in all, which is about 0.9% of the cells of the final layout. Each cell is named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_3``), so an ECO script finds every spare of a kind by a pattern such as ``spare_g*_nand2_*``.
+
+====== =============== ========= ==============================================
+Kind   Cell            Per group Inputs
+====== =============== ========= ==============================================
+nand2  sg13g2_nand2_1  4         tied low
+nor2   sg13g2_nor2_1   4         tied low
+inv    sg13g2_inv_2    4         tied low
+buf    sg13g2_buf_2    2         tied low
+mux2   sg13g2_mux2_1   1         tied low
+sdff   sg13g2_sdfrbp_1 1         CLK, D, SCD and SCE tied low, RESET_B tied high
+tielo  sg13g2_tielo    5         none, four for the gates and one for the flop
+tiehi  sg13g2_tiehi    1         none, for the flop's RESET_B
+====== =============== ========= ==============================================
+
+Every output is left open, and no tie cell drives more than eight inputs. The spare flop's clock is tied, so no clock tree reaches it, and the timing reports list it as an unclocked register.
+
+The logic regions of the floorplan (the west band, the line-store column below its stack, the street between the stacks, the box-sum column below its stack and the east band) get one group for every 0.14 mm2 of free row area, at the centres of a grid of near-square tiles over the region. Each line-store channel holds one group at its middle, and each box-sum channel two, at a quarter and three quarters of its length. A group takes three rows about 24 um wide. Where a tile's centre has no room for it, as under the PLL halo, the group moves to the nearest place inside the tile that has. The detailed placement then legalizes the cells, and the groups of the final layout stay within 41 x 19 um.
+
+================== ========== ======================================================================
+Region             Groups     Centres (x, y in um)
+================== ========== ======================================================================
+West band          g00        (392.88, 1806.84)
+Line-store column  g01 to g05 x 631.20, y 521.09, 837.52, 1153.95, 1470.38 and 1786.81
+Line-store channel g06 to g08 x 631.20, y 2161.44, 2598.03 and 3034.41
+Street             g09 to g11 x 914.64, y 844.20, 1806.84 and 2769.48
+Box-sum column     g12 to g15 x 1185.88, y 534.40, 877.43, 1220.47 and 1563.50
+Box-sum channel    g16 to g18 x 1185.88, y 1986.51, 2493.03 and 2999.34
+Box-sum column     g19 to g22 x 1578.12, y 534.40, 877.43, 1220.47 and 1563.50
+Box-sum channel    g23 to g25 x 1578.12, y 1986.51, 2493.03 and 2999.34
+East band          g26 to g32 x 1974.32, y 734.16, 981.72, 1394.28, 1806.84, 2219.40, 2631.96 and 3044.52
+================== ========== ======================================================================
+
+The centres follow from the frozen outline and the macro places alone, so every run puts the groups in the same places. The global placement log prints them.
+
+The gates and tie cells carry dont_touch, so repair neither sizes nor removes them. The spare flops carry none, because a dont_touch flop stops the clock tree builder. Nothing drives or loads them, and every stage of the flow keeps them. The floorplan check fails when a group lacks a spare of its mix, when a spare input is not tied at its level or when a spare output drives a net.
+
 Power
 -----
 

@@ -56,7 +56,7 @@ Open items stand in signoff/pending and model/misses, each with its figure and c
 
 ## Using the repository
 
-The test command is `make ci`, which .ci/run calls. It runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its log, floorplan and region density checks, the cases that the region density check and the outline part of the floorplan check must fail, the case that the antenna decks must mark, the equivalence check of that netlist, the early sign-off check on the placed layout, and the unit tests (`make unit`: the model self-checks and the runners of the project's own checks).
+The test command is `make ci`, which .ci/run calls. It runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its log, floorplan and region density checks, the cases that the region density check and the outline and spare cell parts of the floorplan check must fail, the case that the antenna decks must mark, the equivalence check of that netlist, the early sign-off check on the placed layout, and the unit tests (`make unit`: the model self-checks and the runners of the project's own checks).
 
 | Command | What it does |
 | --- | --- |
