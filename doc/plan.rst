@@ -438,7 +438,9 @@ Data enter on the west edge and leave on the east edge, so the core is laid out 
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized so that standard cells and macros fill 53% of it in the final layout. The standard cells are counted from the synthesized netlist, with the extra area of the scan flops that replace its flops, and 10.5% more for the clock trees, timing repair and hold buffers, which is what they added in run r6. Placed stages therefore lie about 2.4 points below 53%. The width comes from the columns below, and the height follows from the area. The east edge must also hold its 25 pads with a 10 um filler beside each, which needs a die of at least 2 x (140 + 180) + 25 x 80 + 26 x 10 = 2,900 um, or a core of 2,174 um. The core's height is rounded up to whole rows (3.78 um) and its width to the 0.48 um site.
+The outline is frozen. The die is 2,537.28 x 3,613.68 um and the core 1,811.52 x 2,887.92 um, with its lower left corner at (362.88, 362.88). The flow takes both as fixed inputs (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``), so a change of the RTL moves neither. The floorplan check fails on a placed die or core that differs from them, and the sign-off limits hold the die to at most 9,169,000 um2 as a goal.
+
+The outline was derived once, from the synthesized netlist of run r8, and the rest of this section gives that derivation. The core was sized so that standard cells and macros fill 53% of it in the final layout. The standard cells were counted from the synthesized netlist, with the extra area of the scan flops that replace its flops, and 10.5% more for the clock trees, timing repair and hold buffers, which is what they added in run r6. Placed stages therefore lie about 2.4 points below 53%. The width came from the columns below, and the height from the area. The east edge must also hold its 25 pads with a 10 um filler beside each, which needs a die of at least 2 x (140 + 180) + 25 x 80 + 26 x 10 = 2,900 um, or a core of 2,174 um. The core's height was rounded up to whole rows (3.78 um) and its width to the 0.48 um site.
 
 Each side of the die holds, from the edge inwards, the 70 um gap that the kit's seal ring needs, the 70 um bond pad, the 180 um pad and a 40 um margin for the supply ring and the pad connections. This 360 um is rounded up to 362.88 um, a multiple of 3.36 um, so that the core's corner lies on the common grid of the 0.48 um and 0.42 um routing tracks.
 
@@ -452,7 +454,7 @@ Box-sum column              784.48 um      six 512x64 SRAMs, u_creg and u_asum b
 East band                   400 um         u_areg, u_stokes, u_out, the PLL at its south end
 =========================== ============== =========================================
 
-The synthesized netlist of run r8 gives the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.05 mm2 (about 72,000 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
+The synthesized netlist of run r8 gave the following sizes. The plan's estimate of 0.65 mm2 of cells gave a core of 1.76 x 2.30 mm. The RTL synthesizes to 1.05 mm2 (about 72,000 cells at two angle lanes), so the core is taller, and the east edge has room to spare.
 
 =============================== ====================
 Quantity                        Run r8
@@ -466,6 +468,8 @@ Die                             2,537.28 x 3,613.68 um
 Utilization at the floorplan    50.6%
 Utilization, final layout       52.9%
 =============================== ====================
+
+A later netlist is not fitted to the outline again. The utilization check at each placed stage and on the final layout shows how far it moves from 53%.
 
 Macros
 ~~~~~~
@@ -565,6 +569,46 @@ Scan insertion
 After the floorplan, every flop is rebuilt as its scan twin (sg13g2_dfrbp to sg13g2_sdfrbp, sg13g2_dfrbpq to sg13g2_sdfrbpq) with its scan enable on SCAN_EN. After global placement the flops are stitched into ten chains by place. Every clock domain and edge is shared among the chains by height, and each chain runs its share of each domain in turn, from the receiver's PCLK domain beside the D pads on the west edge to the CLK falling-edge flops of u_out beside the OQ pads on the east edge. Within a domain a chain walks its flops in strips 40 um high. A lockup latch (sg13g2_dllrq_1, gated by the clock of the flop before it, RESET_B tied high) stands wherever a chain changes domain or edge. No chain ends on the first stage of a synchronizer. Chain i starts at the core-side net of the D[i] pad and ends at the scan output tap u_core.u_scan_tap.u_scan_out_i. The scan enable reaches its loads through a tree of buffers, each driving at most eight loads that lie near it.
 
 In run r4 the chains hold 902 or 903 flops each, with 35 lockup latches in all. The stitched order, one element a line, is written to ``scan_chains.txt`` beside the placed database.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a later fix in the metal layers alone. ``flow/spare_cells.tcl`` adds them right after global placement, once the chains are stitched, so no chain runs through them and the placement that CI checks already holds them. There are 33 groups of 22 cells, 726 cells in all, which is about 0.9% of the cells of the final layout. Each cell is named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_3``), so an ECO script finds every spare of a kind by a pattern such as ``spare_g*_nand2_*``.
+
+====== =============== ========= ==============================================
+Kind   Cell            Per group Inputs
+====== =============== ========= ==============================================
+nand2  sg13g2_nand2_1  4         tied low
+nor2   sg13g2_nor2_1   4         tied low
+inv    sg13g2_inv_2    4         tied low
+buf    sg13g2_buf_2    2         tied low
+mux2   sg13g2_mux2_1   1         tied low
+sdff   sg13g2_sdfrbp_1 1         CLK, D, SCD and SCE tied low, RESET_B tied high
+tielo  sg13g2_tielo    5         none, four for the gates and one for the flop
+tiehi  sg13g2_tiehi    1         none, for the flop's RESET_B
+====== =============== ========= ==============================================
+
+Every output is left open, and no tie cell drives more than eight inputs. The spare flop's clock is tied, so no clock tree reaches it, and the timing reports list it as an unclocked register.
+
+The logic regions of the floorplan (the west band, the line-store column below its stack, the street between the stacks, the box-sum column below its stack and the east band) get one group for every 0.14 mm2 of free row area, at the centres of a grid of near-square tiles over the region. Each line-store channel holds one group at its middle, and each box-sum channel two, at a quarter and three quarters of its length. A group takes three rows about 24 um wide. Where a tile's centre has no room for it, as under the PLL halo, the group moves to the nearest place inside the tile that has. The detailed placement then legalizes the cells, and the groups of the final layout stay within 41 x 19 um.
+
+================== ========== ======================================================================
+Region             Groups     Centres (x, y in um)
+================== ========== ======================================================================
+West band          g00        (392.88, 1806.84)
+Line-store column  g01 to g05 x 631.20, y 521.09, 837.52, 1153.95, 1470.38 and 1786.81
+Line-store channel g06 to g08 x 631.20, y 2161.44, 2598.03 and 3034.41
+Street             g09 to g11 x 914.64, y 844.20, 1806.84 and 2769.48
+Box-sum column     g12 to g15 x 1185.88, y 534.40, 877.43, 1220.47 and 1563.50
+Box-sum channel    g16 to g18 x 1185.88, y 1986.51, 2493.03 and 2999.34
+Box-sum column     g19 to g22 x 1578.12, y 534.40, 877.43, 1220.47 and 1563.50
+Box-sum channel    g23 to g25 x 1578.12, y 1986.51, 2493.03 and 2999.34
+East band          g26 to g32 x 1974.32, y 734.16, 981.72, 1394.28, 1806.84, 2219.40, 2631.96 and 3044.52
+================== ========== ======================================================================
+
+The centres follow from the frozen outline and the macro places alone, so every run puts the groups in the same places. The global placement log prints them.
+
+The gates and tie cells carry dont_touch, so repair neither sizes nor removes them. The spare flops carry none, because a dont_touch flop stops the clock tree builder. Nothing drives or loads them, and every stage of the flow keeps them. The floorplan check fails when a group lacks a spare of its mix, when a spare input is not tied at its level or when a spare output drives a net.
 
 Power
 -----
