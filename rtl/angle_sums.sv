@@ -165,7 +165,17 @@ module angle_sums
     end
   end
 
-  steps_fit : assert property (@(posedge clk) disable iff (!rst_n) load_step |-> !stepping || step == 4'(STEPS - 1));
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  steps_fit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_step |-> !stepping || step == 4'(STEPS - 1));
 
   // Plane sums
   typedef struct packed {

@@ -247,10 +247,20 @@ module color_store
   assign other_holder = (other_col[other_read_slot] >= other_read_col) ? other_row[other_read_slot]
                                                                        : other_row[other_read_slot] - 12'd3;
 
-  own_row_found : assert property (@(posedge clk) disable iff (!rst_n)
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  own_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (own_checked && ram_enable[0] && !ram_write[0]) |-> (own_holder == own_expected));
 
-  other_row_found : assert property (@(posedge clk) disable iff (!rst_n)
+  other_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (other_checked && ram_enable[1] && !ram_write[1]) |-> (other_holder == other_expected));
 
   logic [1:0][63:0] ram_read_data;

@@ -68,7 +68,17 @@ module color_sums
     end
   end
 
-  selects_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  selects_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     term_of_out == at(phase, GUIDE_OUT_READY) && term_of_in == at(phase, GUIDE_IN_READY)
     && {color_now, color_step} == color_select(phase));
 
@@ -259,8 +269,10 @@ module color_sums
     end
   end
 
-  change_in_step : assert property (@(posedge clk) disable iff (!rst_n)
-    at(phase, SUMS_UPDATE) |-> update_token == $past(prepare_token) && $stable(enter_term) && $stable(leave_term));
+  // Rest while scan holds the term gates open, and in the cycle after, whose
+  // terms were loaded through the open gates
+  change_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_enable)
+    at(phase, SUMS_UPDATE) && !$past(scan_enable) |-> update_token == $past(prepare_token) && $stable(enter_term) && $stable(leave_term));
 
   // Update the entering column. The low and high fields wrap on their own.
   logic [31:0] column_next [RAMS];
@@ -413,7 +425,7 @@ module color_sums
     end
   end
 
-  halves_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  halves_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     enter_halves == color_halves(box_enter_right, color_now)
     && leave_halves == (box_leave_exists ? color_halves(box_leave_right, color_now) : 2'b00));
 

@@ -271,6 +271,16 @@ module frame_ctrl
     end
   end
 
-  slot_rate : assert property (@(posedge clk) disable iff (!rst_n) run_slot |-> (slot_edge && slot_spacing >= 4'(SLOT_CYCLES - 1)));
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slot_rate : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) run_slot |-> (slot_edge && slot_spacing >= 4'(SLOT_CYCLES - 1)));
 
 endmodule

@@ -295,7 +295,17 @@ module guide_box
     end
   end
 
-  mean_select_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  mean_select_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     mean_of_out == at(phase, GUIDE_OUT_SUM + 1) && mean_of_in == at(phase, GUIDE_IN_SUM + 1));
 
   always_comb begin

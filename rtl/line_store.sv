@@ -264,9 +264,19 @@ module line_store
     end
   end
 
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One access per macro and cycle
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    single_access : assert property (@(posedge clk) disable iff (!rst_n) bank_requests[bank] <= 3'd1);
+    single_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_requests[bank] <= 3'd1);
   end
 
 endmodule

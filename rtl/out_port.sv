@@ -254,15 +254,26 @@ module out_port (
   ddr_merge u_merge_oq_16 (.rise_q(rise_bank[16]), .fall_q(fall_bank[16]), .test_mode(test_mode), .scan_out(1'b0), .pad_out(oq[16]));
   ddr_merge u_merge_oq_17 (.rise_q(rise_bank[17]), .fall_q(fall_bank[17]), .test_mode(test_mode), .scan_out(1'b0), .pad_out(oq[17]));
 
+  // Hold the assertions until the first reset, since every state before it
+  // is legal. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Update pattern: a change seen at a CLK edge was made at the edge before, and
   // the CLK40 toggle is first seen changed at the second rising edge of its period.
   // Scan mode opens every gate, so the checks rest there.
-  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(rise_bank) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
-  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(fall_bank) |-> $past(phase_toggle, 1) != $past(phase_toggle, 2));
-  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $changed(oclk_rise_q) |-> $changed(phase_toggle));
-  assert property (@(negedge clk) disable iff (!rst_n || test_mode) $changed(oclk_fall_q) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $changed(rise_bank) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
+  assert property (@(negedge clk) disable iff (!rst_n || !reset_seen || test_mode) $changed(fall_bank) |-> $past(phase_toggle, 1) != $past(phase_toggle, 2));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $changed(oclk_rise_q) |-> $changed(phase_toggle));
+  assert property (@(negedge clk) disable iff (!rst_n || !reset_seen || test_mode) $changed(oclk_fall_q) |-> $past(phase_toggle, 2) != $past(phase_toggle, 3));
 
-  // The pipeline sends at most one pixel per six cycles, so the buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(pixel_valid & core_live & ~accept));
+  // The pipeline sends at most one pixel per six cycles, so the buffer never
+  // overflows. Scan mode runs CLK40 at the CLK rate, which stops the sequencer.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) !(pixel_valid & core_live & ~accept));
 
 endmodule
