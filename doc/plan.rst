@@ -40,13 +40,9 @@ Color pass
 
 For each pixel (y, x) and each color c, the color pass regresses the raw samples of color c on the guide over the box of rows y-3 to y+3 and columns x-3 to x+3, clipped. Over the n samples of color c in the box, with guide value g and raw value r at each,
 
-    Sx = sum g,  Sq = sum floor(g^2 / 4),  Sy = sum r,  Sp = sum floor(g r / 4).
+    Sx = sum g,  Sxx = sum g^2,  Sy = sum r,  Sxy = sum g r,  x0 = I(y, x),  eps = max(EPS_COLOR, 1).
 
-The column sums in u_csum store Sq and Sp, which is why their terms are truncated. The regression takes
-
-    Sxx = 4 Sq + floor(n / 2),  Sxy = 4 Sp,  x0 = I(y, x),  eps = max(EPS_COLOR, 1),
-
-and gives the 10-bit color value C_c(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps). The floor(n / 2) term puts back the mean loss of the truncation, since an odd g loses 1 of g^2 and an even g loses nothing. The angle pass and the color store use the 8-bit value C8_c(y, x) = floor(C_c(y, x) / 4).
+All four sums are exact, although the column sums store each term in two parts (section Running sums). The 10-bit color value is C_c(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps), and the angle pass and the color store use the 8-bit value C8_c(y, x) = floor(C_c(y, x) / 4).
 
 A box of 7 x 7 inside a frame of at least 8 x 16 pixels always holds samples of all three colors, so n is never 0 in the color pass.
 
@@ -167,7 +163,7 @@ The line window and the running sums sit in twelve single-port, one-cycle IHP SR
 Instances             Macro                           Contents                                                Words
 ===================== =============================== ======================================================= =====
 u_lstore.u_ram[0..5]  RM_IHPSG13_1P_512x32_c2_bm_bist twelve raw line slots, slot s in SRAM s mod 6            428
-u_csum.u_ram[0..3]    RM_IHPSG13_1P_512x64_c2_bm_bist color-pass column sums of 7 rows, two columns a word    320
+u_csum.u_ram[0..3]    RM_IHPSG13_1P_512x64_c2_bm_bist color-pass column sums of 7 rows, main and low words    360
 u_cstore.u_ram[0]     RM_IHPSG13_1P_512x64_c2_bm_bist own-color C8 of rows y-2 to y+2 (the angle-pass guide)  400
 u_cstore.u_ram[1]     RM_IHPSG13_1P_512x64_c2_bm_bist C8 of the two other colors, rows y to y+2               480
 ===================== =============================== ======================================================= =====
@@ -179,7 +175,7 @@ Word layouts
 SRAM              Layout
 ================= ========================================================================================================
 u_lstore.u_ram[k] Pixel 3j+i of a line in bits [10i+9:10i] of word j, bits [31:30] at 0. Slot k at words 0 to 213, slot k+6 at words 256 to 469.
-u_csum.u_ram[k]   Column 2j in bits [31:0] and column 2j+1 in bits [63:32] of word j. Each half holds a 12-bit sum in its bits [11:0] and a 20-bit truncated sum in its bits [31:12].
+u_csum.u_ram[k]   Main words 0 to 319: column 2j in bits [31:0] and column 2j+1 in bits [63:32] of word j. Each half holds a 12-bit sum in its bits [11:0] and a 20-bit sum in its bits [31:12]. Low words 320 to 359: column 16j+i in bits [4i+3:4i] of word 320+j.
 u_cstore.u_ram[0] C8 of pixel 8j+i in bits [8i+7:8i] of word j. Row slot r (0 to 4) at words 80r to 80r+79.
 u_cstore.u_ram[1] Pixel 4j+i in bits [16i+15:16i] of word j, the first of the two other colors (in the order R, G, B) in the lower byte. Row slot r (0 to 2) at words 160r to 160r+159.
 ================= ========================================================================================================
@@ -188,23 +184,23 @@ For angle row y, eleven line slots hold raw rows y-4 to y+6 and the twelfth take
 
 Each column of the color box holds two colors: the color of its upper quads (qy = 0, R or G) and that of its lower quads (qy = 1, G or B). The four column-sum SRAMs hold:
 
-=========== ========================= ==========================
-SRAM        12-bit sum                20-bit sum
-=========== ========================= ==========================
-u_ram[0]    Sx of the upper color     Sq of the upper color
-u_ram[1]    Sy of the upper color     Sp of the upper color
-u_ram[2]    Sx of the lower color     Sq of the lower color
-u_ram[3]    Sy of the lower color     Sp of the lower color
-=========== ========================= ==========================
+=========== ========================= ========================== ==========================
+SRAM        12-bit sum                20-bit sum                 4-bit low sum
+=========== ========================= ========================== ==========================
+u_ram[0]    Sx of the upper color     Sq of the upper color      Lq of the upper color
+u_ram[1]    Sy of the upper color     Sp of the upper color      Lp of the upper color
+u_ram[2]    Sx of the lower color     Sq of the lower color      Lq of the lower color
+u_ram[3]    Sy of the lower color     Sp of the lower color      Lp of the lower color
+=========== ========================= ========================== ==========================
 
-A column of 7 rows holds at most 4 samples of one color. Sx and Sy reach 4 x 1023 = 4,092, which fits 12 bits. Sq and Sp reach 4 x floor(1023^2 / 4) = 1,046,528, which fits 20 bits, so one column fits a 32-bit half. The full terms g^2 and g r would need 22 bits, and this is why each term is truncated by two bits before it is added (section Color pass).
+Over the samples of one color in the column, Sq = sum floor(g^2 / 4) and Sp = sum floor(g r / 4) hold the upper bits of each term, and Lq = sum (g^2 mod 4) and Lp = sum (g r mod 4) its two low bits, so the column adds 4 Sq + Lq to the box's Sxx and 4 Sp + Lp to its Sxy. A column of 7 rows holds at most 4 samples of one color. Sx and Sy reach 4 x 1023 = 4,092, which fits 12 bits. Sq and Sp reach 4 x floor(1023^2 / 4) = 1,046,528, which fits 20 bits, so the main sums of a column fit a 32-bit half. The whole sums of g^2 and g r reach 4 x 1023^2 and need 22 bits, which is why the two low bits of each term go into the low words. Bit 1 of a square is always 0, so g^2 mod 4 is g mod 2 and Lq counts the odd guide values, up to 4. Lp reaches 4 x 3 = 12.
 
 Running sums
 ~~~~~~~~~~~~
 
-In each slot the column that enters the color box is read, gets the terms of the entering row added and those of the leaving row subtracted, and is written back. Both terms are computed from raw values and guide values held in the line store, with the same truncation, so the stored value is always exactly the sum of the truncated terms of the rows in the box. No error builds up over a frame. The only loss is the truncation of each term, which the regression puts back on average with floor(n/2) in Sxx.
+In each slot the column that enters the color box is read, gets the terms of the entering row added and those of the leaving row subtracted, and is written back. Its low word is read, updated and written back in the same way two cycles earlier, under a bit mask on the column's nibble. Both terms are computed from raw values and guide values held in the line store, with the same split, so every stored sum is always exactly the sum of its parts of the terms of the rows in the box. No error builds up over a frame, and the color pass regresses on exact sums. The low bits cannot be dropped: at EPS_COLOR 1 the slope of a flat region rests on a guide variance of a few DN^2, while each dropped term loses up to 3, and in the model self-check on a noisy flat frame of 511 this moved C up to 7.26 DN from full precision against the limit of 1.5 DN. With exact sums the same check gives 1.00 DN, the error of the regression steps alone.
 
-The first update of each column in a frame writes the entering terms and ignores the read data. The sums need no clearing pass, and neither the last rows of the previous frame nor the unknown contents after power-up reach a result. The line store and the color store are not cleared either, because rows outside the frame are excluded by the clipping and are never read into a sum.
+The first update of each column in a frame writes the entering terms into both words and ignores the read data. The sums need no clearing pass, and neither the last rows of the previous frame nor the unknown contents after power-up reach a result. The line store and the color store are not cleared either, because rows outside the frame are excluded by the clipping and are never read into a sum.
 
 Row y+2 of u_cstore.u_ram[0] is written one pixel a slot under the byte mask, at column x+4, as the color pass produces it. The store is read only for the entering column, rows y-2 to y+1, and those inside the frame were written whole during earlier rows, so every read finds the row it addresses. The leaving column never comes from the store (section Memory accesses). An assertion in the RTL checks every read against the row and the last column written into its row slot.
 
@@ -217,7 +213,7 @@ Every count below fits the six cycles of a slot. Each SRAM takes at most one acc
 SRAM              Reads                                                            Writes                   Most
 ================= ================================================================ ======================== ====
 u_lstore.u_ram[k] guide rows at columns x+8 and x+5, angle rows at x+4 and x-5     one per pixel            5
-u_csum.u_ram[k]   column x+7 entering the box, column x leaving it                 column x+7 written back  3
+u_csum.u_ram[k]   low and main words of column x+7 entering and column x leaving   both words of column x+7 6
 u_cstore.u_ram[0] rows y-2 to y+1 of the entering column x+4, one word each        one per pixel, row y+2   5
 u_cstore.u_ram[1] the other two colors of row y at column x                        one per pixel, row y+2   2
 ================= ================================================================ ======================== ====
@@ -238,6 +234,7 @@ u_frame               pop the pixel, load the slot token                        
 u_lstore              write the incoming word, read rows y-4 to y-1 (leaving guide)             1
 u_lstore              read rows y+3 to y+5 (entering guide), then rows y to y+3 (center)          2, 3
 u_guide               three clipped means on one shared multiplier                              4 to 8
+u_csum                read the entering and leaving low words, write the low word back          7, 8, 11
 u_csum                read the entering column, read the leaving column, write back             9, 10, 12
 u_csum, u_creg        box sums and regression of R, G and B                                     12 to 24
 u_lstore              raw rows of the angle box, entering and leaving column                    22, 24
@@ -256,9 +253,10 @@ Each unit works on a column that lags the entering column by a fixed number of s
 Memory accesses
 ~~~~~~~~~~~~~~~
 
-The access counts of section Accesses per slot come from two choices. Both keep every SRAM within one access a cycle and six a slot.
+The access counts of section Accesses per slot come from three choices. All keep every SRAM within one access a cycle and six a slot.
 
 * u_lstore reads every stream's word in every slot, with no word buffers, and writes the incoming row's word, with the pixels received so far, on every pixel. A macro sees at most five accesses in a slot.
+* u_csum takes all six cycles of a slot: the low words at offsets 7, 8 and 11 go between the main words at 9, 10 and 12, and a low word holds sixteen columns, so consecutive slots read the word that the slot before wrote.
 * u_cstore.u_ram[0] is read only for the entering column: rows y-2 to y+1 in four reads, while row y+2 comes straight from the color pass. The leaving column and the pixel's own color come from a chain of the entering values of the last nine slots, one chain for each row of the angle box. Row y+2 is written one pixel a slot under the byte mask. The macro sees five accesses in a slot and no leaving read, so the case of W mod 8 = 1 does not arise and no prefetch is needed.
 
 u_cstore.u_ram[1] takes one read (the other two colors at the output pixel) and one 16-bit masked write in every slot.
