@@ -208,11 +208,9 @@ def color_sums(raw, intensity):
         sums.append(dict(
             n=box_sum(mask, 3, 3, 3, 3),
             sx=box_sum(g, 3, 3, 3, 3),
-            sq=box_sum((g * g) >> 2, 3, 3, 3, 3),
+            sxx=box_sum(g * g, 3, 3, 3, 3),
             sy=box_sum(r, 3, 3, 3, 3),
-            sp=box_sum((g * r) >> 2, 3, 3, 3, 3),
-            sxx_exact=box_sum(g * g, 3, 3, 3, 3),
-            sxy_exact=box_sum(g * r, 3, 3, 3, 3)))
+            sxy=box_sum(g * r, 3, 3, 3, 3)))
     return sums
 
 
@@ -225,8 +223,7 @@ def color_pass(raw, eps_color=DEFAULT_EPS_COLOR, intensity=None):
     for color, s in zip(COLORS, color_sums(raw, intensity)):
         if np.any(s["n"] == 0):
             raise ValueError("a color box holds no sample; the frame is below the minimum size")
-        result[color] = regress(s["n"], s["sx"], 4 * s["sq"] + (s["n"] >> 1),
-                                s["sy"], 4 * s["sp"], intensity, eps)
+        result[color] = regress(s["n"], s["sx"], s["sxx"], s["sy"], s["sxy"], intensity, eps)
     return result, result >> 2
 
 

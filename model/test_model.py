@@ -75,16 +75,16 @@ def plain_frame(raw, angle_order, eps_color, eps_angle):
     for y in range(height):
         for x in range(width):
             for c in "RGB":
-                n = sx = sq = sy = sp = 0
+                n = sx = sxx = sy = sxy = 0
                 for yy, xx in box(y, x, 3, 3, 3, 3):
                     if plain_color(yy, xx) == c:
                         g, r = guide[yy][xx], raw[yy][xx]
                         n += 1
                         sx += g
-                        sq += (g * g) >> 2
+                        sxx += g * g
                         sy += r
-                        sp += (g * r) >> 2
-                value = plain_regress(n, sx, 4 * sq + n // 2, sy, 4 * sp, guide[y][x], eps_color)
+                        sxy += g * r
+                value = plain_regress(n, sx, sxx, sy, sxy, guide[y][x], eps_color)
                 c8[c][y][x] = value >> 2
 
     # Angle pass and Stokes
@@ -214,7 +214,7 @@ def check_widths():
                 g = [g_max] * high + [0] * (n - high)
                 for r in ([1023] * high + [0] * (n - high), [0] * high + [1023] * (n - high)):
                     sx, sy = sum(g), sum(r)
-                    sxx = sum(v * v for v in g) + n // 2
+                    sxx = sum(v * v for v in g)
                     sxy = sum(a * b for a, b in zip(g, r))
                     big_d = max(n * sxx - sx * sx, 0) + eps * n * n
                     big_n = n * sxy - sx * sy
@@ -238,15 +238,23 @@ def color_sums_exact(raw, eps):
     full = np.zeros((3,) + raw.shape)
     negative = 0
     smallest = None
+    colors, _ = model.mosaic(*raw.shape)
     for color, s in zip(model.COLORS, model.color_sums(raw, intensity)):
         n = s["n"]
-        sxx = 4 * s["sq"] + (n >> 1)
-        d0 = n * sxx - s["sx"] * s["sx"]
+        d0 = n * s["sxx"] - s["sx"] * s["sx"]
         negative += int(np.sum(d0 < 0))
         d = np.maximum(d0, 0) + max(eps, 1) * n * n
         smallest = int(d.min()) if smallest is None else min(smallest, int(d.min()))
-        exact[color] = model.regress(n, s["sx"], sxx, s["sy"], 4 * s["sp"], intensity, max(eps, 1))
-        full[color] = model.regress_float(n, s["sx"], s["sxx_exact"], s["sy"], s["sxy_exact"],
+        exact[color] = model.regress(n, s["sx"], s["sxx"], s["sy"], s["sxy"], intensity, max(eps, 1))
+
+        # Form the full-precision sums again from the samples
+        mask = (colors == color).astype(np.float64)
+        g = intensity * mask
+        r = raw * mask
+        full[color] = model.regress_float(n, model.box_sum_float(g, 3, 3, 3, 3),
+                                          model.box_sum_float(g * g, 3, 3, 3, 3),
+                                          model.box_sum_float(r, 3, 3, 3, 3),
+                                          model.box_sum_float(g * r, 3, 3, 3, 3),
                                           intensity, max(eps, 1))
     return exact, full, negative, smallest
 
