@@ -75,9 +75,9 @@ First review
    * - 10
      - Truncating the stored sum drifts without bound. Truncating each g^2 term loses 1 for every odd g, so n Sxx - Sx^2 reads low by up to n^2 and is negative on a flat frame of 511 at eps below 1.
      - medium
-     - Each term is truncated, floor(n/2) is added back to Sxx, the denominator is clamped at eps n^2, and eps has a floor of 1.
+     - Each term of the column sums is split into its upper bits and its two low bits, which are summed in low words of their own, so the color pass regresses on exact sums. The denominator is clamped at eps n^2, and eps has a floor of 1.
      - Model self-check against full precision: flat frames 0 to 1023 at eps 0 and 1, and a flat frame of 511 with noise (sigma 8) at EPS_COLOR 64 and 1.
-     - model: flat frames pass (D0 below 0 before the clamp in 720 regressions, C and P exact). Noise at EPS_COLOR 64 passes (1.07 DN). Noise at EPS_COLOR 1 fails, 7.26 DN against 1.5 DN, because the truncation of the g r terms is not put back. Still open.
+     - model: flat frames pass (C and P exact). Noise passes at EPS_COLOR 64 and 1, with C within 1.00 DN of full precision against 1.5 DN (7.26 DN at EPS_COLOR 1 while the low bits were dropped). Bench: pass on the cases regenerated from the model.
    * - 11
      - In a 5 x 5 angle box an R or B plane has a single sample at 9 of 16 phases, so an unpolarized step edge gives large S1 and S2.
      - medium

@@ -31,6 +31,9 @@ module color_sums
 
   localparam int RAMS = 4;
 
+  // Low words of the column sums, sixteen columns a word, above the main words
+  localparam logic [8:0] LOW_BASE = 9'd320;
+
   function automatic logic at(logic [3:0] now, int offset);
     return now == 4'(offset % SLOT_CYCLES);
   endfunction
@@ -82,12 +85,15 @@ module color_sums
     term_of_out == at(phase, GUIDE_OUT_READY) && term_of_in == at(phase, GUIDE_IN_READY)
     && {color_now, color_step} == color_select(phase));
 
-  // Truncated terms g^2/4 and g r/4 of the leaving and entering guide rows
+  // Terms of the leaving and entering guide rows: g^2 and g r split into
+  // their upper bits and the low bits that the low words sum. The low bits of
+  // g^2 are g mod 2, because bit 1 of a square is always 0.
   typedef struct packed {
     logic [9:0]  guide;
     logic [17:0] square;
     logic [9:0]  raw;
     logic [17:0] product;
+    logic [1:0]  product_low;
   } term_t;
 
   logic [9:0]  term_guide;
@@ -120,21 +126,24 @@ module color_sums
   );
 
   always_ff @(posedge leave_clk) begin
-    leave_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
+    leave_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2], term_product[1:0]};
   end
 
   always_ff @(posedge enter_clk) begin
-    enter_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2]};
+    enter_term <= {term_guide, term_square[19:2], term_raw, term_product[19:2], term_product[1:0]};
   end
 
-  // Column requests: entering read, leaving read, entering write-back
+  // Column requests: entering read, leaving read, entering write-back, each
+  // for the low word of the column first and then for its main word
   slot_t  enter_token;
   slot_t  leave_token;
   slot_t  update_token;
+  slot_t  prepare_token;
   place_t enter_place;
   place_t leave_place;
   place_t update_enter;
   place_t update_out;
+  place_t prepare_enter;
 
   assign enter_token = token[(SUMS_ENTER_REQ - 1) / SLOT_CYCLES];
   assign leave_token = token[(SUMS_LEAVE_REQ - 1) / SLOT_CYCLES];
@@ -143,16 +152,25 @@ module color_sums
   assign leave_place = place(leave_token, width, 4);
   assign update_enter = place(update_token, width, 1);
   assign update_out = place(update_token, width, 4);
+  assign prepare_token = token[(SUMS_UPDATE - 1) / SLOT_CYCLES];
+  assign prepare_enter = place(prepare_token, width, 1);
 
   logic [31:0]           column_new [RAMS];
+  logic [3:0]            low_new [RAMS];
   logic                  ram_enable;
   logic                  ram_write;
   logic [8:0]            ram_address;
   logic                  ram_upper;
+  logic                  ram_low;
+  logic [3:0]            ram_nibble;
   logic                  read_pending;
   logic                  update_step;
+  logic                  low_update_step;
+  logic [9:0]            leave_col;
 
   assign update_step = at(phase, SUMS_UPDATE) && update_token.active;
+  assign low_update_step = at(phase, SUMS_LOW_UPDATE) && prepare_token.active;
+  assign leave_col = leave_place.col - 10'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,18 +178,36 @@ module color_sums
       ram_write <= 1'b0;
       ram_address <= '0;
       ram_upper <= 1'b0;
+      ram_low <= 1'b0;
+      ram_nibble <= '0;
       read_pending <= 1'b0;
     end else begin
       read_pending <= ram_enable && !ram_write;
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
+      ram_low <= 1'b0;
+      if (at(phase, SUMS_LOW_ENTER_REQ - 1) && enter_token.active) begin
+        ram_enable <= 1'b1;
+        ram_address <= LOW_BASE + 9'(enter_place.col[9:4]);
+      end
+      if (at(phase, SUMS_LOW_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4) begin
+        ram_enable <= 1'b1;
+        ram_address <= LOW_BASE + 9'(leave_col[9:4]);
+      end
       if (at(phase, SUMS_ENTER_REQ - 1) && enter_token.active) begin
         ram_enable <= 1'b1;
         ram_address <= enter_place.col[9:1];
       end
       if (at(phase, SUMS_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4) begin
         ram_enable <= 1'b1;
-        ram_address <= 9'((leave_place.col - 10'd4) >> 1);
+        ram_address <= leave_col[9:1];
+      end
+      if (low_update_step) begin
+        ram_enable <= 1'b1;
+        ram_write <= 1'b1;
+        ram_low <= 1'b1;
+        ram_address <= LOW_BASE + 9'(prepare_enter.col[9:4]);
+        ram_nibble <= prepare_enter.col[3:0];
       end
       if (update_step) begin
         ram_enable <= 1'b1;
@@ -183,23 +219,29 @@ module color_sums
   end
 
   // One access per macro and cycle
-  logic [1:0] requests;
+  logic [2:0] requests;
 
-  assign requests = 2'(at(phase, SUMS_ENTER_REQ - 1) && enter_token.active)
-                    + 2'(at(phase, SUMS_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4)
-                    + 2'(update_step);
+  assign requests = 3'(at(phase, SUMS_LOW_ENTER_REQ - 1) && enter_token.active)
+                    + 3'(at(phase, SUMS_LOW_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4)
+                    + 3'(at(phase, SUMS_ENTER_REQ - 1) && enter_token.active)
+                    + 3'(at(phase, SUMS_LEAVE_REQ - 1) && leave_token.active && leave_place.col >= 10'd4)
+                    + 3'(low_update_step)
+                    + 3'(update_step);
 
-  single_access : assert property (@(posedge clk) disable iff (!rst_n) requests <= 2'd1);
+  single_access : assert property (@(posedge clk) disable iff (!rst_n) requests <= 3'd1);
 
   logic [RAMS-1:0][63:0] ram_read_data;
   logic [RAMS-1:0][63:0] read_data;
   logic                  read_clk;
   logic [RAMS-1:0][63:0] ram_write_data;
 
+  logic [63:0]           ram_write_mask;
+
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
-      ram_write_data[ram] = {column_new[ram], column_new[ram]};
+      ram_write_data[ram] = ram_low ? {16{low_new[ram]}} : {column_new[ram], column_new[ram]};
     end
+    ram_write_mask = ram_low ? (64'hF << {ram_nibble, 2'b00}) : {{32{ram_upper}}, {32{!ram_upper}}};
   end
 
   sram_512x64 u_ram [RAMS-1:0] (
@@ -208,7 +250,7 @@ module color_sums
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data),
-    .write_mask ({RAMS{{{32{ram_upper}}, {32{!ram_upper}}}}}),
+    .write_mask ({RAMS{ram_write_mask}}),
     .read_data  (ram_read_data)
   );
 
@@ -223,10 +265,23 @@ module color_sums
     read_data <= ram_read_data;
   end
 
+  // Take the column's nibble of each low word as it passes the read flop
+  logic [3:0] low_enter [RAMS];
+  logic [3:0] low_leave [RAMS];
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      if (at(phase, SUMS_LOW_ENTER_REQ + 2)) begin
+        low_enter[ram] <= 4'(read_data[ram] >> {enter_place.col[3:0], 2'b00});
+      end
+      if (at(phase, SUMS_LOW_LEAVE_REQ + 2)) begin
+        low_leave[ram] <= 4'(read_data[ram] >> {leave_col[3:0], 2'b00});
+      end
+    end
+  end
+
   // Form each column's change a cycle before the update, from the same slot's
   // token and terms, so that only the read and one add remain in the update cycle
-  slot_t       prepare_token;
-  place_t      prepare_enter;
   logic [4:0]  enter_back;
   logic [4:0]  leave_back;
   logic        enter_exists;
@@ -236,8 +291,6 @@ module color_sums
   logic        first_update;
   logic [31:0] column_change [RAMS];
 
-  assign prepare_token = token[(SUMS_UPDATE - 1) / SLOT_CYCLES];
-  assign prepare_enter = place(prepare_token, width, 1);
   assign enter_back = 5'd1 + 5'(prepare_enter.old);
   assign leave_back = 5'd8 + 5'(prepare_enter.old);
   assign enter_exists = row_exists(prepare_token, enter_back);
@@ -266,6 +319,36 @@ module color_sums
         high = high - (sums_of_raw ? 20'(leave_term.product) : 20'(leave_term.square));
       end
       column_change[ram] <= {high, low};
+    end
+  end
+
+  // Update the low word of the entering column a cycle ahead of its main word
+  logic [3:0] low_next [RAMS];
+  logic       low_first;
+
+  assign low_first = (prepare_token.row_low == 4'(enter_back));
+
+  always_comb begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      logic upper;
+      logic sums_of_raw;
+      upper = (ram < 2);
+      sums_of_raw = (ram % 2) == 1;
+      low_next[ram] = low_first ? 4'd0 : low_enter[ram];
+      if (enter_exists && enter_upper == upper) begin
+        low_next[ram] = low_next[ram] + (sums_of_raw ? 4'(enter_term.product_low) : 4'(enter_term.guide[0]));
+      end
+      if (leave_exists && leave_upper == upper) begin
+        low_next[ram] = low_next[ram] - (sums_of_raw ? 4'(leave_term.product_low) : 4'(leave_term.guide[0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at(phase, SUMS_LOW_UPDATE)) begin
+      for (int ram = 0; ram < RAMS; ram++) begin
+        low_new[ram] <= low_next[ram];
+      end
     end
   end
 
@@ -377,17 +460,19 @@ module color_sums
   // Box sums of each color, two banks for the row overlap
   typedef struct packed {
     logic [14:0] sx;
-    logic [22:0] sq;
+    logic [24:0] sq;
     logic [14:0] sy;
-    logic [22:0] sp;
+    logic [24:0] sp;
   } box_t;
 
-  function automatic box_t half_of(logic [31:0] guide_half, logic [31:0] raw_half);
+  // Join a column's main and low words into its whole sums
+  function automatic box_t half_of(logic [31:0] guide_half, logic [31:0] raw_half,
+                                   logic [3:0] guide_low, logic [3:0] raw_low);
     box_t result;
     result.sx = 15'(guide_half[11:0]);
-    result.sq = 23'(guide_half[31:12]);
+    result.sq = {3'b000, guide_half[31:12], 2'b00} + 25'(guide_low);
     result.sy = 15'(raw_half[11:0]);
-    result.sp = 23'(raw_half[31:12]);
+    result.sp = {3'b000, raw_half[31:12], 2'b00} + 25'(raw_low);
     return result;
   endfunction
 
@@ -438,12 +523,14 @@ module color_sums
   box_t       out_sums;
   box_t       enter_sums;
 
-  assign enter_upper_sums = half_of(column_new[0], column_new[1]);
-  assign enter_lower_sums = half_of(column_new[2], column_new[3]);
-  assign leave_upper_sums = box_leave_upper_half ? half_of(read_data[0][63:32], read_data[1][63:32])
-                                                 : half_of(read_data[0][31:0], read_data[1][31:0]);
-  assign leave_lower_sums = box_leave_upper_half ? half_of(read_data[2][63:32], read_data[3][63:32])
-                                                 : half_of(read_data[2][31:0], read_data[3][31:0]);
+  assign enter_upper_sums = half_of(column_new[0], column_new[1], low_new[0], low_new[1]);
+  assign enter_lower_sums = half_of(column_new[2], column_new[3], low_new[2], low_new[3]);
+  assign leave_upper_sums = box_leave_upper_half
+                            ? half_of(read_data[0][63:32], read_data[1][63:32], low_leave[0], low_leave[1])
+                            : half_of(read_data[0][31:0], read_data[1][31:0], low_leave[0], low_leave[1]);
+  assign leave_lower_sums = box_leave_upper_half
+                            ? half_of(read_data[2][63:32], read_data[3][63:32], low_leave[2], low_leave[3])
+                            : half_of(read_data[2][31:0], read_data[3][31:0], low_leave[2], low_leave[3]);
 
   assign enter_color = column_color(enter_upper_sums, enter_lower_sums, enter_halves);
   assign leave_color = column_color(leave_upper_sums, leave_lower_sums, leave_halves);
@@ -517,9 +604,9 @@ module color_sums
     lane_color <= color_now;
     lane_count <= box_count[color_now];
     lane_sum_x <= out_sums.sx;
-    lane_sum_xx <= {out_sums.sq, 2'b00} + 25'(box_count[color_now][5:1]);
+    lane_sum_xx <= out_sums.sq;
     lane_sum_y <= out_sums.sy;
-    lane_sum_xy <= {out_sums.sp, 2'b00};
+    lane_sum_xy <= out_sums.sp;
     lane_x0 <= guide_center;
     lane_eps <= eps_color;
   end

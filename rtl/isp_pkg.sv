@@ -45,6 +45,9 @@ package isp_pkg;
   localparam int SUMS_ENTER_REQ = GUIDE_IN_READY + 1;
   localparam int SUMS_LEAVE_REQ = SUMS_ENTER_REQ + 1;
   localparam int SUMS_UPDATE = SUMS_ENTER_REQ + 2;
+  localparam int SUMS_LOW_ENTER_REQ = SUMS_ENTER_REQ - 2;
+  localparam int SUMS_LOW_LEAVE_REQ = SUMS_ENTER_REQ - 1;
+  localparam int SUMS_LOW_UPDATE = SUMS_UPDATE - 1;
   localparam int COLOR_ISSUE = SUMS_UPDATE + 1;
   localparam int COLOR_READY = COLOR_ISSUE + 4 + REGRESS_LATENCY;
 

@@ -74,3 +74,8 @@ make_case short_16x8 --width 16 --height 8 --frames 2 --pattern random --seed 28
 
 # Back-to-back frames and frames dropped in the flush
 make_case drop_64x10 --width 64 --height 10 --frames 3 --pattern random,ramp,random --seed 29
+
+# Cases of the processing core's own testbench
+make_case random_32x12 --width 32 --height 12 --frames 1 --pattern random --seed 1
+make_case polar_64x16 --width 64 --height 16 --frames 2 --pattern polar --seed 1
+make_case workload_640x12 --width 640 --height 12 --frames 2 --pattern polar,random --seed 7

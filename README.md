@@ -46,7 +46,7 @@ The RTL is ready to freeze at commit 17c7196 (functionally unchanged since): uti
 Closed: the specification, the bit-exact reference model, the RTL at full size, the testbench with its eleven runs, the mutant and coverage bars, the constraints for modes `func` and `shift`, the PLL views, the flow from synthesis to a sealed, filled GDS (clock trees with CLK40 aligned to the output flops, routing with no router violation, seal ring and fill), and sign-off: `make signoff` from a clean checkout ended with SIGNOFF PASS and the project's own checks passing (run r11), runs/signoff.csv holds that run's figures, and run r12 (commit f8f0529) passed again against them, with the final netlist's equivalence and the antenna decks in the same call.
 
 Open:
-- Design review finding 11: the 5 x 9 angle box leaves S1 and S2 up to 28 at vertical and 75 at horizontal unpolarized step edges in the reference model, against the project's own limit of 4 (model/misses). Finding 10 holds on flat frames but not on a noisy frame at the eps floor (7.26 DN against 1.5).
+- Design review finding 11: the 5 x 9 angle box leaves S1 and S2 up to 28 at vertical and 75 at horizontal unpolarized step edges in the reference model, against the project's own limit of 4 (model/misses).
 - The cell count is more than twice the plan's estimate of 32,000, because each regression lane takes about 13,000 cells. ANGLE_LANES stays at 2 by the plan's rule.
 - The PLL is a placeholder layout; DRC and LVS do not cover its contents, and its power is what its Liberty views state.
 - Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains.
