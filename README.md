@@ -41,12 +41,13 @@ Run r11's routed layout is byte for byte that of run r10 (commit 20c79e2), whose
 
 ## Status
 
-The RTL is ready to freeze at commit 17c7196 (functionally unchanged since): utilization 52.79% of the core in the final layout of run r11, core 1,811.52 x 2,887.92 um at (362.88, 362.88), die 2,537.28 x 3,613.68 um.
+The RTL was frozen at commit 17c7196: utilization 52.79% of the core in the final layout of run r11, core 1,811.52 x 2,887.92 um at (362.88, 362.88), die 2,537.28 x 3,613.68 um. Commit 35c7f8b has since made the color-pass sums exact (design review finding 10), which adds 1,531 cells at synthesis (73,566 in all). The figures in the table above are those of run r11, before that change, and no layout after it has been routed.
 
 Closed: the specification, the bit-exact reference model, the RTL at full size, the testbench with its eleven runs, the mutant and coverage bars, the constraints for modes `func` and `shift`, the PLL views, the flow from synthesis to a sealed, filled GDS (clock trees with CLK40 aligned to the output flops, routing with no router violation, seal ring and fill), and sign-off: `make signoff` from a clean checkout ended with SIGNOFF PASS and the project's own checks passing (run r11), runs/signoff.csv holds that run's figures, and run r12 (commit f8f0529) passed again against them, with the final netlist's equivalence and the antenna decks in the same call.
 
 Open:
 - Design review finding 11: the 5 x 9 angle box leaves S1 and S2 up to 28 at vertical and 75 at horizontal unpolarized step edges in the reference model, against the project's own limit of 4 (model/misses).
+- With the exact color-pass sums the floorplan sizes the die to 2,537.28 x 3,636.36 um, above the RTL-freeze outline (signoff/pending).
 - The cell count is more than twice the plan's estimate of 32,000, because each regression lane takes about 13,000 cells. ANGLE_LANES stays at 2 by the plan's rule.
 - The PLL is a placeholder layout; DRC and LVS do not cover its contents, and its power is what its Liberty views state.
 - Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains.
