@@ -355,3 +355,6 @@ signoff: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final || status=1; \
 	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status
+
+# Hand-off views
+include views.mk

@@ -1,0 +1,93 @@
+# Hand-off views of the final layout
+
+.PHONY: views
+
+VIEWS_DIR ?= $(BUILD)/views
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+SIGNED_GDS := $(FINISH_DIR)/baotou.gds
+TIMER = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
+
+# Corners as the sign-off configuration gives them, each with the short
+# name of its Liberty view and the views of its cells, pads, SRAMs and PLL:
+# $(call corner_libs,cells,pads,bond pads and PLL,SRAMs)
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(KIT)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+  pads/bondpad_70x70_$(3).lib $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(4).lib) \
+  $(PLL_DIR)/baotou_pll_$(3).lib
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SHORT_slow_1p08V_125C := slow
+SHORT_typ_1p20V_25C := typ
+SHORT_fast_1p32V_m40C := fast
+CORNER_slow := slow_1p08V_125C
+CORNER_typ := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+LIBS_slow_1p08V_125C := $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow,slow_1p08V_125C)
+LIBS_typ_1p20V_25C := $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ,typ_1p20V_25C)
+LIBS_fast_1p32V_m40C := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast,fast_1p32V_m55C)
+VIEW_MODES := func shift
+
+# Output port: the window arcs against OCLK are tabled over these loads,
+# with OCLK loaded alike
+FORWARDED_CLOCK := OCLK
+FORWARDED_LOADS := 2 4 8 12 20 30
+
+# The views follow the final layout and the sign-off run by content alone,
+# so that asking for them never starts the layout flow or sign-off again
+VIEW_LAYOUT := $(FINAL_ODB) $(FINAL_DEF) $(SIGNED_GDS) $(SIGNOFF_OUT)/report.json \
+  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+VIEWS_STAMP := $(STAMPS)/views_layout.sum
+
+$(VIEWS_STAMP): FORCE
+	$(call update_stamp,sha256sum $(VIEW_LAYOUT))
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,baotou.gds baotou.lef baotou.v \
+  $(foreach corner,$(VIEW_CORNERS),baotou_$(SHORT_$(corner)).lib baotou_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),baotou_$(mode).sdc))
+
+views: $(VIEW_FILES)
+
+# Sealed, filled GDS as judged by sign-off
+$(VIEWS_DIR)/baotou.gds: $(VIEWS_STAMP)
+	@mkdir -p $(@D)
+	cp $(SIGNED_GDS) $@
+
+# Die abstract for package design, from the router's final database
+$(VIEWS_DIR)/baotou.lef: $(VIEWS_STAMP) flow/views_lef.tcl
+	@mkdir -p $(@D)/logs
+	@echo "views: die abstract from $(FINAL_ODB)"
+	@ODB_FILE=$(FINAL_ODB) LEF_FILE=$@ $(call pnr_script,flow/views_lef.tcl) > $(@D)/logs/lef.log 2>&1 \
+	  || { tail -5 $(@D)/logs/lef.log; exit 1; }
+	@grep -h "^views_lef:" $(@D)/logs/lef.log
+
+# Final netlist, with the pads, SRAMs and PLL
+$(VIEWS_DIR)/baotou.v: $(VIEWS_STAMP) flow/views_netlist.tcl
+	@mkdir -p $(@D)/logs
+	@echo "views: final netlist from $(FINAL_DEF)"
+	@LEF_FILES="$(LEFS)" DEF_FILE=$(FINAL_DEF) VERILOG_FILE=$@ \
+	  $(TIMER) flow/views_netlist.tcl > $(@D)/logs/netlist.log 2>&1 || { tail -5 $(@D)/logs/netlist.log; exit 1; }
+	@grep -h "^views_netlist:" $(@D)/logs/netlist.log
+
+# Sign-off's extracted parasitics
+$(VIEWS_DIR)/baotou_%.spef: $(VIEWS_STAMP)
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+
+# Constraints of each mode, as the timer holds them for the final netlist
+$(VIEWS_DIR)/baotou_%.sdc: constraints/%.sdc $(VIEWS_DIR)/baotou.v flow/views_sdc.tcl
+	@mkdir -p $(@D)/logs
+	@echo "views: $* constraints for the final netlist"
+	@LIB_FILES="$(LIBS_slow_1p08V_125C)" LEF_FILES="$(LEFS)" VERILOG_FILE=$(VIEWS_DIR)/baotou.v TOP=baotou \
+	  SDC_FILE=$< OUTPUT_FILE=$@ $(TIMER) flow/views_sdc.tcl > $(@D)/logs/sdc_$*.log 2>&1 \
+	  || { tail -5 $(@D)/logs/sdc_$*.log; exit 1; }
+	@grep -h "^views_sdc:" $(@D)/logs/sdc_$*.log
+
+# Interface timing model of each corner, in a session of its own: with
+# several corners loaded, the fast view would get the slow delays
+$(VIEWS_DIR)/baotou_%.lib: $(VIEWS_STAMP) $(FUNC_SDC) flow/views_liberty.tcl
+	@mkdir -p $(@D)/logs
+	@echo "views: timing model at $(CORNER_$*) from $(FINAL_DEF)"
+	@CORNER=$(CORNER_$*) LIB_FILES="$(LIBS_$(CORNER_$*))" LEF_FILES="$(LEFS)" DEF_FILE=$(FINAL_DEF) \
+	  SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(CORNER_$*).spef LIB_FILE=$@ \
+	  FORWARDED_CLOCK=$(FORWARDED_CLOCK) FORWARDED_LOADS="$(FORWARDED_LOADS)" \
+	  $(TIMER) flow/views_liberty.tcl > $(@D)/logs/liberty_$*.log 2>&1 || { tail -5 $(@D)/logs/liberty_$*.log; exit 1; }
+	@grep -h "^views_liberty:.* pF\|^views_liberty:.*wrote\|driving cell" $(@D)/logs/liberty_$*.log
