@@ -1,12 +1,14 @@
 # Hand-off views of the final layout
 
-.PHONY: views
+.PHONY: views check-views
 
 VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_DEF := $(RESULTS)/6_final.def
 SIGNED_GDS := $(FINISH_DIR)/baotou.gds
 TIMER = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
+comma := ,
 
 # Corners as the sign-off configuration gives them, each with the short
 # name of its Liberty view and the views of its cells, pads, SRAMs and PLL:
@@ -26,10 +28,16 @@ LIBS_typ_1p20V_25C := $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ,typ
 LIBS_fast_1p32V_m40C := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast,fast_1p32V_m55C)
 VIEW_MODES := func shift
 
-# Output port: the window arcs against OCLK are tabled over these loads,
-# with OCLK loaded alike
+# Output port: OCLK forwards CLK40 (25 ns), and a change on the bus must
+# land between 1.5 and 7.0 ns after each OCLK edge at the pins. The window
+# arcs are tabled over these loads, with OCLK loaded alike.
 FORWARDED_CLOCK := OCLK
+FORWARDED_PERIOD := 25.0
+OUTPUT_WINDOW := 1.5 7.0
 FORWARDED_LOADS := 2 4 8 12 20 30
+
+# Read-back tolerance on slacks and arcs against sign-off, in ns
+VIEWS_TOLERANCE := 0.002
 
 # The views follow the final layout and the sign-off run by content alone,
 # so that asking for them never starts the layout flow or sign-off again
@@ -45,6 +53,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,baotou.gds baotou.lef baotou.v \
   $(foreach mode,$(VIEW_MODES),baotou_$(mode).sdc))
 
 views: $(VIEW_FILES)
+	@$(MAKE) --no-print-directory check-views
 
 # Sealed, filled GDS as judged by sign-off
 $(VIEWS_DIR)/baotou.gds: $(VIEWS_STAMP)
@@ -91,3 +100,19 @@ $(VIEWS_DIR)/baotou_%.lib: $(VIEWS_STAMP) $(FUNC_SDC) flow/views_liberty.tcl
 	  FORWARDED_CLOCK=$(FORWARDED_CLOCK) FORWARDED_LOADS="$(FORWARDED_LOADS)" \
 	  $(TIMER) flow/views_liberty.tcl > $(@D)/logs/liberty_$*.log 2>&1 || { tail -5 $(@D)/logs/liberty_$*.log; exit 1; }
 	@grep -h "^views_liberty:.* pF\|^views_liberty:.*wrote\|driving cell" $(@D)/logs/liberty_$*.log
+
+# Read every view back in the tool that uses it, against sign-off's run:
+# $(call check_views,views folder,output folder,checks)
+check_views = ROUTER="$(call pnr_script,)" TIMER="$(TIMER)" \
+  $(foreach corner,$(VIEW_CORNERS),LIBS_$(corner)="$(LIBS_$(corner))") LEF_FILES="$(LEFS)" \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(PYTHON_EXE) scripts/check_views.py --views $(1) --out $(2) --checks $(3) \
+  --signoff $(SIGNOFF_OUT) --odb $(FINAL_ODB) --def $(FINAL_DEF) \
+  --signed-gds $(SIGNED_GDS) --signed-def $(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) --pads doc/pads.rst \
+  --corners $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SHORT_$(corner))) --modes $(VIEW_MODES) \
+  --forwarded-clock $(FORWARDED_CLOCK) --forwarded-period $(FORWARDED_PERIOD) --window $(OUTPUT_WINDOW) \
+  --tolerance $(VIEWS_TOLERANCE)
+
+check-views:
+	@echo "check-views: reading back the views in $(VIEWS_DIR)"
+	@$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),files$(comma)gds$(comma)lef$(comma)netlist$(comma)liberty$(comma)timing)
