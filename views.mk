@@ -1,6 +1,6 @@
 # Hand-off views of the final layout
 
-.PHONY: views check-views
+.PHONY: views check-views test-views
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
@@ -116,3 +116,20 @@ check_views = ROUTER="$(call pnr_script,)" TIMER="$(TIMER)" \
 check-views:
 	@echo "check-views: reading back the views in $(VIEWS_DIR)"
 	@$(call check_views,$(VIEWS_DIR),$(VIEWS_CHECK_DIR),files$(comma)gds$(comma)lef$(comma)netlist$(comma)liberty$(comma)timing)
+
+# The read-back must fail on views with a pin off its bond pad, a window
+# arc 0.2 ns late and a missing SPEF
+VIEWS_CASE_DIR := $(BUILD)/views_case
+
+test-views: $(VIEW_FILES)
+	@rm -rf $(VIEWS_CASE_DIR) && mkdir -p $(VIEWS_CASE_DIR)
+	python3 tests/cases/views_faults.py $(VIEWS_DIR) $(VIEWS_CASE_DIR)/views
+	@if $(call check_views,$(VIEWS_CASE_DIR)/views,$(VIEWS_CASE_DIR)/check,files$(comma)lef$(comma)liberty) \
+	  > $(VIEWS_CASE_DIR)/check.log 2>&1; then \
+	  cat $(VIEWS_CASE_DIR)/check.log; echo "test-views: the read-back passed the faulty views"; exit 1; fi
+	@grep "FAIL" $(VIEWS_CASE_DIR)/check.log
+	@grep -q "files: FAIL .*spef is missing" $(VIEWS_CASE_DIR)/check.log \
+	  && grep -q "check_views_lef: FAIL .* from the centre of bond pad" $(VIEWS_CASE_DIR)/check.log \
+	  && grep -q "liberty slow: FAIL OQ\[5\] max arc" $(VIEWS_CASE_DIR)/check.log \
+	  || { echo "test-views: the read-back missed one of the three faults"; exit 1; }
+	@echo "test-views: the read-back failed on each of the three faults"
