@@ -6,20 +6,86 @@ Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and 
 Hand-off views
 --------------
 
-``make signoff`` builds every view below from a clean checkout with the installed tools, under build/. The die is the top level, so no abstract or timing model of it is made.
+``make views`` builds the views below from the final layout and the sign-off run of the same layout, so run ``make signoff`` first. The views go to build/views/, each written in a session of its own, and ``make views`` then reads every view back in the tool that uses it (``make check-views`` repeats the read-back alone). The read-back fails on a missing view and on any figure that disagrees with the layout, the pad list or the sign-off run. ``make test-views`` must see it fail on a copy of the views with a pin moved off its bond pad, a window arc 0.2 ns late and a missing SPEF.
 
-========= ========================================================= =======================================================================================================
-View      File                                                      Contents
-========= ========================================================= =======================================================================================================
-GDS       ``build/finish/baotou.gds``                               the whole die, sealed and filled, with the PLL's placeholder layout
-DEF       ``build/flow/results/ihp-sg13g2/baotou/base/6_final.def`` the routed die, with the scan chain order in ``scan_chains.txt`` beside it
-Netlist   ``build/flow/results/ihp-sg13g2/baotou/base/6_final.v``   the final gate-level Verilog, with the pads, the SRAMs and the PLL as instances
-SPEF      ``build/signoff/baotou/parasitics/CORNER.spef``           parasitics extracted from the routed die at each corner
-SDC       ``constraints/``                                          ``func.sdc`` and ``shift.sdc``, one constraint file for each mode
-PLL views ``pll/``                                                  LEF, Liberty at the three corners, placeholder GDS and the simulation model, from the datasheet figures
-========= ========================================================= =======================================================================================================
+=============================== ========== ================================================================= =========================================================================
+File in build/views/            Corners    Contents                                                          Read back against
+=============================== ========== ================================================================= =========================================================================
+``baotou.gds``                  all        the sealed, filled die, copied from build/finish/                 the checksum that the sign-off report gives for its GDS, and in KLayout
+                                                                                                             one passivation opening centred in each pin of the abstract
+``baotou.lef``                  all        the die outline, one pin for each port or supply with a port on   the router's LEF reader: the pad list page (order along each edge and
+                                           TopMetal2 for each bond pad, and obstructions over the rest       supply names) and the bond pad centres of the final layout, within 1 nm
+``baotou.v``                    all        the final netlist, with the pads, bond pads, SRAMs and PLL as     the sign-off netlist, instance by instance, and a link in the timer
+                                           instances, without fill cells, I/O fillers and corners
+``baotou_CORNER.spef``          each       sign-off's extracted parasitics                                   the timer, with the netlist and the SDC: the worst setup and hold slack
+                                                                                                             of each mode equals the sign-off report's within 2 ps
+``baotou_func.sdc``,            all        the constraints of each mode as the timer holds them for the      as for the SPEF
+``baotou_shift.sdc``                       final netlist, with the clock tree built
+``baotou_slow.lib``,            one each   the interface timing model of the ports                           the timer, with the die on a board of its own pins: the window arcs
+``baotou_typ.lib``,                                                                                          against the sign-off output slacks of the same corner, within 2 ps
+``baotou_fast.lib``
+=============================== ========== ================================================================= =========================================================================
 
-The PLL arrives as a datasheet only, so its views encode the datasheet figures and no more. Its placeholder GDS must be replaced by the analog team's layout before the die is released for manufacture, and the DRC and LVS results of the die do not cover the PLL's contents.
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The constraints in the SDC views carry no comments, and their reasons stand in the functional and shift constraints of the repository.
+
+Die abstract
+~~~~~~~~~~~~
+
+Each bond pad of the final layout is found by its cover cell and named after the port on its net, or after the supply net where it has no port (VDDA and VSSA). A pin is the bond pad's TopMetal2 square of 70 x 70 um, and the kit's passivation opening of 65.7 um lies centred inside it. A supply with several pads is one pin with one port for each pad, so the 62 pads give 48 pins: 42 signals, VDD and VSS with four ports each, IOVDD and IOVSS with five, and VDDA and VSSA with one. The obstruction covers the whole die on Metal1 to TopMetal1, and TopMetal2 everywhere except the openings.
+
+Interface timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's model is written in a session with that corner alone, because with several corners loaded the fast view gets the slow delays. The session reads the final layout, the functional constraints with the clock tree built and sign-off's parasitics of the corner. The constraints set no driving cell on any port, and the session stops if one is added to a clock port. They keep the board's 1 ns input transition of the pad list page on every input, clock pins included, so every arc holds for 1 ns edges at the pins.
+
+========================================== ============================ ===================================================================================
+Arcs                                       Written by                   Timing
+========================================== ============================ ===================================================================================
+D[9:0], LV, FV setup and hold to PCLK      the timer's own model        nominal delays, without the 5% derate and the clock uncertainty of sign-off
+CS_N, MOSI setup and hold to SCLK          the timer's own model        as above
+MISO from the SCLK falling edge            the timer's own model        as above, tabled over 1 to 15 pF
+PCLK and SCLK insertion delay              the timer's own model        minimum and maximum clock tree path
+OQ[17:0], OVALID, OSYNC from OCLK, rising  ``flow/views_liberty.tcl``   sign-off's derates and clock uncertainty, tabled over 2 to 30 pF
+and falling edge, latest and earliest
+========================================== ============================ ===================================================================================
+
+OCLK is a clock generated on its own output port, so the timer's model has no arc from it to the data, only arcs from OCLK to itself, which are removed. The script measures the data ports instead. For each port, OCLK edge and output transition, the latest change is the window's end less the setup slack against the next edge, and the earliest is the window's start plus the hold slack against the edge it follows. The window's end is half the OCLK period less the 5.5 ns of setup (7.0 ns), and its start is the 1.5 ns of hold. Each load of the table is timed with OCLK loaded alike, so the arcs assume equal loads on OCLK and the data pins. The earliest arcs carry ``min_delay_flag : true``. They also carry an SDF condition of their own (``MIN_DELAY``), because the timer otherwise merges two arcs of one type between the same pins and times both with the first. The supply pins are left out of the model.
+
+To time the model, define a clock on the die's OCLK pin for the data ports, and propagate every clock: with an ideal clock the timer takes the insertion delay of PCLK and SCLK off their clock-to-output arcs. The timer warns that a timing group starts from an output port (STA-1212) at each window arc, and that warning is expected.
+
+Read-back figures
+~~~~~~~~~~~~~~~~~
+
+The figures below come from the build of commit f8f0529 (run r12), with the output ports at 8 pF.
+
+================= ========================================= ========================================= ====================================
+Corner            Latest change after an OCLK edge          Earliest change after an OCLK edge        MISO after an SCLK falling edge
+================= ========================================= ========================================= ====================================
+slow_1p08V_125C   5.771 ns (7.0 - 1.2287 ns setup slack)    2.623 ns (1.5 + 1.1228 ns hold slack)     8.415 ns
+typ_1p20V_25C     5.431 ns (7.0 - 1.5688 ns)                2.951 ns (1.5 + 1.4507 ns)                5.522 ns
+fast_1p32V_m40C   5.185 ns (7.0 - 1.8146 ns)                3.146 ns (1.5 + 1.6462 ns)                4.009 ns
+================= ========================================= ========================================= ====================================
+
+Every port's arcs differ from its own sign-off slacks by at most 0.51 ps, which is the half of the 1 ps by which the constraints' OCLK period (24.999 ns, three CLK periods) falls short of 25 ns. The MISO arcs are nominal, so the slow corner's 8.415 ns lies 5% under the 8.836 ns of the sign-off path.
+
+================= ===================== ===================== ===================== =====================
+Corner            func setup            func hold             shift setup           shift hold
+================= ===================== ===================== ===================== =====================
+slow_1p08V_125C   +0.5310 ns            +0.1497 ns            +6.9831 ns            +0.1497 ns
+typ_1p20V_25C     +1.4712 ns            +0.0941 ns            +7.3896 ns            +0.0941 ns
+fast_1p32V_m40C   +1.7536 ns            +0.0272 ns            +7.6257 ns            +0.0272 ns
+================= ===================== ===================== ===================== =====================
+
+The netlist, SDC and SPEF views give these worst slacks, equal to the sign-off report's to the last digit shown. In each session 58 drivers have no parasitics: the input ports and output pads, whose nets join a port, a pad and its bond pad by abutment alone, the analog pads, and 12 SRAM outputs without a load. No other net lacks them. The netlist holds 83,416 instances, the 83,398 of the sign-off netlist and the 18 supply pads. The abstract has 48 pins with 62 ports, in the order of the pad list on every edge and at the bond pad centres (largest distance 0 nm), and the GDS holds one passivation opening of 65.725 um centred in each within 2.5 nm, besides the seal ring's.
+
+What the views do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The PLL in the GDS is a placeholder with its pins and outline only. Its views encode the datasheet figures and no more, and its layout must be replaced by the analog team's before the die is released for manufacture.
+* The analog pads (VDDA, VSSA) have a typical view only, in every corner's timing. The constraints derate them by 10% each way instead.
+* The parasitics are extracted from the routed layout, which has no metal fill: only the GDS holds the fill. Its coupling is covered by a separate measurement, not by these views.
+* Scan mode lies outside the equivalence proof of the final netlist, and the shift constraints time it without proving its function. The scan shift simulation covers the chains.
+* The timing model holds the functional mode only, and no arc from REFCLK, because the PLL's outputs are clocks of their own.
 
 Supplies
 --------
