@@ -416,3 +416,6 @@ signoff release: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
 # Pad list and PLL view tables, and their cases
 include pads.mk
 include pll.mk
+
+# Hand-off views
+include views.mk
