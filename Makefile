@@ -340,6 +340,9 @@ final: $(RESULTS)/6_final.odb
 # Seal ring, fill and density
 include flow/finish.mk
 
+# Timing with the metal fill
+include fill_timing.mk
+
 # Sign-off of the sealed, filled layout: the sign-off command, then the
 # project's own checks on the same layout and the sign-off run's outputs,
 # then equivalence of the final netlist with the RTL and the kit's antenna
