@@ -29,7 +29,7 @@ FILL_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 FILL_SCALE_slow_1p08V_125C := 1.12
 FILL_SCALE_fast_1p32V_m40C := 0.88
 
-.PHONY: fill-timing fill-timing-sessions
+.PHONY: fill-timing fill-timing-sessions test-fill-timing
 
 # Fill boxes of the sign-off GDS
 $(FILL_TIMING_DIR)/fill_shapes.txt: $(FILL_GDS) scripts/fill_shapes.py flow/finish.py
@@ -91,3 +91,17 @@ fill-timing:
 	  --corners $(foreach corner,$(FILL_CORNERS),$(corner)=$(FILL_SCALE_$(corner))) \
 	  --min-slack $(FILL_MIN_SLACK) --output $(FILL_TIMING_DIR)/report.txt
 
+# The step must fail on fill drawn at the routing layers' minimum spacing
+FILL_CLOSE_DIR := $(BUILD)/fill_close
+
+test-fill-timing:
+	@mkdir -p $(FILL_CLOSE_DIR)
+	@echo "test-fill-timing: fill at the minimum metal spacing"
+	$(PYTHON_EXE) tests/cases/fill_close.py --gds $(FINISH_GDS) --def $(FINISH_DEF) --output $(FILL_CLOSE_DIR)/baotou.gds \
+	  --threads $(FINISH_THREADS) > $(FILL_CLOSE_DIR)/finish.log 2>&1 || { tail -5 $(FILL_CLOSE_DIR)/finish.log; exit 1; }
+	@if $(MAKE) --no-print-directory fill-timing FILL_GDS=$(abspath $(FILL_CLOSE_DIR)/baotou.gds) \
+	  FILL_TIMING_DIR=$(FILL_CLOSE_DIR)/timing > $(FILL_CLOSE_DIR)/run.log 2>&1; then \
+	  grep "^fill_timing" $(FILL_CLOSE_DIR)/run.log; echo "test-fill-timing: the step passed fill at the minimum spacing"; exit 1; fi
+	@grep "^fill_timing: FAIL \(setup\|hold\) slack" $(FILL_CLOSE_DIR)/run.log \
+	  || { tail -20 $(FILL_CLOSE_DIR)/run.log; echo "test-fill-timing: the step failed for another reason"; exit 1; }
+	@echo "test-fill-timing: the step failed on the close fill"
