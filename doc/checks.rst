@@ -139,6 +139,23 @@ Sign-off's antenna item reads gate areas from the LEFs, and the LEFs of the outp
 
 On the sign-off GDS of run r11 (commit d88b34b), both decks found no marker over their 31 rules. The shipped deck took 28 minutes and 8.5 GB, and the per-layer form 25 minutes and 4.5 GB. These runs used the same two decks by hand, before the target was committed. In run r12 (commit f8f0529) ``make signoff`` ran the target on its own GDS, and both decks again found no marker.
 
+Metal fill in timing
+--------------------
+
+Sign-off extracts the database, which holds no fill, so the fill's coupling is in none of its slacks. ``make fill-timing`` measures it on the current build. It runs on ``$(RESULTS)/6_final.def`` and the sign-off GDS and never rebuilds either. Run ``make finish`` first when the layout has changed.
+
+#. ``scripts/fill_shapes.py`` reads the fill of the GDS from the top cell on datatype 22 of Metal1 to TopMetal2, as ``flow/finish.py`` draws it, and cuts every piece into boxes. It fails on a layer without fill and on a piece that does not cut into boxes exactly.
+#. ``scripts/fill_extract.tcl`` reads the final DEF with sign-off's LEFs and extracts it twice with the kit's nominal OpenRCX rules, once bare and once with the fill added as the special wires of one grounded net, ``fill_ground``. It fails unless every box of the file was added.
+#. Each corner's parasitics are the nominal ones with the capacitance unit scaled as sign-off scales it (1.12 at ``slow_1p08V_125C``, 0.88 at ``fast_1p32V_m40C``).
+#. ``scripts/fill_sta.tcl`` times each of the eight sessions (bare and filled, modes func and shift, both corners) with sign-off's libraries, the mode's SDC and its 5% derates, propagated clocks and on-chip variation. It writes every endpoint's slack and the worst paths in full.
+#. ``scripts/fill_report.py`` compares the two and writes ``build/fill_timing/report.txt``: the worst setup and hold slack of each mode and corner with and without fill, the nets that gain the most capacitance, and for each check the worst endpoints with fill, the largest losses and the nets of the worst path with their capacitance.
+
+The extractor ignores fill shapes of the database (``dbFill``), whose parasitics came out identical to the bare layout's byte for byte, which is why the fill is added as a grounded net. The extractor treats supply nets as grounded neighbours, so grounded fill gives an upper bound on the capacitance that the floating fill of the GDS adds to each net. The bare extraction is byte for byte sign-off's typical SPEF, and its slacks equal sign-off's.
+
+The target fails when a slack with fill is below ``FILL_MIN_SLACK`` (0 ns unless given on the command line), when the fill adds no capacitance, when the two extractions hold different nets or the two sessions of a mode and corner different endpoints, and when a file is missing, a session does not finish or a line of a slack report cannot be read. Two sessions run side by side (``FILL_JOBS``).
+
+``make test-fill-timing`` draws the metal fill at the routing spacing of the technology LEF (0.18 um on Metal1, 0.21 um on Metal2 to Metal5) with ``tests/cases/fill_close.py``, which runs ``flow/finish.py`` with those keep-outs, runs the step on that GDS into ``build/fill_close`` and requires it to fail on a slack. On the build of commit f8f0529 (run r12) that fill took setup in mode func at the slow corner to -0.016 ns and hold in mode shift at the fast corner to -0.003 ns, and the step failed on both. The case takes about seven minutes, so CI does not run it.
+
 Four-state reset
 ----------------
 

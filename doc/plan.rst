@@ -467,7 +467,7 @@ TopMetal1, TopMetal2 the free space 3.1 um from the layer's shapes, cut into    
                      squares of at most 9.4 um on a 12.5 um pitch
 ==================== ============================================================= ====================================================
 
-On every layer the fill also keeps 5 um inside the seal ring, 4 um from the pad ring cells and bond pads, and 5 um from the PLL, so that no metal but its own supply crosses it. The SRAMs obstruct Metal1 to Metal4 in their LEF and are dense there already, and the Metal5 straps cross them, so Metal5 and the top metals are filled over them. In each 100 um tile the metal fill takes the largest square size that keeps the tile at or below 55% of the layer, which leaves room below the kit's 60% die and 75% window maxima. Pieces narrower than the minimum fill width, or breaking the fill space where the free space ends in steps, are dropped. Note that sign-off extracts the database and not the GDS, so the coupling of fill to signal wires 0.5 um away is not in its timing.
+On every layer the fill also keeps 5 um inside the seal ring, 4 um from the pad ring cells and bond pads, and 5 um from the PLL, so that no metal but its own supply crosses it. The SRAMs obstruct Metal1 to Metal4 in their LEF and are dense there already, and the Metal5 straps cross them, so Metal5 and the top metals are filled over them. In each 100 um tile the metal fill takes the largest square size that keeps the tile at or below 55% of the layer, which leaves room below the kit's 60% die and 75% window maxima. Pieces narrower than the minimum fill width, or breaking the fill space where the free space ends in steps, are dropped.
 
 ``make density`` runs the kit's density deck (``run_drc.py --density_only``) on the sign-off GDS and writes ``build/finish/density.txt``: the density of each layer over the die, its lowest and highest 800 um window, and the three lowest windows of each layer. ``build/finish/density.png`` maps the density of every 100 um tile. The target fails when the deck reports a marker or when its log or report cannot be read.
 
@@ -488,6 +488,21 @@ TopMetal2  49.8%      25% to 70%    none          none
 ========== ========== ============= ============= ==============
 
 Metal2 has the least margin, in the south-east corner where the PLL and its pads take much of the window. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
+
+The metal fill keeps 0.5 um from the signal wires on Metal1 to Metal5. Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the build of commit f8f0529, run r12, it adds 88.4 pF (15.9%) to the 555.0 pF of the signal nets at nominal, and at most 85 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
+
+====== ================ ============= ========== ============ =========
+Mode   Corner           Setup without Setup with Hold without Hold with
+====== ================ ============= ========== ============ =========
+func   slow_1p08V_125C  0.531 ns      0.288 ns   0.150 ns     0.169 ns
+func   fast_1p32V_m40C  1.754 ns      1.725 ns   0.027 ns     0.032 ns
+shift  slow_1p08V_125C  6.983 ns      6.709 ns   0.150 ns     0.169 ns
+shift  fast_1p32V_m40C  7.626 ns      7.534 ns   0.027 ns     0.021 ns
+====== ================ ============= ========== ============ =========
+
+Without fill the figures are sign-off's own. At the slow corner in mode func the worst setup check becomes the reset recovery of u_csum.box_out_bank, which loses 0.40 ns (from 0.685 ns), and single data paths lose up to 0.81 ns where they have slack to spare. The worst hold slack improves in every mode and corner but mode shift at the fast corner, where the scan path from scan_lockup_0_2 into u_out.fall_bank[2] falls from 0.048 ns to 0.021 ns. Its capture clock runs through the clock gate of the falling bank and gains 0.14 ns, while its launch clock and data gain 0.11 ns.
+
+Fill drawn at the routing spacing of the technology LEF (0.18 um on Metal1, 0.21 um on Metal2 to Metal5) adds 155.4 pF and breaks both checks: setup falls to -0.016 ns in mode func at the slow corner and hold to -0.003 ns in mode shift at the fast corner. The metal fill must therefore not be drawn closer to the wires than its present 0.5 um.
 
 Power grid
 ~~~~~~~~~~

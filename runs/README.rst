@@ -59,5 +59,6 @@ Records
 - ``r10.rst``: the full sign-off runs on r8 and r10, the fill rules, and the PLL's supply power.
 - ``r11.rst``: ``make signoff`` from a clean checkout in one call, with the first SIGNOFF PASS and the recorded figures.
 - ``r12.rst``: ``make signoff`` from a clean checkout held to r11's record, with the final netlist's equivalence and the antenna decks in the same call.
+- ``f1.rst``: the metal fill's coupling in timing on the build of r12, and fill at the routing spacing, which breaks setup and hold.
 
 ``signoff.csv`` holds the sign-off figures that run r11 wrote with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); the sign-off command writes it, and its record check holds every later run to it.

@@ -51,6 +51,7 @@ Open:
 - The PLL is a placeholder layout; DRC and LVS do not cover its contents, and its power is what its Liberty views state.
 - Scan mode (SCAN_EN or TEST_MODE at 1) is left out of every equivalence check; the scan shift simulation covers the chains.
 - Sign-off's antenna item does not judge the nets into the output pads and bond pads, whose LEFs give no gate area; `make antenna` runs the kit's antenna deck on the whole GDS instead, and found no marker on the GDS of run r12.
+- Sign-off's timing holds no metal fill. `make fill-timing` times the final layout with the GDS's fill as a grounded net, and on the build of run r12 every slack stayed met (setup 0.288 ns, hold 0.021 ns at worst, runs/f1.rst). It is not yet part of `make signoff`.
 
 Open items stand in signoff/pending and model/misses, each with its figure and cause. doc/design_review.rst gives the state of every review finding, and runs/README.rst the run table.
 
@@ -65,6 +66,7 @@ The test command is `make ci`, which .ci/run calls. It runs the sign-off command
 | `make final`, `make finish` | the flow to the routed, merged GDS, then the seal ring and fill in build/finish |
 | `make equivalence`, `make early` | equivalence of a stage's netlist (EQ_STAGE, global placement by default) with the RTL, and the early sign-off check on a placed stage |
 | `make signoff` | full rebuild, the sign-off command on the sealed, filled layout, the project's own checks (scripts/own_checks.sh), the equivalence of the final netlist with the RTL and the kit's antenna deck, about 100 minutes (1 h 41 min in run r12) and 15 GB alone on the machine; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make fill-timing`, `make test-fill-timing` | timing of the final layout with and without the GDS's metal fill, in about 5 minutes at two threads, and the case of fill at the routing spacing that it must fail on, in about 7 minutes |
 | `python3 model/make_case.py --help` | test cases from the reference model |
 
 Required tools: the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, KLayout and Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools listed with their versions in tools/README.rst. build/ holds every result and is never committed.
