@@ -365,6 +365,9 @@ final: $(RESULTS)/6_final.odb
 # Seal ring, fill and density
 include flow/finish.mk
 
+# Timing with the metal fill
+include fill_timing.mk
+
 # Sign-off of the sealed, filled layout. The steps that read nothing of the
 # sign-off run go beside it: the equivalence of the final netlist with the
 # RTL, the kit's antenna deck, the fill's effect on timing and the PLL views
