@@ -173,12 +173,12 @@ Horizontal      75                 2 rows on each side of the edge
 
 Expect false polarization along sharp edges, strongest in R and B at horizontal edges. If your application measures the degree or angle of polarization, mask the pixels near strong intensity edges, which S0 shows, or filter S1 and S2 across them. The release does not change this (design review finding 11).
 
-At EPS_COLOR 1 a noisy flat frame gives color values up to 7.26 DN from full precision (limit 1.5 DN), while at its reset value of 64 the error is 1.07 DN, so keep EPS_COLOR well above 1 (design review finding 10).
+The color pass keeps exact sums of g^2 and g r, so on a noisy flat frame the color values lie within 1.00 DN of full precision at every EPS_COLOR, 1 included (limit 1.5 DN, design review finding 10). EPS_COLOR and EPS_ANGLE then only set how strongly the regressions are held back on flat areas.
 
 Test
 ----
 
-For scan, set TEST_MODE and SCAN_EN to 1 and drive REFCLK at 20 MHz. The PLL is bypassed, and every clock root takes REFCLK. Chain i enters on D[i] and leaves on OQ[i], for i from 0 to 9. The tester timing is in the pad list page (section Scan shift).
+For scan, set TEST_MODE and SCAN_EN to 1 and drive REFCLK at 20 MHz. The PLL is bypassed, and every clock root takes REFCLK. Chain i enters on D[i] and leaves on OQ[i], for i from 0 to 9. Leave scan mode only with RST_N low: SCAN_EN falls, then TEST_MODE, and RST_N rises at least 1 us later, after which the chip starts as after power-up (plan, section Modes). The tester timing is in the pad list page (section Scan shift).
 
 Spare cells
 -----------
@@ -191,6 +191,37 @@ The layout holds spare cells for a later metal-only ECO. They stand in small gro
 * a scan flop.
 
 Their inputs are tied, their outputs left open, and their instance names begin with ``spare_``, so that an ECO script finds them by name. An ECO connects a spare cell by changing metal only, and the ties of its inputs are cut where the ECO needs them. A spare scan flop is on no scan chain, so a flop that an ECO brings into use stays off the chains as well.
+
+The final layout holds 726 spare cells in 33 groups of 22, named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_3``):
+
+=============== ===== ===============================================
+Cell            Count Use
+=============== ===== ===============================================
+sg13g2_nand2_1  4     two-input NAND
+sg13g2_nor2_1   4     two-input NOR
+sg13g2_inv_2    4     inverter
+sg13g2_buf_2    2     buffer
+sg13g2_mux2_1   1     2:1 multiplexer
+sg13g2_sdfrbp_1 1     scan flop, RESET_B tied high
+sg13g2_tielo    5     low ties of the inputs
+sg13g2_tiehi    1     high tie of the flop's RESET_B
+=============== ===== ===============================================
+
+Each group fits in 41 x 19 um. The logic regions get one group for every 0.14 mm2 of free row area, each line-store channel one group and each box-sum channel two. The group centres in um are:
+
+==================== ======= ===========================================================
+Region               Groups  Centres (x; y)
+==================== ======= ===========================================================
+West band            g00     392.88; 1806.84
+Line-store column    g01-g05 631.20; 521.09, 837.52, 1153.95, 1470.38, 1786.81
+Line-store channels  g06-g08 631.20; 2161.44, 2598.03, 3034.41
+Street               g09-g11 914.64; 844.20, 1806.84, 2769.48
+Box-sum column       g12-g15 1185.88; 534.40, 877.43, 1220.47, 1563.50
+                     g19-g22 1578.12; the same
+Box-sum channels     g16-g18 1185.88; 1986.51, 2493.03, 2999.34
+                     g23-g25 1578.12; the same
+East band            g26-g32 1974.32; 734.16, 981.72, 1394.28, 1806.84, 2219.40, 2631.96, 3044.52
+==================== ======= ===========================================================
 
 Status
 ------
