@@ -41,6 +41,12 @@ r10    20c79e2 global route               0.555    0.000     0.217   160      no
 r10    20c79e2 detailed route             0.570    0.000     0.154   160      0       52.8%
 r11    d88b34b sign-off, SIGNOFF PASS     0.570    0.000     0.154   160      0       52.8%
 r12    f8f0529 sign-off, SIGNOFF PASS     0.570    0.000     0.154   160      0       52.8%
+r13    836b2ad global placement           -1.303   -27.936   -0.669  not run  not run --
+r13    836b2ad detailed placement         -0.838   -11.923   -0.674  not run  not run --
+r13    836b2ad placement repair           0.274    0.000     0.065   not run  not run --
+r13    836b2ad clock tree                 0.395    0.000     0.115   not run  not run --
+r13    836b2ad global route               0.141    0.000     0.131   2,907    not run --
+r13    836b2ad detailed route, ECO        0.371    0.000     0.279   2,907    0       53.4%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -59,6 +65,7 @@ Records
 - ``r10.rst``: the full sign-off runs on r8 and r10, the fill rules, and the PLL's supply power.
 - ``r11.rst``: ``make signoff`` from a clean checkout in one call, with the first SIGNOFF PASS and the recorded figures.
 - ``r12.rst``: ``make signoff`` from a clean checkout held to r11's record, with the final netlist's equivalence and the antenna decks in the same call.
+- ``r13.rst``: the first routed layout after RTL freeze, with the exact color-pass sums, the frozen outline and the spare cells, and the ECO on the routed database that mends slew and pad input hold.
 - ``f1.rst``: the metal fill's coupling in timing on the build of r12, and fill at the routing spacing, which breaks setup and hold.
 
 ``signoff.csv`` holds the sign-off figures that run r11 wrote with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); the sign-off command writes it, and its record check holds every later run to it.
