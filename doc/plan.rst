@@ -623,6 +623,23 @@ The centres follow from the frozen outline and the macro places alone, so every 
 
 The gates and tie cells carry dont_touch, so repair neither sizes nor removes them. The spare flops carry none, because a dont_touch flop stops the clock tree builder. Nothing drives or loads them, and every stage of the flow keeps them. The floorplan check fails when a group lacks a spare of its mix, when a spare input is not tied at its level or when a spare output drives a net.
 
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5, with the global router's capacity held back on the lower layers (0.65 on Metal2, 0.5 on Metal3 and 0.15 above), where the pins and the macro pin rows are. Repair after global routing works from the global route's estimate of every wire, and on this die the detailed router takes some long nets round the crowded box-sum channels, well past that estimate. The flow therefore runs an ECO on the routed database before the fill cells (``flow/eco.tcl``). It extracts the routed wires and repairs on them:
+
+========================= ============================================================================
+Repair                    Rule
+========================= ============================================================================
+Slew and capacitance      within 85% of each limit, since sign-off scales the nominal capacitance by
+                          1.12 at the slow corner
+Pad input hold            a delay cell (sg13g2_dlygate4sd3_1) before each endpoint of a path from an
+                          input pad with less than 0.2 ns of hold slack at the fast corner
+Hold                      0.1 ns of margin, as in the rest of the flow
+========================= ============================================================================
+
+The pad inputs get delay cells of their own, because their minimum input delay counts from the clock pin while their clocks reach the flops through a tree, and the repair engine leaves such paths at the margin's edge. The ECO then legalizes the new cells, takes the wires off every net of a new or moved cell, and routes those nets again. In run r13 it found 30 slew violations on the extracted wires, added 29 buffers, 6 delay cells and 938 hold buffers, and routed 1,723 nets again with no router violation.
+
 Power
 -----
 
