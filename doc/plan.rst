@@ -540,20 +540,20 @@ TopMetal2  49.8%      25% to 70%    none          none
 
 Metal2 has the least margin, in the south-east corner where the PLL and its pads take much of the window. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
 
-The metal fill keeps 0.5 um from the signal wires on Metal1 to Metal5. Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the build of commit f8f0529, run r12, it adds 88.4 pF (15.9%) to the 555.0 pF of the signal nets at nominal, and at most 85 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
+The metal fill keeps 0.5 um from the signal wires on Metal1 to Metal5. Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates, and ``make signoff`` runs it beside the sign-off command. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the final layout of run r14 (commit 836b2ad) it adds 89.7 pF (14.8%) to the 605.9 pF of the signal nets at nominal, and at most 93 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
 
 ====== ================ ============= ========== ============ =========
 Mode   Corner           Setup without Setup with Hold without Hold with
 ====== ================ ============= ========== ============ =========
-func   slow_1p08V_125C  0.531 ns      0.288 ns   0.150 ns     0.169 ns
-func   fast_1p32V_m40C  1.754 ns      1.725 ns   0.027 ns     0.032 ns
-shift  slow_1p08V_125C  6.983 ns      6.709 ns   0.150 ns     0.169 ns
-shift  fast_1p32V_m40C  7.626 ns      7.534 ns   0.027 ns     0.021 ns
+func   slow_1p08V_125C  0.293 ns      0.117 ns   0.311 ns     0.312 ns
+func   fast_1p32V_m40C  1.546 ns      1.576 ns   0.108 ns     0.105 ns
+shift  slow_1p08V_125C  7.005 ns      6.731 ns   0.141 ns     0.256 ns
+shift  fast_1p32V_m40C  7.632 ns      7.541 ns   0.033 ns     0.086 ns
 ====== ================ ============= ========== ============ =========
 
-Without fill the figures are sign-off's own. At the slow corner in mode func the worst setup check becomes the reset recovery of u_csum.box_out_bank, which loses 0.40 ns (from 0.685 ns), and single data paths lose up to 0.81 ns where they have slack to spare. The worst hold slack improves in every mode and corner but mode shift at the fast corner, where the scan path from scan_lockup_0_2 into u_out.fall_bank[2] falls from 0.048 ns to 0.021 ns. Its capture clock runs through the clock gate of the falling bank and gains 0.14 ns, while its launch clock and data gain 0.11 ns.
+Without fill the figures are sign-off's own. At the slow corner in mode func the worst setup path becomes the reciprocal stage of the first angle lane (u_areg[0].reciprocal_s4), which loses 0.28 ns, and single data paths lose up to 0.69 ns where they have slack to spare. The worst hold slack falls by 3 ps in mode func at the fast corner and rises elsewhere. On the layout of run r12 (commit f8f0529), before the exact color-pass sums, the same step gave a worst setup of 0.288 ns and a worst hold of 0.021 ns with fill (run record f1).
 
-Fill drawn at the routing spacing of the technology LEF (0.18 um on Metal1, 0.21 um on Metal2 to Metal5) adds 155.4 pF and breaks both checks: setup falls to -0.016 ns in mode func at the slow corner and hold to -0.003 ns in mode shift at the fast corner. The metal fill must therefore not be drawn closer to the wires than its present 0.5 um.
+On the layout of run r12, fill drawn at the routing spacing of the technology LEF (0.18 um on Metal1, 0.21 um on Metal2 to Metal5) added 155.4 pF and broke both checks (``make test-fill-timing``, which requires this failure): setup fell to -0.016 ns in mode func at the slow corner and hold to -0.003 ns in mode shift at the fast corner. The metal fill must therefore not be drawn closer to the wires than its present 0.5 um.
 
 Power grid
 ~~~~~~~~~~
