@@ -56,34 +56,34 @@ To time the model, define a clock on the die's OCLK pin for the data ports, and 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from the build of commit f8f0529 (run r12), with the output ports at 8 pF.
+The figures below come from run r14 (commit 836b2ad), with the output ports at 8 pF.
 
 ================= ========================================= ========================================= ====================================
 Corner            Latest change after an OCLK edge          Earliest change after an OCLK edge        MISO after an SCLK falling edge
 ================= ========================================= ========================================= ====================================
-slow_1p08V_125C   5.771 ns (7.0 - 1.2287 ns setup slack)    2.623 ns (1.5 + 1.1228 ns hold slack)     8.415 ns
-typ_1p20V_25C     5.431 ns (7.0 - 1.5688 ns)                2.951 ns (1.5 + 1.4507 ns)                5.522 ns
-fast_1p32V_m40C   5.185 ns (7.0 - 1.8146 ns)                3.146 ns (1.5 + 1.6462 ns)                4.009 ns
+slow_1p08V_125C   5.862 ns (7.0 - 1.1371 ns setup slack)    2.524 ns (1.5 + 1.0236 ns hold slack)     8.791 ns
+typ_1p20V_25C     5.496 ns (7.0 - 1.5039 ns)                2.850 ns (1.5 + 1.3502 ns)                5.683 ns
+fast_1p32V_m40C   5.248 ns (7.0 - 1.7511 ns)                3.059 ns (1.5 + 1.5587 ns)                4.065 ns
 ================= ========================================= ========================================= ====================================
 
-Every port's arcs differ from its own sign-off slacks by at most 0.51 ps, which is the half of the 1 ps by which the constraints' OCLK period (24.999 ns, three CLK periods) falls short of 25 ns. The MISO arcs are nominal, so the slow corner's 8.415 ns lies 5% under the 8.836 ns of the sign-off path.
+Every port's arcs differ from its own sign-off slacks by at most 0.51 ps, which is the half of the 1 ps by which the constraints' OCLK period (24.999 ns, three CLK periods) falls short of 25 ns. The MISO arcs are nominal, without the 5% derate of sign-off.
 
 ================= ===================== ===================== ===================== =====================
 Corner            func setup            func hold             shift setup           shift hold
 ================= ===================== ===================== ===================== =====================
-slow_1p08V_125C   +0.5310 ns            +0.1497 ns            +6.9831 ns            +0.1497 ns
-typ_1p20V_25C     +1.4712 ns            +0.0941 ns            +7.3896 ns            +0.0941 ns
-fast_1p32V_m40C   +1.7536 ns            +0.0272 ns            +7.6257 ns            +0.0272 ns
+slow_1p08V_125C   +0.2931 ns            +0.3111 ns            +7.0054 ns            +0.1407 ns
+typ_1p20V_25C     +1.2152 ns            +0.2171 ns            +7.4014 ns            +0.0849 ns
+fast_1p32V_m40C   +1.5459 ns            +0.1077 ns            +7.6324 ns            +0.0325 ns
 ================= ===================== ===================== ===================== =====================
 
-The netlist, SDC and SPEF views give these worst slacks, equal to the sign-off report's to the last digit shown. In each session 58 drivers have no parasitics: the input ports and output pads, whose nets join a port, a pad and its bond pad by abutment alone, the analog pads, and 12 SRAM outputs without a load. No other net lacks them. The netlist holds 83,416 instances, the 83,398 of the sign-off netlist and the 18 supply pads. The abstract has 48 pins with 62 ports, in the order of the pad list on every edge and at the bond pad centres (largest distance 0 nm), and the GDS holds one passivation opening of 65.725 um centred in each within 2.5 nm, besides the seal ring's.
+The netlist, SDC and SPEF views give these worst slacks, equal to the sign-off report's to the last digit shown. In each session 619 drivers have no parasitics, and the read-back accepts each only because it drives a pad, a bond pad or no load (the nets that join a port, a pad and its bond pad by abutment alone, the analog pads and SRAM outputs without a load among them). Any other driver without parasitics fails the read-back. The netlist holds 86,839 instances, the 86,821 of the sign-off netlist and the 18 supply pads. The abstract has 48 pins with 62 ports, in the order of the pad list on every edge and at the bond pad centres (largest distance 0 nm), and the GDS holds one passivation opening of 65.725 um centred in each within 2.5 nm, besides the seal ring's.
 
 What the views do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The PLL in the GDS is a placeholder with its pins and outline only. Its views encode the datasheet figures and no more, and its layout must be replaced by the analog team's before the die is released for manufacture.
 * The analog pads (VDDA, VSSA) have a typical view only, in every corner's timing. The constraints derate them by 10% each way instead.
-* The parasitics are extracted from the routed layout, which has no metal fill: only the GDS holds the fill. Its coupling is covered by a separate measurement, not by these views.
+* The parasitics are extracted from the routed layout, which has no metal fill: only the GDS holds the fill. Its coupling is bounded by ``make fill-timing`` (plan, section Seal ring and fill), not by these views.
 * Scan mode lies outside the equivalence proof of the final netlist, and the shift constraints time it without proving its function. The scan shift simulation covers the chains.
 * The timing model holds the functional mode only, and no arc from REFCLK, because the PLL's outputs are clocks of their own.
 
@@ -91,21 +91,21 @@ Supplies
 --------
 
 ========= =========== ============================================================ ========================================
-Supply    Voltage     Pads                                                         Load (run r12, commit f8f0529)
+Supply    Voltage     Pads                                                         Load (run r14, commit 836b2ad)
 ========= =========== ============================================================ ========================================
-VDD, VSS  1.2 V       four pairs: west, south and two north                        162.6 mW on the workload, typical corner
+VDD, VSS  1.2 V       four pairs: west, south and two north                        176.2 mW on the workload, typical corner
 IOVDD     3.3 V       five pairs: west, south, north and two east                  not measured
 VDDA      1.2 V       one pair (VDDA, VSSA) on the south edge, below the PLL       6 mA, from the PLL's datasheet
 ========= =========== ============================================================ ========================================
 
 The core figure is the sign-off power of the workload run at the typical corner, with the PLL's 9 mW included. Sign-off measures no other corner and no I/O supply power, so allow for more at the fast corner and for the 22 output pads into 8 pF at 40 MHz on both edges.
 
-The static drop on the die is at most 2% on VDD and on VDDA from the pads inward (1.11% on VDD and 0.30% on VDDA in run r12). That budget is the die's alone, so the package and the board must hold their own drop outside it. Keep VDDA and VSSA apart from the core supply on the board as well, and decouple every supply pair next to the package. VSSA joins no other ground on the die, so the board decides where it meets VSS.
+The static drop on the die is at most 2% on VDD and on VDDA from the pads inward (1.18% on VDD and 0.30% on VDDA in run r14). That budget is the die's alone, so the package and the board must hold their own drop outside it. Keep VDDA and VSSA apart from the core supply on the board as well, and decouple every supply pair next to the package. VSSA joins no other ground on the die, so the board decides where it meets VSS.
 
 Package
 -------
 
-The die measures 2,537.28 x 3,613.68 um in run r12 and is taller than wide, so that the east edge holds the 25 pads of the output port. It carries its own seal ring, and every pad has a 70 x 70 um bond pad outside it. Bond the 62 pads of the pad list page to the package's leads in their order around the die, which leaves two of the 64 leads free. Give OCLK, OVALID, OSYNC and OQ[17:0] bond wires and leads of equal length. The output window is specified at the die's pins, so any skew between OCLK and the data in the package comes out of the receiver's margin (section Output capture).
+The die measures 2,537.28 x 3,613.68 um, an outline frozen at RTL freeze, and is taller than wide, so that the east edge holds the 25 pads of the output port. It carries its own seal ring, and every pad has a 70 x 70 um bond pad outside it. Bond the 62 pads of the pad list page to the package's leads in their order around the die, which leaves two of the 64 leads free. Give OCLK, OVALID, OSYNC and OQ[17:0] bond wires and leads of equal length. The output window is specified at the die's pins, so any skew between OCLK and the data in the package comes out of the receiver's margin (section Output capture).
 
 The pad positions are in the final DEF (Hand-off views), and the pad order and cell of every pad in the pad list page.
 
@@ -226,29 +226,31 @@ East band            g26-g32 1974.32; 734.16, 981.72, 1394.28, 1806.84, 2219.40,
 Status
 ------
 
-The die is signed off. Run r12 (commit f8f0529) is one ``make signoff`` from a clean checkout: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS with every recorded figure held to run r11's, and the project's own checks, the equivalence of the final netlist with the RTL and the kit's antenna deck passed in the same call (run record r12). The figures below are those of run r12.
+The die is signed off. Run r14 (commit 836b2ad) is one ``make signoff`` from a clean checkout under the limits of RTL freeze: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS and wrote the record of figures, and the equivalence of the final netlist with the RTL, the kit's antenna deck, the fill timing, the PLL view check, the project's own checks, the hand-off views and the pad slack table passed in the same call (run record r14). Release 1.0 is commit 63ab9dc: ``make release`` from a clean checkout of it (run r15) rebuilt the same layout, ended with SIGNOFF PASS under the release bars with every recorded figure equal to run r14's, and built and read back the views of this page. The figures below are those of run r14.
 
 =============================== ==================================================================
-Item                            Run r12
+Item                            Run r14
 =============================== ==================================================================
-Die                             2,537.28 x 3,613.68 um
+Die                             2,537.28 x 3,613.68 um, frozen at RTL freeze
 Core                            1,811.52 x 2,887.92 um at (362.88, 362.88)
-Core utilization                52.79% (cells 1,292,974 um2, macros 1,468,534 um2)
+Core utilization                53.35% (cells 1,322,562 um2, macros 1,468,534 um2)
 Pad ring                        62 pads with their bond pads, in the order of the pad list page
-Scan                            10 chains, chain i from D[i] to OQ[i], 917 to 919 shift cycles
-Power on the workload           162.6 mW at the typical corner, the PLL's 9 mW included
-Static drop                     1.11% on VDD, 0.30% on VDDA (limit 2%)
+Scan                            10 chains, chain i from D[i] to OQ[i], 925 to 926 shift cycles
+Spare cells                     726 in 33 groups (section Spare cells)
+Power on the workload           176.2 mW at the typical corner, the PLL's 9 mW included
+Static drop                     1.18% on VDD, 0.30% on VDDA (limit 2%)
 =============================== ==================================================================
 
 =================================================== ============================================================================
-Check on run r12                                    Result
+Check on run r14                                    Result
 =================================================== ============================================================================
-Setup and hold, modes ``func`` and ``shift``        pass at the slow, typical and fast corners with extracted parasitics; worst setup +0.531 ns, worst hold +0.027 ns
+Setup and hold, modes ``func`` and ``shift``        pass at the slow, typical and fast corners with extracted parasitics; worst setup +0.293 ns, worst hold +0.033 ns
+Setup and hold with the metal fill                  pass with the fill as a grounded net; worst setup +0.117 ns, worst hold +0.086 ns
 Port timing at the pads                             every slack positive, in both modes at the slow and fast corners (pad list page)
-Output port against both OCLK edges, 8 pF loads     pass, worst setup +1.229 ns and hold +1.123 ns at the slow corner
-CLK insertion delay and skew                        at most 2.791 ns and 0.332 ns, at the slow corner (limits 3.0 ns and 0.6 ns)
-CLK at the output flops against CLK40 at OCLK       at most 0.119 ns (limit 0.6 ns)
-PLL output loads and REFCLK transition at REF       at most 16.7 fF (limit 60 fF) and 0.034 ns (limit 1 ns), PLL page
+Output port against both OCLK edges, 8 pF loads     pass, worst setup +1.137 ns and hold +1.024 ns at the slow corner
+CLK insertion delay and skew                        at most 2.337 ns and 0.364 ns, at the slow corner (limits 3.0 ns and 0.6 ns)
+CLK at the output flops against CLK40 at OCLK       at most 0.104 ns (limit 0.6 ns)
+PLL output loads and REFCLK transition at REF       at most 35.7 fF (limit 60 fF) and 0.036 ns (limit 1 ns), PLL page
 Slew, capacitance and fanout                        pass, with the 22 pad pins that face the board held to their delay tables
 Routing and antennas                                pass, no open, short or router marker, signals at Metal5 and below
 Power grid, static drop, VDDA current density       pass
@@ -268,7 +270,7 @@ What the release does not cover
 
 * The PLL in the GDS is a placeholder with its outline and pins only. DRC and LVS treat it, the SRAMs and the kit's pads as black boxes, and the power and drop figures take the PLL's power from its Liberty views. Put the analog team's layout in its place and run DRC and LVS again before tape-out.
 * The analog pads (VDDA and VSSA) have a typical view only. The constraints time them at every corner with 10% derates on their cells in place of the 5% elsewhere, so the figures of paths through them are estimates.
-* Sign-off extracts the routed database, not the filled GDS, so its timing leaves out the coupling of the metal fill to the signal wires. Its effect is measured separately from sign-off (plan, section Seal ring and fill), and no slack in these notes or in the pad list includes it.
+* Sign-off extracts the routed database, not the filled GDS, so its timing leaves out the coupling of the metal fill to the signal wires. ``make fill-timing`` bounds its effect with the fill as a grounded net (plan, section Seal ring and fill), and no other slack in these notes or in the pad list includes it.
 * Scan mode (SCAN_EN or TEST_MODE at 1) is outside every equivalence check, which hold both at 0. The scan shift simulation covers the ten chains, and scan capture has no sign-off mode of its own.
 * Sign-off's power check runs at the typical corner only, and no check covers the I/O supplies or simultaneous switching of the 22 output pads.
 * Sign-off's antenna item reads gate areas from the LEFs, and the LEFs of the output pads and bond pads give none, so it does not judge the nets into them. The kit's antenna deck, run on the whole GDS, covers them instead.

@@ -241,7 +241,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r12 (commit f8f0529), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r15 (commit 63ab9dc), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -249,47 +249,47 @@ Functional mode (``func``):
 Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
 ========= ============= =============== =========== ========== =========== ==========
 PCLK      none          clock           none        none       none        none
-LV        2.0 / 25.0    PCLK            +29.845     +0.928     +29.727     +1.498
-FV        2.0 / 25.0    PCLK            +29.809     +0.939     +29.721     +1.492
-D[0]      2.0 / 25.0    PCLK            +29.823     +0.946     +29.728     +1.490
-D[1]      2.0 / 25.0    PCLK            +29.830     +0.940     +29.731     +1.488
-D[2]      2.0 / 25.0    PCLK            +29.805     +0.964     +29.724     +1.494
-D[3]      2.0 / 25.0    PCLK            +29.805     +0.959     +29.719     +1.497
-D[4]      2.0 / 25.0    PCLK            +29.782     +0.983     +29.710     +1.506
-D[5]      2.0 / 25.0    PCLK            +29.718     +1.029     +29.693     +1.519
-D[6]      2.0 / 25.0    PCLK            +29.809     +0.938     +29.727     +1.484
-D[7]      2.0 / 25.0    PCLK            +29.771     +1.001     +29.708     +1.506
-D[8]      2.0 / 25.0    PCLK            +29.804     +0.966     +29.718     +1.497
-D[9]      2.0 / 25.0    PCLK            +29.825     +0.939     +29.724     +1.491
+LV        2.0 / 25.0    PCLK            +29.677     +1.125     +29.681     +1.554
+FV        2.0 / 25.0    PCLK            +29.753     +1.046     +29.716     +1.514
+D[0]      2.0 / 25.0    PCLK            +29.604     +1.187     +29.634     +1.594
+D[1]      2.0 / 25.0    PCLK            +29.635     +1.194     +29.661     +1.584
+D[2]      2.0 / 25.0    PCLK            +29.526     +1.313     +29.627     +1.622
+D[3]      2.0 / 25.0    PCLK            +29.669     +1.156     +29.675     +1.569
+D[4]      2.0 / 25.0    PCLK            +29.708     +1.081     +29.683     +1.545
+D[5]      2.0 / 25.0    PCLK            +29.630     +1.142     +29.663     +1.565
+D[6]      2.0 / 25.0    PCLK            +29.473     +1.359     +29.617     +1.629
+D[7]      2.0 / 25.0    PCLK            +29.538     +1.244     +29.619     +1.603
+D[8]      2.0 / 25.0    PCLK            +29.536     +1.259     +29.609     +1.617
+D[9]      2.0 / 25.0    PCLK            +29.565     +1.230     +29.627     +1.601
 OCLK      none          clock           none        none       none        none
-OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.546      +1.300     +1.902      +1.713
-OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +1.298     +1.965      +1.694
-OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.229      +1.364     +1.815      +1.731
-OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.292      +1.347     +1.836      +1.722
-OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.689      +1.150     +1.962      +1.657
-OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.739      +1.123     +1.980      +1.646
-OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.758      +1.232     +1.989      +1.672
-OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.734      +1.182     +1.975      +1.664
-OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.523      +1.323     +1.882      +1.732
-OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.567      +1.292     +1.894      +1.724
-OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.524      +1.331     +1.884      +1.733
-OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +1.149     +1.966      +1.653
-OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.484      +1.244     +1.902      +1.685
-OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.416      +1.278     +1.881      +1.695
-OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.371      +1.298     +1.872      +1.697
-OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.553      +1.214     +1.919      +1.677
-OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.732      +1.200     +1.960      +1.684
-OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.739      +1.202     +1.958      +1.690
-OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.711      +1.221     +1.953      +1.690
-OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.665      +1.253     +1.932      +1.707
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.496      +1.168     +1.876      +1.615
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.709      +1.047     +1.955      +1.565
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.410      +1.288     +1.857      +1.647
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.291      +1.378     +1.813      +1.682
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.504      +1.205     +1.891      +1.613
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.708      +1.024     +1.956      +1.559
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.441      +1.234     +1.857      +1.636
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.527      +1.151     +1.885      +1.609
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.637      +1.047     +1.928      +1.570
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.551      +1.141     +1.893      +1.606
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.462      +1.162     +1.873      +1.608
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.371      +1.336     +1.836      +1.666
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.464      +1.245     +1.880      +1.624
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.426      +1.267     +1.865      +1.635
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.376      +1.290     +1.855      +1.639
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.535      +1.188     +1.885      +1.626
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.443      +1.273     +1.838      +1.666
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.388      +1.314     +1.818      +1.684
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.137      +1.522     +1.751      +1.737
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.639      +1.169     +1.880      +1.644
 REFCLK    none          clock           none        none       none        none
-RST_N     max delay 8.0 no clock        +4.998      none       +6.315      none
+RST_N     max delay 8.0 no clock        +4.153      none       +6.246      none
 TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
-CS_N      0.0 / 45.0    SCLK            +4.135      +1.447     +4.525      +0.905
-MOSI      0.0 / 45.0    SCLK            +50.951     +0.700     +52.878     +0.198
-MISO      0.0 / 20.0    SCLK            +10.914     +57.449    +15.541     +53.327
+CS_N      0.0 / 45.0    SCLK            +2.865      +3.382     +4.005      +1.627
+MOSI      0.0 / 45.0    SCLK            +49.165     +2.031     +52.188     +0.673
+MISO      0.0 / 20.0    SCLK            +10.520     +57.847    +15.482     +53.412
 ========= ============= =============== =========== ========== =========== ==========
 
 Scan shift mode (``shift``):
@@ -298,31 +298,31 @@ Scan shift mode (``shift``):
 Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
 ========= =========== =========================== =========== ========== =========== ==========
 PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
-LV        5.0 / 20.0  REFCLK                      +30.871     +2.180     +29.831     +3.768
-FV        5.0 / 20.0  REFCLK                      +30.835     +2.191     +29.826     +3.762
-D[0]      5.0 / 20.0  REFCLK                      +30.849     +2.197     +29.832     +3.761
-D[1]      5.0 / 20.0  REFCLK                      +30.856     +2.191     +29.835     +3.758
-D[2]      5.0 / 20.0  REFCLK                      +30.831     +2.216     +29.828     +3.764
-D[3]      5.0 / 20.0  REFCLK                      +30.831     +2.211     +29.823     +3.767
-D[4]      5.0 / 20.0  REFCLK                      +30.808     +2.235     +29.814     +3.776
-D[5]      5.0 / 20.0  REFCLK                      +30.744     +2.280     +29.797     +3.789
-D[6]      5.0 / 20.0  REFCLK                      +30.835     +2.190     +29.831     +3.754
-D[7]      5.0 / 20.0  REFCLK                      +30.797     +2.253     +29.812     +3.776
-D[8]      5.0 / 20.0  REFCLK                      +30.830     +2.217     +29.822     +3.767
-D[9]      5.0 / 20.0  REFCLK                      +30.851     +2.191     +29.829     +3.761
+LV        5.0 / 20.0  REFCLK                      +30.276     +2.849     +29.597     +4.033
+FV        5.0 / 20.0  REFCLK                      +30.352     +2.770     +29.631     +3.992
+D[0]      5.0 / 20.0  REFCLK                      +30.202     +2.911     +29.549     +4.073
+D[1]      5.0 / 20.0  REFCLK                      +30.234     +2.917     +29.577     +4.063
+D[2]      5.0 / 20.0  REFCLK                      +30.125     +3.037     +29.543     +4.100
+D[3]      5.0 / 20.0  REFCLK                      +30.268     +2.880     +29.590     +4.048
+D[4]      5.0 / 20.0  REFCLK                      +30.307     +2.805     +29.599     +4.024
+D[5]      5.0 / 20.0  REFCLK                      +30.229     +2.866     +29.579     +4.044
+D[6]      5.0 / 20.0  REFCLK                      +30.072     +3.082     +29.532     +4.107
+D[7]      5.0 / 20.0  REFCLK                      +30.136     +2.967     +29.534     +4.081
+D[8]      5.0 / 20.0  REFCLK                      +30.134     +2.983     +29.525     +4.096
+D[9]      5.0 / 20.0  REFCLK                      +30.164     +2.954     +29.543     +4.080
 OCLK      none        held at 0                   none        none       none        none
 OVALID    none        held at 0                   none        none       none        none
 OSYNC     none        held at 0                   none        none       none        none
-OQ[0]     0.0 / 20.0  REFCLK                      +20.882     +7.436     +26.003     +2.895
-OQ[1]     0.0 / 20.0  REFCLK                      +20.936     +7.406     +26.022     +2.884
-OQ[2]     0.0 / 20.0  REFCLK                      +21.300     +7.239     +26.139     +2.827
-OQ[3]     0.0 / 20.0  REFCLK                      +21.316     +7.243     +26.146     +2.825
-OQ[4]     0.0 / 20.0  REFCLK                      +21.480     +7.246     +26.207     +2.812
-OQ[5]     0.0 / 20.0  REFCLK                      +21.309     +7.308     +26.144     +2.840
-OQ[6]     0.0 / 20.0  REFCLK                      +21.001     +7.513     +26.023     +2.925
-OQ[7]     0.0 / 20.0  REFCLK                      +21.034     +7.493     +26.023     +2.929
-OQ[8]     0.0 / 20.0  REFCLK                      +20.584     +7.840     +25.890     +3.031
-OQ[9]     0.0 / 20.0  REFCLK                      +20.649     +7.746     +25.932     +2.986
+OQ[0]     0.0 / 20.0  REFCLK                      +21.876     +6.782     +26.385     +2.616
+OQ[1]     0.0 / 20.0  REFCLK                      +21.783     +6.811     +26.358     +2.624
+OQ[2]     0.0 / 20.0  REFCLK                      +21.910     +6.729     +26.402     +2.592
+OQ[3]     0.0 / 20.0  REFCLK                      +22.109     +6.543     +26.466     +2.536
+OQ[4]     0.0 / 20.0  REFCLK                      +21.902     +6.704     +26.392     +2.592
+OQ[5]     0.0 / 20.0  REFCLK                      +21.801     +6.772     +26.362     +2.612
+OQ[6]     0.0 / 20.0  REFCLK                      +21.970     +6.617     +26.424     +2.555
+OQ[7]     0.0 / 20.0  REFCLK                      +21.814     +6.761     +26.365     +2.609
+OQ[8]     0.0 / 20.0  REFCLK                      +22.014     +6.600     +26.427     +2.561
+OQ[9]     0.0 / 20.0  REFCLK                      +21.897     +6.744     +26.400     +2.594
 OQ[10]    none        held at 0                   none        none       none        none
 OQ[11]    none        held at 0                   none        none       none        none
 OQ[12]    none        held at 0                   none        none       none        none
@@ -337,8 +337,8 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +27.395     +4.103     +28.448     +4.568
-MISO      0.0 / 20.0  REFCLK                      +19.644     +8.598     +25.043     +3.778
+MOSI      5.0 / 20.0  REFCLK                      +25.169     +5.921     +27.580     +5.240
+MISO      0.0 / 20.0  REFCLK                      +19.588     +8.690     +25.123     +3.737
 ========= =========== =========================== =========== ========== =========== ==========
 
 .. pad-slack end
