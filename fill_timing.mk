@@ -10,18 +10,13 @@ FILL_TIMEOUT := 3600
 FILL_DEF ?= $(RESULTS)/6_final.def
 FILL_GDS ?= $(abspath $(BUILD)/finish/baotou.gds)
 
-# Sign-off's views, modes and corners (signoff/baotou.toml)
+# Sign-off's views, modes and corners (signoff/baotou.toml); the Liberty
+# views of each corner are the Makefile's LIBS_CORNER
 FILL_MODES := func shift
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(PLL_DIR)/baotou_pll.lef
-FILL_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib pads/bondpad_70x70_slow.lib \
-  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) $(PLL_DIR)/baotou_pll_slow.lib
-FILL_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib pads/bondpad_70x70_fast.lib \
-  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) $(PLL_DIR)/baotou_pll_fast.lib
 
 # The kit's RC rules are nominal only. Each corner scales the capacitance by
 # the spread of the kit's max and min rule sets, as sign-off does.
@@ -69,7 +64,7 @@ define fill_session
 $(FILL_TIMING_DIR)/$(1)/$(2)/$(3)/slacks.txt: $(FILL_TIMING_DIR)/$(1)/$(3).spef constraints/$(2).sdc $(FILL_DEF) scripts/fill_sta.tcl
 	@mkdir -p $$(@D)
 	@echo "fill-timing: timing $(2) at $(3), $(1)"
-	LIB_FILES="$(FILL_LIBS_$(3))" LEF_FILES="$(FILL_LEFS)" DEF_FILE=$(FILL_DEF) SDC_FILE=constraints/$(2).sdc \
+	LIB_FILES="$(LIBS_$(3))" LEF_FILES="$(FILL_LEFS)" DEF_FILE=$(FILL_DEF) SDC_FILE=constraints/$(2).sdc \
 	  SPEF_FILE=$(FILL_TIMING_DIR)/$(1)/$(3).spef OUT_DIR=$$(@D) \
 	  timeout $(FILL_TIMEOUT) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/fill_sta.tcl > $$(@D)/sta.log 2>&1 \
 	  || { tail -5 $$(@D)/sta.log; rm -f $$@; exit 1; }

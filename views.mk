@@ -10,12 +10,6 @@ SIGNED_GDS := $(FINISH_DIR)/baotou.gds
 TIMER = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
 comma := ,
 
-# Corners as the sign-off configuration gives them, each with the short
-# name of its Liberty view and the views of its cells, pads, SRAMs and PLL:
-# $(call corner_libs,cells,pads,bond pads and PLL,SRAMs)
-corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(KIT)/sg13g2_io/lib/sg13g2_io_$(2).lib \
-  pads/bondpad_70x70_$(3).lib $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(4).lib) \
-  $(PLL_DIR)/baotou_pll_$(3).lib
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SHORT_slow_1p08V_125C := slow
 SHORT_typ_1p20V_25C := typ
@@ -23,9 +17,6 @@ SHORT_fast_1p32V_m40C := fast
 CORNER_slow := slow_1p08V_125C
 CORNER_typ := typ_1p20V_25C
 CORNER_fast := fast_1p32V_m40C
-LIBS_slow_1p08V_125C := $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow,slow_1p08V_125C)
-LIBS_typ_1p20V_25C := $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ,typ_1p20V_25C)
-LIBS_fast_1p32V_m40C := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast,fast_1p32V_m55C)
 VIEW_MODES := func shift
 
 # Output port: OCLK forwards CLK40 (25 ns), and a change on the bus must
