@@ -410,8 +410,12 @@ SIGNOFF_LOGS := $(BUILD)/signoff/steps
 SIGNOFF_ARGS :=
 BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
 AFTER_STEPS := own-checks pll-doc views pad-slack
-# The run that the generated tables of the pad list and the PLL page name
-RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+# The run that the generated tables of the pad list and the PLL page name.
+# Set it once, because make expands an exported variable anew for every
+# command, which would run git for each.
+ifeq ($(origin RUN),undefined)
+RUN := the build of commit $(shell git rev-parse --short HEAD)
+endif
 export RUN
 # The steps take the layout as built, so that side runs never redo its stamps at once
 STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds
