@@ -454,3 +454,6 @@ include pll.mk
 
 # Hand-off views
 include views.mk
+
+# Metal-only ECOs on the released layout
+include eco/eco1.mk
