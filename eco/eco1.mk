@@ -6,7 +6,7 @@ ECO1_DESIGN := $(ECO1)/design.json
 ECO1_PATCHES := eco/reg_file.patch $(wildcard eco/testbench.patch eco/documents.patch)
 ECO1_COPIED := rtl tb doc design.json
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1-synth eco1-layout eco1-final eco1-finish
 
 # Patched copy of the sources, with a design description that names it
 $(STAMPS)/eco1_sources.sum: FORCE
@@ -19,3 +19,67 @@ $(ECO1_DESIGN): $(STAMPS)/eco1_sources.sum
 	python3 scripts/eco_design.py --design $(ECO1_SRC)/design.json --sources $(ECO1_SRC) --output $@
 
 eco1-sources: $(ECO1_DESIGN)
+
+# Synthesis of the patched RTL, for the equivalence of the ECO's netlist
+ECO1_SYNTH := $(ECO1)/synth
+ECO1_NETLIST := $(ECO1_SYNTH)/baotou.v
+
+$(ECO1_SYNTH)/files.f: $(ECO1_DESIGN)
+	@mkdir -p $(@D)
+	@python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/eco1_synth.sum: $(ECO1_SYNTH)/files.f FORCE
+	$(call update_stamp,cat $(ECO1_SYNTH)/files.f; sha256sum $$(cat $(ECO1_SYNTH)/files.f) $(FUNC_SDC) $(SLOW_LIBS) $(LEFS) tools/synth.tcl tools/tools.mk flow/dont_use.txt)
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.sum
+	@echo "synth: building the ECO 1 netlist from $(ECO1_SYNTH)/files.f"
+	@rm -rf $(ECO1_SYNTH)/stages
+	$(call synthesize,$(ECO1_SYNTH)/files.f,baotou,$(FUNC_SDC),$(ECO1_SYNTH),$(SLOW_LIBS),$(LEFS)) > $(ECO1_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
+	@$(call synth_summary,$(ECO1_SYNTH))
+
+eco1-synth: $(ECO1_NETLIST)
+
+# The ECO on release 1.0's final database: spare gates connected, touched
+# nets routed again, nothing placed. The spares it takes must be those of
+# eco/eco1_spares.tsv, the record of the change.
+ECO1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/baotou/eco1
+ECO1_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/baotou/eco1
+ORFS_ECO1 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(ORFS))
+
+$(STAMPS)/eco1_layout.sum: FORCE
+	$(call update_stamp,sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc eco/eco1.tcl eco/eco1_spares.tsv)
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_layout.sum $(RESULTS)/6_final.odb
+	@rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	ODB_FILE=$(RESULTS)/6_final.odb OUTPUT_ODB_FILE=$@ SDC_FILE=$(abspath $(FUNC_SDC)) \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_DIR=$(CURDIR)/flow \
+	  SPARES_FILE=$(ECO1)/spares.tsv EDITS_FILE=$(ECO1)/edits.tsv \
+	  $(call pnr_script,eco/eco1.tcl) > $(ECO1_LOGS)/6_0_eco1.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+	@grep -h "^eco1:" $(ECO1_LOGS)/6_0_eco1.log
+	@cmp -s $(ECO1)/spares.tsv eco/eco1_spares.tsv \
+	  || { rm -f $@; echo "eco1: the spares taken differ from eco/eco1_spares.tsv"; diff $(ECO1)/spares.tsv eco/eco1_spares.tsv; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+
+eco1-layout: $(ECO1_RESULTS)/6_1_fill.odb
+
+# Final database, report and merged GDS of the ECO revision
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(PLL_GDS)
+	@rm -f $(ECO1_RESULTS)/6_final.*
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ORFS_ECO1) do-6_report RCX_RULES=
+	$(ORFS_ECO1) do-gds
+
+eco1-final: $(ECO1_RESULTS)/6_final.odb
+
+# Seal ring and fill, as for release 1.0
+ECO1_FINISH := $(ECO1)/finish
+
+$(ECO1_FINISH)/baotou.gds: $(ECO1_RESULTS)/6_final.odb flow/finish.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/finish.py --gds $(ECO1_RESULTS)/6_final.gds --def $(ECO1_RESULTS)/6_final.def --output $@ \
+	  --threads $(FINISH_THREADS) 2>&1 | tee $(ECO1_FINISH)/finish.log
+
+eco1-finish: $(ECO1_FINISH)/baotou.gds

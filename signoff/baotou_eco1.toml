@@ -14,11 +14,12 @@ synth = "$build/eco1/synth/baotou.v"
 def = "$build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def"
 gds = "$build/eco1/finish/baotou.gds"
 
-# Release 1.0's final database is the start: only metal and vias may change
+# Release 1.0's final database is the start. Only the signal layers may
+# change: the grid's and pads' top layers stay as they are.
 [frozen]
 start = "$build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 
 # The ECO adds, moves, resizes and removes no cell
 [[goal]]
@@ -36,6 +37,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Rerouted nets: the 15 whose pins the ECO changes, and one neighbour each
+# that the detailed router may move aside (runs/e1.rst)
+[[goal]]
+figure = "nets_rerouted"
+max = 30
 
 # modes
 [[mode]]
