@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 def=${1:-build/flow/results/ihp-sg13g2/baotou/base/6_final.def}
 parasitics=${2:-build/signoff/baotou/parasitics}
 constraints=${3:-constraints/func.sdc}
-out=${CLOCK_TREE_OUT:-build/scripts/clock}
+out=${CLOCK_TREE_OUT:-${SCRIPTS_OUT:-build/scripts}/clock}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 

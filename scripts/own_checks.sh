@@ -7,7 +7,7 @@ def=${1:-build/flow/results/ihp-sg13g2/baotou/base/6_final.def}
 netlist=${2:-build/signoff/baotou/layout/final.v}
 signoff_out=${3:-build/signoff/baotou}
 chains=${SCAN_CHAINS:-$(dirname "$def")/scan_chains.txt}
-out=build/scripts/own
+out=${SCRIPTS_OUT:-build/scripts}/own
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 mkdir -p $out

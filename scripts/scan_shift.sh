@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/ihp-sg13g2/baotou/base
 netlist=${1:-$results/3_6_place_repair_timing.def}
 chains=${2:-$results/scan_chains.txt}
-out=build/scripts/scan
+out=${SCRIPTS_OUT:-build/scripts}/scan
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 def=${1:-build/flow/results/ihp-sg13g2/baotou/base/6_final.def}
 currents=${2:-build/signoff/baotou/ir}
-out=build/scripts/supply
+out=${SCRIPTS_OUT:-build/scripts}/supply
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 

@@ -8,7 +8,7 @@
 set -e
 cd "$(dirname "$0")/.."
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p $out
 
 # List the models, the RTL without the PLL stub, and the bench
@@ -21,7 +21,7 @@ mkdir -p $out
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   echo tb/pll_control_pkg.sv
   echo pll/baotou_pll_model.sv
-  python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/baotou_pll.sv"))'
+  python3 -c 'import json; print("\n".join(f for f in json.load(open("'${DESIGN_JSON:-design.json}'"))["files"] if not f.endswith("rtl/baotou_pll.sv")))'
   echo tb/xcheck_tb.sv
 } > $out/files.f
 
