@@ -454,6 +454,7 @@ include pll.mk
 
 # Hand-off views
 include views.mk
+include spares.mk
 
 # Metal-only ECOs on the released layout
 include eco/eco1.mk
