@@ -396,11 +396,17 @@ include flow/finish.mk
 # Timing with the metal fill
 include fill_timing.mk
 
-# Sign-off of the sealed, filled layout. The steps that read nothing of the
-# sign-off run go beside it: the equivalence of the final netlist with the
-# RTL, the kit's antenna deck, the fill's effect on timing and the PLL views
-# against the datasheet. The steps that read its output follow it: the own
-# checks, the PLL pin table, the hand-off views and the pad slack table.
+# Metal-only ECOs on the released layout
+include eco/eco1.mk
+
+# Sign-off of the sealed, filled layouts of release 1.0 and of its ECO 1
+# revision, side by side, each with its own output. For each, the steps
+# that read nothing of the sign-off run go beside it: the equivalence of the
+# final netlist with the RTL, the kit's antenna deck and the fill's effect on
+# timing, with the PLL views against the datasheet for release 1.0 and the
+# release 1.0 testbench on the ECO's netlists for ECO 1. The steps that read
+# its output follow it: the own checks, the spare cells, the hand-off views,
+# and the PLL pin table (release 1.0) or the pad slack table (ECO 1).
 # Every step runs, and any failing fails the target. make release runs the
 # sign-off command with its release bars, which compare the figures with
 # runs/signoff.csv.
@@ -409,7 +415,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/steps
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
 BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
-AFTER_STEPS := own-checks pll-doc views pad-slack
+AFTER_STEPS := own-checks spares-final pll-doc views-release-1.0
 # The run that the generated tables of the pad list and the PLL page name.
 # Set it once, because make expands an exported variable anew for every
 # command, which would run git for each.
@@ -417,10 +423,11 @@ ifeq ($(origin RUN),undefined)
 RUN := the build of commit $(shell git rev-parse --short HEAD)
 endif
 export RUN
-# The steps take the layout as built, so that side runs never redo its stamps at once
-STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds
+# The steps take the layouts as built, so that side runs never redo their stamps at once
+STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds \
+  -o $(ECO1_RESULTS)/6_1_fill.odb -o $(ECO1_RESULTS)/6_final.odb -o $(ECO1_FINISH)/baotou.gds
 
-.PHONY: release equivalence-final own-checks
+.PHONY: release equivalence-final own-checks signoff-lane-baotou signoff-lane-baotou_eco1
 
 equivalence-final: $(RESULTS)/6_final.odb
 	@$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final
@@ -428,24 +435,43 @@ equivalence-final: $(RESULTS)/6_final.odb
 own-checks: $(RESULTS)/6_final.odb
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)
 
-signoff release: $(RESULTS)/6_final.odb $(BUILD)/finish/baotou.gds
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	for step in $(BESIDE_STEPS); do \
-	  echo "$@: $$step beside the sign-off command, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  { $(STEP_MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } & \
+# One level's sign-off with its steps; every line it prints names the level:
+# $(call signoff_lane,configuration,output,step logs,beside steps,after steps,sign-off arguments)
+define signoff_lane
+	@rm -rf $(3) && mkdir -p $(3)
+	@status=0; level=$$(basename $(1) .toml); \
+	for step in $(4); do \
+	  echo "$$level: $$step beside the sign-off command, log in $(3)/$$step.log"; \
+	  { $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; } & \
 	done; \
-	signoff run signoff/baotou.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(filter release,$@),--release) $(SIGNOFF_ARGS) \
-	  || status=1; \
-	for step in $(AFTER_STEPS); do \
-	  echo "$@: $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	  $(STEP_MAKE) $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+	signoff run $(1) -D build=$(BUILD) --out $(2) $(6) 2>&1 | sed -u "s/^/$$level: /" || status=1; \
+	for step in $(5); do \
+	  echo "$$level: $$step, log in $(3)/$$step.log"; \
+	  $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; \
 	done; \
 	wait; \
-	for step in $(BESIDE_STEPS) $(AFTER_STEPS); do \
-	  result=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo none); \
-	  if [ "$$result" = 0 ]; then echo "$@: $$step PASS"; else echo "$@: $$step FAIL (exit $$result)"; tail -5 $(SIGNOFF_LOGS)/$$step.log; status=1; fi; \
+	for step in $(4) $(5); do \
+	  result=$$(cat $(3)/$$step.status 2>/dev/null || echo none); \
+	  if [ "$$result" = 0 ]; then echo "$$level: $$step PASS"; \
+	  else echo "$$level: $$step FAIL (exit $$result)"; tail -5 $(3)/$$step.log | sed "s/^/$$level: /"; status=1; fi; \
 	done; \
+	exit $$status
+endef
+
+# LANE_ARGS carries --release and SIGNOFF_ARGS from the target that starts the lanes
+signoff-lane-baotou:
+	$(call signoff_lane,signoff/baotou.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(BESIDE_STEPS),$(AFTER_STEPS),$(LANE_ARGS))
+
+signoff-lane-baotou_eco1:
+	$(call signoff_lane,signoff/baotou_eco1.toml,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_LOGS),$(ECO1_BESIDE_STEPS),$(ECO1_AFTER_STEPS),$(LANE_ARGS))
+
+signoff release: $(RESULTS)/6_final.odb $(FINISH_DIR)/baotou.gds $(ECO1_FINISH)/baotou.gds $(ECO1_NETLIST) $(ECO1_DESIGN)
+	@status=0; lane_args="$(if $(filter release,$@),--release) $(SIGNOFF_ARGS)"; \
+	$(STEP_MAKE) signoff-lane-baotou LANE_ARGS="$$lane_args" & base=$$!; \
+	$(STEP_MAKE) signoff-lane-baotou_eco1 LANE_ARGS="$$lane_args" & eco=$$!; \
+	wait $$base || { echo "$@: release 1.0 (baotou) FAILED"; status=1; }; \
+	wait $$eco || { echo "$@: ECO 1 (baotou_eco1) FAILED"; status=1; }; \
+	test $$status = 0 && echo "$@: both levels passed"; \
 	exit $$status
 
 # Pad list and PLL view tables, and their cases
@@ -455,6 +481,3 @@ include pll.mk
 # Hand-off views
 include views.mk
 include spares.mk
-
-# Metal-only ECOs on the released layout
-include eco/eco1.mk

@@ -1,12 +1,15 @@
 # Hand-off views of the final layout
 
-.PHONY: views check-views test-views
+.PHONY: views views-release-1.0 check-views test-views
 
+# The views are those of the ECO 1 revision (release 1.1); make
+# views-release-1.0 builds release 1.0's in a folder of their own
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_DEF := $(RESULTS)/6_final.def
-SIGNED_GDS := $(FINISH_DIR)/baotou.gds
+FINAL_ODB ?= $(ECO1_RESULTS)/6_final.odb
+FINAL_DEF ?= $(ECO1_RESULTS)/6_final.def
+SIGNED_GDS ?= $(ECO1_FINISH)/baotou.gds
+VIEWS_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
 TIMER = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
 comma := ,
 
@@ -32,9 +35,9 @@ VIEWS_TOLERANCE := 0.002
 
 # The views follow the final layout and the sign-off run by content alone,
 # so that asking for them never starts the layout flow or sign-off again
-VIEW_LAYOUT := $(FINAL_ODB) $(FINAL_DEF) $(SIGNED_GDS) $(SIGNOFF_OUT)/report.json \
-  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
-VIEWS_STAMP := $(STAMPS)/views_layout.sum
+VIEW_LAYOUT = $(FINAL_ODB) $(FINAL_DEF) $(SIGNED_GDS) $(VIEWS_SIGNOFF)/report.json \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
+VIEWS_STAMP := $(STAMPS)/views_$(notdir $(VIEWS_DIR)).sum
 
 $(VIEWS_STAMP): FORCE
 	$(call update_stamp,sha256sum $(VIEW_LAYOUT))
@@ -45,6 +48,10 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,baotou.gds baotou.lef baotou.v \
 
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory check-views
+
+views-release-1.0:
+	@$(MAKE) --no-print-directory views VIEWS_DIR=$(BUILD)/views_release_1.0 FINAL_ODB=$(RESULTS)/6_final.odb \
+	  FINAL_DEF=$(RESULTS)/6_final.def SIGNED_GDS=$(FINISH_DIR)/baotou.gds VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
 # Sealed, filled GDS as judged by sign-off
 $(VIEWS_DIR)/baotou.gds: $(VIEWS_STAMP)
@@ -70,7 +77,7 @@ $(VIEWS_DIR)/baotou.v: $(VIEWS_STAMP) flow/views_netlist.tcl
 # Sign-off's extracted parasitics
 $(VIEWS_DIR)/baotou_%.spef: $(VIEWS_STAMP)
 	@mkdir -p $(@D)
-	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
 
 # Constraints of each mode, as the timer holds them for the final netlist
 $(VIEWS_DIR)/baotou_%.sdc: constraints/%.sdc $(VIEWS_DIR)/baotou.v flow/views_sdc.tcl
@@ -87,7 +94,7 @@ $(VIEWS_DIR)/baotou_%.lib: $(VIEWS_STAMP) $(FUNC_SDC) flow/views_liberty.tcl
 	@mkdir -p $(@D)/logs
 	@echo "views: timing model at $(CORNER_$*) from $(FINAL_DEF)"
 	@CORNER=$(CORNER_$*) LIB_FILES="$(LIBS_$(CORNER_$*))" LEF_FILES="$(LEFS)" DEF_FILE=$(FINAL_DEF) \
-	  SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(CORNER_$*).spef LIB_FILE=$@ \
+	  SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(VIEWS_SIGNOFF)/parasitics/$(CORNER_$*).spef LIB_FILE=$@ \
 	  FORWARDED_CLOCK=$(FORWARDED_CLOCK) FORWARDED_LOADS="$(FORWARDED_LOADS)" \
 	  $(TIMER) flow/views_liberty.tcl > $(@D)/logs/liberty_$*.log 2>&1 || { tail -5 $(@D)/logs/liberty_$*.log; exit 1; }
 	@grep -h "^views_liberty:.* pF\|^views_liberty:.*wrote\|driving cell" $(@D)/logs/liberty_$*.log
@@ -98,7 +105,7 @@ check_views = ROUTER="$(call pnr_script,)" TIMER="$(TIMER)" \
   $(foreach corner,$(VIEW_CORNERS),LIBS_$(corner)="$(LIBS_$(corner))") LEF_FILES="$(LEFS)" \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(PYTHON_EXE) scripts/check_views.py --views $(1) --out $(2) --checks $(3) \
-  --signoff $(SIGNOFF_OUT) --odb $(FINAL_ODB) --def $(FINAL_DEF) \
+  --signoff $(VIEWS_SIGNOFF) --odb $(FINAL_ODB) --def $(FINAL_DEF) \
   --signed-gds $(SIGNED_GDS) --signed-def $(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) --pads doc/pads.rst \
   --corners $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SHORT_$(corner))) --modes $(VIEW_MODES) \
   --forwarded-clock $(FORWARDED_CLOCK) --forwarded-period $(FORWARDED_PERIOD) --window $(OUTPUT_WINDOW) \

@@ -83,3 +83,43 @@ $(ECO1_FINISH)/baotou.gds: $(ECO1_RESULTS)/6_final.odb flow/finish.py
 	  --threads $(FINISH_THREADS) 2>&1 | tee $(ECO1_FINISH)/finish.log
 
 eco1-finish: $(ECO1_FINISH)/baotou.gds
+
+# Sign-off steps of the ECO revision, beside and after its sign-off run
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/baotou_eco1
+ECO1_SIGNOFF_LOGS := $(BUILD)/signoff/steps_eco1
+ECO1_BESIDE_STEPS := eco1-equivalence-final eco1-antenna eco1-fill-timing eco1-old-bench
+ECO1_AFTER_STEPS := eco1-own-checks spares-final-eco1 views eco1-pad-slack
+
+.PHONY: eco1-equivalence-final eco1-antenna eco1-fill-timing eco1-old-bench eco1-own-checks eco1-pad-slack
+
+# The final netlist against the patched RTL, guided by its synthesis
+eco1-equivalence-final: $(ECO1_RESULTS)/6_final.odb $(ECO1_NETLIST)
+	@$(MAKE) --no-print-directory equivalence RESULTS=$(ECO1_RESULTS) EQ_STAGE=6_final \
+	  EQ_DIR=$(CURDIR)/$(ECO1)/equivalence_final RTL_LIST=$(ECO1_SYNTH)/files.f SYNTH_DIR=$(ECO1_SYNTH)
+
+eco1-antenna: $(ECO1_FINISH)/baotou.gds
+	$(call antenna_decks,$<,baotou,$(ECO1)/antenna)
+
+eco1-fill-timing: $(ECO1_FINISH)/baotou.gds
+	@$(MAKE) --no-print-directory fill-timing FILL_DEF=$(ECO1_RESULTS)/6_final.def \
+	  FILL_GDS=$(abspath $(ECO1_FINISH)/baotou.gds) FILL_TIMING_DIR=$(ECO1)/fill_timing
+
+eco1-own-checks: $(ECO1_RESULTS)/6_final.odb $(ECO1_DESIGN)
+	SCRIPTS_OUT=$(ECO1)/scripts XCHECK_OUT=$(ECO1)/xcheck DESIGN_JSON=$(ECO1_DESIGN) SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+	  scripts/own_checks.sh $(ECO1_RESULTS)/6_final.def $(ECO1_SIGNOFF_OUT)/layout/final.v $(ECO1_SIGNOFF_OUT)
+
+eco1-pad-slack:
+	@$(MAKE) --no-print-directory pad-slack SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) PAD_SLACK_WORK=$(ECO1)/pad_slack
+
+# Release 1.0's testbench on the ECO's two netlists must fail, and only
+# where it meets the new rules: in the checks of the ID and of a refused
+# PLL_CFG write
+ECO1_OLD_BENCH := $(ECO1)/old_bench
+
+eco1-old-bench: $(ECO1_RESULTS)/6_final.odb $(ECO1_NETLIST)
+	@rm -rf $(ECO1_OLD_BENCH) && mkdir -p $(ECO1_OLD_BENCH)
+	@if signoff run signoff/baotou_eco1.toml -D build=$(BUILD) -D design=design.json --only gatesim \
+	  --out $(ECO1_OLD_BENCH)/signoff > $(ECO1_OLD_BENCH)/signoff.log 2>&1; then \
+	  cat $(ECO1_OLD_BENCH)/signoff.log; echo "eco1-old-bench: release 1.0's testbench passed on the ECO's netlists"; exit 1; fi
+	python3 scripts/old_bench_failures.py --signoff $(ECO1_OLD_BENCH)/signoff --bench tb/baotou_tb.sv \
+	  --expected eco/eco1_old_bench.txt

@@ -1,5 +1,5 @@
 include = "signoff/baotou.limits.toml"
-design = "$build/eco1/design.json"
+design = "$design"
 patience = 3
 
 # CLK40 is CLK divided by three in the PLL, phase-aligned within 80 ps
@@ -8,6 +8,8 @@ related_clocks = [["CLK", "CLK40"]]
 # build folder of the layouts: signoff run ... -D build=build/r5
 [vars]
 build = "build"
+# the patched sources; release 1.0's design.json shows its bench failing on the ECO
+design = "$build/eco1/design.json"
 
 [files]
 synth = "$build/eco1/synth/baotou.v"
