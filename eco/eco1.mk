@@ -90,12 +90,21 @@ ECO1_SIGNOFF_LOGS := $(BUILD)/signoff/steps_eco1
 ECO1_BESIDE_STEPS := eco1-equivalence-final eco1-antenna eco1-fill-timing eco1-old-bench
 ECO1_AFTER_STEPS := eco1-own-checks spares-final-eco1 views eco1-pad-slack
 
-.PHONY: eco1-equivalence-final eco1-antenna eco1-fill-timing eco1-old-bench eco1-own-checks eco1-pad-slack
+.PHONY: test-eco1-old-bench eco1-equivalence-final eco1-antenna eco1-fill-timing eco1-old-bench eco1-own-checks eco1-pad-slack
 
-# The final netlist against the patched RTL, guided by its synthesis
+# The final netlist against the patched RTL, guided by its synthesis. The
+# steps are those of make equivalence, with the ECO's netlist and RTL.
+ECO1_EQ_DIR := $(CURDIR)/$(ECO1)/equivalence_final
+
+eco1-equivalence-final: SYNTH_DIR := $(ECO1_SYNTH)
 eco1-equivalence-final: $(ECO1_RESULTS)/6_final.odb $(ECO1_NETLIST)
-	@$(MAKE) --no-print-directory equivalence RESULTS=$(ECO1_RESULTS) EQ_STAGE=6_final \
-	  EQ_DIR=$(CURDIR)/$(ECO1)/equivalence_final RTL_LIST=$(ECO1_SYNTH)/files.f SYNTH_DIR=$(ECO1_SYNTH)
+	@rm -rf $(ECO1_EQ_DIR) && mkdir -p $(ECO1_EQ_DIR)/in
+	ODB_FILE=$(ECO1_RESULTS)/6_final.odb VERILOG_FILE=$(ECO1_EQ_DIR)/in/layout.v \
+	  $(call pnr_script,flow/write_netlist.tcl) > $(ECO1_EQ_DIR)/netlist.log 2>&1
+	$(call equiv_reference,$(ECO1_SYNTH)/files.f,baotou,$(ECO1_EQ_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(ECO1_EQ_DIR)/reference.log 2>&1
+	$(call equiv_prepare,$(ECO1_EQ_DIR),$(EQ_LIBS))
+	$(call equiv_run,$(ECO1_EQ_DIR)) > $(ECO1_EQ_DIR)/run.log 2>&1 || { tail -5 $(ECO1_EQ_DIR)/run.log; exit 1; }
+	@$(call equiv_passed,$(ECO1_EQ_DIR)) || { echo "eco1-equivalence-final: no proof of equivalence in $(ECO1_EQ_DIR)/run.log"; exit 1; }
 
 eco1-antenna: $(ECO1_FINISH)/baotou.gds
 	$(call antenna_decks,$<,baotou,$(ECO1)/antenna)
@@ -121,5 +130,12 @@ eco1-old-bench: $(ECO1_RESULTS)/6_final.odb $(ECO1_NETLIST)
 	@if signoff run signoff/baotou_eco1.toml -D build=$(BUILD) -D design=design.json --only gatesim \
 	  --out $(ECO1_OLD_BENCH)/signoff > $(ECO1_OLD_BENCH)/signoff.log 2>&1; then \
 	  cat $(ECO1_OLD_BENCH)/signoff.log; echo "eco1-old-bench: release 1.0's testbench passed on the ECO's netlists"; exit 1; fi
-	python3 scripts/old_bench_failures.py --signoff $(ECO1_OLD_BENCH)/signoff --bench tb/baotou_tb.sv \
-	  --expected eco/eco1_old_bench.txt
+	python3 scripts/old_bench_failures.py --report $(ECO1_OLD_BENCH)/signoff/report.json --expected eco/eco1_old_bench.txt
+
+# The failure check must fail on a run that fails for another reason
+test-eco1-old-bench:
+	@echo "test-eco1-old-bench: run test=edges failing on a pixel on the final netlist"
+	@if python3 scripts/old_bench_failures.py --report tests/cases/old_bench/edges_fail.json \
+	  --expected eco/eco1_old_bench.txt > $(BUILD)/old_bench_case.log 2>&1; then \
+	  cat $(BUILD)/old_bench_case.log; echo "test-eco1-old-bench: the check passed it"; exit 1; fi
+	@grep "FAIL final test=edges failed, but must pass" $(BUILD)/old_bench_case.log
