@@ -1,17 +1,17 @@
 Baotou-ISP integration notes
 ============================
 
-Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and fill. It takes raw pixels from a polarization-color sensor on its west pads and sends nine 8-bit Stokes values per pixel on a double data rate bus on its east pads. It is one level, ``baotou``, signed off flat with the PLL as a black box. This page tells you how to place the die in a package and on a board. The pins, registers and formats are in the interface page, and the pad positions and board timing in the pad list page.
+Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and fill. It takes raw pixels from a polarization-color sensor on its west pads and sends nine 8-bit Stokes values per pixel on a double data rate bus on its east pads. It is one level, ``baotou``, signed off flat with the PLL as a black box. It comes in two releases: release 1.0 and release 1.1, which is release 1.0 with a metal-only change, ECO 1 (section Release 1.1). This page tells you how to place the die in a package and on a board. The pins, registers and formats are in the interface page, and the pad positions and board timing in the pad list page.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final layout and the sign-off run of the same layout, so run ``make signoff`` first. The views go to build/views/, each written in a session of its own, and ``make views`` then reads every view back in the tool that uses it (``make check-views`` repeats the read-back alone). The read-back fails on a missing view and on any figure that disagrees with the layout, the pad list or the sign-off run. ``make test-views`` must see it fail on a copy of the views with a pin moved off its bond pad, a window arc 0.2 ns late and a missing SPEF.
+The views below are built from a release's final layout and the sign-off run of the same layout, so run ``make signoff`` first. ``make views`` builds those of release 1.1 in build/views/ and ``make views-release-1.0`` those of release 1.0 in build/views_release_1.0/ (section Release 1.1). Each view is written in a session of its own, and both targets then read every view back in the tool that uses it (``make check-views`` repeats the read-back of build/views/ alone). The read-back fails on a missing view and on any figure that disagrees with the layout, the pad list or the sign-off run. ``make test-views`` must see it fail on a copy of the views with a pin moved off its bond pad, a window arc 0.2 ns late and a missing SPEF.
 
 =============================== ========== ================================================================= =========================================================================
-File in build/views/            Corners    Contents                                                          Read back against
+File                            Corners    Contents                                                          Read back against
 =============================== ========== ================================================================= =========================================================================
-``baotou.gds``                  all        the sealed, filled die, copied from build/finish/                 the checksum that the sign-off report gives for its GDS, and in KLayout
+``baotou.gds``                  all        the sealed, filled die that sign-off judged                       the checksum that the sign-off report gives for its GDS, and in KLayout
                                                                                                              one passivation opening centred in each pin of the abstract
 ``baotou.lef``                  all        the die outline, one pin for each port or supply with a port on   the router's LEF reader: the pad list page (order along each edge and
                                            TopMetal2 for each bond pad, and obstructions over the rest       supply names) and the bond pad centres of the final layout, within 1 nm
@@ -56,7 +56,7 @@ To time the model, define a clock on the die's OCLK pin for the data ports, and 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from run r14 (commit 836b2ad), with the output ports at 8 pF.
+The figures below are release 1.0's, from run r14 (commit 836b2ad), with the output ports at 8 pF.
 
 ================= ========================================= ========================================= ====================================
 Corner            Latest change after an OCLK edge          Earliest change after an OCLK edge        MISO after an SCLK falling edge
@@ -91,7 +91,7 @@ Supplies
 --------
 
 ========= =========== ============================================================ ========================================
-Supply    Voltage     Pads                                                         Load (run r14, commit 836b2ad)
+Supply    Voltage     Pads                                                         Load (release 1.0, run r14, commit 836b2ad)
 ========= =========== ============================================================ ========================================
 VDD, VSS  1.2 V       four pairs: west, south and two north                        176.2 mW on the workload, typical corner
 IOVDD     3.3 V       five pairs: west, south, north and two east                  not measured
@@ -100,7 +100,7 @@ VDDA      1.2 V       one pair (VDDA, VSSA) on the south edge, below the PLL    
 
 The core figure is the sign-off power of the workload run at the typical corner, with the PLL's 9 mW included. Sign-off measures no other corner and no I/O supply power, so allow for more at the fast corner and for the 22 output pads into 8 pF at 40 MHz on both edges.
 
-The static drop on the die is at most 2% on VDD and on VDDA from the pads inward (1.18% on VDD and 0.30% on VDDA in run r14). That budget is the die's alone, so the package and the board must hold their own drop outside it. Keep VDDA and VSSA apart from the core supply on the board as well, and decouple every supply pair next to the package. VSSA joins no other ground on the die, so the board decides where it meets VSS.
+The static drop on the die is at most 2% on VDD and on VDDA from the pads inward (1.18% on VDD and 0.30% on VDDA in run r14 of release 1.0). That budget is the die's alone, so the package and the board must hold their own drop outside it. Keep VDDA and VSSA apart from the core supply on the board as well, and decouple every supply pair next to the package. VSSA joins no other ground on the die, so the board decides where it meets VSS.
 
 Package
 -------
@@ -135,11 +135,11 @@ SPI programming
 
 The SPI port runs in mode 0 at up to 10 MHz with 24-bit frames (interface page, section SPI port). A typical sequence after reset:
 
-1. Read ID and check 0xB701.
+1. Read ID and check the release: 0xB701 for release 1.0, 0xB702 for release 1.1.
 2. Write ANGLE_ORDER with the polarizer angles of your sensor's quad, and EPS_COLOR and EPS_ANGLE if the defaults do not suit your noise level.
 3. Read STATUS until the PLL is locked, then start the sensor.
 
-Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame that starts after both bits are clear again.
+Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Release 1.0 takes a write with another divider, and the PLL then loses lock, which holds the processing and output domains in reset until you write a divider of 6 again. Release 1.1 refuses such a write and keeps PLL_CFG as it was. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame that starts after both bits are clear again.
 
 Sensor
 ------
@@ -171,7 +171,7 @@ Vertical        28                 4 columns on each side of the edge
 Horizontal      75                 2 rows on each side of the edge
 =============== ================== =================================
 
-Expect false polarization along sharp edges, strongest in R and B at horizontal edges. If your application measures the degree or angle of polarization, mask the pixels near strong intensity edges, which S0 shows, or filter S1 and S2 across them. The release does not change this (design review finding 11).
+Expect false polarization along sharp edges, strongest in R and B at horizontal edges. If your application measures the degree or angle of polarization, mask the pixels near strong intensity edges, which S0 shows, or filter S1 and S2 across them. Neither release changes this (design review finding 11).
 
 The color pass keeps exact sums of g^2 and g r, so on a noisy flat frame the color values lie within 1.00 DN of full precision at every EPS_COLOR, 1 included (limit 1.5 DN, design review finding 10). EPS_COLOR and EPS_ANGLE then only set how strongly the regressions are held back on flat areas.
 
@@ -190,9 +190,9 @@ The layout holds spare cells for a later metal-only ECO. They stand in small gro
 * a 2:1 multiplexer,
 * a scan flop.
 
-Their inputs are tied, their outputs left open, and their instance names begin with ``spare_``, so that an ECO script finds them by name. An ECO connects a spare cell by changing metal only, and the ties of its inputs are cut where the ECO needs them. A spare scan flop is on no scan chain, so a flop that an ECO brings into use stays off the chains as well.
+Their inputs are tied, their outputs left open, and their instance names begin with ``spare_``, so that an ECO script finds them by name. An ECO connects a spare cell by changing metal only, and the ties of its inputs are cut where the ECO needs them. A spare scan flop is on no scan chain, so a flop that an ECO brings into use stays off the chains as well. Release 1.1 uses five of the spare gates (section Release 1.1).
 
-The final layout holds 726 spare cells in 33 groups of 22, named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_3``):
+The final layout of release 1.0 holds 726 spare cells in 33 groups of 22, named ``spare_gNN_KIND_N`` (for example ``spare_g07_nand2_3``):
 
 =============== ===== ===============================================
 Cell            Count Use
@@ -226,10 +226,10 @@ East band            g26-g32 1974.32; 734.16, 981.72, 1394.28, 1806.84, 2219.40,
 Status
 ------
 
-The die is signed off. Run r14 (commit 836b2ad) is one ``make signoff`` from a clean checkout under the limits of RTL freeze: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS and wrote the record of figures, and the equivalence of the final netlist with the RTL, the kit's antenna deck, the fill timing, the PLL view check, the project's own checks, the hand-off views and the pad slack table passed in the same call (run record r14). Release 1.0 is commit 63ab9dc: ``make release`` from a clean checkout of it (run r15) rebuilt the same layout, ended with SIGNOFF PASS under the release bars with every recorded figure equal to run r14's, and built and read back the views of this page. The figures below are those of run r14.
+Release 1.0 (commit 63ab9dc) is signed off. Run r14 (commit 836b2ad) is one ``make signoff`` from a clean checkout under the limits of RTL freeze: it built the die to the sealed, filled GDS, the sign-off command ended with SIGNOFF PASS and wrote the record of figures, and the equivalence of the final netlist with the RTL, the kit's antenna deck, the fill timing, the PLL view check, the project's own checks, the hand-off views and the pad slack table passed in the same call (run record r14). ``make release`` from a clean checkout of commit 63ab9dc (run r15) rebuilt the same layout, ended with SIGNOFF PASS under the release bars with every recorded figure equal to run r14's, and built and read back the views of this page. The figures below are release 1.0's, from run r14.
 
 =============================== ==================================================================
-Item                            Run r14
+Item                            Release 1.0, run r14
 =============================== ==================================================================
 Die                             2,537.28 x 3,613.68 um, frozen at RTL freeze
 Core                            1,811.52 x 2,887.92 um at (362.88, 362.88)
@@ -242,7 +242,7 @@ Static drop                     1.18% on VDD, 0.30% on VDDA (limit 2%)
 =============================== ==================================================================
 
 =================================================== ============================================================================
-Check on run r14                                    Result
+Check on release 1.0, run r14                       Result
 =================================================== ============================================================================
 Setup and hold, modes ``func`` and ``shift``        pass at the slow, typical and fast corners with extracted parasitics; worst setup +0.293 ns, worst hold +0.033 ns
 Setup and hold with the metal fill                  pass with the fill as a grounded net; worst setup +0.117 ns, worst hold +0.086 ns
@@ -265,8 +265,49 @@ Antenna deck of the kit on the whole GDS            no marker, as shipped and in
 
 The clock figures come from ``scripts/clock_tree.sh`` with the SPEF of the sign-off run at each corner (own checks page), and the port slacks from ``make pad-slack`` on the same run. CLK40 passes three delay cells before the OCLK flop, so that it arrives with CLK at the output data flops.
 
-What the release does not cover
--------------------------------
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a functional change made in the metal and via layers alone on release 1.0's final routed database (plan, section ECO 1). The outline, pads, placement, clock tree and base layers are those of release 1.0, so what this page says about the package, the supplies, the board and the pad order holds for both releases. The figures on this page are release 1.0's. Two registers differ:
+
+======== =============================== =====================================================================================
+Register Release 1.0                     Release 1.1
+======== =============================== =====================================================================================
+ID       0xB701                          0xB702
+PLL_CFG  takes every write               takes a write only when bits [7:0] of the write data are 6, and otherwise keeps its value
+======== =============================== =====================================================================================
+
+Read ID after reset to tell the releases apart. Software for release 1.0 runs unchanged on release 1.1 as long as it accepts either ID and writes PLL_CFG only with a feedback divider of 6. A refused write sets no flag, so read PLL_CFG back when you need to know that a write was taken. The interface page (sections Revisions and Where requests meet) gives the exact behaviour of both releases.
+
+The ECO uses five spare gates of group g22 (two nand2, two nor2 and the mux2) and takes a logic 0 from that group's tie cell spare_g22_tielo_4, which still ties other spare inputs. Every tie cell stays in place, and 721 of the 726 spare cells are unused. These logic spares are left:
+
+======================================= ===== ==== === === ==== ==== =========
+Groups                                  nand2 nor2 inv buf mux2 sdff Per group
+======================================= ===== ==== === === ==== ==== =========
+g00 to g21 and g23 to g32 (32 groups)   4     4    4   2   1    1    16
+g22                                     2     2    4   2   0    1    11
+All 33 groups                           130   130  132 66  32   33   523 in all
+======================================= ===== ==== === === ==== ==== =========
+
+The 198 tie cells (five sg13g2_tielo and one sg13g2_tiehi a group) make up the rest of the 721.
+
+Each release has its own hand-off views, built by its own target into its own folder from its own layout and sign-off run:
+
+=========== ============================ ========================== ========================================================================================
+Release     Target                       Folder                     Built from
+=========== ============================ ========================== ========================================================================================
+1.1 (ECO 1) ``make views``               build/views/               build/flow/results/ihp-sg13g2/baotou/eco1/6_final.*, build/eco1/finish/baotou.gds and
+                                                                    the sign-off run in build/signoff/baotou_eco1/
+1.0         ``make views-release-1.0``   build/views_release_1.0/   build/flow/results/ihp-sg13g2/baotou/base/6_final.*, build/finish/baotou.gds and
+                                                                    the sign-off run in build/signoff/baotou/
+=========== ============================ ========================== ========================================================================================
+
+``make signoff`` and ``make release`` build both releases and run both targets after their sign-off runs.
+
+Release 1.1 is signed off with its own configuration, ``signoff/baotou_eco1.toml``. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. ``make signoff`` and ``make release`` run it beside release 1.0's, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where it must fail at its checks of ID and of a PLL_CFG write with another divider and nowhere else, and write the pad slack table and the views.
+
+What the releases do not cover
+------------------------------
 
 * The PLL in the GDS is a placeholder with its outline and pins only. DRC and LVS treat it, the SRAMs and the kit's pads as black boxes, and the power and drop figures take the PLL's power from its Liberty views. Put the analog team's layout in its place and run DRC and LVS again before tape-out.
 * The analog pads (VDDA and VSSA) have a typical view only. The constraints time them at every corner with 10% derates on their cells in place of the 5% elsewhere, so the figures of paths through them are estimates.
