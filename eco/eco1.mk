@@ -52,7 +52,7 @@ $(STAMPS)/eco1_layout.sum: FORCE
 	$(call update_stamp,sha256sum $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc eco/eco1.tcl eco/eco1_spares.tsv)
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_layout.sum $(RESULTS)/6_final.odb
-	@rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	@rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1)
 	ODB_FILE=$(RESULTS)/6_final.odb OUTPUT_ODB_FILE=$@ SDC_FILE=$(abspath $(FUNC_SDC)) \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_DIR=$(CURDIR)/flow \
 	  SPARES_FILE=$(ECO1)/spares.tsv EDITS_FILE=$(ECO1)/edits.tsv \
