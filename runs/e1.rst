@@ -96,7 +96,14 @@ Sign-off's timing of the ECO revision equals release 1.0's: worst setup +0.293 n
 Release 1.0's testbench on the ECO
 ----------------------------------
 
-Run on the patched RTL (bench) and on the ECO's synthesized and final netlists (gate simulation), release 1.0's testbench fails in runs resets, fifo, spi and scan, each at its first ID read ("register 0x00 reads b702, expected b701"), and passes the seven other runs. These are the ID checks of tb/baotou_tb.sv in the reset-value check (after power-up, after RST_N and after scan mode). The spi run stops at its first ID read, so its later check of a PLL_CFG divider of 0xF9, which the ECO refuses, is not reached there. ``make eco1-old-bench`` now holds every later run to exactly these failures (``eco/eco1_old_bench.txt``).
+Run on the patched RTL (bench) and on the ECO's synthesized and final netlists (gate simulation), release 1.0's testbench fails in runs resets, fifo, spi and scan, each first at an ID read ("register 0x00 reads b702, expected b701"), and passes the seven other runs. The testbench goes on after an error, up to 25, and on the patched RTL its failing checks are all ID reads and the read-back of the refused divider:
+
+- resets: the reset-value check after RST_N (tb/baotou_tb.sv line 139, called from line 347) and the ID read after a read of 12 edges (line 420)
+- fifo: the reset-value check after RST_N (line 139, from line 539)
+- spi: the reset-value checks at power-up, after read-back, after unmapped writes and after lock loss (line 139, from lines 585, 601, 622 and 634), the ID read-back of the register loop four times (line 594), and the read-back of divider 0xF9 (line 607: PLL_CFG reads 0406, expected 04f9)
+- scan: the reset-value checks after scan mode, after the scan mode runs and after scan shift (line 139, from lines 1039, 1097 and 1140)
+
+``make eco1-old-bench`` holds every later run on the two netlists to these four failing runs, each failing first at the ID (``eco/eco1_old_bench.txt``), and the seven others passing.
 
 Memory
 ------
