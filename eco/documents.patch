@@ -155,7 +155,7 @@
 +
 +In the build of commit 96a2d57 the frozen check found no cell added, removed, resized or moved, the base and top layers unchanged and 16 nets rerouted.
 +
-+``make signoff`` and ``make release`` sign off release 1.0 (``baotou``) and release 1.1 (``baotou_eco1``) side by side, each with its own output in ``build/signoff/`` and its own steps. Every check of release 1.0 runs on release 1.1 as well: timing in both modes at every corner with extracted parasitics, the output window at the pads, the static IR drop, DRC, LVS, antennas, the own checks and the fill timing. For release 1.1 verification must also show the following:
++``make signoff`` and ``make release`` sign off release 1.0 (``baotou``) and release 1.1 (``baotou_eco1``) one after the other, each with its own output in ``build/signoff/`` and its own steps, because one sign-off run takes up to two thirds of the build machine's memory. Every check of release 1.0 runs on release 1.1 as well: timing in both modes at every corner with extracted parasitics, the output window at the pads, the static IR drop, DRC with the kit's extra rules, LVS, antennas, the own checks and the fill timing. For release 1.1 verification must also show the following:
 +
 +* The testbench of release 1.1 keeps every run of release 1.0 and adds named runs of its own: a PLL_CFG write with a divider of 7 and one with a divider of 0, each read back unchanged, with STATUS[0] held at 1 and the next frame exact against the model, a write of 0x0506 read back as 0x0506 with lock held, an ID read of 0xB702, and PLL_CFG writes in the first SPI frame after RST_N rises and in the middle of a frame of pixels. Every run passes on the patched RTL and on the synthesized and final netlists of release 1.1.
 +* Mutants and coverage run on the patched RTL with that testbench, at the bars of release 1.0.
