@@ -15,7 +15,7 @@ Sign-off
   baotou: PASS  goals        3 of 3 items passed, 0 s
   baotou: SIGNOFF PASS baotou: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-  baotou_eco1: PASS  frozen       20 of 20 items passed, 407 s
+  baotou_eco1: PASS  frozen       11 of 11 items passed, 406 s
   baotou_eco1: PASS  lvs          28 of 28 items passed, 2933 s
   baotou_eco1: PASS  drc          3 of 3 items passed, 3778 s
   baotou_eco1: PASS  goals        8 of 8 items passed, 0 s
