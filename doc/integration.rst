@@ -304,7 +304,7 @@ Release     Target                       Folder                     Built from
 
 ``make signoff`` and ``make release`` build both releases and run both targets after their sign-off runs.
 
-Release 1.1 is signed off with its own configuration, ``signoff/baotou_eco1.toml``. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. ``make signoff`` and ``make release`` run it once release 1.0's sign-off command has ended, because two sign-off runs at once need more memory than the build machine has, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where runs resets, fifo, spi and scan must fail first at a check of ID and the seven other runs must pass, and write the pad slack table and the views.
+Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with ``--record``) and run r17 (``make release`` from a clean checkout of c767891) ended with SIGNOFF PASS for both releases, and its sign-off figures equal release 1.0's on this page except those of the change itself (runs/r16.rst). It is signed off with its own configuration, ``signoff/baotou_eco1.toml``. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. ``make signoff`` and ``make release`` run it once release 1.0's sign-off command has ended, because two sign-off runs at once need more memory than the build machine has, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where runs resets, fifo, spi and scan must fail first at a check of ID and the seven other runs must pass, and write the pad slack table and the views.
 
 What the releases do not cover
 ------------------------------

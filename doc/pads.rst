@@ -241,7 +241,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r15 (commit 63ab9dc), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r17 (commit c767891), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -288,7 +288,7 @@ TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
 CS_N      0.0 / 45.0    SCLK            +2.865      +3.382     +4.005      +1.627
-MOSI      0.0 / 45.0    SCLK            +49.165     +2.031     +52.188     +0.673
+MOSI      0.0 / 45.0    SCLK            +48.906     +2.126     +52.100     +0.689
 MISO      0.0 / 20.0    SCLK            +10.520     +57.847    +15.482     +53.412
 ========= ============= =============== =========== ========== =========== ==========
 
@@ -337,7 +337,7 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +25.169     +5.921     +27.580     +5.240
+MOSI      5.0 / 20.0  REFCLK                      +24.910     +6.016     +27.492     +5.256
 MISO      0.0 / 20.0  REFCLK                      +19.588     +8.690     +25.123     +3.737
 ========= =========== =========================== =========== ========== =========== ==========
 

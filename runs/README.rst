@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Row r16 signs off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Rows r16 and r17 sign off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -51,6 +51,7 @@ r14    836b2ad sign-off, SIGNOFF PASS     0.371    0.000     0.279   2,907    0 
 r15    63ab9dc release, SIGNOFF PASS      0.371    0.000     0.279   2,907    0       53.4%
 e1     96a2d57 ECO 1 on release 1.0       0.371    0.000     --      --       0       53.4%
 r16    ca449b2 sign-off, SIGNOFF PASS     0.371    0.000     0.279   2,907    0       53.4%
+r17    c767891 release, SIGNOFF PASS      0.371    0.000     0.279   2,907    0       53.4%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -74,6 +75,7 @@ Records
 - ``r15.rst``: ``make release`` from a clean checkout, release 1.0, with the views built and read back.
 - ``e1.rst``: ECO 1 on release 1.0's routed database: the netlist it was read from, the spares used, the rerouted nets, the frozen figures, the timing of the touched paths and the first sign-off of ``baotou_eco1``.
 - ``r16.rst``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, release 1.0 and ECO 1 signed off in one call, with the record of ``baotou_eco1``.
+- ``r17.rst``: ``make release`` from a clean checkout, release 1.1, with both levels under the release bars and the views of both releases built and read back.
 - ``f1.rst``: the metal fill's coupling in timing on the build of r12, and fill at the routing spacing, which breaks setup and hold.
 
 ``signoff.csv`` holds the sign-off figures of ``baotou`` that run r14 wrote and run r16 wrote again unchanged, and those of ``baotou_eco1`` from run r16, with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``); the sign-off command writes it, and its record check holds every later run to it.

@@ -69,4 +69,4 @@ baotou_eco1         views                    PASS   13 read-back checks of relea
 baotou_eco1         eco1-pad-slack           PASS   238 slacks of 42 ports in 2 modes at 2 corners, none negative
 =================== ======================== ====== ===============================================================
 
-Not run in this call: scan mode in any equivalence check, the PLL's contents, and the unit test of the SPI peripheral (tests/unit) on the patched RTL, which runs on release 1.0's RTL alone. The pad list (doc/pads.rst) and the PLL page (doc/pll.rst) keep the tables of the release run r17, which wrote them again.
+Not run in this call: scan mode in any equivalence check, the PLL's contents, and the unit test of the SPI peripheral (tests/unit) on the patched RTL, which runs on release 1.0's RTL alone. The pad list (doc/pads.rst) and the PLL page (doc/pll.rst) hold the tables of the release run r17, which wrote them again with the same figures.
