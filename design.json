@@ -65,7 +65,8 @@
       "+test=drop",
       "+test=window",
       "+test=cuts",
-      "+test=scan"
+      "+test=scan",
+      "+test=pll_guard"
     ]
   },
   "spec": "doc/plan.rst",

@@ -100,22 +100,39 @@ Registers
 
 Registers are 16 bits wide. Bits not listed read as 0 and ignore writes. An address not listed reads as 0 and ignores writes.
 
-======= =========== ====== ======= ========================================================
-Address Name        Access Reset   Contents
-======= =========== ====== ======= ========================================================
-0x00    ID          R      0xB701  chip identifier
-0x01    CONTROL     R/W    0x0000  [0] PIPE_RST holds the processing pipeline in reset; [1] RX_RST holds the receiver in reset
-0x02    ANGLE_ORDER R/W    0x0036  [1:0] angle of quad position 0, [3:2] position 1, [5:4] position 2, [7:6] position 3
-0x03    EPS_COLOR   R/W    0x0040  color-pass regularization eps, DN^2; 0 is read as 1
-0x04    EPS_ANGLE   R/W    0x0010  angle-pass regularization eps, in 8-bit guide units squared; 0 is read as 1
-0x05    PLL_CFG     R/W    0x0406  [11:0] static PLL setting
-0x06    STATUS      R      --      [0] PLL locked, [1] frame in progress, [2] output phase mismatch seen since reset
-0x07    COUNTS      R      0x0000  [7:0] frames sent, [11:8] frames dropped, [15:12] FIFO overflows, each counting modulo its width
-======= =========== ====== ======= ========================================================
+======= =========== ====== ============= ==================================================================================================
+Address Name        Access Reset         Contents
+======= =========== ====== ============= ==================================================================================================
+0x00    ID          R      0xB701 in 1.0 chip identifier of the revision (section Revisions)
+                           0xB702 in 1.1
+                           and 2.0
+0x01    CONTROL     R/W    0x0000        [0] PIPE_RST holds the processing pipeline in reset; [1] RX_RST holds the receiver in reset
+0x02    ANGLE_ORDER R/W    0x0036        [1:0] angle of quad position 0, [3:2] position 1, [5:4] position 2, [7:6] position 3
+0x03    EPS_COLOR   R/W    0x0040        color-pass regularization eps, DN^2; 0 is read as 1
+0x04    EPS_ANGLE   R/W    0x0010        angle-pass regularization eps, in 8-bit guide units squared; 0 is read as 1
+0x05    PLL_CFG     R/W    0x0406        [11:0] static PLL setting; in release 1.1 a write is taken only when its bits [7:0] are 6
+0x06    STATUS      R      --            [0] PLL locked, [1] frame in progress, [2] output phase mismatch seen since reset
+0x07    COUNTS      R      0x0000        [7:0] frames sent, [11:8] frames dropped, [15:12] FIFO overflows, each counting modulo its width
+======= =========== ====== ============= ==================================================================================================
 
 Quad position p of pixel (y, x) is 2 (y mod 2) + (x mod 2). An angle code is 0 for 0 degrees, 1 for 45, 2 for 90 and 3 for 135. The reset value 0x0036 gives 90, 45, 135 and 0 degrees at positions 0 to 3.
 
 The PLL setting 0x0406 gives 120 MHz from a 20 MHz reference: bits [7:0] are the feedback divider (6) and bits [11:8] the charge-pump setting (4). The PLL only locks with a feedback divider of 6.
+
+Revisions
+~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, a change made in the metal layers alone. Release 2.0 is a new layout of release 1.1's function at lower power, with the same pins, registers and behavior. Releases 1.0 and 1.1 differ in ID and in the writes that PLL_CFG takes, and behave alike everywhere else.
+
+=========== ====== =====================================================================================================
+Release     ID     PLL_CFG write
+=========== ====== =====================================================================================================
+1.0         0xB701 taken whatever its data
+1.1 (ECO 1) 0xB702 taken whole when bits [7:0] of the write data are 6, and refused otherwise
+2.0         0xB702 as in 1.1
+=========== ====== =====================================================================================================
+
+Read ID to tell release 1.0 from the later releases. Software cannot tell release 2.0 from release 1.1, and has no need to, because every register and every outcome at the pins is the same in both; only the power differs. In release 1.0 a PLL_CFG write with a divider other than 6 is taken, and the PLL then loses lock, which holds the CLK and CLK40 domains in reset until you write a divider of 6 again. Releases 1.1 and 2.0 refuse that write, and PLL_CFG keeps its value. Bits [15:12] of the write data play no part in any revision. No register flags a refused write, so read PLL_CFG back to see whether a write was taken.
 
 Where requests meet
 -------------------
@@ -130,6 +147,8 @@ Frame that starts during the flush of the previous frame    The new frame is dro
 Receive FIFO full                                           The pixel is lost and COUNTS[15:12] increments. The frame still ends, but its output values are not defined, and the next frame is exact. With the sensor timing above the FIFO never fills.
 PIPE_RST or RX_RST set during a frame                       The frame in progress is discarded, the output stops at a pixel boundary, and processing resumes with the first frame that starts after both resets are released.
 PLL lock lost                                               CLK and CLK40 domains are reset, the SPI registers keep their values, and the settings are copied again on release.
+PLL_CFG write with bits [7:0] other than 6, release 1.1     The write is refused. PLL_CFG keeps its value, bits [11:8] included, and no other register changes. The PLL is not affected, so its lock, STATUS[0], CLK and CLK40 go on as before, and so does a frame of pixels in progress. The SPI frame ends as any write frame does, with MISO at 0, and a later read of PLL_CFG returns the old value. The same holds in every SPI frame, the first one after RST_N rises included. Release 1.0 takes the write, and the PLL loses lock as in the row above.
+PLL_CFG write, taken or refused, and a settings copy        A PLL_CFG write never flips the settings toggle, so it starts no copy and changes no shadow register. A settings write never shares an SPI frame with it, since a frame carries one address. A settings write in the SPI frame before or after it is copied as in the first row, and takes effect at the first pixel of the next frame of pixels. In release 1.1 a refused write leaves the PLL's lock as it was, so no further copy follows it. In release 1.0 a write with another divider drops the lock, which resets the CLK and CLK40 domains and discards the frame in progress, and the settings are copied again when the domains are released, after you write a divider of 6 and the PLL relocks.
 CS_N rises before the 24th edge                             The frame is discarded and no register changes.
 RST_N asserted                                              Every domain is reset and every register returns to its reset value.
 =========================================================== =============================================================================================================
