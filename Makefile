@@ -404,23 +404,20 @@ include fill_timing.mk
 # Metal-only ECOs on the released layout
 include eco/eco1.mk
 
-# Sign-off of the sealed, filled layouts of release 1.0 and of its ECO 1
-# revision, in two lanes, each with its own output. For each, the steps
-# that read nothing of the sign-off run go beside it: the equivalence of the
-# final netlist with the RTL, the kit's antenna deck and the fill's effect on
-# timing, with the PLL views against the datasheet for release 1.0 and the
-# release 1.0 testbench on the ECO's netlists for ECO 1. The steps that read
-# its output follow it: the own checks, the spare cells, the hand-off views,
-# and the PLL pin table (release 1.0) or the pad slack table (ECO 1).
-# Every step runs, and any failing fails the target. make release runs the
-# sign-off command with its release bars, which compare the figures with
-# runs/signoff.csv.
+# Sign-off of the sealed, filled layout. The steps that read nothing of the
+# sign-off run go beside it: the equivalence of the final netlist with the
+# RTL, the kit's antenna deck, the fill's effect on timing and the PLL views
+# against the datasheet. The steps that read its output follow it: the own
+# checks, the spare cells, the PLL pin table, the pad slack table and the
+# hand-off views. Every step runs, and any failing fails the target. make
+# release runs the sign-off command with its release bars, which compare the
+# figures with runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/baotou
 SIGNOFF_LOGS := $(BUILD)/signoff/steps
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
 BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
-AFTER_STEPS := own-checks spares-final pll-doc views-release-1.0
+AFTER_STEPS := own-checks spares-final pll-doc pad-slack views
 # The run that the generated tables of the pad list and the PLL page name.
 # Set it once, because make expands an exported variable anew for every
 # command, which would run git for each.
@@ -428,11 +425,10 @@ ifeq ($(origin RUN),undefined)
 RUN := the build of commit $(shell git rev-parse --short HEAD)
 endif
 export RUN
-# The steps take the layouts as built, so that side runs never redo their stamps at once
-STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds \
-  -o $(ECO1_RESULTS)/6_1_fill.odb -o $(ECO1_RESULTS)/6_final.odb -o $(ECO1_FINISH)/baotou.gds
+# The steps take the layout as built, so that side runs never redo its stamps at once
+STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_DIR)/baotou.gds
 
-.PHONY: release equivalence-final own-checks signoff-lane-baotou signoff-lane-baotou_eco1
+.PHONY: release equivalence-final own-checks
 
 equivalence-final: $(RESULTS)/6_final.odb
 	@$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final
@@ -440,23 +436,16 @@ equivalence-final: $(RESULTS)/6_final.odb
 own-checks: $(RESULTS)/6_final.odb
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)
 
-# One level's sign-off with its steps; every line it prints names the level.
-# A lane may wait for another's sign-off command to end, and says when its
-# own has ended:
-# $(call signoff_lane,configuration,output,step logs,beside steps,after steps,sign-off arguments,file to wait for,file to write)
+# A level's sign-off with its steps; every line it prints names the level:
+# $(call signoff_lane,configuration,output,step logs,beside steps,after steps,sign-off arguments)
 define signoff_lane
-	@rm -rf $(3) $(8) && mkdir -p $(3)
+	@rm -rf $(3) && mkdir -p $(3)
 	@status=0; level=$$(basename $(1) .toml); \
-	if [ -n "$(7)" ]; then \
-	  echo "$$level: waiting for the other level's sign-off command to end ($(7))"; \
-	  while [ ! -f $(7) ]; do sleep 20; done; \
-	fi; \
 	for step in $(4); do \
 	  echo "$$level: $$step beside the sign-off command, log in $(3)/$$step.log"; \
 	  { $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; } & \
 	done; \
 	signoff run $(1) -D build=$(BUILD) --out $(2) $(6) 2>&1 | sed -u "s/^/$$level: /" || status=1; \
-	touch $(8); \
 	for step in $(5); do \
 	  echo "$$level: $$step, log in $(3)/$$step.log"; \
 	  $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; \
@@ -470,28 +459,8 @@ define signoff_lane
 	exit $$status
 endef
 
-# LANE_ARGS carries --release and SIGNOFF_ARGS from the target that starts
-# the lanes. One sign-off run with its steps took up to 33 GB of the
-# machine's 47 GB (run e1), so the ECO's lane starts once release 1.0's
-# sign-off command has ended, while release 1.0's own checks and views run.
-SIGNOFF_DONE := $(BUILD)/signoff/baotou.done
-ECO1_SIGNOFF_DONE := $(BUILD)/signoff/baotou_eco1.done
-
-signoff-lane-baotou:
-	$(call signoff_lane,signoff/baotou.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(BESIDE_STEPS),$(AFTER_STEPS),$(LANE_ARGS),,$(SIGNOFF_DONE))
-
-signoff-lane-baotou_eco1:
-	$(call signoff_lane,signoff/baotou_eco1.toml,$(ECO1_SIGNOFF_OUT),$(ECO1_SIGNOFF_LOGS),$(ECO1_BESIDE_STEPS),$(ECO1_AFTER_STEPS),$(LANE_ARGS),$(SIGNOFF_DONE),$(ECO1_SIGNOFF_DONE))
-
-signoff release: $(RESULTS)/6_final.odb $(FINISH_DIR)/baotou.gds $(ECO1_FINISH)/baotou.gds $(ECO1_NETLIST) $(ECO1_DESIGN)
-	@rm -f $(SIGNOFF_DONE) $(ECO1_SIGNOFF_DONE)
-	@status=0; lane_args="$(if $(filter release,$@),--release) $(SIGNOFF_ARGS)"; \
-	$(STEP_MAKE) signoff-lane-baotou LANE_ARGS="$$lane_args" & base=$$!; \
-	$(STEP_MAKE) signoff-lane-baotou_eco1 LANE_ARGS="$$lane_args" & eco=$$!; \
-	wait $$base || { echo "$@: release 1.0 (baotou) FAILED"; status=1; }; \
-	wait $$eco || { echo "$@: ECO 1 (baotou_eco1) FAILED"; status=1; }; \
-	test $$status = 0 && echo "$@: both levels passed"; \
-	exit $$status
+signoff release: $(RESULTS)/6_final.odb $(FINISH_DIR)/baotou.gds
+	$(call signoff_lane,signoff/baotou.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(BESIDE_STEPS),$(AFTER_STEPS),$(if $(filter release,$@),--release) $(SIGNOFF_ARGS))
 
 # Pad list and PLL view tables, and their cases
 include pads.mk

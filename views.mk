@@ -1,15 +1,14 @@
 # Hand-off views of the final layout
 
-.PHONY: views views-release-1.0 check-views test-views
+.PHONY: views check-views test-views
 
-# The views are those of the ECO 1 revision (release 1.1); make
-# views-release-1.0 builds release 1.0's in a folder of their own
+# The views are those of the main line's final layout and its sign-off run
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
-FINAL_ODB ?= $(ECO1_RESULTS)/6_final.odb
-FINAL_DEF ?= $(ECO1_RESULTS)/6_final.def
-SIGNED_GDS ?= $(ECO1_FINISH)/baotou.gds
-VIEWS_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+SIGNED_GDS := $(FINISH_DIR)/baotou.gds
+VIEWS_SIGNOFF := $(SIGNOFF_OUT)
 TIMER = $(OPENROAD) -exit -no_init -threads $(SIDE_THREADS)
 comma := ,
 
@@ -48,10 +47,6 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,baotou.gds baotou.lef baotou.v \
 
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory check-views
-
-views-release-1.0:
-	@$(MAKE) --no-print-directory views VIEWS_DIR=$(BUILD)/views_release_1.0 FINAL_ODB=$(RESULTS)/6_final.odb \
-	  FINAL_DEF=$(RESULTS)/6_final.def SIGNED_GDS=$(FINISH_DIR)/baotou.gds VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
 # Sealed, filled GDS as judged by sign-off
 $(VIEWS_DIR)/baotou.gds: $(VIEWS_STAMP)
