@@ -436,19 +436,21 @@ equivalence-final: $(RESULTS)/6_final.odb
 own-checks: $(RESULTS)/6_final.odb
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)
 
-# A level's sign-off with its steps; every line it prints names the level:
+# A level's sign-off with its steps; every line it prints names the level.
+# Each step's exit status is kept, so that a failing step stops no other
+# (the recipe shell runs with -e):
 # $(call signoff_lane,configuration,output,step logs,beside steps,after steps,sign-off arguments)
 define signoff_lane
 	@rm -rf $(3) && mkdir -p $(3)
 	@status=0; level=$$(basename $(1) .toml); \
 	for step in $(4); do \
 	  echo "$$level: $$step beside the sign-off command, log in $(3)/$$step.log"; \
-	  { $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; } & \
+	  { result=0; $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1 || result=$$?; echo $$result > $(3)/$$step.status; } & \
 	done; \
 	signoff run $(1) -D build=$(BUILD) --out $(2) $(6) 2>&1 | sed -u "s/^/$$level: /" || status=1; \
 	for step in $(5); do \
 	  echo "$$level: $$step, log in $(3)/$$step.log"; \
-	  $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1; echo $$? > $(3)/$$step.status; \
+	  result=0; $(STEP_MAKE) $$step > $(3)/$$step.log 2>&1 || result=$$?; echo $$result > $(3)/$$step.status; \
 	done; \
 	wait; \
 	for step in $(4) $(5); do \
