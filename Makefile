@@ -290,10 +290,8 @@ unit:
 
 # Continuous integration: the sign-off command's fast checks, placement
 # through global placement with its checks, equivalence, the early check,
-# the region density, outline and spares cases, the antenna case, the ECO 1
-# patches with the sign-off command's fast checks on the patched sources and
-# the case of its old-testbench check, then the model self-checks and unit
-# runners. Every step runs after a failure too,
+# the region density, outline and spares cases, the antenna case, then the
+# model self-checks and unit runners. Every step runs after a failure too,
 # and the last line counts the steps that passed.
 ci:
 	@passed=0; total=0; failed=""; \
@@ -314,9 +312,6 @@ ci:
 	  echo "ci: equivalence, early and the region density, outline and spares cases not run, because placement left no database"; \
 	fi; \
 	run_step antenna-case $(MAKE) --no-print-directory test-antenna; \
-	run_step eco1-patches $(MAKE) --no-print-directory eco1-sources; \
-	run_step eco1-sign-off signoff run signoff/baotou_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_eco1; \
-	run_step eco1-old-bench-case $(MAKE) --no-print-directory test-eco1-old-bench; \
 	run_step unit $(MAKE) --no-print-directory unit; \
 	echo "ci: $$passed of $$total checks passed$${failed:+, failed:$$failed}"; \
 	test $$passed -eq $$total
@@ -400,9 +395,6 @@ include flow/finish.mk
 
 # Timing with the metal fill
 include fill_timing.mk
-
-# Metal-only ECOs on the released layout
-include eco/eco1.mk
 
 # Sign-off of the sealed, filled layout. The steps that read nothing of the
 # sign-off run go beside it: the equivalence of the final netlist with the
