@@ -2,7 +2,7 @@
 
 # The flow sources this inside a procedure, so the procedures below share
 # their figures as globals
-global dbu cxl cyl row_spans row_orient row_height site_width blockages group_width
+global dbu cxl cyl row_spans row_orient row_height site_width blockages obstacles group_width taken
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -74,14 +74,23 @@ foreach box [stack_channels $box_sums] {
   lappend channels "box-sum channel" $box 2
 }
 
-# Rows by height, and the hard blockages such as the PLL halo
+# Rows by height, each span with the origin of its sites, and what a spare
+# must keep clear of: the hard blockages such as the PLL halo, and every
+# fixed instance (macros and pads) with its halo
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 array set row_spans {}
 array set row_orient {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[[$row getSite] getWidth] != $site_width || [[$row getSite] getHeight] != $row_height
+      || [$row getSpacing] != $site_width || [$row getDirection] ne "HORIZONTAL"} {
+    error "spare_cells: row [$row getName] is not a plain row of [[[lindex [$block getRows] 0] getSite] getName] sites"
+  }
   lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+  if {[info exists row_orient([$box yMin])] && $row_orient([$box yMin]) ne [$row getOrient]} {
+    error "spare_cells: rows at y [expr {double([$box yMin]) / $dbu}] um differ in orientation"
+  }
   set row_orient([$box yMin]) [$row getOrient]
 }
 set blockages {}
@@ -91,6 +100,22 @@ foreach blockage [$block getBlockages] {
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set extent [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+    lappend obstacles [list [$inst getName] $extent]
+  }
+}
+
+# Boxes of the groups placed so far, so that no two groups meet
+set taken {}
 
 proc overlap {a b} {
   lassign $a axl ayl axh ayh
@@ -122,10 +147,17 @@ proc free_area {region} {
 }
 
 # A group takes three rows about its centre; each must run unbroken under
-# the group's width and clear of every hard blockage
+# the group's width, clear of every hard blockage and of the groups placed
+# before it
 set group_width [expr {round(24.0 * $dbu)}]
+proc group_box {x y} {
+  global row_height group_width cyl
+  set middle [expr {$cyl + (($y - $cyl) / $row_height) * $row_height}]
+  return [list [expr {$x - $group_width / 2}] [expr {$middle - $row_height}] \
+    [expr {$x + $group_width / 2}] [expr {$middle + 2 * $row_height}]]
+}
 proc group_fits {x y} {
-  global row_spans row_height blockages group_width cyl
+  global row_spans row_height blockages group_width cyl taken
   set middle [expr {$cyl + (($y - $cyl) / $row_height) * $row_height}]
   set xl [expr {$x - $group_width / 2}]
   set xh [expr {$x + $group_width / 2}]
@@ -143,8 +175,8 @@ proc group_fits {x y} {
       return 0
     }
   }
-  set box [list $xl [expr {$middle - $row_height}] $xh [expr {$middle + 2 * $row_height}]]
-  foreach blockage $blockages {
+  set box [group_box $x $y]
+  foreach blockage [concat $blockages $taken] {
     if {[overlap $box $blockage] > 0.0} {
       return 0
     }
@@ -207,6 +239,7 @@ foreach {name box} $regions {
         continue
       }
       lappend centres [list $name {*}$place]
+      lappend taken [group_box {*}$place]
     }
   }
 }
@@ -219,16 +252,32 @@ foreach {name box count} $channels {
       error "spare_cells: no room for a group in a $name at y [expr {double($yl) / $dbu}] um"
     }
     lappend centres [list $name {*}$place]
+    lappend taken [group_box {*}$place]
   }
 }
 
 # Number the groups west to east, then south to north
 set centres [lsort -integer -index 1 [lsort -integer -index 2 $centres]]
 
+# The row span at a height that holds a stretch of x, or nothing
+proc span_holding {row_y xl xh} {
+  global row_spans
+  if {[info exists row_spans($row_y)]} {
+    foreach span $row_spans($row_y) {
+      if {[lindex $span 0] <= $xl && $xh <= [lindex $span 1]} {
+        return $span
+      }
+    }
+  }
+  return {}
+}
+
 # Spread a group's cells over its three rows, widest first into the row
-# with the least width so far, each row centred on the group
+# with the least width so far, each row centred on the group. Each cell
+# stands on a site of its row, in the row's orientation, and is FIRM, so
+# that no later legalizer, repair or ECO moves or mirrors it.
 proc place_group {cells x y} {
-  global row_height site_width row_orient cxl cyl
+  global row_height site_width row_orient cyl dbu
   set middle [expr {$cyl + (($y - $cyl) / $row_height) * $row_height}]
   set rows [list [expr {$middle - $row_height}] $middle [expr {$middle + $row_height}]]
   array set filled {0 0 1 0 2 0}
@@ -240,13 +289,77 @@ proc place_group {cells x y} {
   }
   foreach row {0 1 2} {
     set row_y [lindex $rows $row]
-    set at [expr {$cxl + (($x - $filled($row) / 2 - $cxl) / $site_width) * $site_width}]
+    set span [span_holding $row_y $x $x]
+    if {$span eq {}} {
+      error "spare_cells: no row at y [expr {double($row_y) / $dbu}] um holds the group at x [expr {double($x) / $dbu}] um"
+    }
+    set origin [lindex $span 0]
+    set at [expr {$origin + int(floor(double($x - $filled($row) / 2 - $origin) / $site_width)) * $site_width}]
+    if {[span_holding $row_y $at [expr {$at + $filled($row)}]] eq {}} {
+      error "spare_cells: the row at y [expr {double($row_y) / $dbu}] um is too short for the group at x [expr {double($x) / $dbu}] um"
+    }
     foreach cell $members($row) {
       $cell setOrient $row_orient($row_y)
       $cell setLocation $at $row_y
-      $cell setPlacementStatus PLACED
+      $cell setPlacementStatus FIRM
       incr at [[$cell getMaster] getWidth]
     }
+  }
+}
+
+# Every spare on a site of a row in the row's orientation, FIRM, clear of
+# the hard blockages, the fixed instances with their halos and each other
+proc check_spares {spares} {
+  global row_height site_width row_orient blockages obstacles dbu
+  set problems {}
+  set by_row [dict create]
+  foreach inst $spares {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend problems "$name is [$inst getPlacementStatus], not FIRM"
+    }
+    set span [span_holding $y $x [$box xMax]]
+    if {$span eq {} || [$box yMax] - $y != $row_height} {
+      lappend problems "$name at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um is not within a row"
+    } else {
+      if {($x - [lindex $span 0]) % $site_width != 0} {
+        lappend problems "$name at x [expr {double($x) / $dbu}] um is off the sites of its row"
+      }
+      if {[$inst getOrient] ne $row_orient($y)} {
+        lappend problems "$name is [$inst getOrient] in a row of orientation $row_orient($y)"
+      }
+    }
+    foreach blockage $blockages {
+      if {[overlap $extent $blockage] > 0.0} {
+        lappend problems "$name overlaps a placement blockage"
+      }
+    }
+    foreach obstacle $obstacles {
+      if {[overlap $extent [lindex $obstacle 1]] > 0.0} {
+        lappend problems "$name overlaps [lindex $obstacle 0] or its halo"
+      }
+    }
+    dict lappend by_row $y [list [$box xMin] [$box xMax] $name]
+  }
+  dict for {y cells} $by_row {
+    set reach {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      if {$reach ne {} && [lindex $cell 0] < [lindex $reach 1]} {
+        lappend problems "[lindex $cell 2] overlaps [lindex $reach 2]"
+      }
+      if {$reach eq {} || [lindex $cell 1] > [lindex $reach 1]} {
+        set reach $cell
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    foreach problem [lrange $problems 0 19] {
+      puts "spare_cells: $problem"
+    }
+    error "spare_cells: [llength $problems] spares are not legal and fixed"
   }
 }
 
@@ -316,10 +429,13 @@ set_dont_touch [get_cells $kept]
 # Join the new cells to the supply nets
 global_connect
 
-set total 0
+# Hold every spare to its site before the flow goes on
+set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_g* [$inst getName]]} {
-    incr total
+    lappend spares $inst
   }
 }
-puts "spare_cells: $group groups, $total cells, [llength $untouched] spare flops left free of dont_touch"
+check_spares $spares
+puts "spare_cells: $group groups, [llength $spares] cells, each FIRM on a site of its row in the row's orientation,\
+  clear of the blockages, the [llength $obstacles] fixed instances and each other; [llength $untouched] spare flops left free of dont_touch"

@@ -1,8 +1,9 @@
 # East band crowded with cells from the box-sum column
 
-# Read a placed design, move every standard cell that lies below the
-# box-sum stack into the east band, spread over its rows, and write the
-# result as a bad input for the region density check
+# Read a placed design, move every movable standard cell that lies below
+# the box-sum stack into the east band, spread over its rows, and write the
+# result as a bad input for the region density check. The spare cells are
+# fixed, and the database refuses to move them.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -29,7 +30,7 @@ set east_yh [expr {[$core yMax] - 5000}]
 set moved 0
 set seen 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
     continue
   }
   set box [$inst getBBox]
