@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-# Spare cells on a final layout
+# Spare cells on a final layout, held exactly to their placement at insertion
 
 import argparse
-import math
 import re
 import sys
 import time
@@ -24,7 +23,6 @@ MASTERS = {kind: GATES[kind][0] if kind in GATES else TIES[kind][0] for kind in 
 GROUPS = 33
 SPARE_NAME = re.compile(r"^spare_g(\d\d)_([a-z0-9]+)_(\d+)$")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-OPEN = "-"
 
 faults = []
 
@@ -50,6 +48,7 @@ class Layout:
     def __init__(self, path):
         self.path = path
         self.components = {}
+        self.status = {}
         self.nets = {}
         self.pin_net = {}
         self.net_count = 0
@@ -67,7 +66,7 @@ def read_component(tokens, layout, where):
     if len(tokens) < 4 or tokens[0] != "-":
         raise DefError(f"{where}: component not understood")
     name, master = plain(tokens[1]), tokens[2]
-    place = None
+    place = status = None
     i = 3
     while tokens[i] != ";":
         if tokens[i] != "+" or i + 1 >= len(tokens):
@@ -77,9 +76,14 @@ def read_component(tokens, layout, where):
             group = tokens[i + 2:i + 7]
             if len(group) < 5 or group[0] != "(" or group[3] != ")" or group[4] not in ORIENTS:
                 raise DefError(f"{where}: place of component {name} not understood")
-            place = (int(group[1]), int(group[2]), group[4])
+            try:
+                place = (int(group[1]), int(group[2]), group[4])
+            except ValueError:
+                raise DefError(f"{where}: place of component {name} not understood") from None
+            status = keyword
             i += 7
         elif keyword == "UNPLACED":
+            status = keyword
             i += 2
         elif keyword in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT", "HALO", "ROUTEHALO", "PROPERTY", "GENERATE"):
             i += 2
@@ -92,15 +96,16 @@ def read_component(tokens, layout, where):
     if name in layout.components:
         raise DefError(f"{where}: component {name} given twice")
     layout.components[name] = (master, place)
+    layout.status[name] = status
 
 
-def keep_net(layout, name, terminals, watched_instances, watched_nets):
+def keep_net(layout, name, terminals):
     layout.net_count += 1
     name = plain(name)
     if name in layout.nets:
         raise DefError(f"net {name} given twice")
     terminals = [(plain(inst), pin) for inst, pin in terminals]
-    if name in watched_nets or any(inst.startswith("spare_") or inst in watched_instances for inst, pin in terminals):
+    if any(inst.startswith("spare_") for inst, pin in terminals):
         layout.nets[name] = terminals
         for terminal in terminals:
             if terminal in layout.pin_net:
@@ -108,8 +113,8 @@ def keep_net(layout, name, terminals, watched_instances, watched_nets):
             layout.pin_net[terminal] = name
 
 
-def read_def(path, watched_instances=frozenset(), watched_nets=frozenset()):
-    """Components, and the nets that touch a spare or a watched name"""
+def read_def(path):
+    """Components, and the nets that touch a spare"""
     layout = Layout(path)
     declared = {}
     ended = set()
@@ -155,7 +160,7 @@ def read_def(path, watched_instances=frozenset(), watched_nets=frozenset()):
                 if ";" in tokens:
                     if tokens.index(";") != len(tokens) - 1:
                         raise DefError(f"{where}: text after the end of net {net[0]}")
-                    keep_net(layout, net[0], net[1], watched_instances, watched_nets)
+                    keep_net(layout, net[0], net[1])
                     state = "between"
                 continue
             i = 0
@@ -183,7 +188,7 @@ def read_def(path, watched_instances=frozenset(), watched_nets=frozenset()):
                 elif token == ";":
                     if i != len(tokens) - 1:
                         raise DefError(f"{where}: text after the end of net {net[0]}")
-                    keep_net(layout, net[0], net[1], watched_instances, watched_nets)
+                    keep_net(layout, net[0], net[1])
                     state = "between"
                     i += 1
                 elif token == "+":
@@ -191,7 +196,7 @@ def read_def(path, watched_instances=frozenset(), watched_nets=frozenset()):
                     if ";" in rest:
                         if rest.index(";") != len(rest) - 1:
                             raise DefError(f"{where}: text after the end of net {net[0]}")
-                        keep_net(layout, net[0], net[1], watched_instances, watched_nets)
+                        keep_net(layout, net[0], net[1])
                         state = "between"
                     else:
                         state = "wiring"
@@ -251,26 +256,6 @@ def read_lef_pins(paths):
     return signal
 
 
-def read_table(path):
-    """Rows of spare, pin and net, keyed by instance and pin"""
-    rows = {}
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            text = line.rstrip("\n")
-            if not text.strip() or text.lstrip().startswith("#"):
-                continue
-            fields = text.split("\t")
-            if len(fields) != 3 or not all(field and field == field.strip() and " " not in field for field in fields):
-                fault(f"table line {number} not understood: {text}")
-                continue
-            inst, pin, net = (plain(field) for field in fields)
-            if (inst, pin) in rows:
-                fault(f"table line {number} names {inst}/{pin} a second time")
-                continue
-            rows[(inst, pin)] = net
-    return rows
-
-
 def um(value):
     return value / 1000.0
 
@@ -280,37 +265,25 @@ def where(place):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Spare cells of a final DEF against a reference DEF")
+    parser = argparse.ArgumentParser(description="Spare cells of a final DEF against their placement at insertion")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the spare cells")
-    parser.add_argument("--reference", required=True, help="placement DEF, or the final DEF that an ECO starts from")
+    parser.add_argument("--placement", required=True, help="DEF written right after the spares were inserted (global placement)")
     parser.add_argument("--final", required=True, help="final DEF to check")
-    parser.add_argument("--table", help="ECO table of used spares (spare, pin, net)")
-    parser.add_argument("--move-limit", type=float, default=0.0,
-                        help="distance in um that a spare may lie from its reference place; 0 asks for the same place and orientation")
     args = parser.parse_args()
     started = time.monotonic()
 
     # Read the inputs
     signal = read_lef_pins(args.lef)
     say(f"LEF pins of {len(signal)} spare cells from {len(args.lef)} files")
-    rows = {}
-    if args.table:
-        if not Path(args.table).is_file():
-            fault(f"table {args.table} is missing")
-        else:
-            rows = read_table(args.table)
-            say(f"table {args.table}: {len(rows)} rows")
-    table_instances = {inst for inst, pin in rows}
-    table_nets = {net for net in rows.values() if net != OPEN}
     layouts = []
-    for path in (args.reference, args.final):
+    for path in (args.placement, args.final):
         if not Path(path).is_file():
             fault(f"DEF {path} is missing")
             continue
         say(f"reading {path}")
         begun = time.monotonic()
         try:
-            layout = read_def(path, table_instances, table_nets) if path == args.final else read_def(path)
+            layout = read_def(path)
         except DefError as error:
             fault(str(error))
             continue
@@ -318,71 +291,73 @@ def main():
         layouts.append(layout)
     if len(layouts) != 2 or faults:
         return finish(started)
-    reference, final = layouts
+    placement, final = layouts
 
-    # Spares of the reference, group by group
-    reference_spares = sorted(name for name in reference.components if name.startswith("spare_"))
+    # Spares at insertion, group by group
+    placed_spares = sorted(name for name in placement.components if name.startswith("spare_"))
     count = defaultdict(int)
-    for name in reference_spares:
+    for name in placed_spares:
         kind = spare_kind(name)
         if kind is None:
-            fault(f"{name} of the reference is not a planned spare name")
+            fault(f"{name} of the placement is not a planned spare name")
             continue
-        if reference.components[name][0] != MASTERS[kind]:
-            fault(f"{name} of the reference is a {reference.components[name][0]}, not a {MASTERS[kind]}")
+        if placement.components[name][0] != MASTERS[kind]:
+            fault(f"{name} of the placement is a {placement.components[name][0]}, not a {MASTERS[kind]}")
         count[(SPARE_NAME.match(name).group(1), kind)] += 1
     groups = sorted({group for group, kind in count})
     if len(groups) != GROUPS:
-        fault(f"the reference holds {len(groups)} spare groups, planned {GROUPS}")
+        fault(f"the placement holds {len(groups)} spare groups, planned {GROUPS}")
     for group in groups:
         for kind, (master, planned, levels) in GATES.items():
             if count[(group, kind)] != planned:
-                fault(f"group g{group} of the reference holds {count[(group, kind)]} {kind} spares, planned {planned}")
+                fault(f"group g{group} of the placement holds {count[(group, kind)]} {kind} spares, planned {planned}")
         for kind in TIES:
             if count[(group, kind)] == 0:
-                fault(f"group g{group} of the reference holds no {kind} cell")
-    say(f"reference: {len(reference_spares)} spares in {len(groups)} groups")
+                fault(f"group g{group} of the placement holds no {kind} cell")
+    say(f"placement: {len(placed_spares)} spares in {len(groups)} groups")
 
-    # Place and cell of each spare in the final layout
+    # Cell, place, orientation and status of each spare: the final DEF must
+    # hold each exactly where the insertion put it, fixed
     figures = {kind: defaultdict(int) for kind in KINDS}
-    largest = defaultdict(float)
     clean = set()
-    for name in reference_spares:
+    for name in placed_spares:
         kind = spare_kind(name)
         if kind is None:
             continue
-        figures[kind]["reference"] += 1
+        figures[kind]["placement"] += 1
+        master, old_master = final.components.get(name, (None, None))[0], placement.components[name][0]
         if name not in final.components:
             fault(f"{name} is missing from the final DEF")
             continue
-        master, place = final.components[name]
-        old_master, old_place = reference.components[name]
         if master != old_master:
-            fault(f"{name} is a {master} in the final DEF, a {old_master} in the reference")
+            fault(f"{name} is a {master} in the final DEF, a {old_master} at insertion")
             continue
         figures[kind]["kept"] += 1
         clean.add(name)
-        if place is None or old_place is None:
-            fault(f"{name} is unplaced in the {'final' if place is None else 'reference'} DEF")
+        place, old_place = final.components[name][1], placement.components[name][1]
+        if old_place is None:
+            fault(f"{name} is unplaced at insertion")
             continue
-        distance = um(math.hypot(place[0] - old_place[0], place[1] - old_place[1]))
-        largest[kind] = max(largest[kind], distance)
-        if place == old_place:
-            figures[kind]["exact"] += 1
-        if args.move_limit == 0.0 and place != old_place:
-            fault(f"{name} moved from {where(old_place)} to {where(place)}")
-        elif distance > args.move_limit:
-            fault(f"{name} moved {distance:.2f} um from {where(old_place)} to {where(place)}, more than {args.move_limit:g} um")
+        if place is None:
+            fault(f"{name} is unplaced in the final DEF")
+            continue
+        if place[:2] != old_place[:2]:
+            dx, dy = place[0] - old_place[0], place[1] - old_place[1]
+            fault(f"{name} moved by ({um(dx):+.2f}, {um(dy):+.2f}) um from {where(old_place)} at insertion to {where(place)}")
+        elif place[2] != old_place[2]:
+            fault(f"{name} mirrored or turned in place: {place[2]} in the final DEF, {old_place[2]} at insertion at {where(old_place)}")
         else:
-            figures[kind]["placed"] += 1
+            figures[kind]["exact"] += 1
+        for label, layout in (("at insertion", placement), ("in the final DEF", final)):
+            if layout.status[name] != "FIXED":
+                fault(f"{name} is {layout.status[name]} {label}, not FIXED")
     for name in sorted(final.components):
-        if name.startswith("spare_") and name not in reference.components:
-            fault(f"{name} of the final DEF is not in the reference")
+        if name.startswith("spare_") and name not in placement.components:
+            fault(f"{name} of the final DEF is not a spare at insertion")
 
-    # Connections of spares that the table leaves alone
-    used = {inst for inst in table_instances if inst in clean}
-    note = ", and the table does not name it" if args.table else ""
-    for name in sorted(clean - used):
+    # Connections: each gate's inputs tied at their level by a spare tie,
+    # its outputs open, and each tie reaching spare inputs alone
+    for name in sorted(clean):
         kind = spare_kind(name)
         if kind in GATES:
             master, planned, levels = GATES[kind]
@@ -392,13 +367,13 @@ def main():
                     tie_master, tie_pin, level = TIES["tiehi" if levels.get(pin) else "tielo"]
                     ties = [inst for inst, tie in final.nets.get(net, []) if tie == tie_pin and spare_kind(inst) in TIES and master_of(final, inst) == tie_master]
                     if net is None:
-                        fault(f"{name}/{pin} is floating{note}")
+                        fault(f"{name}/{pin} is floating")
                     elif len(ties) != 1:
-                        fault(f"{name}/{pin} is on {net}, which no spare {tie_master} drives{note}")
+                        fault(f"{name}/{pin} is on {net}, which no spare {tie_master} drives")
                     else:
                         continue
                 elif net is not None and len(final.nets[net]) > 1:
-                    fault(f"{name}/{pin} drives {net}{note}")
+                    fault(f"{name}/{pin} drives {net}")
                 else:
                     continue
                 clean.discard(name)
@@ -407,67 +382,27 @@ def main():
             for inst, pin in final.nets.get(net, []):
                 if inst == name or (spare_kind(inst) in GATES and signal.get(master_of(final, inst), {}).get(pin) == "INPUT"):
                     continue
-                fault(f"{net} of {name} reaches {inst}/{pin}, which is not a spare input{note}")
+                fault(f"{net} of {name} reaches {inst}/{pin}, which is not a spare input")
                 clean.discard(name)
-
-    # Connections that the table names
-    for (inst, pin), net in sorted(rows.items()):
-        kind = spare_kind(inst) if inst.startswith("spare_") else None
-        if inst.startswith("spare_") and inst not in clean:
-            if inst not in reference.components:
-                fault(f"the table names {inst}, which is not a spare of the reference")
-            continue
-        if inst not in final.components:
-            fault(f"the table names {inst}, which is not in the final DEF")
-            continue
-        if kind and pin not in signal.get(MASTERS[kind], {}):
-            fault(f"the table names {inst}/{pin}, which a {MASTERS[kind]} does not have")
-            continue
-        if net != OPEN and net not in final.nets:
-            fault(f"the table names net {net} for {inst}/{pin}, which is not in the final DEF")
-            continue
-        actual = final.pin_net.get((inst, pin))
-        if net == OPEN:
-            if actual is not None and len(final.nets[actual]) > 1:
-                fault(f"{inst}/{pin} is on {actual}, the table has it open")
-        elif actual != net:
-            fault(f"{inst}/{pin} is on {actual or 'no net'}, the table names {net}")
-    for name in sorted(used):
-        kind = spare_kind(name)
-        for pin in sorted(signal.get(MASTERS[kind], {})):
-            if (name, pin) not in rows:
-                fault(f"the table names no net for {name}/{pin}")
-        if kind in TIES:
-            net = final.pin_net.get((name, TIES[kind][1]))
-            for inst, pin in final.nets.get(net, []):
-                if inst == name or rows.get((inst, pin)) == net:
-                    continue
-                if spare_kind(inst) in GATES and signal.get(master_of(final, inst), {}).get(pin) == "INPUT":
-                    continue
-                fault(f"{net} of {name} reaches {inst}/{pin}, which the table does not name")
-    for name in used:
-        figures[spare_kind(name)]["used"] += 1
 
     # One line for each kind
     for kind in KINDS:
         figure = figures[kind]
-        good = len([name for name in clean - used if spare_kind(name) == kind])
+        good = len([name for name in clean if spare_kind(name) == kind])
         state = "tied and open" if kind in GATES else "tying spare inputs alone"
-        placed = f"within {args.move_limit:g} um of the reference" if args.move_limit else "in place"
-        say(f"{kind:5} {figure['reference']:3} in the reference, {figure['kept']:3} kept as {MASTERS[kind]}, "
-            f"{figure['placed']:3} {placed} ({figure['exact']} at the same place and orientation, "
-            f"largest move {largest[kind]:.2f} um), {figure['used']} used, {good:3} {state}")
-    return finish(started, len(reference_spares), len(groups), len(used))
+        say(f"{kind:5} {figure['placement']:3} at insertion, {figure['kept']:3} kept as {MASTERS[kind]}, "
+            f"{figure['exact']:3} at the same place and orientation, {good:3} {state}")
+    return finish(started, len(placed_spares), len(groups))
 
 
-def finish(started, spares=0, groups=0, used=0):
+def finish(started, spares=0, groups=0):
     for text in faults:
         say(f"FAIL {text}")
     elapsed = time.monotonic() - started
     if faults:
         say(f"FAIL, {len(faults)} fault{'' if len(faults) == 1 else 's'} ({elapsed:.1f} s)")
         return 1
-    say(f"PASS, {spares} spares in {groups} groups, {used} used as the table names, the rest tied and open ({elapsed:.1f} s)")
+    say(f"PASS, {spares} spares in {groups} groups, each fixed at its place and orientation of insertion, tied and open ({elapsed:.1f} s)")
     return 0
 
 
