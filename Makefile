@@ -456,6 +456,15 @@ endef
 signoff release: $(RESULTS)/6_final.odb $(FINISH_DIR)/baotou.gds
 	$(call signoff_lane,signoff/baotou.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(BESIDE_STEPS),$(AFTER_STEPS),$(if $(filter release,$@),--release) $(SIGNOFF_ARGS))
 
+# Releases 1.0 and 1.1 rebuilt from their own commits, each in a worktree
+# under build/releases, with their final DEFs held to the digests in
+# runs/release_digests.sha256: make rebuild-release REL=1.0
+.PHONY: rebuild-release
+
+rebuild-release:
+	@test -n "$(REL)" || { echo "rebuild-release: give REL=1.0 or REL=1.1"; exit 1; }
+	scripts/rebuild_release.sh $(REL)
+
 # Pad list and PLL view tables, and their cases
 include pads.mk
 include pll.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Model self-checks and unit runners"""
+"""Model self-checks, unit runners and the release digest comparison"""
 
+import hashlib
 import subprocess
 import sys
 import time
@@ -33,6 +34,43 @@ def add_check(name, command):
 add_check("model", [sys.executable, "model/test_model.py"])
 for runner in RUNNERS:
     add_check(runner.stem, [str(runner.relative_to(ROOT))])
+
+
+class ReleaseDigests(unittest.TestCase):
+    """The digest comparison of scripts/rebuild_release.sh, on a small DEF
+    with the digests of tests/cases/release_digests, without a rebuild."""
+
+    CASE = "tests/cases/release_digests"
+    DEF = "build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
+    DIGEST = hashlib.sha256((ROOT / CASE / "6_final.def").read_bytes()).hexdigest()
+
+    def compare(self, release, def_path=DEF):
+        command = ["scripts/rebuild_release.sh", "--compare-only", release, def_path,
+                   f"{self.CASE}/6_final.def", f"{self.CASE}/digests.sha256"]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        print(f"\n=== {' '.join(command)}: exit {result.returncode}\n{result.stdout}{result.stderr}", end="", flush=True)
+        return result
+
+    def test_right_digest_passes(self):
+        result = self.compare("1.0")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: PASS 1.0 {self.DEF} {self.DIGEST}\n", result.stdout)
+
+    def test_wrong_digest_fails(self):
+        result = self.compare("1.1")
+        self.assertNotEqual(result.returncode, 0)
+        wrong = self.DIGEST[:-1] + "0"
+        self.assertIn(f"rebuild_release: FAIL 1.1 {self.DEF} is {self.DIGEST}, committed {wrong}\n", result.stdout)
+
+    def test_missing_digest_fails(self):
+        result = self.compare("1.1", "build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("rebuild_release: FAIL 1.1 build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def has no digest", result.stdout)
+
+    def test_unknown_release_fails(self):
+        result = self.compare("2.0")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("rebuild_release: FAIL no release 2.0", result.stdout)
 
 
 if __name__ == "__main__":
