@@ -63,3 +63,9 @@ CTS_TOOL_ARGS = -max_skew 0.3
 # nets join their bond pads by abutment alone, which the extractor counts
 # as opens, so its faults only warn there
 PNR_EXTRACT_ARGS = -for_timing
+
+# The testbench in the simulator with more tops beside it, such as a value
+# dump of chosen signals, arrays included:
+# $(call simulate_with,file list,tops,log,plusargs)
+simulate_with = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --timescale 1ns/1ps \
+  -DFUNCTIONAL -nospecify +vcd_arrays --threads $(SIDE_THREADS) --seed 1 $(4) > $(3) 2>&1
