@@ -128,7 +128,7 @@ module periph_spi_tb;
     // Reset values
     $display("== reset values");
     chip_reset();
-    expect_register(7'h00, 16'hb701, "ID");
+    expect_register(7'h00, 16'hb702, "ID");
     expect_register(7'h01, 16'h0000, "CONTROL");
     expect_register(7'h02, 16'h0036, "ANGLE_ORDER");
     expect_register(7'h03, 16'h0040, "EPS_COLOR");
@@ -153,7 +153,7 @@ module periph_spi_tb;
     expect_register(7'h02, 16'h001b, "ANGLE_ORDER with unused bits written");
     expect_register(7'h03, 16'h1234, "EPS_COLOR");
     expect_register(7'h04, 16'h0000, "EPS_ANGLE written 0");
-    expect_register(7'h00, 16'hb701, "ID after a write");
+    expect_register(7'h00, 16'hb702, "ID after a write");
     expect_register(7'h07, 16'h0000, "COUNTS after a write");
     expect_register(7'h09, 16'h0000, "unlisted address after a write");
     if (dut.u_core.u_regs.angle_order_shadow !== 8'h1b || dut.u_core.u_regs.eps_color_shadow !== 16'h1234
@@ -216,15 +216,22 @@ module periph_spi_tb;
     // PLL setting
     $display("== PLL setting");
     write_register(7'h05, 16'hf405);
-    if (dut.u_pll.CFG !== 12'h405) begin
+    if (dut.u_pll.CFG !== 12'h406) begin
+      fail("PLL CFG pins took a write with divider 5");
+    end
+    #(500.0);
+    expect_register(7'h06, 16'h0001, "STATUS after a refused write");
+    expect_register(7'h05, 16'h0406, "PLL_CFG after a refused write");
+    write_register(7'h05, 16'hf306);
+    if (dut.u_pll.CFG !== 12'h306) begin
       fail("PLL CFG pins do not follow PLL_CFG");
     end
     #(500.0);
-    expect_register(7'h06, 16'h0000, "STATUS with divider 5");
-    expect_register(7'h05, 16'h0405, "PLL_CFG");
+    expect_register(7'h06, 16'h0001, "STATUS with charge pump 3");
+    expect_register(7'h05, 16'h0306, "PLL_CFG");
     write_register(7'h05, 16'h0406);
-    #(1500.0);
-    expect_register(7'h06, 16'h0001, "STATUS relocked");
+    #(500.0);
+    expect_register(7'h05, 16'h0406, "PLL_CFG restored");
 
     // Pipeline and receiver resets
     $display("== CONTROL");
