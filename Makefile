@@ -58,7 +58,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-check-outline test-check-spares test-region-density equivalence early picture ci cts grt route final signoff release FORCE
+.PHONY: all synth synth-counts floorplan place ci-place test-check-floorplan test-check-outline test-check-spares test-region-density equivalence equivalence-release early picture ci cts grt route final signoff release FORCE
 all: place
 
 # Synthesis
@@ -268,6 +268,26 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 	$(call equiv_run,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -5 $(EQ_DIR)/run.log; exit 1; }
 	@$(call equiv_passed,$(EQ_DIR)) || { echo "equivalence: no proof of equivalence in $(EQ_DIR)/run.log"; exit 1; }
 
+# Equivalence with release 1.1's function (design review finding 18). The
+# checker reads no RTL on the candidate side, so the proof goes through this
+# RTL's synthesized netlist: release 1.1's RTL against that netlist here, and
+# the netlist against this RTL in make equivalence. Release 1.1's RTL is the
+# folded one of commit 9a7bd11, taken from the history.
+RELEASE_1_1_RTL := 9a7bd11
+EQ_RELEASE_DIR := $(CURDIR)/$(BUILD)/equivalence_release_1.1
+
+equivalence-release: $(NETLIST)
+	@rm -rf $(EQ_RELEASE_DIR) && mkdir -p $(EQ_RELEASE_DIR)/in $(EQ_RELEASE_DIR)/src
+	git archive $(RELEASE_1_1_RTL) rtl design.json | tar -x -C $(EQ_RELEASE_DIR)/src
+	python3 -c 'import json,sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  $(EQ_RELEASE_DIR)/src/design.json $(EQ_RELEASE_DIR)/src > $(EQ_RELEASE_DIR)/files.f
+	cp $(NETLIST) $(EQ_RELEASE_DIR)/in/layout.v
+	$(call equiv_reference,$(EQ_RELEASE_DIR)/files.f,baotou,$(EQ_RELEASE_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_RELEASE_DIR)/reference.log 2>&1
+	$(call equiv_prepare,$(EQ_RELEASE_DIR),$(EQ_LIBS))
+	$(call equiv_run,$(EQ_RELEASE_DIR)) > $(EQ_RELEASE_DIR)/run.log 2>&1 || { tail -5 $(EQ_RELEASE_DIR)/run.log; exit 1; }
+	@$(call equiv_passed,$(EQ_RELEASE_DIR)) || { echo "equivalence-release: no proof against release 1.1's RTL in $(EQ_RELEASE_DIR)/run.log"; exit 1; }
+	@echo "equivalence-release: release 1.1's RTL ($(RELEASE_1_1_RTL)) proved equal to $(NETLIST) in mode func"
+
 # Sign-off's early check of constraints on the placed design
 EARLY_STAGE ?= 3_6_place_repair_timing
 
@@ -472,3 +492,4 @@ include pll.mk
 # Hand-off views
 include views.mk
 include spares.mk
+include pin_compat.mk
