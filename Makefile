@@ -493,3 +493,4 @@ include pll.mk
 include views.mk
 include spares.mk
 include pin_compat.mk
+include power.mk
