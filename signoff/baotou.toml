@@ -14,6 +14,12 @@ synth = "$build/flow/results/ihp-sg13g2/baotou/base/1_2_yosys.v"
 def = "$build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
 gds = "$build/finish/baotou.gds"
 
+# Release 2.0 target: the workload's power at the typical corner, from
+# release 1.1's 176.2 mW
+[[goal]]
+figure = "power_mw"
+max = 155.0
+
 # modes
 [[mode]]
 name = "func"
