@@ -40,11 +40,19 @@ module angle_sums
 
   // Stage the entering raw rows until the slot's pixels are loaded
   logic [4:0][9:0] staged_rows;
+  logic            staged_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (at(phase, LINE_ENTER_REQ + 2)),
+    .test_enable (scan_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_rows <= '0;
-    end else if (at(phase, LINE_ENTER_REQ + 2)) begin
+    end else begin
       staged_rows <= enter_rows;
     end
   end

@@ -129,14 +129,18 @@ module color_store
   logic [1:0]       read_pending;
   logic [2:0]       own_byte;
   logic [1:0]       other_word_pixel;
+  logic             own_write_step;
+  logic             other_read_step;
+  logic             other_write_step;
+
+  assign own_write_step = at(phase, STORE_OWN_WRITE - 1) && own_write_token.active;
+  assign other_read_step = at(phase, STORE_OTHER_READ - 1) && other_read_token.active;
+  assign other_write_step = at(phase, STORE_OTHER_WRITE - 1) && other_write_token.active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_enable <= '0;
       ram_write <= '0;
-      ram_address <= '0;
-      ram_write_data <= '0;
-      ram_write_mask <= '0;
       read_pending <= '0;
       own_byte <= '0;
       other_word_pixel <= '0;
@@ -146,28 +150,78 @@ module color_store
       ram_write <= '0;
       if (own_read_step) begin
         ram_enable[0] <= 1'b1;
-        ram_address[0] <= own_address(own_read_token, 5'd8 - 5'(own_read_row) + 5'(own_read_place.old), own_read_place.col);
         own_byte <= own_read_place.col[2:0];
       end
-      if (at(phase, STORE_OWN_WRITE - 1) && own_write_token.active) begin
+      if (own_write_step) begin
         ram_enable[0] <= 1'b1;
         ram_write[0] <= 1'b1;
-        ram_address[0] <= own_address(own_write_token, 5'd4 + 5'(own_write_place.old), own_write_place.col);
-        ram_write_data[0] <= {8{own_guide}};
-        ram_write_mask[0] <= 64'hff << (8 * own_write_place.col[2:0]);
       end
-      if (at(phase, STORE_OTHER_READ - 1) && other_read_token.active) begin
+      if (other_read_step) begin
         ram_enable[1] <= 1'b1;
-        ram_address[1] <= other_address(other_read_token, 5'd6 + 5'(other_read_place.old), other_read_place.col);
         other_word_pixel <= other_read_place.col[1:0];
       end
-      if (at(phase, STORE_OTHER_WRITE - 1) && other_write_token.active) begin
+      if (other_write_step) begin
         ram_enable[1] <= 1'b1;
         ram_write[1] <= 1'b1;
-        ram_address[1] <= other_address(other_write_token, 5'd4 + 5'(other_write_place.old), other_write_place.col);
-        ram_write_data[1] <= {4{other_guides}};
-        ram_write_mask[1] <= 64'hffff << (16 * other_write_place.col[1:0]);
       end
+    end
+  end
+
+  // Address and write word of each port, clocked only in its access cycles
+  logic [1:0] address_clk;
+  logic [1:0] word_clk;
+
+  clock_gate u_address_gate [1:0] (
+    .clk         (clk),
+    .enable      ({other_read_step | other_write_step, own_read_step | own_write_step}),
+    .test_enable (scan_enable),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_word_gate [1:0] (
+    .clk         (clk),
+    .enable      ({other_write_step, own_write_step}),
+    .test_enable (scan_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge address_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_address[0] <= '0;
+    end else if (own_write_step) begin
+      ram_address[0] <= own_address(own_write_token, 5'd4 + 5'(own_write_place.old), own_write_place.col);
+    end else begin
+      ram_address[0] <= own_address(own_read_token, 5'd8 - 5'(own_read_row) + 5'(own_read_place.old), own_read_place.col);
+    end
+  end
+
+  always_ff @(posedge address_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_address[1] <= '0;
+    end else if (other_write_step) begin
+      ram_address[1] <= other_address(other_write_token, 5'd4 + 5'(other_write_place.old), other_write_place.col);
+    end else begin
+      ram_address[1] <= other_address(other_read_token, 5'd6 + 5'(other_read_place.old), other_read_place.col);
+    end
+  end
+
+  always_ff @(posedge word_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_data[0] <= '0;
+      ram_write_mask[0] <= '0;
+    end else begin
+      ram_write_data[0] <= {8{own_guide}};
+      ram_write_mask[0] <= 64'hff << (8 * own_write_place.col[2:0]);
+    end
+  end
+
+  always_ff @(posedge word_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_data[1] <= '0;
+      ram_write_mask[1] <= '0;
+    end else begin
+      ram_write_data[1] <= {4{other_guides}};
+      ram_write_mask[1] <= 64'hffff << (16 * other_write_place.col[1:0]);
     end
   end
 

@@ -7,6 +7,7 @@ module frame_ctrl
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        in_valid,
   input  logic [11:0] in_data,
   output logic        in_ready,
@@ -201,10 +202,19 @@ module frame_ctrl
   end
 
   // Slot token
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (slot_edge),
+    .test_enable (scan_enable),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
     if (!rst_n) begin
       token <= '0;
-    end else if (slot_edge) begin
+    end else begin
       token.active <= run_slot;
       token.store <= run_slot && (state != FLUSH);
       token.last <= (state == FLUSH) && end_flush;
@@ -219,25 +229,44 @@ module frame_ctrl
   end
 
   // Settings of a frame, taken at its first pixel and used from its second row
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_clk;
+  logic settings_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (start_frame),
+    .test_enable (scan_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (end_first_line),
+    .test_enable (scan_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_angle_order <= '0;
       pending_eps_color <= '0;
       pending_eps_angle <= '0;
+    end else begin
+      pending_angle_order <= angle_order;
+      pending_eps_color <= eps_color;
+      pending_eps_angle <= eps_angle;
+    end
+  end
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_angle_order <= '0;
       frame_eps_color <= '0;
       frame_eps_angle <= '0;
     end else begin
-      if (start_frame) begin
-        pending_angle_order <= angle_order;
-        pending_eps_color <= eps_color;
-        pending_eps_angle <= eps_angle;
-      end
-      if (end_first_line) begin
-        frame_angle_order <= pending_angle_order;
-        frame_eps_color <= pending_eps_color;
-        frame_eps_angle <= pending_eps_angle;
-      end
+      frame_angle_order <= pending_angle_order;
+      frame_eps_color <= pending_eps_color;
+      frame_eps_angle <= pending_eps_angle;
     end
   end
 

@@ -41,6 +41,7 @@ module isp_core
   ) u_frame (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
     .in_valid          (in_valid),
     .in_data           (in_data),
     .in_ready          (in_ready),
@@ -60,11 +61,19 @@ module isp_core
   );
 
   slot_t [DEPTH-1:1] token_delay;
+  logic              token_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (phase == 4'(SLOT_CYCLES - 1)),
+    .test_enable (scan_enable),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_delay <= '0;
-    end else if (phase == 4'(SLOT_CYCLES - 1)) begin
+    end else begin
       token_delay <= {token_delay[DEPTH-2:1], token_now};
     end
   end

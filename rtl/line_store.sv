@@ -157,10 +157,23 @@ module line_store
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the held pixels and the write word only in a stored slot's preparation cycle
+  logic store_step;
+  logic word_clk;
+
+  assign store_step = at(phase, OUT_PREP) && now_token.store;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (store_step),
+    .test_enable (scan_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_pixels <= '0;
-    end else if (at(phase, OUT_PREP) && now_token.store) begin
+    end else begin
       if (third_pixel(now_token.col) == 2'd0) begin
         held_pixels[9:0] <= now_token.pixel;
       end
@@ -182,16 +195,20 @@ module line_store
       ram_enable <= '0;
       ram_write <= '0;
       ram_address <= '0;
-      ram_write_data <= '0;
       read_pending <= '0;
     end else begin
       read_pending <= ram_enable & ~ram_write;
       ram_enable <= next_enable;
       ram_write <= next_write;
       ram_address <= next_address;
-      if (at(phase, OUT_PREP) && now_token.store) begin
-        ram_write_data <= {2'b00, line_word};
-      end
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_data <= '0;
+    end else begin
+      ram_write_data <= {2'b00, line_word};
     end
   end
 

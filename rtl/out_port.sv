@@ -173,11 +173,21 @@ module out_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_pixel[write_slot] <= pixel;
-      entry_row[write_slot] <= row_start;
-      entry_frame[write_slot] <= frame_start;
+  // Clock each entry only when it takes a pixel
+  logic [1:0] entry_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept && (write_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot]) begin
+      entry_pixel[slot] <= pixel;
+      entry_row[slot] <= row_start;
+      entry_frame[slot] <= frame_start;
     end
   end
 
