@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Model self-checks, unit runners and the release digest comparison"""
+"""Model self-checks, unit runners, the release digest comparison and the
+clock gate count"""
 
 import hashlib
 import subprocess
@@ -71,6 +72,36 @@ class ReleaseDigests(unittest.TestCase):
         result = self.compare("2.0")
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("rebuild_release: FAIL no release 2.0", result.stdout)
+
+
+class ClockGates(unittest.TestCase):
+    """scripts/clock_gates.py on the small netlists of tests/cases/clock_gates:
+    three gates on the scan enable pad, one of them through a buffer"""
+
+    CASE = "tests/cases/clock_gates"
+
+    def check(self, netlist, *options):
+        command = ["python3", "scripts/clock_gates.py", *options, f"{self.CASE}/{netlist}"]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        print(f"\n=== {' '.join(command)}: exit {result.returncode}\n{result.stdout}{result.stderr}", end="", flush=True)
+        return result
+
+    def test_scan_enable_passes(self):
+        result = self.check("pass.v", "--expect-at-least", "3")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("      3  port SCAN_EN, true\n", result.stdout)
+        self.assertIn("clock_gates: PASS, 3 clock gates", result.stdout)
+
+    def test_test_mode_fails(self):
+        result = self.check("test_mode.v", "--expect-at-least", "3")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("clock_gates: FAIL u_gate[1].u_cell: SCE comes from port TEST_MODE\n", result.stdout)
+        self.assertIn("      1  port TEST_MODE, true\n", result.stdout)
+
+    def test_too_few_gates_fail(self):
+        result = self.check("pass.v")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("clock_gates: FAIL 3 clock gates, fewer than the 51 expected\n", result.stdout)
 
 
 if __name__ == "__main__":
