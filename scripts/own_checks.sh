@@ -42,6 +42,7 @@ check scan_shift scripts/scan_shift.sh "$netlist" "$chains"
 check clock_tree scripts/clock_tree.sh "$def" "$signoff_out/parasitics"
 check utilization utilization "$def"
 check supply_current scripts/supply_current.sh "$def" "$signoff_out/ir"
+check clock_gates python3 scripts/clock_gates.py "$netlist"
 
 # The reset check simulates the RTL, since it takes no netlist
 check xcheck_reset scripts/xcheck_reset.sh
@@ -50,8 +51,8 @@ echo "own_checks: verdicts"
 cat $out/verdicts.txt
 failed=$(grep -c " FAIL " $out/verdicts.txt)
 total=$(wc -l < $out/verdicts.txt)
-if [ "$failed" -ne 0 ] || [ "$total" -ne 5 ]; then
+if [ "$failed" -ne 0 ] || [ "$total" -ne 6 ]; then
   echo "own_checks: FAIL, $failed of $total checks failed"
   exit 1
 fi
-echo "own_checks: PASS, 5 of 5 checks"
+echo "own_checks: PASS, 6 of 6 checks"
