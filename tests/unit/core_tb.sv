@@ -11,7 +11,7 @@ module core_tb #(
   localparam int FIFO_DEPTH = 16;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        in_valid;
   logic [11:0] in_data;
   logic        in_ready;
@@ -339,6 +339,14 @@ module core_tb #(
   string case_name;
   string second_case;
   int    timeout_cycles;
+
+  // Assert the reset after time 0, because a simulator applies an asynchronous
+  // clear only on its edge, and a bank behind a closed clock gate keeps its start
+  // value until then
+  initial begin
+    #(1.0);
+    rst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
