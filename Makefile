@@ -494,3 +494,4 @@ include views.mk
 include spares.mk
 include pin_compat.mk
 include power.mk
+include clock_gates.mk
