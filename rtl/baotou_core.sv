@@ -186,6 +186,7 @@ module baotou_core (
     .pll_cfg            (pll_cfg),
     .clk                (clk),
     .clk_core_rst_n     (clk_core_rst_n),
+    .scan_enable        (scan_en),
     .clk_count_rst_n    (clk_count_rst_n),
     .angle_order_shadow (angle_order),
     .eps_color_shadow   (eps_color),

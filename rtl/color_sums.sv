@@ -269,14 +269,32 @@ module color_sums
   logic [3:0] low_enter [RAMS];
   logic [3:0] low_leave [RAMS];
 
-  always_ff @(posedge clk) begin
+  logic low_enter_clk;
+  logic low_leave_clk;
+
+  clock_gate u_low_enter_gate (
+    .clk         (clk),
+    .enable      (at(phase, SUMS_LOW_ENTER_REQ + 2)),
+    .test_enable (scan_enable),
+    .gated_clk   (low_enter_clk)
+  );
+
+  clock_gate u_low_leave_gate (
+    .clk         (clk),
+    .enable      (at(phase, SUMS_LOW_LEAVE_REQ + 2)),
+    .test_enable (scan_enable),
+    .gated_clk   (low_leave_clk)
+  );
+
+  always_ff @(posedge low_enter_clk) begin
     for (int ram = 0; ram < RAMS; ram++) begin
-      if (at(phase, SUMS_LOW_ENTER_REQ + 2)) begin
-        low_enter[ram] <= 4'(read_data[ram] >> {enter_place.col[3:0], 2'b00});
-      end
-      if (at(phase, SUMS_LOW_LEAVE_REQ + 2)) begin
-        low_leave[ram] <= 4'(read_data[ram] >> {leave_col[3:0], 2'b00});
-      end
+      low_enter[ram] <= 4'(read_data[ram] >> {enter_place.col[3:0], 2'b00});
+    end
+  end
+
+  always_ff @(posedge low_leave_clk) begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      low_leave[ram] <= 4'(read_data[ram] >> {leave_col[3:0], 2'b00});
     end
   end
 
@@ -344,11 +362,18 @@ module color_sums
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at(phase, SUMS_LOW_UPDATE)) begin
-      for (int ram = 0; ram < RAMS; ram++) begin
-        low_new[ram] <= low_next[ram];
-      end
+  logic low_new_clk;
+
+  clock_gate u_low_new_gate (
+    .clk         (clk),
+    .enable      (at(phase, SUMS_LOW_UPDATE)),
+    .test_enable (scan_enable),
+    .gated_clk   (low_new_clk)
+  );
+
+  always_ff @(posedge low_new_clk) begin
+    for (int ram = 0; ram < RAMS; ram++) begin
+      low_new[ram] <= low_next[ram];
     end
   end
 
@@ -425,7 +450,16 @@ module color_sums
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic box_clk;
+
+  clock_gate u_box_gate (
+    .clk         (clk),
+    .enable      (at(phase, SUMS_UPDATE)),
+    .test_enable (scan_enable),
+    .gated_clk   (box_clk)
+  );
+
+  always_ff @(posedge box_clk or negedge rst_n) begin
     if (!rst_n) begin
       box_active <= 1'b0;
       box_valid <= 1'b0;
@@ -440,7 +474,7 @@ module color_sums
       for (int color = 0; color < 3; color++) begin
         box_count[color] <= '0;
       end
-    end else if (at(phase, SUMS_UPDATE)) begin
+    end else begin
       box_active <= update_token.active;
       box_valid <= update_token.active && row_exists(update_token, out_back);
       box_same <= (update_enter.old == update_out.old);
@@ -510,7 +544,7 @@ module color_sums
     end
   end
 
-  halves_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  halves_in_step : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_enable)
     enter_halves == color_halves(box_enter_right, color_now)
     && leave_halves == (box_leave_exists ? color_halves(box_leave_right, color_now) : 2'b00));
 

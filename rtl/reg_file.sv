@@ -13,6 +13,7 @@ module reg_file (
   output logic [11:0] pll_cfg,
   input  logic        clk,
   input  logic        clk_core_rst_n,
+  input  logic        scan_enable,
   input  logic        clk_count_rst_n,
   output logic [7:0]  angle_order_shadow,
   output logic [15:0] eps_color_shadow,
@@ -118,12 +119,21 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge clk_core_rst_n) begin
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge clk_core_rst_n) begin
     if (!clk_core_rst_n) begin
       angle_order_shadow <= AngleOrderReset;
       eps_color_shadow <= EpsColorReset;
       eps_angle_shadow <= EpsAngleReset;
-    end else if (load) begin
+    end else begin
       angle_order_shadow <= angle_order;
       eps_color_shadow <= eps_color;
       eps_angle_shadow <= eps_angle;
