@@ -56,8 +56,11 @@ equiv_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 equiv_passed = grep -h "Verdict: EQUIVALENT" $(1)/run.log
 
 # Clock tree options of the router's own: a skew bound with room under the
-# plan's 0.6 ns for routing and the corners
-CTS_TOOL_ARGS = -max_skew 0.3
+# plan's 0.6 ns for routing and the corners, and a clock-pin slew aim at the
+# slow corner. The libraries' own aim of 84 ps held most leaves to four
+# sinks or fewer. An aim of 180 ps gave clock pins of up to 183 ps at the
+# typical corner, over its limit of 150 ps, so 150 ps is kept here.
+CTS_TOOL_ARGS = -max_skew 0.3 -max_slew 0.15
 
 # Extraction options of the router's own for the stage reports: the pad
 # nets join their bond pads by abutment alone, which the extractor counts
