@@ -5,7 +5,11 @@
 # PLL in the south-east it strung some thirty buffers along the trunk.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 80
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+
+# Build the tree of inverters alone. At equal drive an inverter takes about
+# a third of a buffer's internal energy in the typical Liberty.
+export CTS_BUF_LIST = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   $(CTS_TOOL_ARGS)
 
