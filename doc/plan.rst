@@ -603,7 +603,9 @@ tiehi  sg13g2_tiehi    1         none, for the flop's RESET_B
 
 Every output is left open, and no tie cell drives more than eight inputs. The spare flop's clock is tied, so no clock tree reaches it, and the timing reports list it as an unclocked register.
 
-The logic regions of the floorplan (the west band, the line-store column below its stack, the street between the stacks, the box-sum column below its stack and the east band) get one group for every 0.14 mm2 of free row area, at the centres of a grid of near-square tiles over the region. Each line-store channel holds one group at its middle, and each box-sum channel two, at a quarter and three quarters of its length. A group takes three rows about 24 um wide. Where a tile's centre has no room for it, as under the PLL halo, the group moves to the nearest place inside the tile that has. The detailed placement then legalizes the cells, and the groups of the final layout stay within 41 x 19 um.
+The logic regions of the floorplan (the west band, the line-store column below its stack, the street between the stacks, the box-sum column below its stack and the east band) get one group for every 0.14 mm2 of free row area, at the centres of a grid of near-square tiles over the region. Each line-store channel holds one group at its middle, and each box-sum channel two, at a quarter and three quarters of its length. A group takes three rows about 24 um wide. Where a tile's centre has no room for it, as under the PLL halo, the group moves to the nearest place inside the tile that has, clear of the groups placed before it.
+
+The script places every cell itself. Each cell stands on a site of its row in the row's orientation, clear of the hard placement blockages and of every fixed instance with its halo, and is marked FIRM. The flow stops when any spare breaks one of these rules. Detailed placement, the clock tree, repair and the routed-database ECO then leave every spare exactly where it was put, because the database refuses to move a FIRM instance.
 
 ================== ========== ======================================================================
 Region             Groups     Centres (x, y in um)
@@ -621,7 +623,7 @@ East band          g26 to g32 x 1974.32, y 734.16, 981.72, 1394.28, 1806.84, 221
 
 The centres follow from the frozen outline and the macro places alone, so every run puts the groups in the same places. The global placement log prints them.
 
-The gates and tie cells carry dont_touch, so repair neither sizes nor removes them. The spare flops carry none, because a dont_touch flop stops the clock tree builder. Nothing drives or loads them, and every stage of the flow keeps them. The floorplan check fails when a group lacks a spare of its mix, when a spare input is not tied at its level or when a spare output drives a net.
+The gates and tie cells carry dont_touch, so repair neither sizes nor removes them. The spare flops carry none, because a dont_touch flop stops the clock tree builder. Nothing drives or loads them, and every stage of the flow keeps them. The floorplan check fails when a group lacks a spare of its mix, when a spare input is not tied at its level or when a spare output drives a net. On the final layout ``make spares-final`` holds every spare to the DEF written right after insertion (``3_3_place_gp.def``): the same cell, place and orientation, fixed in both, with no allowance. It also checks that every input is still tied at its level, every output open and every tie cell reaching spare inputs alone (doc/checks.rst, section Spare cells on the final layout).
 
 Routing and ECO
 ~~~~~~~~~~~~~~~
@@ -639,6 +641,8 @@ Hold                      0.1 ns of margin, as in the rest of the flow
 ========================= ============================================================================
 
 The pad inputs get delay cells of their own, because their minimum input delay counts from the clock pin while their clocks reach the flops through a tree, and the repair engine leaves such paths at the margin's edge. The ECO then legalizes the new cells, takes the wires off every net of a new or moved cell, and routes those nets again. In run r13 it found 30 slew violations on the extracted wires, added 29 buffers, 6 delay cells and 938 hold buffers, and routed 1,723 nets again with no router violation.
+
+The ECO runs twice, first with the functional constraints and then, on its result, with the shift constraints and the same margins. Scan shift paths between clock domains pass lockup latches, and their hold at the fast corner can also fall short once the wires are routed (section Release 2.0).
 
 Power
 -----
@@ -677,7 +681,9 @@ Release 1.0 is signed off. A change in the metal and via layers keeps its base l
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-Release 1.0's RTL, testbench, constraints and flow scripts are not edited, so ``make`` still rebuilds release 1.0's database. Every RTL, testbench and document change of the ECO is a patch in ``eco/``. ``make eco1-sources`` applies each to a copy of the sources in ``build/eco1/src`` and fails unless it applies without fuzz or offset. The patch to ``rtl/reg_file.sv`` changes the ID constant and adds the divider to the condition of the PLL_CFG write.
+The main line holds the change in its sources. From commit 9a7bd11 on, ``rtl/reg_file.sv`` refuses the write and reads ID 0xB702, and the testbench is release 1.1's, so the main line describes release 1.1's function and no longer builds release 1.0. The ECO's own build steps, files and targets stay in release 1.1's commit c767891, and the rest of this subsection and the subsections below describe that commit. ``make rebuild-release REL=1.1`` builds it again in a worktree of its own (doc/checks.rst, section Rebuilds of releases 1.0 and 1.1).
+
+In commit c767891 release 1.0's RTL, testbench, constraints and flow scripts are not edited, so ``make`` still rebuilds release 1.0's database. Every RTL, testbench and document change of the ECO is a patch in ``eco/``. ``make eco1-sources`` applies each to a copy of the sources in ``build/eco1/src`` and fails unless it applies without fuzz or offset. The patch to ``rtl/reg_file.sv`` changes the ID constant and adds the divider to the condition of the PLL_CFG write.
 
 ``make eco1-synth`` synthesizes the patched RTL, which the equivalence checks use. The layout of release 1.1 is not built from that netlist. ``eco/eco1.tcl`` runs on release 1.0's final routed database as a build variant of its own (``make eco1-layout``). It checks the netlist, connects the spare gates, disconnects what the change removes, takes the wires off every touched net, routes those nets again and writes the database. ``make eco1-final`` and ``make eco1-finish`` then write the merged GDS, the seal ring and the fill as for release 1.0.
 
@@ -717,7 +723,7 @@ Spares used and left
 
 The script takes the nearest group to E's driver _104212_ that holds two free nand2, two free nor2 and a free mux2. That is g22, centred at about (1581, 1563) um and 81 um from the driver in x plus y. The ECO uses five of its gates (two nand2, two nor2 and the mux2) and takes its logic 0 from spare_g22_tielo_4, which goes on tying the inputs of other spares. The script clears dont_touch on the five gates, which the flow set to keep them through repair. 721 of the 726 spares stay unused. Group g22 keeps 2 nand2, 2 nor2, 4 inv, 2 buf and its scan flop, and every other group its full set (integration notes, section Spare cells).
 
-``eco/eco1_spares.tsv`` records every pin of the used spares with its net. ``make eco1-layout`` fails when the spares and nets that the script takes differ from it.
+In commit c767891 ``eco/eco1_spares.tsv`` records every pin of the used spares with its net, and ``make eco1-layout`` fails when the spares and nets that the script takes differ from it.
 
 Routing
 ~~~~~~~
@@ -740,7 +746,7 @@ A PLL_CFG write has the 100 ns SCLK period less MOSI's input delay, so four more
 Sign-off
 ~~~~~~~~
 
-``signoff/baotou_eco1.toml`` is the sign-off configuration of release 1.1. It includes the same locked limits as release 1.0's and has the same modes, corners, macros, timing entries and crossings. It points at the patched sources, the synthesized patched RTL, the ECO's final DEF and its sealed, filled GDS. Its [frozen] table starts from release 1.0's final DEF and keeps the ports, the clock tree, the placement, the base layers, the pins and their order and the outline, and also TopMetal1, TopMetal2, TopVia1 and TopVia2, which carry the grid and the pad connections. Only Metal1 to Metal5 and Via1 to Via4 may change. Besides the three goals of the locked limits, it has goals of its own:
+Release 1.1 is signed off with ``signoff/baotou_eco1.toml`` of commit c767891, which the main line no longer has. It includes the same locked limits as release 1.0's and has the same modes, corners, macros, timing entries and crossings. It points at the patched sources, the synthesized patched RTL, the ECO's final DEF and its sealed, filled GDS. Its [frozen] table starts from release 1.0's final DEF and keeps the ports, the clock tree, the placement, the base layers, the pins and their order and the outline, and also TopMetal1, TopMetal2, TopVia1 and TopVia2, which carry the grid and the pad connections. Only Metal1 to Metal5 and Via1 to Via4 may change. Besides the three goals of the locked limits, it has goals of its own:
 
 ============== ===== ==========================================================================================
 Goal           Limit Reason
@@ -755,10 +761,78 @@ nets_rerouted  30    the 15 nets whose pins the ECO changes, and one neighbour e
 
 In the build of commit 96a2d57 the frozen check found no cell added, removed, resized or moved, the base and top layers unchanged and 16 nets rerouted.
 
-``make signoff`` and ``make release`` sign off release 1.0 (``baotou``) and release 1.1 (``baotou_eco1``) one after the other, each with its own output in ``build/signoff/`` and its own steps, because one sign-off run takes up to two thirds of the build machine's memory. Every check of release 1.0 runs on release 1.1 as well: timing in both modes at every corner with extracted parasitics, the output window at the pads, the static IR drop, DRC with the kit's extra rules, LVS, antennas, the own checks and the fill timing. For release 1.1 verification must also show the following:
+In that commit ``make signoff`` and ``make release`` sign off release 1.0 (``baotou``) and release 1.1 (``baotou_eco1``) one after the other, each with its own output in ``build/signoff/`` and its own steps, because one sign-off run takes up to two thirds of the build machine's memory. Every check of release 1.0 runs on release 1.1 as well: timing in both modes at every corner with extracted parasitics, the output window at the pads, the static IR drop, DRC with the kit's extra rules, LVS, antennas, the own checks and the fill timing. For release 1.1 verification must also show the following:
 
 * The testbench of release 1.1 keeps every run of release 1.0 and adds named runs of its own: a PLL_CFG write with a divider of 7 and one with a divider of 0, each read back unchanged, with STATUS[0] held at 1 and the next frame exact against the model, a write of 0x0506 read back as 0x0506 with lock held, an ID read of 0xB702, and PLL_CFG writes in the first SPI frame after RST_N rises and in the middle of a frame of pixels. Every run passes on the patched RTL and on the synthesized and final netlists of release 1.1.
 * Mutants and coverage run on the patched RTL with that testbench, at the bars of release 1.0.
 * The final netlist of release 1.1 is proved equal to the synthesized patched RTL and to the patched RTL, by sign-off and by ``make eco1-equivalence-final``.
 * Release 1.0's testbench fails on the synthesized and final netlists of release 1.1 (``eco1-old-bench``), and only at the checks of ID and of a PLL_CFG write with another divider, which shows that the change is in the layout.
 * ``make spares-final-eco1`` finds every spare where release 1.0's final DEF has it, the used spares connected exactly as ``eco/eco1_spares.tsv`` says, and every other spare still tied.
+
+On the main line ``make signoff`` and ``make release`` sign off the one level ``baotou``, and the checks above that are particular to the ECO (``eco1-equivalence-final``, ``eco1-old-bench`` and ``spares-final-eco1``) run only in commit c767891.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function laid out again on the same floorplan at lower power. It keeps release 1.1's die, pad ring, bond pads, pins, SRAM and PLL places and PLL halo, so a package and board made for release 1.x take it unchanged, and ``make pin-compat`` holds its final layout to release 1.1's final DEF (doc/checks.rst, section Pin compatibility with release 1.1). ID still reads 0xB702, because the registers and their behavior do not change. The goal is a workload power of at most 155 mW at the typical corner, against release 1.1's 176.2 mW. It stands in the sign-off configuration as a goal beside the locked limits, which are unchanged.
+
+Each change to the clock gates and the clock tree is made because a line of release 1.1's power table names it. Run p1 (``runs/p1.rst``) splits that table by class, unit and register bank and gives the budget of each change, and the README's table of targets gives the power that each release measured. The budget shows that gating the banks at their load conditions alone leaves the power well above the goal.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.x has 51 clock gates. Many CLK banks that hold in most cycles of a slot sat on the ungated clock with a hold multiplexer in front of each flop. Release 2.0 puts 17 more gates on these banks:
+
+========= ============================================= ==============================================================
+Unit      Bank                                          Gate enable
+========= ============================================= ==============================================================
+u_out     each of the two pixel buffer entries          a pixel accepted into that entry
+u_cstore  address of each port                          the port's read or write cycle
+u_cstore  write word and mask of each port              the port's write cycle
+u_isp     token_delay                                   the last cycle of a slot
+u_asum    staged rows                                   cycle LINE_ENTER_REQ + 2 of a slot
+u_lstore  held pixels and write word                    the preparation cycle (OUT_PREP) of a stored slot
+u_frame   slot token                                    the slot edge
+u_frame   pending settings                              a frame start
+u_frame   frame settings                                the end of the frame's first line
+u_regs    settings shadows                              the shadow load term
+u_csum    low nibbles of the entering and leaving       the cycle in which each read returns (SUMS_LOW_ENTER_REQ + 2,
+          column                                        SUMS_LOW_LEAVE_REQ + 2)
+u_csum    new low word                                  SUMS_LOW_UPDATE
+u_csum    box registers                                 the update cycle of a slot (SUMS_UPDATE)
+========= ============================================= ==============================================================
+
+Each gate's enable is the bank's whole load condition, which is the OR of every branch of the RTL that changes the bank. A slot phase or valid flag alone is not enough. For example, the settings shadows load on a settings toggle and also in the first CLK cycle after every release of clk_core_rst_n. Their existing load term holds both branches, and it is that term that enables the gate. A gate on the toggle alone would miss the reload after a lock loss that follows an even number of writes, which is design review finding 7 again. Each register keeps its next-state function, and only its clock changes.
+
+The gates are written into the RTL through the ``clock_gate`` wrapper, as the gates of release 1.x are. Synthesis's own clock-gating insertion takes no enable in this design, because every clock root passes the test clock multiplexer of u_clkrst, so it cannot build these gates. The test enable of every gate is SCAN_EN. Scan shift therefore clocks every flop, and scan capture still exercises the enable logic. A gate whose test enable were TEST_MODE would stay open in every capture cycle, and the stuck-at faults of its enable logic could not be observed.
+
+The gates stay closed in reset. In simulation a reset that is already low at time 0 gives an asynchronous clear no edge, and a closed gate gives the bank no clock either, so the bank stays unknown. A testbench must therefore assert its reset after time 0, as the top-level testbench does with RST_N and the core unit testbench does 1 ns after time 0. Opening the gates during reset was tried and dropped, because the clock edge at the reset's release could then load a bank, which release 1.1 does not do, and the equivalence check against release 1.1's RTL failed on it. The test enable clocks u_csum's box registers in every scan cycle, so the assertion on the box halves of u_csum is switched off while SCAN_EN is 1, as the term assertion beside it already was.
+
+The enable of each gate is timed by the setup and hold checks of the gate's GATE pin against its CLK pin. The gate sits earlier in the tree than the flops behind it, so its enable has less of the cycle than a data path to those flops would have. The clock tree keeps the limits of section Clock plan with the added gates.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built of inverters alone (``sg13g2_inv_1`` to ``sg13g2_inv_16``, ``CTS_BUF_LIST`` in ``flow/cts.mk``). At equal drive an inverter draws about a third of a buffer's internal energy at the typical corner. The tree builder aims at a clock-pin slew of 0.15 ns at the slow corner beside its skew bound of 0.3 ns (``CTS_TOOL_ARGS`` in ``tools/tools.mk``). With the libraries' own aim of 84 ps most leaves drove four sinks or fewer. At 0.15 ns they fill up to the fanout limit of 8, so the tree needs far fewer cells. An aim of 0.18 ns let clock pins reach 183 ps at the typical corner, past the 150 ps limit at that corner, so 0.15 ns is kept. The limits of the clock plan are unchanged: CLK insertion at most 3.0 ns, skew at most 0.6 ns, and CLK to CLK40 at the output flops within 0.6 ns. ``scripts/clock_tree.sh`` measures them on the final layout.
+
+Routed-database ECO in both modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair after the clock tree works on estimated wires. With the new gates in place, a flow missed sign-off hold in mode ``shift`` at the fast corner by 0.019 ns on two endpoints, on the path from the lockup latch scan_lockup_7_2 to the scan input of u_out.fall_bank[9] (commit 6e5acb4). The routed-database ECO therefore runs in mode ``shift`` as well, after its run in mode ``func`` (section Routing and ECO).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells keep the groups and centres of release 1.x, but they are now placed on legal sites and fixed at insertion (section Spare cells), so no later step moves them and the spare check on the final layout is exact.
+
+Function
+~~~~~~~~
+
+Release 2.0's function must equal release 1.1's. It is shown in four ways:
+
+* Release 1.1's RTL is the folded RTL of commit 9a7bd11. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
+* The testbench and its bench data (``tb/`` and ``tests/cases/*.hex``) are release 1.1's and are locked for this release, so the workload that gives the activity for power is the one on which release 1.1 was measured. Every run must pass on the RTL and on the synthesized and final netlists.
+* Mutants and coverage run on release 2.0's RTL with that testbench, at release 1.0's bars. A gate whose enable is stuck at 1 changes power alone only where the bank's D input holds while the gate is closed, as on the SRAM read flops, whose macro outputs hold between reads. Only such survivors are listed as beyond any functional test. Elsewhere the bank loads in the wrong cycles and the result changes, so every other surviving mutant of the gating logic needs a test.
+* The own checks count the clock gates of the final netlist by test-enable source and fail when any gate's test enable is not SCAN_EN without inversion (doc/checks.rst, section Clock gates by test enable).
+
+Releases 1.0 and 1.1 stay rebuildable from their own commits (63ab9dc and c767891) with ``make rebuild-release``, which compares each rebuilt final DEF with its committed digest.
