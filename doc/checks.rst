@@ -1,7 +1,7 @@
 Baotou-ISP own checks
 =====================
 
-The sign-off command judges timing, layout, power and the testbench of Baotou-ISP. A few targets of the plan lie outside what it measures: the scan chains must shift, the clock tree must meet its own insertion delay and skew limits, the core must be filled to the planned utilization, the VDDA and VSSA straps must stay within the technology LEF's DC current limits, and no control output may be unknown after reset. The scripts below cover them. Each one prints its progress, ends with a line that says PASS or FAIL, and exits with a nonzero status on a failure or when it cannot run. A missing file, an unread report or a figure that cannot be found counts as a failure.
+The sign-off command judges timing, layout, power and the testbench of Baotou-ISP. A few targets of the plan lie outside what it measures: the scan chains must shift, the clock tree must meet its own insertion delay and skew limits, the core must be filled to the planned utilization, the VDDA and VSSA straps must stay within the technology LEF's DC current limits, and no control output may be unknown after reset. Release 2.0 adds targets of its own: its pins and floorplan must be release 1.1's, its function must equal release 1.1's RTL, every clock gate must take SCAN_EN as its test enable, the spare cells must stay where they were inserted, and the released layouts must stay rebuildable. The scripts below cover them. Each one prints its progress, ends with a line that says PASS or FAIL, and exits with a nonzero status on a failure or when it cannot run. A missing file, an unread report or a figure that cannot be found counts as a failure.
 
 Scan shift simulation
 ---------------------
@@ -125,6 +125,13 @@ Equivalence of the final netlist
 
 On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed. In run r12 (commit f8f0529) ``make signoff`` ran the proof on its own final netlist, and it passed.
 
+Equivalence with release 1.1
+----------------------------
+
+``make equivalence-release`` proves release 1.1's RTL equal to the synthesized netlist of this RTL (``build/synth/baotou.v``) in mode ``func``, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. Release 1.1's RTL is the folded RTL of commit 9a7bd11, which the target takes from the history with ``git archive`` into ``build/equivalence_release_1.1/src``, so you need the repository's history but no worktree. The reference side is that RTL as synthesis reads it, and the stages of this RTL's synthesis guide the search, as in ``make equivalence``. The equivalence tool reads no RTL on the candidate side, so the proof goes through this RTL's netlist, and sign-off and ``make equivalence-final`` carry it on to the final layout (plan, section Release 2.0).
+
+The target passes only on a proved verdict. A difference, an undecided proof, a time-out or a netlist that cannot be read fails it. It builds the synthesized netlist when that is out of date and runs in neither ``make ci`` nor ``make signoff``, so run it by hand after every change of the RTL. It passed on the RTL of commit a5e5be5. An RTL that opened the new clock gates during reset failed it (NOT-EQUIVALENT), because the clock edge at the reset's release could then load a bank (commit e7c1e56).
+
 Antenna rules on the sign-off GDS
 ---------------------------------
 
@@ -161,6 +168,22 @@ Four-state reset
 
 ``scripts/xcheck_reset.sh`` simulates the chip from unknown state through RST_N in four states and fails when an output port is still unknown after reset. It simulates the RTL with the kit's cell, pad and SRAM models and the PLL model, and takes no netlist. With ``+inject=test_mode`` TEST_MODE is left unknown, and the check must fail.
 
+Clock gates by test enable
+--------------------------
+
+``scripts/clock_gates.py`` reads a flat gate-level netlist and traces the SCE pin of every ``sg13g2_slgcp_*`` cell back through buffers, delay cells and inverters, counting the inverters, and through the input pad cell to a top-level port, a tie cell or a constant. It prints the number of gates for each source.
+
+.. code-block:: sh
+
+   python3 scripts/clock_gates.py [--expect-at-least COUNT] NETLIST.v
+   make clock-gates [NETLIST=NETLIST.v] [CLOCK_GATES_EXPECT=COUNT]
+
+The check passes only when every SCE comes from SCAN_EN without inversion and the netlist holds at least COUNT gates, 51 by default, which is the number of gates in release 1.x. It fails on a gate whose SCE is on another source or is inverted, on a net with no driver or with two, on a loop, on a cell of no known library, on a gate whose SCE is not on one net, and on a netlist that it cannot read. Release 1.1's final netlist gives 51 gates, all from SCAN_EN (commit ffff00a).
+
+The own checks run it on the sign-off run's final netlist as their sixth check, so ``make signoff`` fails on it. ``make clock-gates`` runs it by hand on the synthesized netlist, or on the netlist that ``NETLIST`` names, and builds nothing. Its report goes to ``build/clock_gates/check.rpt``.
+
+``make unit``, and so ``make ci``, runs the script on two small netlists in ``tests/cases/clock_gates``. Three gates on the SCAN_EN pad, one of them through a buffer, must pass with a COUNT of 3 and fail with the default COUNT, and the same netlist with one gate on TEST_MODE must fail. ``make test-clock-gates`` derives faulty copies of a netlist (the synthesized one unless ``NETLIST`` is given): one gate's SCE moved to the TEST_MODE pad output, to a new tie-low cell, behind one new inverter, to a net that nothing drives, behind a cell of no known library, or written without its opening parenthesis, and one gate more expected than the netlist holds. Each copy must fail with a message that no other case prints, and the netlist itself must pass. Every copy was seen to fail in ``make test-clock-gates`` on a synthesized netlist of the release 2.0 RTL, which runs by hand.
+
 Slack at the pads
 -----------------
 
@@ -173,10 +196,25 @@ PLL views
 
 ``make pll-views`` holds the PLL's LEF, its three Liberty files, its simulation model and the functional constraints to the datasheet figures, which ``scripts/pll_views.py`` carries. The PLL page (section Datasheet figures) lists each figure with the line that encodes it. The script fails on a figure that disagrees, on a line it cannot find and on Liberty units other than ns, pF and nW. ``make test-pll-views`` requires it to fail on a fast Liberty view that allows 80 fF on CLK40 and on constraints with CLK at 8.0 ns, and ``tests/unit/pll_views_run.sh`` runs both targets in ``make unit``.
 
+Spare cells on the final layout
+-------------------------------
+
+``make spares-final`` holds every spare cell of the final layout exactly to its place at insertion. ``scripts/spares_final.py`` reads the DEF written right after the spares were inserted (``3_3_place_gp.def``) and the final DEF, and every spare must appear in both as the same cell at the same place and orientation, fixed in both, with no allowance. It also checks by connectivity that each spare input is tied at its level by a spare tie cell, that each spare output is open and that each tie cell reaches spare inputs alone. It prints a line for each kind of spare and a verdict.
+
+.. code-block:: sh
+
+   make spares-final [SPARES_PLACED=PLACED.def] [SPARES_FINAL=FINAL.def]
+
+The check fails on any spare that is missing, resized, moved, turned, mirrored or not fixed, on an input that floats or is tied at the wrong level, on an output that drives a net, on a tie cell that reaches another cell, and on a DEF that it cannot read, such as one whose NETS section is cut short. ``make signoff`` runs it after the sign-off command.
+
+``make test-spares-final`` derives faulty layouts from the final layout as built, with the connection faults on nets picked from that layout: a spare moved by one site, a spare mirrored, a spare written PLACED, a spare removed, a spare resized, a floating input, an input on a tie of the wrong level, an output on a net, a tie cell reaching another cell, a terminal that cannot be read and a NETS section cut short. The layout as built must pass, and each fault must fail with a message that no other case prints. Every fault was seen to fail in ``make test-spares-final`` on a final layout of the main line, which runs by hand.
+
+The checks of ECO 1 left the main line with the ECO. ``make spares-final-eco1``, which holds the spares that the ECO uses to the connections of its table, and ``eco1-old-bench``, which runs release 1.0's testbench on the ECO's netlists, stay in release 1.1's commit c767891.
+
 All checks on the final layout
 ------------------------------
 
-``scripts/own_checks.sh`` runs the checks above in turn on the layout that was signed off, prints a PASS or FAIL line for each, and exits with a nonzero status when any check fails or cannot run.
+``scripts/own_checks.sh`` runs six of the checks above in turn on the layout that was signed off, prints a PASS or FAIL line for each, and exits with a nonzero status when any check fails or cannot run.
 
 .. code-block:: sh
 
@@ -198,12 +236,90 @@ scan shift       the final netlist, or the final DEF in its place, and ``scan_ch
 clock tree       the final DEF and the sign-off run's ``parasitics`` folder
 utilization      the final DEF
 supply current   the final DEF and the sign-off run's ``ir`` folder
+clock gates      the final netlist
 four-state reset the RTL
 ================ ======================================================================
 
-The logs and a table of the verdicts go to ``build/scripts/own``.
+The logs and a table of the verdicts go to ``build/scripts/own``. The script passes only when all six checks pass.
+
+Pin compatibility with release 1.1
+----------------------------------
+
+``make pin-compat`` holds the final layout to release 1.1's final DEF, so that a package and board made for release 1.x take release 2.0 unchanged. ``scripts/pin_compat.py`` compares the two DEFs in nine item classes:
+
+================ =========================================================================================
+Item class       Held to the reference
+================ =========================================================================================
+die area         the die area and the database units a micron
+pad cells        every instance of the class by name, master, location, orientation and any halo
+corner cells     as for the pad cells, four in the reference
+I/O fillers      as for the pad cells
+bond pads        as for the pad cells
+SRAMs            as for the pad cells, twelve in the reference
+PLL              as for the pad cells, one in the reference
+PLL halo         the BLOCKAGES section, which holds the PLL's placement blockage
+pins             every top-level pin by net, direction and use, and each of its ports by layer, shape,
+                 location and orientation
+================ =========================================================================================
+
+.. code-block:: sh
+
+   make pin-compat [PIN_COMPAT_REFERENCE=RELEASED.def] [PIN_COMPAT_FINAL=FINAL.def]
+
+The reference is release 1.1's final DEF as ``make rebuild-release REL=1.1`` builds it (``build/releases/1.1/build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def``), so run that first. The script reads only the head sections of each DEF up to SPECIALNETS, which takes about 1.5 s for a 107 MB DEF. It prints a PASS or FAIL line for each item class and a verdict, and the report goes to ``build/pin_compat/check.rpt``. It fails on any difference and on a DEF with a missing section or a statement that it cannot read.
+
+``make test-pin-compat`` derives faulty copies from the reference: an input pad moved by one site with an SRAM mirrored, a pin on Metal3 instead of Metal2, the PLL's placement blockage 1 um narrower, the die 1 um taller, the BLOCKAGES section left out and a misspelt pin keyword. Each must fail with its messages, and the reference itself must pass. Every copy was seen to fail in ``make test-pin-compat`` against release 1.1's final DEF. Both targets run by hand, and neither ``make ci`` nor ``make signoff`` runs them.
+
+Rebuilds of releases 1.0 and 1.1
+--------------------------------
+
+``make rebuild-release REL=1.0`` or ``REL=1.1`` rebuilds a released layout from its own commit and holds each of its final DEFs to the digest committed in ``runs/release_digests.sha256``.
+
+=========== ======= ========================= ============================================
+Release     Commit  Targets built             Final DEFs compared
+=========== ======= ========================= ============================================
+1.0         63ab9dc ``final``                 ``base/6_final.def``
+1.1         c767891 ``final eco1-final``      ``base/6_final.def`` and ``eco1/6_final.def``
+=========== ======= ========================= ============================================
+
+``scripts/rebuild_release.sh`` checks the commit out into a worktree of its own under ``build/releases/REL``, or takes the one already there when it holds that commit with no changes of its own. It builds the final layouts there with that commit's own make at ``NUM_CORES=8``, at which the digests were taken, and with none of the calling make's flags, variables or run name. The log goes to ``build/releases/REL/build/rebuild.log``. The script then prints a PASS or FAIL line for each final DEF. In run b1 the rebuild of release 1.0 took 190 s and that of release 1.1 232 s (``runs/b1.rst``).
+
+The target fails on an unknown release, a missing digests file, a DEF with no digest or with more than one, a DEF that was not built, a digest that differs, a worktree at another commit or with changes of its own, and a build that fails. The comparison also runs alone, without a build:
+
+.. code-block:: sh
+
+   scripts/rebuild_release.sh --compare-only RELEASE DEF FILE [DIGESTS]
+
+In run b1 the comparison failed on a digests file with one digit of release 1.1's ECO DEF changed. ``make unit``, and so ``make ci``, holds a small DEF in ``tests/cases/release_digests`` to its digests with ``--compare-only``: the right digest must pass, and a wrong digest, a DEF without a digest and an unknown release must fail. No case covers a missing digests file, a doubled digest, a DEF that was not built or a worktree in the wrong state. The rebuild itself runs by hand.
+
+Power budget
+------------
+
+Three targets of ``power.mk`` split a sign-off power run and count how often each CLK register bank is clocked against how often it changes. Their output goes to ``build/power`` (``POWER_DIR``), and run p1 (``runs/p1.rst``) gives their tables for release 1.1.
+
+====================== ============================================================== ================================
+Target                 Work                                                           Inputs
+====================== ============================================================== ================================
+``make power-split``   ``scripts/power_split.py`` splits the per-instance power       the power table, report and final
+                       table by class and by unit                                     netlist of ``POWER_RUN``
+``make bank-activity`` ``scripts/bank_activity.py`` maps the CLK registers to banks   the synthesized netlist and its
+                       by RTL variable and clock gate, runs the workload run in the   register record, which the target
+                       simulator with a value dump of the banks and gate enables,     never rebuilds
+                       and counts open and changing cycles by slot phase in the
+                       window ``BANK_WINDOW``
+``make power-budget``  ``scripts/bank_budget.py`` estimates each bank's saving from   the activity, the power run and
+                       gating and the budget by line of the power table               ``POWER_REGISTERS``
+====================== ============================================================== ================================
+
+``POWER_RUN`` is a sign-off power run in release 1.1's worktree (``build/releases/1.1/build/signoff/power``) unless you give another. The scripts measure, and they fail only on inputs that they cannot trust:
+
+* ``power_split.py`` fails on a line that it cannot read (a wrong header, a missing field or a power that is not a number), on a line whose internal, switching and leakage power do not add up to its total, on a table whose total differs from the report's, on an unnamed cell that is not in the netlist and on classes that do not add up to the table.
+* ``bank-activity`` fails when the netlist or its register record is missing, when the workload run does not end with BENCH PASS, on a register of the record that is not in the netlist or has no known clock root, on a register or gate enable that is not in the dump, on a dump line that it cannot read and on a window without a CLK edge.
+* ``bank_budget.py`` fails on a line that it cannot read, on a register or clock buffer without an instance in the power table, on banks that differ between the activity and the members, on a bank that mixes registers with and without a load enable, and on classes that do not add up to the table. The target fails when the activity has not been counted.
+
+``make test-power-split`` requires the split to pass on ``tests/cases/power_split_table.tsv`` and to fail on a line with a field missing, a line whose parts do not give its total and a report with another total. ``make test-bank-activity`` requires the count to give the expected counts on the dump of ``tests/cases/bank_activity``, whose counts were checked by hand, and to fail on a dump without a bank's register and on a line that it cannot read. Each of these cases was seen to fail in its target. No case covers the failures of ``bank_budget.py``. All five targets run by hand.
 
 Unit tests
 ----------
 
-``make unit`` runs the model self-checks (``model/test_model.py``) and every runner in ``tests/unit`` (each ``*_run.sh`` and ``regress_lane_test.sh``) as one unittest test each, through ``tests/test_checks.py``. A test passes when its check exits with status 0. The model self-checks keep their listed misses in ``model/misses``.
+``make unit`` runs the model self-checks (``model/test_model.py``) and every runner in ``tests/unit`` (each ``*_run.sh`` and ``regress_lane_test.sh``) as one unittest test each, through ``tests/test_checks.py``. A test passes when its check exits with status 0. The same file holds the cases of the release digest comparison and of the clock gate count (sections Rebuilds of releases 1.0 and 1.1, and Clock gates by test enable). The model self-checks keep their listed misses in ``model/misses``.
