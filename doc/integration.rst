@@ -6,7 +6,7 @@ Baotou-ISP is a complete die in IHP SG13G2 with its own pad ring, seal ring and 
 Hand-off views
 --------------
 
-The views below are built from a release's final layout and the sign-off run of the same layout, so run ``make signoff`` first. ``make views`` builds those of release 1.1 in build/views/ and ``make views-release-1.0`` those of release 1.0 in build/views_release_1.0/ (section Release 1.1). Each view is written in a session of its own, and both targets then read every view back in the tool that uses it (``make check-views`` repeats the read-back of build/views/ alone). The read-back fails on a missing view and on any figure that disagrees with the layout, the pad list or the sign-off run. ``make test-views`` must see it fail on a copy of the views with a pin moved off its bond pad, a window arc 0.2 ns late and a missing SPEF.
+The views below are built from a final layout and the sign-off run of the same layout, so run ``make signoff`` first. ``make views`` builds those of the main line's final layout in build/views/. A released layout's views are built by its own commit (section Release 1.1). Each view is written in a session of its own, and the target then reads every view back in the tool that uses it (``make check-views`` repeats the read-back alone). The read-back fails on a missing view and on any figure that disagrees with the layout, the pad list or the sign-off run. ``make test-views`` must see it fail on a copy of the views with a pin moved off its bond pad, a window arc 0.2 ns late and a missing SPEF.
 
 =============================== ========== ================================================================= =========================================================================
 File                            Corners    Contents                                                          Read back against
@@ -291,20 +291,9 @@ All 33 groups                           130   130  132 66  32   33   523 in all
 
 The 198 tie cells (five sg13g2_tielo and one sg13g2_tiehi a group) make up the rest of the 721.
 
-Each release has its own hand-off views, built by its own target into its own folder from its own layout and sign-off run:
+Each release has its own hand-off views, built by its own commit from its own layout and sign-off run. The main line no longer builds release 1.0 or 1.1. ``make rebuild-release REL=1.1`` builds release 1.1's layout from commit c767891 in a worktree of its own under build/releases/1.1, and its views come from ``make views`` in that worktree after a sign-off there. Release 1.0's views come in the same way from commit 63ab9dc (``REL=1.0``).
 
-=========== ============================ ========================== ========================================================================================
-Release     Target                       Folder                     Built from
-=========== ============================ ========================== ========================================================================================
-1.1 (ECO 1) ``make views``               build/views/               build/flow/results/ihp-sg13g2/baotou/eco1/6_final.*, build/eco1/finish/baotou.gds and
-                                                                    the sign-off run in build/signoff/baotou_eco1/
-1.0         ``make views-release-1.0``   build/views_release_1.0/   build/flow/results/ihp-sg13g2/baotou/base/6_final.*, build/finish/baotou.gds and
-                                                                    the sign-off run in build/signoff/baotou/
-=========== ============================ ========================== ========================================================================================
-
-``make signoff`` and ``make release`` build both releases and run both targets after their sign-off runs.
-
-Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with ``--record``) and run r17 (``make release`` from a clean checkout of c767891) ended with SIGNOFF PASS for both releases, and its sign-off figures equal release 1.0's on this page except those of the change itself (runs/r16.rst). It is signed off with its own configuration, ``signoff/baotou_eco1.toml``. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. ``make signoff`` and ``make release`` run it once release 1.0's sign-off command has ended, because two sign-off runs at once need more memory than the build machine has, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where runs resets, fifo, spi and scan must fail first at a check of ID and the seven other runs must pass, and write the pad slack table and the views.
+Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with ``--record``) and run r17 (``make release`` from a clean checkout of c767891) ended with SIGNOFF PASS for both releases, and its sign-off figures equal release 1.0's on this page except those of the change itself (runs/r16.rst). It is signed off with its own configuration, ``signoff/baotou_eco1.toml`` of commit c767891, which the main line no longer has. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. In that commit ``make signoff`` and ``make release`` run it once release 1.0's sign-off command has ended, because two sign-off runs at once need more memory than the build machine has, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where runs resets, fifo, spi and scan must fail first at a check of ID and the seven other runs must pass, and write the pad slack table and the views.
 
 What the releases do not cover
 ------------------------------
