@@ -439,7 +439,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/steps
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
 BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
-AFTER_STEPS := own-checks spares-final pll-doc pad-slack views
+AFTER_STEPS := own-checks spares-final pin-compat-release pll-doc pad-slack views
 # The run that the generated tables of the pad list and the PLL page name.
 # Set it once, because make expands an exported variable anew for every
 # command, which would run git for each.
@@ -494,6 +494,12 @@ signoff release: $(RESULTS)/6_final.odb $(FINISH_DIR)/baotou.gds
 rebuild-release:
 	@test -n "$(REL)" || { echo "rebuild-release: give REL=1.0 or REL=1.1"; exit 1; }
 	scripts/rebuild_release.sh $(REL)
+
+# Pads, macros and PLL held to release 1.1's layout, rebuilt from its commit
+.PHONY: pin-compat-release
+pin-compat-release:
+	@$(MAKE) --no-print-directory rebuild-release REL=1.1
+	@$(MAKE) --no-print-directory pin-compat
 
 # Pad list and PLL view tables, and their cases
 include pads.mk
