@@ -309,7 +309,8 @@ unit:
 	python3 -m unittest -v tests/test_checks.py
 
 # Continuous integration: the sign-off command's fast checks, placement
-# through global placement with its checks, equivalence, the early check,
+# through global placement with its checks, equivalence with this RTL and
+# with release 1.1's, the early check,
 # the region density, outline and spares cases, the antenna case, then the
 # model self-checks and unit runners. Every step runs after a failure too,
 # and the last line counts the steps that passed.
@@ -319,17 +320,18 @@ ci:
 	  name=$$1; shift; total=$$((total + 1)); echo "ci: $$name: $$*"; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; echo "ci: $$name FAILED"; fi; \
 	}; \
-	run_step sign-off signoff run signoff/baotou.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci; \
+	run_step sign-off signoff run signoff/baotou.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci; \
 	run_step placement $(MAKE) --no-print-directory ci-place; \
 	if [ -f $(RESULTS)/3_3_place_gp.odb ]; then \
 	  run_step equivalence $(MAKE) --no-print-directory equivalence; \
+	  run_step equivalence-release $(MAKE) --no-print-directory equivalence-release; \
 	  run_step early $(MAKE) --no-print-directory early EARLY_STAGE=3_3_place_gp; \
 	  run_step region-density-case $(MAKE) --no-print-directory test-region-density; \
 	  run_step outline-case $(MAKE) --no-print-directory test-check-outline; \
 	  run_step spares-case $(MAKE) --no-print-directory test-check-spares; \
 	else \
-	  total=$$((total + 5)); failed="$$failed equivalence early region-density-case outline-case spares-case"; \
-	  echo "ci: equivalence, early and the region density, outline and spares cases not run, because placement left no database"; \
+	  total=$$((total + 6)); failed="$$failed equivalence equivalence-release early region-density-case outline-case spares-case"; \
+	  echo "ci: equivalence, equivalence-release, early and the region density, outline and spares cases not run, because placement left no database"; \
 	fi; \
 	run_step antenna-case $(MAKE) --no-print-directory test-antenna; \
 	run_step unit $(MAKE) --no-print-directory unit; \
