@@ -441,7 +441,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/steps
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS :=
 BESIDE_STEPS := equivalence-final antenna fill-timing pll-views
-AFTER_STEPS := own-checks spares-final pin-compat-release pll-doc pad-slack views
+AFTER_STEPS := own-checks spares-final pin-compat-release gate-slack pll-doc pad-slack views
 # The run that the generated tables of the pad list and the PLL page name.
 # Set it once, because make expands an exported variable anew for every
 # command, which would run git for each.

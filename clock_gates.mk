@@ -44,3 +44,34 @@ test-clock-gates:
 	done; \
 	if [ -n "$$missed" ]; then echo "test-clock-gates: FAIL, missed:$$missed"; exit 1; fi; \
 	echo "test-clock-gates: PASS, $$total cases, the netlist as given passed and every fault was caught with its own message"
+
+# Enables of the clock gates on the final layout, in both modes at the slow
+# corner and for hold at the fast one, from the sign-off run's netlist and
+# parasitics. Sign-off times each enable by the gate cell's own setup and
+# hold arcs, so the enables stand among the endpoints of its setup and hold
+# items; this report gives their worst slack apart.
+GATE_SLACK_SESSIONS := func:slow_1p08V_125C shift:slow_1p08V_125C func:fast_1p32V_m40C shift:fast_1p32V_m40C
+
+.PHONY: gate-slack
+gate-slack:
+	@mkdir -p $(CLOCK_GATES_DIR)
+	@status=0; for session in $(GATE_SLACK_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session#*:}; \
+	  LIB_FILES="$$(case $$corner in slow*) echo "$(LIBS_slow_1p08V_125C)";; *) echo "$(LIBS_fast_1p32V_m40C)";; esac)" \
+	  NETLIST=$(SIGNOFF_OUT)/layout/final.v SDC_FILE=constraints/$$mode.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  MODE=$$mode CORNER=$$corner sta -no_splash -exit -threads 2 scripts/gate_slack.tcl > $(CLOCK_GATES_DIR)/gate_slack_$${mode}_$${corner}.log 2>&1 \
+	    || status=1; \
+	  grep -h "^gate_slack:" $(CLOCK_GATES_DIR)/gate_slack_$${mode}_$${corner}.log || { echo "gate-slack: no result for $$mode at $$corner"; status=1; }; \
+	done; exit $$status
+
+# The report must fail when an enable misses: every late delay three times as long
+.PHONY: test-gate-slack
+test-gate-slack:
+	@mkdir -p $(CLOCK_GATES_DIR)
+	@echo "test-gate-slack: mode func at the slow corner with every late delay three times as long"
+	@if LIB_FILES="$(LIBS_slow_1p08V_125C)" NETLIST=$(SIGNOFF_OUT)/layout/final.v SDC_FILE=tests/cases/gate_slack_derate.sdc \
+	  SPEF_FILE=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef MODE=func CORNER=slow_1p08V_125C \
+	  sta -no_splash -exit -threads 2 scripts/gate_slack.tcl > $(CLOCK_GATES_DIR)/gate_slack_case.log 2>&1; then \
+	  echo "test-gate-slack: the report passed enables that miss"; exit 1; fi
+	@grep "^gate_slack: func slow_1p08V_125C setup: 68 enables, 0 untimed, worst -" $(CLOCK_GATES_DIR)/gate_slack_case.log
+	@echo "test-gate-slack: PASS, the report failed"
