@@ -182,6 +182,11 @@ The check passes only when every SCE comes from SCAN_EN without inversion and th
 
 The own checks run it on the sign-off run's final netlist as their sixth check, so ``make signoff`` fails on it. ``make clock-gates`` runs it by hand on the synthesized netlist, or on the netlist that ``NETLIST`` names, and builds nothing. Its report goes to ``build/clock_gates/check.rpt``.
 
+Clock gate enables
+------------------
+
+Sign-off times the enable of every clock gate by the gate cell's own setup and hold arcs, so the enables stand among the endpoints of its setup and hold items and have no item of their own. ``make gate-slack`` (``scripts/gate_slack.tcl``) gives their worst slack apart, from the sign-off run's final netlist and parasitics, in modes func and shift at the slow corner and at the fast one. It fails when an enable misses or has no path, and when the netlist holds no clock gate. ``make test-gate-slack`` runs it in mode func at the slow corner with every late delay three times as long (``tests/cases/gate_slack_derate.sdc``) and requires it to fail, which it did on the candidate layout of run p2. ``make signoff`` and ``make release`` run it after the sign-off command.
+
 ``make unit``, and so ``make ci``, runs the script on two small netlists in ``tests/cases/clock_gates``. Three gates on the SCAN_EN pad, one of them through a buffer, must pass with a COUNT of 3 and fail with the default COUNT, and the same netlist with one gate on TEST_MODE must fail. ``make test-clock-gates`` derives faulty copies of a netlist (the synthesized one unless ``NETLIST`` is given): one gate's SCE moved to the TEST_MODE pad output, to a new tie-low cell, behind one new inverter, to a net that nothing drives, behind a cell of no known library, or written without its opening parenthesis, and one gate more expected than the netlist holds. Each copy must fail with a message that no other case prints, and the netlist itself must pass. Every copy was seen to fail in ``make test-clock-gates`` on a synthesized netlist of the release 2.0 RTL, which runs by hand.
 
 Slack at the pads
