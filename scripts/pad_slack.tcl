@@ -1,15 +1,6 @@
 # Slack at every port, one mode and corner
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_verilog $::env(NETLIST)
-link_design baotou
-
-# Read the mode's constraints as after the clock tree, then the parasitics
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] final_session.tcl]
 puts "pad_slack: $::env(MODE) $::env(CORNER): constraints and parasitics read"
 
 set mode $::env(MODE)
