@@ -36,7 +36,7 @@ module out_port (
   logic        fall_clk;
   logic        oclk_fall_clk;
   logic        core_live;
-  logic [71:0] entry_pixel [2];
+  logic [1:0][71:0] entry_pixel;
   logic [1:0]  entry_row;
   logic [1:0]  entry_frame;
   logic        write_slot;
