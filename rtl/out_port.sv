@@ -36,7 +36,7 @@ module out_port (
   logic        fall_clk;
   logic        oclk_fall_clk;
   logic        core_live;
-  logic [1:0][71:0] entry_pixel;
+  logic [71:0] entry_pixel [2];
   logic [1:0]  entry_row;
   logic [1:0]  entry_frame;
   logic        write_slot;
@@ -173,22 +173,20 @@ module out_port (
     end
   end
 
-  // Clock each entry only when it takes a pixel
-  logic [1:0] entry_clk;
+  // Clock the buffer only when it takes a pixel
+  logic entry_clk;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (accept && (write_slot == 1'(slot))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[slot])
-    );
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
 
-    always_ff @(posedge entry_clk[slot]) begin
-      entry_pixel[slot] <= pixel;
-      entry_row[slot] <= row_start;
-      entry_frame[slot] <= frame_start;
-    end
+  always_ff @(posedge entry_clk) begin
+    entry_pixel[write_slot] <= pixel;
+    entry_row[write_slot] <= row_start;
+    entry_frame[write_slot] <= frame_start;
   end
 
   assign head_pixel = entry_pixel[read_slot];
