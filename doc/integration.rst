@@ -207,7 +207,7 @@ sg13g2_tielo    5     low ties of the inputs
 sg13g2_tiehi    1     high tie of the flop's RESET_B
 =============== ===== ===============================================
 
-Each group fits in 41 x 19 um. The logic regions get one group for every 0.14 mm2 of free row area, each line-store channel one group and each box-sum channel two. The group centres in um are:
+In release 1.0 each group fits in 41 x 19 um after legalization. In release 2.0 each group stands where it was inserted, on three rows within 24 x 11.4 um, and every spare is fixed there. The logic regions get one group for every 0.14 mm2 of free row area, each line-store channel one group and each box-sum channel two. The group centres in um are:
 
 ==================== ======= ===========================================================
 Region               Groups  Centres (x; y)
@@ -294,6 +294,29 @@ The 198 tie cells (five sg13g2_tielo and one sg13g2_tiehi a group) make up the r
 Each release has its own hand-off views, built by its own commit from its own layout and sign-off run. The main line no longer builds release 1.0 or 1.1. ``make rebuild-release REL=1.1`` builds release 1.1's layout from commit c767891 in a worktree of its own under build/releases/1.1, and its views come from ``make views`` in that worktree after a sign-off there. Release 1.0's views come in the same way from commit 63ab9dc (``REL=1.0``).
 
 Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with ``--record``) and run r17 (``make release`` from a clean checkout of c767891) ended with SIGNOFF PASS for both releases, and its sign-off figures equal release 1.0's on this page except those of the change itself (runs/r16.rst). It is signed off with its own configuration, ``signoff/baotou_eco1.toml`` of commit c767891, which the main line no longer has. It includes the same locked limits as release 1.0's and runs every check of release 1.0's configuration on the patched sources and on the ECO's layout. Its [frozen] table starts from release 1.0's final DEF and allows changes in Metal1 to Metal5 and their vias alone, and besides release 1.0's goals it has goals of its own, which allow no cell added, removed, resized or moved and at most 30 nets rerouted. In that commit ``make signoff`` and ``make release`` run it once release 1.0's sign-off command has ended, because two sign-off runs at once need more memory than the build machine has, with its output in build/signoff/baotou_eco1/. Beside and after the sign-off command they also prove the final netlist equal to the patched RTL, run the antenna decks, the fill timing and the own checks, check the spare cells against the ECO's record, run release 1.0's testbench on the ECO's netlists, where runs resets, fifo, spi and scan must fail first at a check of ID and the seven other runs must pass, and write the pad slack table and the views.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function laid out again at lower power. The outline, the pad ring and pad order, the bond pads, the SRAM places and the PLL's place and halo are those of release 1.1, and ``make pin-compat`` holds the final layout to release 1.1's for every pad, corner, I/O filler, bond pad, SRAM, the PLL, its halo and every pin (9 of 9 item classes in run r20), so a package and board built for release 1.x take release 2.0 unchanged. The registers and their behaviour are those of release 1.1, and ID reads 0xB702 in both, so software cannot tell the two apart and has no need to.
+
+The power on the workload at the typical corner is 169.0 mW against 176.2 mW in release 1.1 (run r20). The saving comes from clock gates on the register banks that hold in most cycles, each enabled by the bank's whole load condition (plan, section Release 2.0), and from a clock tree of inverters with fuller leaves. The pads (49.8 mW), the SRAMs (46.8 mW) and the PLL (9.0 mW) draw what they drew. The goal of 155 mW is not met: the levers that keep every register's next state, which the equivalence tool can prove, do not reach it (runs/p1.rst and runs/p2.rst).
+
+============================================= ============ ============
+Figure                                        Release 1.1  Release 2.0
+============================================= ============ ============
+power, workload, typical                      176.2 mW     169.0 mW
+worst setup slack (func, slow)                +0.293 ns    +0.371 ns
+worst hold slack (shift, fast)                +0.033 ns    +0.077 ns
+CLK insertion delay, slow corner              2.337 ns     2.400 ns
+CLK skew, slow corner                         0.364 ns     0.371 ns
+CLK to CLK40 at the output flops, slow corner 0.104 ns     0.255 ns
+clock gates                                   51           67
+============================================= ============ ============
+
+The timing views of release 2.0 differ from release 1.1's in their figures only; the output window at the pads holds at every corner in both (doc/pads.rst). With the metal fill as a grounded net, release 2.0's setup slack in mode func at the slow corner is -0.015 ns, so the fill timing of release 2.0 is open (signoff/pending). ``make views`` builds release 2.0's views from the main line. Release 1.0's and 1.1's views are built by their own commits (section Release 1.1).
+
+The 726 spare cells of release 2.0 are all unused, in the same 33 groups at the same centres as in release 1.0, each fixed where it was inserted, so ``make spares-final`` holds every spare to its inserted place and orientation without an allowance. Release 1.1's ECO is in release 2.0's RTL, so its spares are free again.
 
 What the releases do not cover
 ------------------------------

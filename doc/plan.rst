@@ -781,12 +781,12 @@ Each change to the clock gates and the clock tree is made because a line of rele
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.x has 51 clock gates. Many CLK banks that hold in most cycles of a slot sat on the ungated clock with a hold multiplexer in front of each flop. Release 2.0 puts 17 more gates on these banks:
+Release 1.x has 51 clock gates. Many CLK banks that hold in most cycles of a slot sat on the ungated clock with a hold multiplexer in front of each flop. Release 2.0 puts 16 more gates on these banks:
 
 ========= ============================================= ==============================================================
 Unit      Bank                                          Gate enable
 ========= ============================================= ==============================================================
-u_out     each of the two pixel buffer entries          a pixel accepted into that entry
+u_out     the two pixel buffer entries                  a pixel accepted (accept)
 u_cstore  address of each port                          the port's read or write cycle
 u_cstore  write word and mask of each port              the port's write cycle
 u_isp     token_delay                                   the last cycle of a slot
