@@ -241,7 +241,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r17 (commit c767891), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r20 (commit 571d470), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -249,47 +249,47 @@ Functional mode (``func``):
 Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
 ========= ============= =============== =========== ========== =========== ==========
 PCLK      none          clock           none        none       none        none
-LV        2.0 / 25.0    PCLK            +29.677     +1.125     +29.681     +1.554
-FV        2.0 / 25.0    PCLK            +29.753     +1.046     +29.716     +1.514
-D[0]      2.0 / 25.0    PCLK            +29.604     +1.187     +29.634     +1.594
-D[1]      2.0 / 25.0    PCLK            +29.635     +1.194     +29.661     +1.584
-D[2]      2.0 / 25.0    PCLK            +29.526     +1.313     +29.627     +1.622
-D[3]      2.0 / 25.0    PCLK            +29.669     +1.156     +29.675     +1.569
-D[4]      2.0 / 25.0    PCLK            +29.708     +1.081     +29.683     +1.545
-D[5]      2.0 / 25.0    PCLK            +29.630     +1.142     +29.663     +1.565
-D[6]      2.0 / 25.0    PCLK            +29.473     +1.359     +29.617     +1.629
-D[7]      2.0 / 25.0    PCLK            +29.538     +1.244     +29.619     +1.603
-D[8]      2.0 / 25.0    PCLK            +29.536     +1.259     +29.609     +1.617
-D[9]      2.0 / 25.0    PCLK            +29.565     +1.230     +29.627     +1.601
+LV        2.0 / 25.0    PCLK            +29.713     +1.093     +29.672     +1.567
+FV        2.0 / 25.0    PCLK            +29.653     +1.129     +29.659     +1.570
+D[0]      2.0 / 25.0    PCLK            +29.275     +1.140     +29.496     +1.594
+D[1]      2.0 / 25.0    PCLK            +29.652     +1.145     +29.637     +1.596
+D[2]      2.0 / 25.0    PCLK            +29.689     +1.105     +29.655     +1.579
+D[3]      2.0 / 25.0    PCLK            +29.671     +1.159     +29.654     +1.595
+D[4]      2.0 / 25.0    PCLK            +29.637     +1.195     +29.645     +1.606
+D[5]      2.0 / 25.0    PCLK            +29.557     +1.228     +29.618     +1.616
+D[6]      2.0 / 25.0    PCLK            +29.585     +1.188     +29.618     +1.605
+D[7]      2.0 / 25.0    PCLK            +29.537     +1.236     +29.598     +1.625
+D[8]      2.0 / 25.0    PCLK            +29.563     +1.209     +29.605     +1.618
+D[9]      2.0 / 25.0    PCLK            +29.500     +1.311     +29.570     +1.664
 OCLK      none          clock           none        none       none        none
-OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.496      +1.168     +1.876      +1.615
-OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.709      +1.047     +1.955      +1.565
-OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.410      +1.288     +1.857      +1.647
-OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.291      +1.378     +1.813      +1.682
-OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.504      +1.205     +1.891      +1.613
-OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.708      +1.024     +1.956      +1.559
-OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.441      +1.234     +1.857      +1.636
-OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.527      +1.151     +1.885      +1.609
-OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.637      +1.047     +1.928      +1.570
-OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.551      +1.141     +1.893      +1.606
-OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.462      +1.162     +1.873      +1.608
-OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.371      +1.336     +1.836      +1.666
-OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.464      +1.245     +1.880      +1.624
-OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.426      +1.267     +1.865      +1.635
-OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.376      +1.290     +1.855      +1.639
-OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.535      +1.188     +1.885      +1.626
-OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.443      +1.273     +1.838      +1.666
-OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.388      +1.314     +1.818      +1.684
-OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.137      +1.522     +1.751      +1.737
-OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.639      +1.169     +1.880      +1.644
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.252      +1.215     +1.762      +1.707
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.193      +1.268     +1.752      +1.714
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.379      +1.188     +1.823      +1.679
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.389      +1.157     +1.833      +1.668
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.345      +1.213     +1.813      +1.690
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.194      +1.277     +1.748      +1.723
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.163      +1.295     +1.731      +1.735
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.225      +1.232     +1.751      +1.716
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.156      +1.299     +1.720      +1.746
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.207      +1.245     +1.744      +1.722
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.331      +1.145     +1.799      +1.674
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.191      +1.278     +1.752      +1.719
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.105      +1.342     +1.724      +1.742
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.206      +1.273     +1.776      +1.703
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.175      +1.277     +1.755      +1.713
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.257      +1.199     +1.790      +1.681
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.357      +1.207     +1.824      +1.685
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.372      +1.156     +1.831      +1.666
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.147      +1.304     +1.736      +1.729
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.429      +1.087     +1.837      +1.653
 REFCLK    none          clock           none        none       none        none
-RST_N     max delay 8.0 no clock        +4.153      none       +6.246      none
+RST_N     max delay 8.0 no clock        +3.442      none       +6.097      none
 TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
-CS_N      0.0 / 45.0    SCLK            +2.865      +3.382     +4.005      +1.627
-MOSI      0.0 / 45.0    SCLK            +48.906     +2.126     +52.100     +0.689
-MISO      0.0 / 20.0    SCLK            +10.520     +57.847    +15.482     +53.412
+CS_N      0.0 / 45.0    SCLK            +4.073      +2.994     +4.509      +1.512
+MOSI      0.0 / 45.0    SCLK            +49.481     +2.680     +52.478     +0.760
+MISO      0.0 / 20.0    SCLK            +10.925     +57.590    +15.610     +53.334
 ========= ============= =============== =========== ========== =========== ==========
 
 Scan shift mode (``shift``):
@@ -298,31 +298,31 @@ Scan shift mode (``shift``):
 Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
 ========= =========== =========================== =========== ========== =========== ==========
 PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
-LV        5.0 / 20.0  REFCLK                      +30.276     +2.849     +29.597     +4.033
-FV        5.0 / 20.0  REFCLK                      +30.352     +2.770     +29.631     +3.992
-D[0]      5.0 / 20.0  REFCLK                      +30.202     +2.911     +29.549     +4.073
-D[1]      5.0 / 20.0  REFCLK                      +30.234     +2.917     +29.577     +4.063
-D[2]      5.0 / 20.0  REFCLK                      +30.125     +3.037     +29.543     +4.100
-D[3]      5.0 / 20.0  REFCLK                      +30.268     +2.880     +29.590     +4.048
-D[4]      5.0 / 20.0  REFCLK                      +30.307     +2.805     +29.599     +4.024
-D[5]      5.0 / 20.0  REFCLK                      +30.229     +2.866     +29.579     +4.044
-D[6]      5.0 / 20.0  REFCLK                      +30.072     +3.082     +29.532     +4.107
-D[7]      5.0 / 20.0  REFCLK                      +30.136     +2.967     +29.534     +4.081
-D[8]      5.0 / 20.0  REFCLK                      +30.134     +2.983     +29.525     +4.096
-D[9]      5.0 / 20.0  REFCLK                      +30.164     +2.954     +29.543     +4.080
+LV        5.0 / 20.0  REFCLK                      +30.081     +3.071     +29.451     +4.196
+FV        5.0 / 20.0  REFCLK                      +30.021     +3.107     +29.438     +4.199
+D[0]      5.0 / 20.0  REFCLK                      +29.643     +3.118     +29.275     +4.223
+D[1]      5.0 / 20.0  REFCLK                      +30.020     +3.124     +29.417     +4.225
+D[2]      5.0 / 20.0  REFCLK                      +30.057     +3.083     +29.434     +4.208
+D[3]      5.0 / 20.0  REFCLK                      +30.039     +3.138     +29.434     +4.224
+D[4]      5.0 / 20.0  REFCLK                      +30.005     +3.174     +29.424     +4.235
+D[5]      5.0 / 20.0  REFCLK                      +29.925     +3.207     +29.398     +4.245
+D[6]      5.0 / 20.0  REFCLK                      +29.953     +3.166     +29.398     +4.234
+D[7]      5.0 / 20.0  REFCLK                      +29.904     +3.215     +29.377     +4.254
+D[8]      5.0 / 20.0  REFCLK                      +29.931     +3.188     +29.385     +4.247
+D[9]      5.0 / 20.0  REFCLK                      +29.868     +3.289     +29.350     +4.293
 OCLK      none        held at 0                   none        none       none        none
 OVALID    none        held at 0                   none        none       none        none
 OSYNC     none        held at 0                   none        none       none        none
-OQ[0]     0.0 / 20.0  REFCLK                      +21.876     +6.782     +26.385     +2.616
-OQ[1]     0.0 / 20.0  REFCLK                      +21.783     +6.811     +26.358     +2.624
-OQ[2]     0.0 / 20.0  REFCLK                      +21.910     +6.729     +26.402     +2.592
-OQ[3]     0.0 / 20.0  REFCLK                      +22.109     +6.543     +26.466     +2.536
-OQ[4]     0.0 / 20.0  REFCLK                      +21.902     +6.704     +26.392     +2.592
-OQ[5]     0.0 / 20.0  REFCLK                      +21.801     +6.772     +26.362     +2.612
-OQ[6]     0.0 / 20.0  REFCLK                      +21.970     +6.617     +26.424     +2.555
-OQ[7]     0.0 / 20.0  REFCLK                      +21.814     +6.761     +26.365     +2.609
-OQ[8]     0.0 / 20.0  REFCLK                      +22.014     +6.600     +26.427     +2.561
-OQ[9]     0.0 / 20.0  REFCLK                      +21.897     +6.744     +26.400     +2.594
+OQ[0]     0.0 / 20.0  REFCLK                      +21.875     +6.811     +26.303     +2.699
+OQ[1]     0.0 / 20.0  REFCLK                      +21.872     +6.790     +26.309     +2.690
+OQ[2]     0.0 / 20.0  REFCLK                      +21.822     +6.855     +26.287     +2.715
+OQ[3]     0.0 / 20.0  REFCLK                      +21.679     +6.917     +26.227     +2.746
+OQ[4]     0.0 / 20.0  REFCLK                      +21.642     +6.933     +26.215     +2.750
+OQ[5]     0.0 / 20.0  REFCLK                      +21.636     +6.923     +26.212     +2.749
+OQ[6]     0.0 / 20.0  REFCLK                      +22.104     +6.503     +26.401     +2.579
+OQ[7]     0.0 / 20.0  REFCLK                      +22.087     +6.508     +26.394     +2.582
+OQ[8]     0.0 / 20.0  REFCLK                      +21.711     +6.860     +26.247     +2.718
+OQ[9]     0.0 / 20.0  REFCLK                      +21.664     +6.918     +26.225     +2.743
 OQ[10]    none        held at 0                   none        none       none        none
 OQ[11]    none        held at 0                   none        none       none        none
 OQ[12]    none        held at 0                   none        none       none        none
@@ -337,8 +337,8 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +24.910     +6.016     +27.492     +5.256
-MISO      0.0 / 20.0  REFCLK                      +19.588     +8.690     +25.123     +3.737
+MOSI      5.0 / 20.0  REFCLK                      +25.302     +6.772     +27.730     +5.480
+MISO      0.0 / 20.0  REFCLK                      +20.066     +8.367     +25.351     +3.568
 ========= =========== =========================== =========== ========== =========== ==========
 
 .. pad-slack end
