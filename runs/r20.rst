@@ -53,8 +53,10 @@ spares-final        PASS   726 spares in 33 groups, each fixed at its place and 
 pin-compat-release  PASS   release 1.1 rebuilt to its digests, 9 of 9 item classes as in its final DEF
 gate-slack          PASS   67 enables, worst setup +1.862 ns and hold +0.751 ns (func, slow)
 pll-doc             PASS   PLL pin table written under this run's name
+pad-slack           PASS   238 slacks of 42 ports in 2 modes at 2 corners, none negative (doc/pads.rst)
+views               PASS   13 read-back checks of release 2.0's hand-off views
 =================== ====== ====================================================================================
 
-The fill timing fails: with the metal fill as a grounded net, the worst setup slack in mode func at the slow corner falls from +0.371 ns to -0.015 ns. On the layout of run r18 the same bound left +0.061 ns. The miss stands in signoff/pending.
+The call exited with 2 after 1 h 35 min of wall time, because the fill timing fails: with the metal fill as a grounded net, the worst setup slack in mode func at the slow corner falls from +0.371 ns to -0.015 ns. On the layout of run r18 the same bound left +0.061 ns. The miss stands in signoff/pending.
 
 Not run in this call: ``make release``, which cannot pass while power_mw is open, scan mode in any equivalence check, and any check of the PLL's contents, which are a placeholder.
