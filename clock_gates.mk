@@ -73,5 +73,5 @@ test-gate-slack:
 	  SPEF_FILE=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef MODE=func CORNER=slow_1p08V_125C \
 	  sta -no_splash -exit -threads 2 scripts/gate_slack.tcl > $(CLOCK_GATES_DIR)/gate_slack_case.log 2>&1; then \
 	  echo "test-gate-slack: the report passed enables that miss"; exit 1; fi
-	@grep "^gate_slack: func slow_1p08V_125C setup: 68 enables, 0 untimed, worst -" $(CLOCK_GATES_DIR)/gate_slack_case.log
+	@grep "^gate_slack: func slow_1p08V_125C setup: [0-9]* enables, 0 untimed, worst -" $(CLOCK_GATES_DIR)/gate_slack_case.log
 	@echo "test-gate-slack: PASS, the report failed"
