@@ -381,6 +381,15 @@ ECO_SETTINGS := ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_PORT_HOLD_MARGIN=0.2 \
 # the wires are routed.
 SHIFT_SDC := constraints/shift.sdc
 
+# $(call eco_run,database in,database out,constraints,log,label of its lines)
+define eco_run
+	ODB_FILE=$(1) OUTPUT_ODB_FILE=$(2) SDC_FILE=$(abspath $(3)) \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
+	  FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(4) 2>&1 \
+	  || { tail -5 $(4); exit 1; }
+	@grep -h "^eco:" $(4) | grep -v "delay cell before" | sed "s/^eco:/$(5):/"
+endef
+
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
 	$(call update_stamp,cat $(STAMPS)/grt.sum; sha256sum flow/eco.tcl $(SHIFT_SDC); echo "$(ECO_SETTINGS)")
 
@@ -388,16 +397,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
-	ODB_FILE=$(RESULTS)/5_2_route_pre_eco.odb OUTPUT_ODB_FILE=$(RESULTS)/5_2_route_func_eco.odb SDC_FILE=$(abspath $(FUNC_SDC)) \
-	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
-	  FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(LOGS)/5_2_eco.log 2>&1 \
-	  || { tail -5 $(LOGS)/5_2_eco.log; exit 1; }
-	@grep -h "^eco:" $(LOGS)/5_2_eco.log | grep -v "delay cell before"
-	ODB_FILE=$(RESULTS)/5_2_route_func_eco.odb OUTPUT_ODB_FILE=$(RESULTS)/5_2_route.odb SDC_FILE=$(abspath $(SHIFT_SDC)) \
-	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
-	  FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(LOGS)/5_2_eco_shift.log 2>&1 \
-	  || { tail -5 $(LOGS)/5_2_eco_shift.log; exit 1; }
-	@grep -h "^eco:" $(LOGS)/5_2_eco_shift.log | grep -v "delay cell before" | sed "s/^eco:/eco, shift:/"
+	$(call eco_run,$(RESULTS)/5_2_route_pre_eco.odb,$(RESULTS)/5_2_route_func_eco.odb,$(FUNC_SDC),$(LOGS)/5_2_eco.log,eco)
+	$(call eco_run,$(RESULTS)/5_2_route_func_eco.odb,$(RESULTS)/5_2_route.odb,$(SHIFT_SDC),$(LOGS)/5_2_eco_shift.log,eco$(comma) shift)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_views,5_route,1,extract)
 
