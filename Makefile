@@ -372,8 +372,11 @@ grt: $(RESULTS)/5_1_grt.odb
 # times the extracted wires and repairs what the global route's estimate
 # missed: slew on nets that detailed routing detoured, hold on the pad
 # inputs and the remaining hold, each within a margin for sign-off's
-# corner scaling of the extracted capacitance.
-ECO_SETTINGS := ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_PORT_HOLD_MARGIN=0.2 \
+# corner scaling of the extracted capacitance. The slew and capacitance
+# margins of 40% also cover the metal fill, which adds up to half again
+# to the capacitance of a long net: at 15% a long net from a single-drive
+# gate came within the limit before fill and lost 0.94 ns with it.
+ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_PORT_HOLD_MARGIN=0.2 \
   ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1
 
 # The ECO runs once in each mode: scan shift paths between domains pass
