@@ -406,7 +406,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	$(call stage_views,5_route,1,extract)
 
 route: $(RESULTS)/5_route.odb
-	@$(call check_flow_logs,5_2_route 5_3_fillcell)
+	@$(call check_flow_logs,5_route)
 
 # Final database, report and merged GDS
 # PLL placeholder layout for the GDS merge
