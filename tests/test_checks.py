@@ -5,6 +5,7 @@ clock gate count"""
 import hashlib
 import subprocess
 import sys
+import tempfile
 import time
 import unittest
 from pathlib import Path
@@ -39,15 +40,26 @@ for runner in RUNNERS:
 
 class ReleaseDigests(unittest.TestCase):
     """The digest comparison of scripts/rebuild_release.sh, on a small DEF
-    with the digests of tests/cases/release_digests, without a rebuild."""
+    with the digests of tests/cases/release_digests or a temporary variant
+    of them, without a rebuild."""
 
     CASE = "tests/cases/release_digests"
     DEF = "build/flow/results/ihp-sg13g2/baotou/base/6_final.def"
+    ECO_DEF = "build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def"
     DIGEST = hashlib.sha256((ROOT / CASE / "6_final.def").read_bytes()).hexdigest()
 
-    def compare(self, release, def_path=DEF):
-        command = ["scripts/rebuild_release.sh", "--compare-only", release, def_path,
-                   f"{self.CASE}/6_final.def", f"{self.CASE}/digests.sha256"]
+    def setUp(self):
+        work = tempfile.TemporaryDirectory()
+        self.addCleanup(work.cleanup)
+        self.work = Path(work.name)
+
+    def digests(self, *lines):
+        path = self.work / "digests.sha256"
+        path.write_text("".join(line + "\n" for line in lines))
+        return str(path)
+
+    def compare(self, release, def_path=DEF, file=f"{CASE}/6_final.def", digests=f"{CASE}/digests.sha256"):
+        command = ["scripts/rebuild_release.sh", "--compare-only", release, def_path, file, digests]
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         print(f"\n=== {' '.join(command)}: exit {result.returncode}\n{result.stdout}{result.stderr}", end="", flush=True)
         return result
@@ -64,14 +76,38 @@ class ReleaseDigests(unittest.TestCase):
         self.assertIn(f"rebuild_release: FAIL 1.1 {self.DEF} is {self.DIGEST}, committed {wrong}\n", result.stdout)
 
     def test_missing_digest_fails(self):
-        result = self.compare("1.1", "build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def")
+        result = self.compare("1.1", self.ECO_DEF)
         self.assertNotEqual(result.returncode, 0)
-        self.assertIn("rebuild_release: FAIL 1.1 build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def has no digest", result.stdout)
+        self.assertIn(f"rebuild_release: FAIL 1.1 {self.ECO_DEF} has no digest", result.stdout)
 
     def test_unknown_release_fails(self):
         result = self.compare("2.0")
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("rebuild_release: FAIL no release 2.0", result.stdout)
+
+    def test_missing_digests_file_fails(self):
+        absent = str(self.work / "absent.sha256")
+        result = self.compare("1.0", digests=absent)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: FAIL no digests file {absent}\n", result.stdout)
+
+    def test_doubled_digest_fails(self):
+        line = f"{self.DIGEST} 1.0 {self.DEF}"
+        digests = self.digests(line, line)
+        result = self.compare("1.0", digests=digests)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: FAIL 1.0 {self.DEF} has more than one digest in {digests} (built {self.DIGEST})\n", result.stdout)
+        self.assertNotIn("PASS", result.stdout)
+
+    def test_unbuilt_def_fails(self):
+        result = self.compare("1.0", file=str(self.work / "6_final.def"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: FAIL 1.0 {self.DEF} was not built\n", result.stdout)
+
+    def test_other_release_def_fails(self):
+        result = self.compare("1.0", self.ECO_DEF)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: FAIL {self.ECO_DEF} is no final DEF of release 1.0\n", result.stdout)
 
 
 class ClockGates(unittest.TestCase):
