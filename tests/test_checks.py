@@ -104,6 +104,12 @@ class ReleaseDigests(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn(f"rebuild_release: FAIL 1.0 {self.DEF} was not built\n", result.stdout)
 
+    def test_release_written_otherwise_has_no_digest(self):
+        digests = self.digests(f"{self.DIGEST} 1.00 {self.DEF}")
+        result = self.compare("1.0", digests=digests)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(f"rebuild_release: FAIL 1.0 {self.DEF} has no digest in {digests}", result.stdout)
+
     def test_other_release_def_fails(self):
         result = self.compare("1.0", self.ECO_DEF)
         self.assertNotEqual(result.returncode, 0)
