@@ -295,7 +295,7 @@ The target fails on an unknown release, a missing digests file, a DEF with no di
 
    scripts/rebuild_release.sh --compare-only RELEASE DEF FILE [DIGESTS]
 
-In run b1 the comparison failed on a digests file with one digit of release 1.1's ECO DEF changed. ``make unit``, and so ``make ci``, holds a small DEF in ``tests/cases/release_digests`` to its digests with ``--compare-only``: the right digest must pass, and a wrong digest, a DEF without a digest, an unknown release, a missing digests file, a DEF with two digests, a DEF that was not built and a DEF path of another release must fail. The digests files of the last cases are written to a temporary folder. No case covers a worktree in the wrong state. The rebuild itself runs by hand.
+In run b1 the comparison failed on a digests file with one digit of release 1.1's ECO DEF changed. ``make unit``, and so ``make ci``, holds a small DEF in ``tests/cases/release_digests`` to its digests with ``--compare-only``: the right digest must pass, and a wrong digest, a DEF without a digest, an unknown release, a missing digests file, a DEF with two digests, a DEF that was not built, a DEF path of another release and a digest given for release 1.00 instead of 1.0 must fail. The digests files of these cases are written to a temporary folder. The release field is compared as a string, because awk compares two numeric-looking fields as numbers. No case covers a worktree in the wrong state. The rebuild itself runs by hand.
 
 Power budget
 ------------

@@ -54,7 +54,9 @@ compare() {
     return 1
   fi
   actual=$(sha256sum "$2" | cut -d' ' -f1)
-  expected=$(awk -v rel="$release" -v def="$1" '$2 == rel && $3 == def {print $1}' "$digests")
+
+  # Compare the release as a string, since awk takes 1.00 for 1.0 when both look numeric
+  expected=$(awk -v rel="$release" -v def="$1" '$2 "" == rel "" && $3 == def {print $1}' "$digests")
   if [ -z "$expected" ]; then
     echo "rebuild_release: FAIL $release $1 has no digest in $digests (built $actual)"
   elif [ "$(wc -l <<< "$expected")" -gt 1 ]; then
