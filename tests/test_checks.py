@@ -3,6 +3,7 @@
 clock gate count"""
 
 import hashlib
+import json
 import subprocess
 import sys
 import tempfile
@@ -144,6 +145,106 @@ class ClockGates(unittest.TestCase):
         result = self.check("pass.v")
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("clock_gates: FAIL 3 clock gates, fewer than the 51 expected\n", result.stdout)
+
+
+class ScriptCase(unittest.TestCase):
+    """A script run on small inputs, some of them edited into a temporary folder"""
+
+    def setUp(self):
+        work = tempfile.TemporaryDirectory()
+        self.addCleanup(work.cleanup)
+        self.work = Path(work.name)
+
+    def write(self, name, text):
+        path = self.work / name
+        path.write_text(text)
+        return str(path)
+
+    def edit(self, source, name, line_number, old, new):
+        """Copy a case file with one replacement on one line"""
+        lines = (ROOT / source).read_text().splitlines(keepends=True)
+        self.assertIn(old, lines[line_number - 1], f"{source}:{line_number} lacks '{old}'")
+        lines[line_number - 1] = lines[line_number - 1].replace(old, new, 1)
+        return self.write(name, "".join(lines))
+
+    def run_script(self, *command):
+        result = subprocess.run(["python3", *command], cwd=ROOT, capture_output=True, text=True)
+        print(f"\n=== {' '.join(command)}: exit {result.returncode}\n{result.stdout}{result.stderr}", end="", flush=True)
+        return result
+
+    def assertFails(self, result, message):
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn(message, result.stdout)
+        self.assertNotIn("Traceback", result.stderr)
+
+
+class PowerSplit(ScriptCase):
+    """scripts/power_split.py on tests/cases/power_split_table.tsv and
+    copies of it with one fault each"""
+
+    TABLE = "tests/cases/power_split_table.tsv"
+    TOTAL_MW = 17.024
+
+    def split(self, table, *options):
+        return self.run_script("scripts/power_split.py", "--table", table, *options, "--out", str(self.work / "split.rst"))
+
+    def report(self, figures):
+        return self.write("report.json", json.dumps({"figures": figures}))
+
+    def test_case_table_passes(self):
+        result = self.split(self.TABLE, "--report", self.report({"power_mw": self.TOTAL_MW}))
+        self.assertEqual(result.returncode, 0)
+        self.assertIn(f"power_split: the report gives {self.TOTAL_MW:.3f} mW, the same\n", result.stdout)
+
+    def test_missing_table_fails(self):
+        table = str(self.work / "instances.tsv")
+        self.assertFails(self.split(table), f"power_split: FAIL: {table} is missing\n")
+
+    def test_header_only_fails(self):
+        table = self.write("instances.tsv", (ROOT / self.TABLE).read_text().splitlines(keepends=True)[0])
+        self.assertFails(self.split(table), f"power_split: FAIL: {table}: no instance\n")
+
+    def test_wrong_header_fails(self):
+        table = self.edit(self.TABLE, "instances.tsv", 1, "total_w", "total")
+        self.assertFails(self.split(table), f"power_split: FAIL: {table}: header ")
+
+    def test_word_for_power_fails(self):
+        table = self.edit(self.TABLE, "instances.tsv", 5, "\t5e-06\t", "\tfive\t")
+        self.assertFails(self.split(table), f"power_split: FAIL: {table}:5: a power is not a number: ")
+
+    def test_nan_power_fails(self):
+        table = self.edit(self.TABLE, "instances.tsv", 3, "\t0.0064\t0.0\t0.0\t0.0064", "\tnan\t0.0\t0.0\tnan")
+        result = self.split(table, "--report", self.report({"power_mw": self.TOTAL_MW}))
+        self.assertFails(result, f"power_split: FAIL: {table}:3: a power is not a finite number: ")
+
+    def test_missing_report_fails(self):
+        report = str(self.work / "report.json")
+        self.assertFails(self.split(self.TABLE, "--report", report), f"power_split: FAIL: {report} is missing\n")
+
+    def test_report_without_power_fails(self):
+        report = self.report({"wns_ns": 0.1})
+        self.assertFails(self.split(self.TABLE, "--report", report), f"power_split: FAIL: {report} has no figure power_mw\n")
+
+    def test_report_power_not_a_number_fails(self):
+        report = self.report({"power_mw": None})
+        self.assertFails(self.split(self.TABLE, "--report", report), f"power_split: FAIL: {report}: power_mw is None, not a number\n")
+
+    def test_unread_report_fails(self):
+        report = self.write("report.json", "power_mw 17.024\n")
+        self.assertFails(self.split(self.TABLE, "--report", report), f"power_split: FAIL: {report} is not JSON: ")
+
+    def test_missing_netlist_fails(self):
+        netlist = str(self.work / "final.v")
+        self.assertFails(self.split(self.TABLE, "--netlist", netlist), f"power_split: FAIL: {netlist} is missing\n")
+
+    def test_unread_netlist_fails(self):
+        netlist = self.write("final.v", "module baotou ();\n  assign OQ = 1'b0;\nendmodule\n")
+        self.assertFails(self.split(self.TABLE, "--netlist", netlist), f"power_split: FAIL: {netlist}: statement 1 is an assign")
+
+    def test_unnamed_cell_outside_netlist_fails(self):
+        netlist = self.write("final.v", "module baotou ();\nendmodule\n")
+        result = self.split(self.TABLE, "--netlist", netlist)
+        self.assertFails(result, f"power_split: FAIL: 1 unnamed cells of the table are not in {netlist}, such as _012345_\n")
 
 
 if __name__ == "__main__":
