@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -73,6 +74,10 @@ def read_table(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: a power is not a number: {line.strip()[:80]}")
+
+            # Refuse nan and inf, which pass every comparison below
+            if not all(math.isfinite(value) for value in values):
+                fail(f"{path}:{number}: a power is not a finite number: {line.strip()[:80]}")
             if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * abs(values[3]):
                 fail(f"{path}:{number}: internal, switching and leakage do not add up to the total")
             rows.append((fields[0], fields[1], *values))
@@ -83,7 +88,10 @@ def read_table(path):
 
 def attribute_anonymous(rows, netlist_path):
     """Give each unnamed synthesis cell the unit of the cells it drives."""
-    cells = netlist.read_cells(netlist_path)
+    try:
+        cells = netlist.read_cells(netlist_path)
+    except netlist.NetlistError as error:
+        fail(str(error))
     _, loads = netlist.drivers_and_loads(cells)
     anonymous = {row[0] for row in rows if ANONYMOUS.match(row[0])}
     missing = [name for name in anonymous if name not in cells]
@@ -166,6 +174,9 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText tables")
     parser.add_argument("--tsv", help="power by unit and class, in milliwatts")
     args = parser.parse_args()
+    for path in (args.table, args.report, args.netlist):
+        if path is not None and not Path(path).is_file():
+            fail(f"{path} is missing")
 
     rows = read_table(args.table)
     total = sum(row[5] for row in rows)
@@ -173,11 +184,16 @@ def main():
 
     # Compare the table with the run's own total
     if args.report:
-        report = json.load(open(args.report))
+        try:
+            report = json.load(open(args.report))
+        except json.JSONDecodeError as error:
+            fail(f"{args.report} is not JSON: {error}")
         try:
             reported = report["figures"]["power_mw"]
         except KeyError:
             fail(f"{args.report} has no figure power_mw")
+        if isinstance(reported, bool) or not isinstance(reported, (int, float)) or not math.isfinite(reported):
+            fail(f"{args.report}: power_mw is {reported!r}, not a number")
         if abs(reported - total * 1e3) > 0.05:
             fail(f"the table gives {total * 1e3:.3f} mW, the report {reported:.3f} mW")
         say(f"the report gives {reported:.3f} mW, the same")
