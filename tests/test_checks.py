@@ -167,6 +167,12 @@ class ScriptCase(unittest.TestCase):
         lines[line_number - 1] = lines[line_number - 1].replace(old, new, 1)
         return self.write(name, "".join(lines))
 
+    def replace(self, source, name, old, new):
+        """Copy a case file with every occurrence of one text replaced"""
+        text = (ROOT / source).read_text()
+        self.assertIn(old, text, f"{source} lacks '{old}'")
+        return self.write(name, text.replace(old, new))
+
     def run_script(self, *command):
         result = subprocess.run(["python3", *command], cwd=ROOT, capture_output=True, text=True)
         print(f"\n=== {' '.join(command)}: exit {result.returncode}\n{result.stdout}{result.stderr}", end="", flush=True)
@@ -245,6 +251,106 @@ class PowerSplit(ScriptCase):
         netlist = self.write("final.v", "module baotou ();\nendmodule\n")
         result = self.split(self.TABLE, "--netlist", netlist)
         self.assertFails(result, f"power_split: FAIL: 1 unnamed cells of the table are not in {netlist}, such as _012345_\n")
+
+
+class BankActivity(ScriptCase):
+    """scripts/bank_activity.py: the probe on the netlist and register record
+    of tests/cases/bank_budget, the count on the dump of
+    tests/cases/bank_activity, and copies of them with one fault each"""
+
+    BUDGET = "tests/cases/bank_budget"
+    ACTIVITY = "tests/cases/bank_activity"
+
+    def probe(self, registers=f"{BUDGET}/registers.tsv", netlist=f"{BUDGET}/netlist.v"):
+        return self.run_script("scripts/bank_activity.py", "probe", "--registers", registers, "--netlist", netlist,
+                               "--banks", str(self.work / "banks.tsv"), "--members", str(self.work / "members.tsv"),
+                               "--probe", str(self.work / "bank_probe.sv"))
+
+    def count(self, banks=f"{ACTIVITY}/banks.tsv", members=f"{ACTIVITY}/members.tsv", dump=f"{ACTIVITY}/dump.vcd", window="0:1"):
+        return self.run_script("scripts/bank_activity.py", "count", "--banks", banks, "--members", members,
+                               "--vcd", dump, "--window", window, "--out", str(self.work / "activity.tsv"))
+
+    def test_probe_gives_case_banks(self):
+        result = self.probe()
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("bank_activity: 3 banks of 14 CLK registers behind 1 clock gates", result.stdout)
+        for name in ("banks.tsv", "members.tsv"):
+            self.assertEqual((self.work / name).read_text(), (ROOT / self.BUDGET / name).read_text(), name)
+
+    def test_probe_empty_record_fails(self):
+        registers = self.write("registers.tsv", "# source\tfate\tinstance\tpin\tpolarity\tdetail\n")
+        self.assertFails(self.probe(registers=registers), f"bank_activity: FAIL: no kept register in {registers}\n")
+
+    def test_probe_without_clk_register_fails(self):
+        netlist = self.replace(f"{self.BUDGET}/netlist.v", "netlist.v", "u_mux_clk.u_cell", "u_mux_pclk.u_cell")
+        self.assertFails(self.probe(netlist=netlist), "bank_activity: FAIL: no register on CLK\n")
+
+    def test_probe_unknown_fate_fails(self):
+        registers = self.edit(f"{self.BUDGET}/registers.tsv", "registers.tsv", 16, "\tremoved\t", "\tdropped\t")
+        self.assertFails(self.probe(registers=registers), f"bank_activity: FAIL: {registers}:16: unknown fate 'dropped'\n")
+
+    def test_probe_register_outside_netlist_fails(self):
+        registers = self.edit(f"{self.BUDGET}/registers.tsv", "registers.tsv", 2, "count[0]$_DFFE_PN0P_", "count[0]$_DFF_P_")
+        result = self.probe(registers=registers)
+        self.assertFails(result, "bank_activity: FAIL: register u_core.u_isp.u_frame.count[0]$_DFF_P_ of the record is not in the netlist\n")
+
+    def test_probe_unknown_clock_root_fails(self):
+        netlist = self.replace(f"{self.BUDGET}/netlist.v", "netlist.v", "clkbuf_leaf_0_clk (.A(clk),", "clkbuf_leaf_0_clk (.A(clk_spare),")
+        self.assertFails(self.probe(netlist=netlist), "bank_activity: FAIL: registers with no known clock root: net clk_spare\n")
+
+    def test_probe_missing_netlist_fails(self):
+        netlist = str(self.work / "netlist.v")
+        self.assertFails(self.probe(netlist=netlist), f"bank_activity: FAIL: {netlist} is missing\n")
+
+    def test_count_header_only_banks_fails(self):
+        banks = self.write("banks.tsv", "bank\tflops\tedge\tgate\n")
+        self.assertFails(self.count(banks=banks), f"bank_activity: FAIL: {banks}: no bank\n")
+
+    def test_count_empty_banks_file_fails(self):
+        banks = self.write("banks.tsv", "")
+        self.assertFails(self.count(banks=banks), f"bank_activity: FAIL: {banks}: no header\n")
+
+    def test_count_member_of_unknown_bank_fails(self):
+        banks = self.write("banks.tsv", "".join((ROOT / self.ACTIVITY / "banks.tsv").read_text().splitlines(keepends=True)[:2]))
+        self.assertFails(self.count(banks=banks), f"bank_activity: FAIL: bank u_core.u_isp.u_x.data of the members is not in {banks}\n")
+
+    def test_count_bank_without_member_fails(self):
+        banks = self.write("banks.tsv", (ROOT / self.ACTIVITY / "banks.tsv").read_text() + "u_core.u_isp.u_x.mode\t2\trise\t-\n")
+        self.assertFails(self.count(banks=banks), f"bank_activity: FAIL: bank u_core.u_isp.u_x.mode of {banks} has no member\n")
+
+    def test_count_missing_dump_fails(self):
+        dump = str(self.work / "banks.vcd")
+        self.assertFails(self.count(dump=dump), f"bank_activity: FAIL: {dump} is missing\n")
+
+    def test_count_dump_without_clock_fails(self):
+        dump = self.edit(f"{self.ACTIVITY}/dump.vcd", "dump.vcd", 5, " clk ", " clock ")
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: the dump does not hold u_core.clk\n")
+
+    def test_count_dump_without_time_scale_fails(self):
+        dump = self.edit(f"{self.ACTIVITY}/dump.vcd", "dump.vcd", 1, "$timescale 1 ns $end", "$comment no scale $end")
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: the dump gives no time scale\n")
+
+    def test_count_cut_dump_fails(self):
+        dump = self.write("dump.vcd", "".join((ROOT / self.ACTIVITY / "dump.vcd").read_text().splitlines(keepends=True)[:12]))
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: the dump has no end of definitions\n")
+
+    def test_count_dump_without_gate_enable_fails(self):
+        dump = self.edit(f"{self.ACTIVITY}/dump.vcd", "dump.vcd", 14, " enable ", " enabled ")
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: the enable of u_core.u_isp.u_x.u_gate is not in the dump\n")
+
+    def test_count_vector_without_code_fails(self):
+        dump = self.edit(f"{self.ACTIVITY}/dump.vcd", "dump.vcd", 54, "b10100101 $", "b10100101")
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: unparsed dump line: b10100101\n")
+
+    def test_count_time_not_a_number_fails(self):
+        dump = self.edit(f"{self.ACTIVITY}/dump.vcd", "dump.vcd", 52, "#45", "#4S")
+        self.assertFails(self.count(dump=dump), "bank_activity: FAIL: unparsed dump line: #4S\n")
+
+    def test_count_window_not_understood_fails(self):
+        self.assertFails(self.count(window="687.4"), "bank_activity: FAIL: window 687.4 is not FROM:TO in microseconds\n")
+
+    def test_count_window_without_edge_fails(self):
+        self.assertFails(self.count(window="1:2"), "bank_activity: FAIL: no CLK edge in the window\n")
 
 
 if __name__ == "__main__":
