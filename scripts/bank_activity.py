@@ -27,6 +27,12 @@ def fail(text):
     sys.exit(1)
 
 
+def require(*paths):
+    for path in paths:
+        if not Path(path).is_file():
+            fail(f"{path} is missing")
+
+
 def bank_of(source):
     return INDEX.sub("", source)
 
@@ -76,9 +82,15 @@ def trace_clock(cells, drivers, instance):
 
 
 def probe(args):
+    require(args.registers, args.netlist)
     kept = read_registers(args.registers)
     say(f"{len(kept)} kept registers in {args.registers}")
-    cells = netlist.read_cells(args.netlist)
+    if not kept:
+        fail(f"no kept register in {args.registers}")
+    try:
+        cells = netlist.read_cells(args.netlist)
+    except netlist.NetlistError as error:
+        fail(str(error))
     drivers, _ = netlist.drivers_and_loads(cells)
     say(f"{len(cells)} cells in {args.netlist}")
 
@@ -100,6 +112,8 @@ def probe(args):
     strange = [root for root in roots if root not in ROOTS.values()]
     if strange:
         fail(f"registers with no known clock root: {', '.join(strange)}")
+    if not members:
+        fail("no register on CLK")
 
     banks = {}
     with open(args.members, "w") as out:
@@ -132,8 +146,9 @@ def probe(args):
     say(f"dump module in {args.probe}")
 
 
-def read_table(path, columns):
+def read_table(path, columns, item):
     rows = []
+    number = 0
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         if number == 1:
@@ -143,6 +158,10 @@ def read_table(path, columns):
         if len(fields) != len(columns):
             fail(f"{path}:{number}: {len(fields)} fields, {len(columns)} expected")
         rows.append(dict(zip(columns, fields)))
+    if number == 0:
+        fail(f"{path}: no header")
+    if not rows:
+        fail(f"{path}: no {item}")
     return rows
 
 
@@ -192,9 +211,21 @@ def read_header(vcd):
 
 
 def count(args):
-    banks = {row["bank"]: row for row in read_table(args.banks, ["bank", "flops", "edge", "gate"])}
-    members = read_table(args.members, ["source", "instance", "bank"])
-    start, stop = (float(value) * 1000.0 for value in args.window.split(":"))
+    require(args.banks, args.members, args.vcd)
+    banks = {row["bank"]: row for row in read_table(args.banks, ["bank", "flops", "edge", "gate"], "bank")}
+    members = read_table(args.members, ["source", "instance", "bank"], "member")
+
+    # Match members to banks, since a bank missing on either side would pass as idle
+    member_banks = {member["bank"] for member in members}
+    for bank in sorted(member_banks - set(banks)):
+        fail(f"bank {bank} of the members is not in {args.banks}")
+    for bank in sorted(set(banks) - member_banks):
+        fail(f"bank {bank} of {args.banks} has no member")
+
+    try:
+        start, stop = (float(value) * 1000.0 for value in args.window.split(":"))
+    except ValueError:
+        fail(f"window {args.window} is not FROM:TO in microseconds")
     say(f"{len(banks)} banks of {len(members)} registers; steady window {args.window} us")
 
     vcd = open(args.vcd)
@@ -286,15 +317,14 @@ def count(args):
     time = 0.0
     for line in vcd:
         head = line[:1]
-        if head == "#":
+        words = line[1:].split()
+        if head == "#" and len(words) == 1 and words[0].isdigit():
             settle(time)
-            time = int(line[1:]) * scale
-        elif head in ("0", "1", "x", "z", "X", "Z"):
-            code = line[1:].strip()
-            pending[code] = widen(code, head.lower())
-        elif head in ("b", "B"):
-            text, code = line[1:].split()
-            pending[code] = widen(code, text.lower())
+            time = int(words[0]) * scale
+        elif head in ("0", "1", "x", "z", "X", "Z") and len(words) == 1:
+            pending[words[0]] = widen(words[0], head.lower())
+        elif head in ("b", "B") and len(words) == 2:
+            pending[words[1]] = widen(words[1], words[0].lower())
         elif head == "$" or not line.strip():
             continue
         else:
