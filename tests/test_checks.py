@@ -353,5 +353,109 @@ class BankActivity(ScriptCase):
         self.assertFails(self.count(window="1:2"), "bank_activity: FAIL: no CLK edge in the window\n")
 
 
+class BankBudget(ScriptCase):
+    """scripts/bank_budget.py on tests/cases/bank_budget and copies of it
+    with one fault each"""
+
+    CASE = "tests/cases/bank_budget"
+
+    def drop(self, name, line_number):
+        lines = (ROOT / self.CASE / name).read_text().splitlines(keepends=True)
+        del lines[line_number - 1]
+        return self.write(name, "".join(lines))
+
+    def budget(self, **inputs):
+        files = {name: f"{self.CASE}/{name}" for name in ("activity.tsv", "members.tsv", "registers.tsv", "instances.tsv", "netlist.v")}
+        files.update({f"{key.replace('_', '.')}": value for key, value in inputs.items()})
+        return self.run_script("scripts/bank_budget.py", "--activity", files["activity.tsv"], "--members", files["members.tsv"],
+                               "--registers", files["registers.tsv"], "--table", files["instances.tsv"], "--netlist", files["netlist.v"],
+                               "--out", str(self.work / "bank_budget.rst"), "--tsv", str(self.work / "bank_budget.tsv"))
+
+    def test_case_passes(self):
+        result = self.budget()
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("bank_budget: 3 banks, 14 registers\n", result.stdout)
+        self.assertIn("bank_budget: internal power of a sg13g2_sdfrbpq_1 that never changes, on ungated CLK: 4.000 uW (2 registers)\n", result.stdout)
+        self.assertIn("bank_budget: CLK leaf buffers on ungated CLK: 0.006 mW for 6 registers, 1.000 uW each\n", result.stdout)
+
+        # Four registers at 4 uW and 1 uW of leaf buffer each, open one phase in six instead of six, less one gate of 5 uW
+        banks = {line.split("\t")[0]: line.split("\t") for line in (self.work / "bank_budget.tsv").read_text().splitlines()}
+        self.assertEqual(banks["u_core.u_isp.u_frame.count"][13:16], ["1.16672e-05"] * 3)
+
+    def test_missing_activity_fails(self):
+        activity = str(self.work / "activity.tsv")
+        self.assertFails(self.budget(activity_tsv=activity), f"bank_budget: FAIL: {activity} is missing\n")
+
+    def test_missing_registers_fails(self):
+        registers = str(self.work / "registers.tsv")
+        self.assertFails(self.budget(registers_tsv=registers), f"bank_budget: FAIL: {registers} is missing\n")
+
+    def test_missing_netlist_fails(self):
+        netlist = str(self.work / "netlist.v")
+        self.assertFails(self.budget(netlist_v=netlist), f"bank_budget: FAIL: {netlist} is missing\n")
+
+    def test_empty_activity_file_fails(self):
+        activity = self.write("activity.tsv", "")
+        self.assertFails(self.budget(activity_tsv=activity), f"bank_budget: FAIL: {activity}: no header\n")
+
+    def test_header_only_tables_fail(self):
+        activity = self.write("activity.tsv", (ROOT / self.CASE / "activity.tsv").read_text().splitlines(keepends=True)[0])
+        members = self.write("members.tsv", "source\tinstance\tbank\n")
+        self.assertFails(self.budget(activity_tsv=activity, members_tsv=members), f"bank_budget: FAIL: {activity}: no bank\n")
+
+    def test_short_activity_line_fails(self):
+        activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 2, "\t600\t600\t100\t", "\t600\t600\t")
+        self.assertFails(self.budget(activity_tsv=activity), f"bank_budget: FAIL: {activity}:2: 20 fields, 21 expected\n")
+
+    def test_count_not_a_number_fails(self):
+        activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 2, "\t600\t600\t100\t", "\t600\tmany\t100\t")
+        result = self.budget(activity_tsv=activity)
+        self.assertFails(result, f"bank_budget: FAIL: {activity}:2: run_open is 'many', not a whole number\n")
+
+    def test_bank_without_edges_fails(self):
+        activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 4, "\t-\t600\t600\t0\t300\t", "\t-\t0\t0\t0\t300\t")
+        result = self.budget(activity_tsv=activity)
+        self.assertFails(result, f"bank_budget: FAIL: {activity}:4: bank u_core.u_isp.u_x.mode has no CLK edge in the run or the window\n")
+
+    def test_register_without_power_fails(self):
+        table = self.drop("instances.tsv", 11)
+        self.assertFails(self.budget(instances_tsv=table), "bank_budget: FAIL: register u_core.u_isp.u_x.mode[1] has no instance in the power table\n")
+
+    def test_banks_differ_fails(self):
+        activity = self.drop("activity.tsv", 4)
+        self.assertFails(self.budget(activity_tsv=activity), "bank_budget: FAIL: the banks of the activity and of the members differ\n")
+
+    def test_no_static_register_fails(self):
+        activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 4, "\t600\t600\t0\t300\t", "\t600\t600\t1\t300\t")
+        result = self.budget(activity_tsv=activity)
+        self.assertFails(result, "bank_budget: FAIL: no register that never changes, to measure sg13g2_sdfrbpq_1\n")
+
+    def test_no_ungated_leaf_fails(self):
+        netlist = self.replace(f"{self.CASE}/netlist.v", "netlist.v", "clkbuf_leaf_0_clk (.A(clk),", "clkbuf_leaf_0_clk (.A(clk_spare),")
+        self.assertFails(self.budget(netlist_v=netlist), "bank_budget: FAIL: no register on an ungated CLK leaf buffer\n")
+
+    def test_leaf_buffer_without_power_fails(self):
+        table = self.drop("instances.tsv", 5)
+        self.assertFails(self.budget(instances_tsv=table), "bank_budget: FAIL: clock buffer clkbuf_leaf_1_clk is not in the power table\n")
+
+    def test_no_clock_gate_in_table_fails(self):
+        table = self.drop("instances.tsv", 3)
+        self.assertFails(self.budget(instances_tsv=table), "bank_budget: FAIL: no clock gate in the power table\n")
+
+    def test_bank_mixing_enables_fails(self):
+        members = self.edit(f"{self.CASE}/members.tsv", "members.tsv", 6, "\tu_core.u_isp.u_x.data\n", "\tu_core.u_isp.u_frame.count\n")
+        result = self.budget(members_tsv=members)
+        self.assertFails(result, "bank_budget: FAIL: bank u_core.u_isp.u_frame.count mixes registers with and without a load enable\n")
+
+    def test_no_csum_sram_fails(self):
+        table = self.drop("instances.tsv", 20)
+        self.assertFails(self.budget(instances_tsv=table), "bank_budget: FAIL: no SRAM of u_csum in the power table\n")
+
+    def test_no_scan_flop_for_copy_fails(self):
+        table = self.replace(f"{self.CASE}/instances.tsv", "instances.tsv", "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_1")
+        result = self.budget(instances_tsv=table)
+        self.assertFails(result, "bank_budget: FAIL: no sg13g2_sdfrbpq_1 that never changes, to price the register copy of u_csum\n")
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
