@@ -21,6 +21,7 @@ RING = re.compile(r"^u_core\.u_isp\.u_asum\.g_lane\[\d+\]\.ring$")
 # four 32-bit halves of the main words and four 4-bit low sums
 COPY_FLOPS = 7 * (4 * 32 + 4 * 4)
 COPY_ACCESSES_SAVED = 2
+COPY_MASTER = "sg13g2_sdfrbpq_1"
 
 
 def say(text):
@@ -32,7 +33,7 @@ def fail(text):
     sys.exit(1)
 
 
-def read_tsv(path, columns=None):
+def read_tsv(path, columns=None, item="row"):
     rows = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
@@ -47,6 +48,10 @@ def read_tsv(path, columns=None):
             if len(fields) != len(columns):
                 fail(f"{path}:{number}: {len(fields)} fields, {len(columns)} expected")
             rows.append(dict(zip(columns, fields)))
+    if columns is None:
+        fail(f"{path}: no header")
+    if not rows:
+        fail(f"{path}: no {item}")
     return rows
 
 
@@ -99,17 +104,29 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText tables")
     parser.add_argument("--tsv", help="every bank, with its figures")
     args = parser.parse_args()
+    for path in (args.activity, args.members, args.registers, args.table, args.netlist):
+        if not Path(path).is_file():
+            fail(f"{path} is missing")
 
     # Power of every instance, and the instance of each register source
     rows = power_split.read_table(args.table)
     power = {row[0]: row[1:] for row in rows}
     table_total = sum(row[5] for row in rows)
     say(f"{len(power)} instances, {table_total * 1e3:.2f} mW in {args.table}")
-    instance_of = {row["source"]: row["instance"] for row in read_tsv(args.registers, ["source", "fate", "instance", "pin", "polarity", "detail"]) if row["fate"] == "kept"}
+    registers = read_tsv(args.registers, ["source", "fate", "instance", "pin", "polarity", "detail"], "register")
+    instance_of = {row["source"]: row["instance"] for row in registers if row["fate"] == "kept"}
 
-    activity = {row["bank"]: row for row in read_tsv(args.activity)}
+    # Activity of each bank: whole counts, with CLK edges in the run and the window
+    activity = {row["bank"]: row for row in read_tsv(args.activity, item="bank")}
+    for bank, row in activity.items():
+        for column, value in row.items():
+            if column not in ("bank", "gate") and not value.isdigit():
+                fail(f"{args.activity}: bank {bank}: {column} is '{value}', not a whole number")
+        if int(row["run_edges"]) == 0 or int(row["window_edges"]) == 0:
+            fail(f"{args.activity}: bank {bank} has no CLK edge in the run or the window")
+
     banks = defaultdict(list)
-    for row in read_tsv(args.members, ["source", "instance", "bank"]):
+    for row in read_tsv(args.members, ["source", "instance", "bank"], "member"):
         instance = instance_of.get(row["source"])
         if instance is None or instance not in power:
             fail(f"register {row['source']} has no instance in the power table")
@@ -132,7 +149,10 @@ def main():
         fail(f"no register that never changes, to measure {', '.join(sorted(masters - set(clock_energy)))}")
 
     # Leaf buffer power a register, and the power of a clock gate
-    cells = netlist.read_cells(args.netlist)
+    try:
+        cells = netlist.read_cells(args.netlist)
+    except netlist.NetlistError as error:
+        fail(str(error))
     drivers, loads = netlist.drivers_and_loads(cells)
     leaves = leaf_power(cells, drivers, loads, power)
     if leaves["ungated"][1] == 0:
@@ -223,9 +243,13 @@ def main():
     levers["ring"]["clock tree"] += (len(ring_banks) - levers["ring"]["gates"]) * gate_power
 
     # Two of six accesses of u_csum's SRAMs move to a register copy loaded once a slot
-    csum_srams = sum(values[4] for name, values in power.items() if name.startswith("u_core.u_isp.u_csum.") and values[0].startswith("RM_IHPSG13_"))
-    levers["copy"] = {"SRAMs": csum_srams * COPY_ACCESSES_SAVED / SLOT_CYCLES,
-                      "flops and latches": -COPY_FLOPS * clock_energy["sg13g2_sdfrbpq_1"] / SLOT_CYCLES,
+    csum_srams = [values[4] for name, values in power.items() if name.startswith("u_core.u_isp.u_csum.") and values[0].startswith("RM_IHPSG13_")]
+    if not csum_srams:
+        fail("no SRAM of u_csum in the power table")
+    if COPY_MASTER not in clock_energy:
+        fail(f"no {COPY_MASTER} that never changes, to price the register copy of u_csum")
+    levers["copy"] = {"SRAMs": sum(csum_srams) * COPY_ACCESSES_SAVED / SLOT_CYCLES,
+                      "flops and latches": -COPY_FLOPS * clock_energy[COPY_MASTER] / SLOT_CYCLES,
                       "clock tree": -COPY_FLOPS * tree_rate / SLOT_CYCLES - gate_power, "gates": 1}
     for name, values in levers.items():
         say(f"lever {name}: " + ", ".join(f"{kind} {value * 1e3:.2f} mW" for kind, value in values.items() if kind != "gates") + f", {values['gates']} gates")

@@ -410,12 +410,12 @@ class BankBudget(ScriptCase):
     def test_count_not_a_number_fails(self):
         activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 2, "\t600\t600\t100\t", "\t600\tmany\t100\t")
         result = self.budget(activity_tsv=activity)
-        self.assertFails(result, f"bank_budget: FAIL: {activity}:2: run_open is 'many', not a whole number\n")
+        self.assertFails(result, f"bank_budget: FAIL: {activity}: bank u_core.u_isp.u_frame.count: run_open is 'many', not a whole number\n")
 
     def test_bank_without_edges_fails(self):
         activity = self.edit(f"{self.CASE}/activity.tsv", "activity.tsv", 4, "\t-\t600\t600\t0\t300\t", "\t-\t0\t0\t0\t300\t")
         result = self.budget(activity_tsv=activity)
-        self.assertFails(result, f"bank_budget: FAIL: {activity}:4: bank u_core.u_isp.u_x.mode has no CLK edge in the run or the window\n")
+        self.assertFails(result, f"bank_budget: FAIL: {activity}: bank u_core.u_isp.u_x.mode has no CLK edge in the run or the window\n")
 
     def test_register_without_power_fails(self):
         table = self.drop("instances.tsv", 11)
