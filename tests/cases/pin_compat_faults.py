@@ -47,8 +47,8 @@ def survey(source):
     return pad, sram, pin, blockage
 
 
-def edit_def(source, target, components=None, pin=None, blockage=None, die=None, drop_section=None, damage=None):
-    """Copy a DEF with the head sections changed; the rest is copied as it stands"""
+def edit_def(source, target, components=None, pin=None, blockage=None, die=None, drop_section=None, damage=None, tail=None):
+    """Copy a DEF with the head sections changed and any tail put before END DESIGN"""
     components = dict(components or {})
     section = None
     current_pin = None
@@ -57,7 +57,15 @@ def edit_def(source, target, components=None, pin=None, blockage=None, die=None,
             tokens = line.split()
             if tokens[:1] == ["SPECIALNETS"]:
                 writer.write(line)
-                shutil.copyfileobj(reader, writer)
+                if tail is None:
+                    shutil.copyfileobj(reader, writer)
+                    break
+                rest = reader.read()
+                end = rest.rfind("END DESIGN")
+                if end < 0:
+                    sys.exit(f"pin_compat_faults: {source} has no END DESIGN")
+                writer.write(rest[:end] + tail + rest[end:])
+                tail = None
                 break
             if tokens[:1] in (["COMPONENTS"], ["PINS"], ["BLOCKAGES"]):
                 section = tokens[0]
@@ -91,7 +99,7 @@ def edit_def(source, target, components=None, pin=None, blockage=None, die=None,
                 blockage = None
             writer.write(line)
     left = list(components) + [f"pin {item}" for item in (pin, damage) if item] + (["DIEAREA"] if die else []) \
-        + ([blockage[0].strip()] if blockage else [])
+        + ([blockage[0].strip()] if blockage else []) + (["SPECIALNETS"] if tail else [])
     if drop_section not in (None, "done"):
         left.append(f"section {drop_section}")
     if left:
@@ -132,3 +140,9 @@ write_case("no_blockages", "the BLOCKAGES section left out", ["FAIL final DEF no
            drop_section="BLOCKAGES")
 write_case("unread", f"pin {pin} with a misspelt keyword", [f"pin {pin} has an unknown keyword DIRECTON"],
            damage=pin)
+
+# The DEF grammar allows a section more than once and anywhere in the file,
+# so a pad can also be placed after NETS
+write_case("late_components", f"a second COMPONENTS section after NETS with a copy of {pad}",
+           ["FAIL final DEF not read: ", ": a second COMPONENTS section"],
+           tail=f"COMPONENTS 1 ;\n    - {pad}_copy sg13g2_IOPadIn + FIXED ( 0 0 ) {pad_orient} ;\nEND COMPONENTS\n")
