@@ -119,6 +119,7 @@ def write_case(name, title, expects, **edits):
 
 
 (pad, pad_orient), (sram, sram_orient), pin, blockage_line = survey(args.reference)
+die_line = next(line for line in open(args.reference) if line.startswith("DIEAREA "))
 # A pad on the west or east edge runs along y, one on the north or south edge along x
 along_y = pad_orient in ("E", "W", "FE", "FW")
 step = (0, pad_site) if along_y else (pad_site, 0)
@@ -146,3 +147,5 @@ write_case("unread", f"pin {pin} with a misspelt keyword", [f"pin {pin} has an u
 write_case("late_components", f"a second COMPONENTS section after NETS with a copy of {pad}",
            ["FAIL final DEF not read: ", ": a second COMPONENTS section"],
            tail=f"COMPONENTS 1 ;\n    - {pad}_copy sg13g2_IOPadIn + FIXED ( 0 0 ) {pad_orient} ;\nEND COMPONENTS\n")
+write_case("late_die", "a second DIEAREA line after NETS, 1 um taller", ["FAIL final DEF not read: ", ": a second DIEAREA line"],
+           tail=re.sub(r"\) \( (-?\d+) (-?\d+) \) ;", lambda m: f") ( {m.group(1)} {int(m.group(2)) + 1000} ) ;", die_line))
