@@ -19,8 +19,8 @@ CLASSES = [
     ("PLL", re.compile(r"^baotou_pll$"), 1),
 ]
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-# Sections read; the reader stops once it has them all
 SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES")
+HEADS = SECTIONS + ("DIEAREA",)
 SHOWN = 10
 
 
@@ -208,7 +208,7 @@ class Layout:
 
 
 def read_def(path):
-    """Units, die area, components, pins and blockages of a DEF; stops once all are read"""
+    """Units, die area, components, pins and blockages of a DEF"""
     layout = Layout(path)
     declared = {}
     ended = set()
@@ -216,9 +216,14 @@ def read_def(path):
     pending = []
     started_at = 0
     readers = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": read_blockage}
+    read_all = False
     with open(path) as stream:
         for number_, line in enumerate(stream, 1):
             if section is None:
+                # After the three sections only a repeated head is looked for, since the DEF grammar
+                # allows a section again anywhere in the file and its cells would go unchecked
+                if read_all and not line.lstrip().startswith(HEADS):
+                    continue
                 tokens = line.split()
                 if not tokens or tokens[0].startswith("#"):
                     continue
@@ -237,6 +242,8 @@ def read_def(path):
                         raise DefError(f"{where}: units not understood")
                     layout.units = number(tokens[3], where)
                 elif head == "DIEAREA":
+                    if layout.die is not None:
+                        raise DefError(f"{where}: a second DIEAREA line")
                     corners = []
                     i = 1
                     while i < len(tokens) and tokens[i] == "(":
@@ -245,8 +252,6 @@ def read_def(path):
                     if tokens[i:] != [";"] or len(corners) < 2:
                         raise DefError(f"{where}: die area not understood")
                     layout.die = tuple(corners)
-                elif head in ("SPECIALNETS", "NETS") and all(name in ended for name in SECTIONS):
-                    break
                 continue
 
             # Inside a section: statements up to each semicolon
@@ -259,8 +264,7 @@ def read_def(path):
                     raise DefError(f"{where}: the {section} section that starts on line {started_at} ends badly")
                 ended.add(section)
                 section = None
-                if all(name in ended for name in SECTIONS) and layout.die and layout.units:
-                    break
+                read_all = all(name in ended for name in SECTIONS)
                 continue
             pending.extend(tokens)
             if tokens[-1] != ";" and ";" not in tokens:
