@@ -271,9 +271,9 @@ pins             every top-level pin by net, direction and use, and each of its 
 
    make pin-compat [PIN_COMPAT_REFERENCE=RELEASED.def] [PIN_COMPAT_FINAL=FINAL.def]
 
-The reference is release 1.1's final DEF as ``make rebuild-release REL=1.1`` builds it (``build/releases/1.1/build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def``), so run that first. The script reads only the head sections of each DEF up to SPECIALNETS, which takes about 1.5 s for a 107 MB DEF. It prints a PASS or FAIL line for each item class and a verdict, and the report goes to ``build/pin_compat/check.rpt``. It fails on any difference and on a DEF with a missing section or a statement that it cannot read.
+The reference is release 1.1's final DEF as ``make rebuild-release REL=1.1`` builds it (``build/releases/1.1/build/flow/results/ihp-sg13g2/baotou/eco1/6_final.def``), so run that first. The script reads the whole of each DEF, about 1.5 s for a 107 MB DEF. The DEF grammar allows a section again anywhere in the file, so past the COMPONENTS, PINS and BLOCKAGES sections it looks for a second head of one of them or a second DIEAREA line, and fails on it. It prints a PASS or FAIL line for each item class and a verdict, and the report goes to ``build/pin_compat/check.rpt``. It fails on any difference and on a DEF with a missing section or a statement that it cannot read.
 
-``make test-pin-compat`` derives faulty copies from the reference: an input pad moved by one site with an SRAM mirrored, a pin on Metal3 instead of Metal2, the PLL's placement blockage 1 um narrower, the die 1 um taller, the BLOCKAGES section left out and a misspelt pin keyword. Each must fail with its messages, and the reference itself must pass. Every copy was seen to fail in ``make test-pin-compat`` against release 1.1's final DEF. Both targets run by hand, and neither ``make ci`` nor ``make signoff`` runs them.
+``make test-pin-compat`` derives faulty copies from the reference: an input pad moved by one site with an SRAM mirrored, a pin on Metal3 instead of Metal2, the PLL's placement blockage 1 um narrower, the die 1 um taller, the BLOCKAGES section left out, a misspelt pin keyword, and after NETS a second COMPONENTS section with a copy of an input pad or a second DIEAREA line. The last two passed the check while it stopped reading after BLOCKAGES. Each must fail with its messages, and the reference itself must pass. Every copy was seen to fail in ``make test-pin-compat`` against release 1.1's final DEF. Both targets run by hand, and neither ``make ci`` nor ``make signoff`` runs them.
 
 Rebuilds of releases 1.0 and 1.1
 --------------------------------
@@ -318,13 +318,15 @@ Target                 Work                                                     
 
 ``POWER_RUN`` is a sign-off power run in release 1.1's worktree (``build/releases/1.1/build/signoff/power``) unless you give another. The scripts measure, and they fail only on inputs that they cannot trust:
 
-* ``power_split.py`` fails on a line that it cannot read (a wrong header, a missing field or a power that is not a number), on a line whose internal, switching and leakage power do not add up to its total, on a table whose total differs from the report's, on an unnamed cell that is not in the netlist and on classes that do not add up to the table.
-* ``bank-activity`` fails when the netlist or its register record is missing, when the workload run does not end with BENCH PASS, on a register of the record that is not in the netlist or has no known clock root, on a register or gate enable that is not in the dump, on a dump line that it cannot read and on a window without a CLK edge.
-* ``bank_budget.py`` fails on a line that it cannot read, on a register or clock buffer without an instance in the power table, on banks that differ between the activity and the members, on a bank that mixes registers with and without a load enable, and on classes that do not add up to the table. The target fails when the activity has not been counted.
+* ``power_split.py`` fails on a missing input, on a line that it cannot read (a wrong header, a missing field or a power that is not a finite number), on a report that is not JSON or whose ``power_mw`` is not a number, on a netlist that it cannot read, on a line whose internal, switching and leakage power do not add up to its total, on a table whose total differs from the report's, on an unnamed cell that is not in the netlist and on classes that do not add up to the table.
+* ``bank-activity`` fails when the netlist or its register record is missing, when the workload run does not end with BENCH PASS, on a record without a kept register or a netlist without a register on CLK, on a register of the record that is not in the netlist or has no known clock root, on a banks or members table without a header or rows, on a member of a bank that the banks table lacks and on a bank without a member, on a register or gate enable that is not in the dump, on a dump line that it cannot read, on a window that is not FROM:TO and on a window without a CLK edge.
+* ``bank_budget.py`` fails on a missing input, on a line that it cannot read, on an activity or members table without rows, on an activity count that is not a whole number, on a bank without a CLK edge in the run or the window, on a register or clock buffer without an instance in the power table, on banks that differ between the activity and the members, on a bank that mixes registers with and without a load enable, on a power table without an SRAM of u_csum or without an unchanging sg13g2_sdfrbpq_1 to price the register copy of u_csum, and on classes that do not add up to the table. The target fails when the activity has not been counted.
 
-``make test-power-split`` requires the split to pass on ``tests/cases/power_split_table.tsv`` and to fail on a line with a field missing, a line whose parts do not give its total and a report with another total. ``make test-bank-activity`` requires the count to give the expected counts on the dump of ``tests/cases/bank_activity``, whose counts were checked by hand, and to fail on a dump without a bank's register and on a line that it cannot read. Each of these cases was seen to fail in its target. No case covers the failures of ``bank_budget.py``. All five targets run by hand.
+``make test-power-split`` requires the split to pass on ``tests/cases/power_split_table.tsv`` and to fail on a line with a field missing, a line whose parts do not give its total and a report with another total. ``make test-bank-activity`` requires the count to give the expected counts on the dump of ``tests/cases/bank_activity``, whose counts were checked by hand, and to fail on a dump without a bank's register and on a line that it cannot read. Each of these cases was seen to fail in its target. All five targets run by hand.
+
+``make unit``, and so ``make ci``, holds the three scripts to their other bad inputs through the classes PowerSplit, BankActivity and BankBudget of ``tests/test_checks.py``. A faulty input is a copy of a case file with one fault, written to a temporary folder, and a failing case requires a nonzero exit, the script's FAIL line and no traceback. ``tests/cases/bank_budget`` holds a netlist with three CLK banks, one of them behind a clock gate, its register record, the banks and members that the probe must write for it, and a power table and activity for the budget. Its saving for the u_frame.count bank at the load condition (11.667 uW) was checked by hand. The script was seen to fail on every faulty copy, and these copies passed before the scripts were fixed: a power of nan, a register record or netlist without a CLK register, header-only or empty bank tables, members and banks that do not match, and a power table without an SRAM of u_csum.
 
 Unit tests
 ----------
 
-``make unit`` runs the model self-checks (``model/test_model.py``) and every runner in ``tests/unit`` (each ``*_run.sh`` and ``regress_lane_test.sh``) as one unittest test each, through ``tests/test_checks.py``. A test passes when its check exits with status 0. The same file holds the cases of the release digest comparison and of the clock gate count (sections Rebuilds of releases 1.0 and 1.1, and Clock gates by test enable). The model self-checks keep their listed misses in ``model/misses``.
+``make unit`` runs the model self-checks (``model/test_model.py``) and every runner in ``tests/unit`` (each ``*_run.sh`` and ``regress_lane_test.sh``) as one unittest test each, through ``tests/test_checks.py``. A test passes when its check exits with status 0. The same file holds the cases of the release digest comparison, of the clock gate count and of the power budget scripts (sections Rebuilds of releases 1.0 and 1.1, Clock gates by test enable, and Power budget). The model self-checks keep their listed misses in ``model/misses``.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Model self-checks, unit runners, the release digest comparison and the
-clock gate count"""
+"""Model self-checks, unit runners and the cases of the release digest
+comparison, the clock gate count and the power budget scripts"""
 
 import hashlib
 import json
