@@ -241,7 +241,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r20 (commit 571d470), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r21 (commit 0041581), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -249,47 +249,47 @@ Functional mode (``func``):
 Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
 ========= ============= =============== =========== ========== =========== ==========
 PCLK      none          clock           none        none       none        none
-LV        2.0 / 25.0    PCLK            +29.713     +1.093     +29.672     +1.567
-FV        2.0 / 25.0    PCLK            +29.653     +1.129     +29.659     +1.570
-D[0]      2.0 / 25.0    PCLK            +29.275     +1.140     +29.496     +1.594
-D[1]      2.0 / 25.0    PCLK            +29.652     +1.145     +29.637     +1.596
-D[2]      2.0 / 25.0    PCLK            +29.689     +1.105     +29.655     +1.579
-D[3]      2.0 / 25.0    PCLK            +29.671     +1.159     +29.654     +1.595
-D[4]      2.0 / 25.0    PCLK            +29.637     +1.195     +29.645     +1.606
-D[5]      2.0 / 25.0    PCLK            +29.557     +1.228     +29.618     +1.616
-D[6]      2.0 / 25.0    PCLK            +29.585     +1.188     +29.618     +1.605
-D[7]      2.0 / 25.0    PCLK            +29.537     +1.236     +29.598     +1.625
-D[8]      2.0 / 25.0    PCLK            +29.563     +1.209     +29.605     +1.618
-D[9]      2.0 / 25.0    PCLK            +29.500     +1.311     +29.570     +1.664
+LV        2.0 / 25.0    PCLK            +29.732     +1.097     +29.677     +1.572
+FV        2.0 / 25.0    PCLK            +29.645     +1.137     +29.658     +1.571
+D[0]      2.0 / 25.0    PCLK            +29.273     +1.143     +29.497     +1.593
+D[1]      2.0 / 25.0    PCLK            +29.677     +1.121     +29.653     +1.581
+D[2]      2.0 / 25.0    PCLK            +29.683     +1.112     +29.654     +1.579
+D[3]      2.0 / 25.0    PCLK            +29.699     +1.096     +29.661     +1.573
+D[4]      2.0 / 25.0    PCLK            +29.681     +1.148     +29.660     +1.590
+D[5]      2.0 / 25.0    PCLK            +29.583     +1.163     +29.619     +1.597
+D[6]      2.0 / 25.0    PCLK            +29.578     +1.196     +29.618     +1.606
+D[7]      2.0 / 25.0    PCLK            +29.525     +1.249     +29.594     +1.628
+D[8]      2.0 / 25.0    PCLK            +29.555     +1.217     +29.604     +1.619
+D[9]      2.0 / 25.0    PCLK            +29.402     +1.409     +29.525     +1.712
 OCLK      none          clock           none        none       none        none
-OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.252      +1.215     +1.762      +1.707
-OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.193      +1.268     +1.752      +1.714
-OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.379      +1.188     +1.823      +1.679
-OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.389      +1.157     +1.833      +1.668
-OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.345      +1.213     +1.813      +1.690
-OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.194      +1.277     +1.748      +1.723
-OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.163      +1.295     +1.731      +1.735
-OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.225      +1.232     +1.751      +1.716
-OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.156      +1.299     +1.720      +1.746
-OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.207      +1.245     +1.744      +1.722
-OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.331      +1.145     +1.799      +1.674
-OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.191      +1.278     +1.752      +1.719
-OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.105      +1.342     +1.724      +1.742
-OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.206      +1.273     +1.776      +1.703
-OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.175      +1.277     +1.755      +1.713
-OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.257      +1.199     +1.790      +1.681
-OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.357      +1.207     +1.824      +1.685
-OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.372      +1.156     +1.831      +1.666
-OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.147      +1.304     +1.736      +1.729
-OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.429      +1.087     +1.837      +1.653
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.418      +1.155     +1.829      +1.678
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.361      +1.207     +1.820      +1.684
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.381      +1.185     +1.825      +1.677
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.395      +1.184     +1.829      +1.676
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.336      +1.216     +1.811      +1.690
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.359      +1.218     +1.815      +1.693
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.332      +1.233     +1.798      +1.705
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.392      +1.172     +1.817      +1.686
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.313      +1.253     +1.782      +1.725
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.300      +1.242     +1.780      +1.717
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.490      +1.090     +1.863      +1.646
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.380      +1.198     +1.828      +1.681
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.296      +1.262     +1.798      +1.705
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.624      +0.994     +1.903      +1.617
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.361      +1.201     +1.827      +1.678
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.399      +1.154     +1.848      +1.657
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.363      +1.194     +1.826      +1.675
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.398      +1.134     +1.840      +1.654
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.306      +1.246     +1.799      +1.701
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.523      +1.073     +1.868      +1.647
 REFCLK    none          clock           none        none       none        none
-RST_N     max delay 8.0 no clock        +3.442      none       +6.097      none
+RST_N     max delay 8.0 no clock        +3.440      none       +6.096      none
 TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
-CS_N      0.0 / 45.0    SCLK            +4.073      +2.994     +4.509      +1.512
-MOSI      0.0 / 45.0    SCLK            +49.481     +2.680     +52.478     +0.760
-MISO      0.0 / 20.0    SCLK            +10.925     +57.590    +15.610     +53.334
+CS_N      0.0 / 45.0    SCLK            +4.053      +3.014     +4.502      +1.518
+MOSI      0.0 / 45.0    SCLK            +49.710     +2.430     +52.555     +0.681
+MISO      0.0 / 20.0    SCLK            +10.906     +57.621    +15.599     +53.349
 ========= ============= =============== =========== ========== =========== ==========
 
 Scan shift mode (``shift``):
@@ -298,31 +298,31 @@ Scan shift mode (``shift``):
 Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
 ========= =========== =========================== =========== ========== =========== ==========
 PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
-LV        5.0 / 20.0  REFCLK                      +30.081     +3.071     +29.451     +4.196
+LV        5.0 / 20.0  REFCLK                      +30.107     +3.068     +29.458     +4.200
 FV        5.0 / 20.0  REFCLK                      +30.021     +3.107     +29.438     +4.199
-D[0]      5.0 / 20.0  REFCLK                      +29.643     +3.118     +29.275     +4.223
-D[1]      5.0 / 20.0  REFCLK                      +30.020     +3.124     +29.417     +4.225
-D[2]      5.0 / 20.0  REFCLK                      +30.057     +3.083     +29.434     +4.208
-D[3]      5.0 / 20.0  REFCLK                      +30.039     +3.138     +29.434     +4.224
-D[4]      5.0 / 20.0  REFCLK                      +30.005     +3.174     +29.424     +4.235
-D[5]      5.0 / 20.0  REFCLK                      +29.925     +3.207     +29.398     +4.245
+D[0]      5.0 / 20.0  REFCLK                      +29.648     +3.114     +29.278     +4.221
+D[1]      5.0 / 20.0  REFCLK                      +30.052     +3.092     +29.434     +4.209
+D[2]      5.0 / 20.0  REFCLK                      +30.058     +3.083     +29.434     +4.208
+D[3]      5.0 / 20.0  REFCLK                      +30.074     +3.067     +29.441     +4.201
+D[4]      5.0 / 20.0  REFCLK                      +30.057     +3.118     +29.440     +4.218
+D[5]      5.0 / 20.0  REFCLK                      +29.959     +3.134     +29.399     +4.225
 D[6]      5.0 / 20.0  REFCLK                      +29.953     +3.166     +29.398     +4.234
-D[7]      5.0 / 20.0  REFCLK                      +29.904     +3.215     +29.377     +4.254
+D[7]      5.0 / 20.0  REFCLK                      +29.900     +3.220     +29.375     +4.256
 D[8]      5.0 / 20.0  REFCLK                      +29.931     +3.188     +29.385     +4.247
-D[9]      5.0 / 20.0  REFCLK                      +29.868     +3.289     +29.350     +4.293
+D[9]      5.0 / 20.0  REFCLK                      +29.777     +3.380     +29.305     +4.340
 OCLK      none        held at 0                   none        none       none        none
 OVALID    none        held at 0                   none        none       none        none
 OSYNC     none        held at 0                   none        none       none        none
 OQ[0]     0.0 / 20.0  REFCLK                      +21.875     +6.811     +26.303     +2.699
-OQ[1]     0.0 / 20.0  REFCLK                      +21.872     +6.790     +26.309     +2.690
-OQ[2]     0.0 / 20.0  REFCLK                      +21.822     +6.855     +26.287     +2.715
-OQ[3]     0.0 / 20.0  REFCLK                      +21.679     +6.917     +26.227     +2.746
-OQ[4]     0.0 / 20.0  REFCLK                      +21.642     +6.933     +26.215     +2.750
-OQ[5]     0.0 / 20.0  REFCLK                      +21.636     +6.923     +26.212     +2.749
-OQ[6]     0.0 / 20.0  REFCLK                      +22.104     +6.503     +26.401     +2.579
-OQ[7]     0.0 / 20.0  REFCLK                      +22.087     +6.508     +26.394     +2.582
-OQ[8]     0.0 / 20.0  REFCLK                      +21.711     +6.860     +26.247     +2.718
-OQ[9]     0.0 / 20.0  REFCLK                      +21.664     +6.918     +26.225     +2.743
+OQ[1]     0.0 / 20.0  REFCLK                      +21.876     +6.820     +26.303     +2.701
+OQ[2]     0.0 / 20.0  REFCLK                      +21.811     +6.861     +26.283     +2.718
+OQ[3]     0.0 / 20.0  REFCLK                      +21.841     +6.861     +26.292     +2.718
+OQ[4]     0.0 / 20.0  REFCLK                      +21.808     +6.874     +26.281     +2.722
+OQ[5]     0.0 / 20.0  REFCLK                      +21.799     +6.867     +26.277     +2.721
+OQ[6]     0.0 / 20.0  REFCLK                      +22.260     +6.460     +26.461     +2.559
+OQ[7]     0.0 / 20.0  REFCLK                      +22.179     +6.507     +26.429     +2.578
+OQ[8]     0.0 / 20.0  REFCLK                      +21.867     +6.808     +26.310     +2.692
+OQ[9]     0.0 / 20.0  REFCLK                      +21.851     +6.842     +26.300     +2.707
 OQ[10]    none        held at 0                   none        none       none        none
 OQ[11]    none        held at 0                   none        none       none        none
 OQ[12]    none        held at 0                   none        none       none        none
@@ -337,8 +337,8 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +25.302     +6.772     +27.730     +5.480
-MISO      0.0 / 20.0  REFCLK                      +20.066     +8.367     +25.351     +3.568
+MOSI      5.0 / 20.0  REFCLK                      +25.534     +6.519     +27.809     +5.400
+MISO      0.0 / 20.0  REFCLK                      +20.044     +8.401     +25.339     +3.585
 ========= =========== =========================== =========== ========== =========== ==========
 
 .. pad-slack end
