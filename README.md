@@ -63,7 +63,7 @@ The RTL was frozen at commit 17c7196. Each later change names its reason in its 
 Closed for release 2.0: ECO 1 folded into the sources and the ECO's files and targets left in release 1.1's commit; the rebuild of releases 1.0 and 1.1 to committed digests (run b1); the power budget from the RTL's enables before any change (run p1); the clock gates at the banks' whole load conditions with SCAN_EN as test enable, proved equal to release 1.1's RTL; the clock tree of inverters; the routed-database ECO in both modes; the spare cells fixed at insertion with an exact check; the pin compatibility check against release 1.1; the count of clock gates by test-enable net; the clean-checkout sign-off runs r20 and r21, in which every check of the sign-off command passed; and the fill timing, met in run r21 after a larger slew margin in the routed-database ECO.
 
 Open, each with its figure and cause in the documents named:
-- Release 2.0's power is 169.0 mW against its goal of 155 mW (signoff/pending, runs/p2.rst), so run r21 ends with SIGNOFF OPEN, not PASS. Gates on the regression lanes' stages saved 8.2 mW in a trial and were left out, because the equivalence tool could not prove them against release 1.1's RTL in 900 s (INCONCLUSIVE), which the release 2.0 review counts as a failure. The rings of u_asum and a register copy of u_csum's leaving column change what registers hold in the same way and were not built.
+- Release 2.0's power is 169.1 mW in run r21 against its goal of 155 mW (signoff/pending, runs/p2.rst), so run r21 ends with SIGNOFF OPEN, not PASS. Gates on the regression lanes' stages saved 8.2 mW in a trial and were left out, because the equivalence tool could not prove them against release 1.1's RTL in 900 s (INCONCLUSIVE), which the release 2.0 review counts as a failure. The rings of u_asum and a register copy of u_csum's leaving column change what registers hold in the same way and were not built.
 - No `make release` has been run for release 2.0: with the power goal open its bars cannot pass, and no session had room for the run beside the record run.
 - Global routing overflow varies between layouts that differ in a few cells (351 tracks in runs r20 and r21, 2,288 in r19, 499 in r18, 2,907 in release 1.0). Its hot spot lies inside the two u_csum channels on u_csum's read-data and column nets (runs/c1.rst). The SRAMs keep release 1.1's places, so the channels cannot widen, and a density cap in them (run c1) moved the overflow to their mouths (427 tracks); it was not taken. The detailed router ends with no violation.
 - The CLK to CLK40 skew at the output flops was 0.255 ns at the slow corner in run r20 against 0.104 ns in release 1.0, within its 0.6 ns; run r21's clock tree is r20's.
