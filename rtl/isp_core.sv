@@ -166,21 +166,22 @@ module isp_core
   regress_lane #(
     .TAG_WIDTH (2)
   ) u_creg (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (color_issue),
-    .in_tag    (color_issue_tag),
-    .count     (color_count),
-    .sum_x     (color_sum_x),
-    .sum_xx    (color_sum_xx),
-    .sum_y     (color_sum_y),
-    .sum_xy    (color_sum_xy),
-    .x0        (color_x0),
-    .eps       (color_eps),
-    .fallback  (10'd0),
-    .out_valid (color_valid),
-    .out_tag   (color_tag),
-    .estimate  (color_value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .in_valid    (color_issue),
+    .in_tag      (color_issue_tag),
+    .count       (color_count),
+    .sum_x       (color_sum_x),
+    .sum_xx      (color_sum_xx),
+    .sum_y       (color_sum_y),
+    .sum_xy      (color_sum_xy),
+    .x0          (color_x0),
+    .eps         (color_eps),
+    .fallback    (10'd0),
+    .out_valid   (color_valid),
+    .out_tag     (color_tag),
+    .estimate    (color_value)
   );
 
   // Angle pass
@@ -252,21 +253,22 @@ module isp_core
   regress_lane #(
     .TAG_WIDTH (7)
   ) u_areg [ANGLE_LANES-1:0] (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (angle_issue),
-    .in_tag    (angle_issue_tag),
-    .count     (angle_count),
-    .sum_x     (angle_sum_x),
-    .sum_xx    (angle_sum_xx),
-    .sum_y     (angle_sum_y),
-    .sum_xy    (angle_sum_xy),
-    .x0        (angle_x0),
-    .eps       (angle_eps),
-    .fallback  (angle_fallback),
-    .out_valid (plane_valid),
-    .out_tag   (plane_tag),
-    .estimate  (plane_value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .in_valid    (angle_issue),
+    .in_tag      (angle_issue_tag),
+    .count       (angle_count),
+    .sum_x       (angle_sum_x),
+    .sum_xx      (angle_sum_xx),
+    .sum_y       (angle_sum_y),
+    .sum_xy      (angle_sum_xy),
+    .x0          (angle_x0),
+    .eps         (angle_eps),
+    .fallback    (angle_fallback),
+    .out_valid   (plane_valid),
+    .out_tag     (plane_tag),
+    .estimate    (plane_value)
   );
 
   // Stokes values and the output pixel

@@ -8,6 +8,7 @@ module regress_lane
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_enable,
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [5:0]           count,
@@ -25,21 +26,36 @@ module regress_lane
 
   localparam int LATENCY = REGRESS_LATENCY;
 
+  // Every register below loads in every cycle, as in release 1.1. Each group
+  // of a stage is clocked through a clock gate that opens only when the
+  // group's next value differs from the value it holds, so a register that
+  // would load its own value is not clocked and keeps its next state. The
+  // arithmetic registers of a stage and those that only carry a value to
+  // the next stage (with the valid and tag pipeline) have gates of their
+  // own, so that the compare of the carried values does not wait on the
+  // arithmetic.
+
   // Valid and tag pipeline
   logic [LATENCY-1:0]   valid_pipe;
   logic [TAG_WIDTH-1:0] tag_pipe [LATENCY];
+  logic [LATENCY-1:0]   valid_next;
+  logic [TAG_WIDTH-1:0] tag_next [LATENCY];
+  logic [LATENCY-1:0]   pass_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-      for (int stage = 0; stage < LATENCY; stage++) begin
+  assign valid_next = {valid_pipe[LATENCY-2:0], in_valid};
+  assign tag_next[0] = in_tag;
+  for (genvar stage = 1; stage < LATENCY; stage++) begin : g_tag_next
+    assign tag_next[stage] = tag_pipe[stage-1];
+  end
+
+  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_tag
+    always_ff @(posedge pass_clk[stage] or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_pipe[stage] <= 1'b0;
         tag_pipe[stage] <= '0;
-      end
-    end else begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-      tag_pipe[0] <= in_tag;
-      for (int stage = 1; stage < LATENCY; stage++) begin
-        tag_pipe[stage] <= tag_pipe[stage-1];
+      end else begin
+        valid_pipe[stage] <= valid_next[stage];
+        tag_pipe[stage] <= tag_next[stage];
       end
     end
   end
@@ -47,8 +63,8 @@ module regress_lane
   assign out_valid = valid_pipe[LATENCY-1];
   assign out_tag = tag_pipe[LATENCY-1];
 
-  // The data registers below have no reset and no enable. They load in every
-  // cycle, and valid_pipe tells which of their contents are a regression.
+  // The data registers below have no reset. valid_pipe tells which of their
+  // contents are a regression.
 
   // An empty box (count = 0) runs as n = 1 with N forced to 0 and Sy replaced
   // by the fallback. The slope is then 0, so the estimate is the fallback. D
@@ -69,18 +85,45 @@ module regress_lane
   logic [21:0]        eps_n_s1;
   logic signed [16:0] u_s1;
   logic [14:0]        sy_s1;
+  logic               empty_d1;
+  logic [5:0]         n_d1;
+  logic [30:0]        nxx_d1;
+  logic [30:0]        nxy_d1;
+  logic [29:0]        square_d1;
+  logic [22:0]        cross_low_d1;
+  logic [21:0]        cross_high_d1;
+  logic [21:0]        eps_n_d1;
+  logic signed [16:0] u_d1;
+  logic [14:0]        sy_d1;
+  logic [197:0]       stage1_next;
+  logic [197:0]       stage1_now;
+  logic               stage1_clk;
 
-  always_ff @(posedge clk) begin
-    empty_s1 <= (count == 6'd0);
-    n_s1 <= (count == 6'd0) ? 6'd1 : count;
-    nxx_s1 <= count * sum_xx;
-    nxy_s1 <= count * sum_xy;
-    square_s1 <= sum_x * sum_x;
-    cross_low_s1 <= sum_x * sum_y[7:0];
-    cross_high_s1 <= sum_x * sum_y[14:8];
-    eps_n_s1 <= eps_floor * count;
-    u_s1 <= 17'(count * x0) - {2'd0, sum_x};
-    sy_s1 <= (count == 6'd0) ? {5'd0, fallback} : sum_y;
+  assign empty_d1 = (count == 6'd0);
+  assign n_d1 = (count == 6'd0) ? 6'd1 : count;
+  assign nxx_d1 = count * sum_xx;
+  assign nxy_d1 = count * sum_xy;
+  assign square_d1 = sum_x * sum_x;
+  assign cross_low_d1 = sum_x * sum_y[7:0];
+  assign cross_high_d1 = sum_x * sum_y[14:8];
+  assign eps_n_d1 = eps_floor * count;
+  assign u_d1 = 17'(count * x0) - {2'd0, sum_x};
+  assign sy_d1 = (count == 6'd0) ? {5'd0, fallback} : sum_y;
+
+  assign stage1_next = {empty_d1, n_d1, nxx_d1, nxy_d1, square_d1, cross_low_d1, cross_high_d1, eps_n_d1, u_d1,
+                        sy_d1};
+  assign stage1_now = {empty_s1, n_s1, nxx_s1, nxy_s1, square_s1, cross_low_s1, cross_high_s1, eps_n_s1, u_s1,
+                       sy_s1};
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_next != stage1_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    {empty_s1, n_s1, nxx_s1, nxy_s1, square_s1, cross_low_s1, cross_high_s1, eps_n_s1, u_s1, sy_s1} <= stage1_next;
   end
 
   // Stage 2: D = max(D0, 0) + eps n^2 with its leading zeros, and N
@@ -96,6 +139,11 @@ module regress_lane
   logic signed [31:0] numerator_s2;
   logic signed [16:0] u_s2;
   logic [14:0]        sy_s2;
+  logic [67:0]        stage2_next;
+  logic [67:0]        stage2_now;
+  logic [37:0]        carry2_next;
+  logic [37:0]        carry2_now;
+  logic               stage2_clk;
 
   assign base_raw = {1'b0, nxx_s1} - {2'd0, square_s1};
   assign base = base_raw[31] ? 31'd0 : base_raw[30:0];
@@ -113,13 +161,31 @@ module regress_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    n_s2 <= n_s1;
-    denominator_s2 <= denominator[30:0];
-    zeros_s2 <= lead_zeros;
-    numerator_s2 <= empty_s1 ? 32'sd0 : numerator_raw;
-    u_s2 <= u_s1;
-    sy_s2 <= sy_s1;
+  assign stage2_next = {denominator[30:0], lead_zeros, empty_s1 ? 32'sd0 : numerator_raw};
+  assign stage2_now = {denominator_s2, zeros_s2, numerator_s2};
+  assign carry2_next = {n_s1, u_s1, sy_s1};
+  assign carry2_now = {n_s2, u_s2, sy_s2};
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_next != stage2_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_carry2_gate (
+    .clk         (clk),
+    .enable      ({carry2_next, valid_next[1], tag_next[1]} != {carry2_now, valid_pipe[1], tag_pipe[1]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[1])
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    {denominator_s2, zeros_s2, numerator_s2} <= stage2_next;
+  end
+
+  always_ff @(posedge pass_clk[1]) begin
+    {n_s2, u_s2, sy_s2} <= carry2_next;
   end
 
   // Stage 3: normalize D to d and look up the seed
@@ -133,20 +199,41 @@ module regress_lane
   logic signed [31:0] numerator_s3;
   logic signed [16:0] u_s3;
   logic [14:0]        sy_s3;
+  logic [40:0]        stage3_next;
+  logic [40:0]        stage3_now;
+  logic [74:0]        carry3_next;
+  logic [74:0]        carry3_now;
+  logic               stage3_clk;
 
   // Bit 31 of D is not kept: when set, it is the leading one and shifts by 0
   assign normalized = {1'b0, denominator_s2} << zeros_s2;
   assign seed_index = normalized[30:23];
 
-  always_ff @(posedge clk) begin
-    n_s3 <= n_s2;
-    fraction_low_s3 <= normalized[22:15];
-    seed_s3 <= SEED_TABLE[seed_index];
-    seed_base_s3 <= SEED_BASE_TABLE[seed_index];
-    zeros_s3 <= zeros_s2;
-    numerator_s3 <= numerator_s2;
-    u_s3 <= u_s2;
-    sy_s3 <= sy_s2;
+  assign stage3_next = {normalized[22:15], SEED_TABLE[seed_index], SEED_BASE_TABLE[seed_index]};
+  assign stage3_now = {fraction_low_s3, seed_s3, seed_base_s3};
+  assign carry3_next = {n_s2, zeros_s2, numerator_s2, u_s2, sy_s2};
+  assign carry3_now = {n_s3, zeros_s3, numerator_s3, u_s3, sy_s3};
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_next != stage3_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  clock_gate u_carry3_gate (
+    .clk         (clk),
+    .enable      ({carry3_next, valid_next[2], tag_next[2]} != {carry3_now, valid_pipe[2], tag_pipe[2]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[2])
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    {fraction_low_s3, seed_s3, seed_base_s3} <= stage3_next;
+  end
+
+  always_ff @(posedge pass_clk[2]) begin
+    {n_s3, zeros_s3, numerator_s3, u_s3, sy_s3} <= carry3_next;
   end
 
   // Stage 4: Newton step r = t0 + floor(t0 delta / 2^16)
@@ -162,18 +249,39 @@ module regress_lane
   logic signed [31:0] numerator_s4;
   logic signed [16:0] u_s4;
   logic [14:0]        sy_s4;
+  logic [15:0]        stage4_next;
+  logic [74:0]        carry4_next;
+  logic [74:0]        carry4_now;
+  logic               stage4_clk;
 
   assign error_less_one = {seed_base_s3, 8'd0} + fraction_low_s3 * seed_s3 + 25'h1ffffff;
   assign delta = ~error_less_one[24:16];
   assign correction = $signed({1'b0, seed_s3}) * delta;
 
-  always_ff @(posedge clk) begin
-    n_s4 <= n_s3;
-    reciprocal_s4 <= seed_s3 + {{6{correction[25]}}, correction[25:16]};
-    zeros_s4 <= zeros_s3;
-    numerator_s4 <= numerator_s3;
-    u_s4 <= u_s3;
-    sy_s4 <= sy_s3;
+  assign stage4_next = seed_s3 + {{6{correction[25]}}, correction[25:16]};
+  assign carry4_next = {n_s3, zeros_s3, numerator_s3, u_s3, sy_s3};
+  assign carry4_now = {n_s4, zeros_s4, numerator_s4, u_s4, sy_s4};
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage4_next != reciprocal_s4),
+    .test_enable (scan_enable),
+    .gated_clk   (stage4_clk)
+  );
+
+  clock_gate u_carry4_gate (
+    .clk         (clk),
+    .enable      ({carry4_next, valid_next[3], tag_next[3]} != {carry4_now, valid_pipe[3], tag_pipe[3]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[3])
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    reciprocal_s4 <= stage4_next;
+  end
+
+  always_ff @(posedge pass_clk[3]) begin
+    {n_s4, zeros_s4, numerator_s4, u_s4, sy_s4} <= carry4_next;
   end
 
   // Stage 5: N r split by bytes of r
@@ -184,16 +292,41 @@ module regress_lane
   logic [4:0]         zeros_s5;
   logic signed [16:0] u_s5;
   logic [14:0]        sy_s5;
+  logic signed [39:0] slope_high_d5;
+  logic [75:0]        stage5_next;
+  logic [75:0]        stage5_now;
+  logic [42:0]        carry5_next;
+  logic [42:0]        carry5_now;
+  logic               stage5_clk;
 
   assign slope_low = numerator_s4 * $signed({1'b0, reciprocal_s4[7:0]});
 
-  always_ff @(posedge clk) begin
-    n_s5 <= n_s4;
-    slope_low_s5 <= slope_low[39:4];
-    slope_high_s5 <= numerator_s4 * $signed({1'b0, reciprocal_s4[15:8]});
-    zeros_s5 <= zeros_s4;
-    u_s5 <= u_s4;
-    sy_s5 <= sy_s4;
+  assign slope_high_d5 = numerator_s4 * $signed({1'b0, reciprocal_s4[15:8]});
+  assign stage5_next = {slope_low[39:4], slope_high_d5};
+  assign stage5_now = {slope_low_s5, slope_high_s5};
+  assign carry5_next = {n_s4, zeros_s4, u_s4, sy_s4};
+  assign carry5_now = {n_s5, zeros_s5, u_s5, sy_s5};
+
+  clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (stage5_next != stage5_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage5_clk)
+  );
+
+  clock_gate u_carry5_gate (
+    .clk         (clk),
+    .enable      ({carry5_next, valid_next[4], tag_next[4]} != {carry5_now, valid_pipe[4], tag_pipe[4]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[4])
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    {slope_low_s5, slope_high_s5} <= stage5_next;
+  end
+
+  always_ff @(posedge pass_clk[4]) begin
+    {n_s5, zeros_s5, u_s5, sy_s5} <= carry5_next;
   end
 
   // Stage 6: a = N r / 2^(L + 4), clamped to 18 bits
@@ -207,6 +340,10 @@ module regress_lane
   logic signed [17:0] slope_s6;
   logic signed [16:0] u_s6;
   logic [14:0]        sy_s6;
+  logic signed [17:0] stage6_next;
+  logic [37:0]        carry6_next;
+  logic [37:0]        carry6_now;
+  logic               stage6_clk;
 
   // Drop the four bits that every shift removes
   assign slope_product = {{8{slope_low_s5[39]}}, slope_low_s5, 4'd0} + {slope_high_s5, 8'd0};
@@ -220,15 +357,37 @@ module regress_lane
   assign overflow_mask = {27'h7ffffff, 17'd0} << leading_one;
   assign overflow = |((slope_scaled ^ {44{slope_scaled[43]}}) & overflow_mask);
 
-  always_ff @(posedge clk) begin
-    n_s6 <= n_s5;
+  always_comb begin
     if (overflow) begin
-      slope_s6 <= slope_scaled[43] ? 18'h20000 : 18'h1ffff;
+      stage6_next = slope_scaled[43] ? 18'h20000 : 18'h1ffff;
     end else begin
-      slope_s6 <= slope_shifted[17:0];
+      stage6_next = slope_shifted[17:0];
     end
-    u_s6 <= u_s5;
-    sy_s6 <= sy_s5;
+  end
+
+  assign carry6_next = {n_s5, u_s5, sy_s5};
+  assign carry6_now = {n_s6, u_s6, sy_s6};
+
+  clock_gate u_stage6_gate (
+    .clk         (clk),
+    .enable      (stage6_next != slope_s6),
+    .test_enable (scan_enable),
+    .gated_clk   (stage6_clk)
+  );
+
+  clock_gate u_carry6_gate (
+    .clk         (clk),
+    .enable      ({carry6_next, valid_next[5], tag_next[5]} != {carry6_now, valid_pipe[5], tag_pipe[5]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[5])
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    slope_s6 <= stage6_next;
+  end
+
+  always_ff @(posedge pass_clk[5]) begin
+    {n_s6, u_s6, sy_s6} <= carry6_next;
   end
 
   // Stage 7: a u split by the low nine bits of u
@@ -237,15 +396,42 @@ module regress_lane
   logic signed [26:9] offset_low_s7;
   logic signed [25:0] offset_high_s7;
   logic [14:0]        sy_s7;
+  logic signed [25:0] offset_high_d7;
+  logic [43:0]        stage7_next;
+  logic [43:0]        stage7_now;
+  logic [20:0]        carry7_next;
+  logic [20:0]        carry7_now;
+  logic               stage7_clk;
 
   // Keep only the bits that reach w
   assign offset_low = slope_s6 * $signed({1'b0, u_s6[8:0]});
 
-  always_ff @(posedge clk) begin
-    n_s7 <= n_s6;
-    offset_low_s7 <= offset_low[26:9];
-    offset_high_s7 <= slope_s6 * $signed(u_s6[16:9]);
-    sy_s7 <= sy_s6;
+  assign offset_high_d7 = slope_s6 * $signed(u_s6[16:9]);
+  assign stage7_next = {offset_low[26:9], offset_high_d7};
+  assign stage7_now = {offset_low_s7, offset_high_s7};
+  assign carry7_next = {n_s6, sy_s6};
+  assign carry7_now = {n_s7, sy_s7};
+
+  clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (stage7_next != stage7_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage7_clk)
+  );
+
+  clock_gate u_carry7_gate (
+    .clk         (clk),
+    .enable      ({carry7_next, valid_next[6], tag_next[6]} != {carry7_now, valid_pipe[6], tag_pipe[6]}),
+    .test_enable (scan_enable),
+    .gated_clk   (pass_clk[6])
+  );
+
+  always_ff @(posedge stage7_clk) begin
+    {offset_low_s7, offset_high_s7} <= stage7_next;
+  end
+
+  always_ff @(posedge pass_clk[6]) begin
+    {n_s7, sy_s7} <= carry7_next;
   end
 
   // Stage 8: w = Sy + floor(a u / 2^12), then w RN[n] split by bytes of w
@@ -257,6 +443,10 @@ module regress_lane
   logic [23:0]        mean_low;
   logic [23:8]        mean_low_s8;
   logic [23:0]        mean_high_s8;
+  logic [23:0]        mean_high_d8;
+  logic [39:0]        stage8_next;
+  logic [39:0]        stage8_now;
+  logic               stage8_clk;
 
   assign total = {9'd0, sy_s7, 12'd0}
                + {{9{offset_low_s7[26]}}, offset_low_s7, 9'd0}
@@ -275,21 +465,53 @@ module regress_lane
   assign count_reciprocal = COUNT_TABLE[n_s7];
   assign mean_low = level[7:0] * count_reciprocal;
 
-  always_ff @(posedge clk) begin
-    mean_low_s8 <= mean_low[23:8];
-    mean_high_s8 <= level[15:8] * count_reciprocal;
+  assign mean_high_d8 = level[15:8] * count_reciprocal;
+  assign stage8_next = {mean_low[23:8], mean_high_d8};
+  assign stage8_now = {mean_low_s8, mean_high_s8};
+
+  clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (stage8_next != stage8_now),
+    .test_enable (scan_enable),
+    .gated_clk   (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
+    {mean_low_s8, mean_high_s8} <= stage8_next;
   end
 
   // Stage 9: estimate clamped to 10 bits
   logic [31:0]        mean;
   logic [9:0]         estimate_s9;
+  logic [9:0]         stage9_next;
+  logic               stage9_clk;
 
   assign mean = {8'd0, mean_low_s8, 8'd0} + {mean_high_s8, 8'd0};
+  assign stage9_next = (|mean[31:26]) ? 10'h3ff : mean[25:16];
 
-  always_ff @(posedge clk) begin
-    estimate_s9 <= (|mean[31:26]) ? 10'h3ff : mean[25:16];
+  clock_gate u_stage9_gate (
+    .clk         (clk),
+    .enable      (stage9_next != estimate_s9),
+    .test_enable (scan_enable),
+    .gated_clk   (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
+    estimate_s9 <= stage9_next;
   end
 
   assign estimate = estimate_s9;
+
+  // The valid and tag stages that carry no data values
+  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_pass_gate
+    if (stage == 0 || stage > 6) begin : g_gate
+      clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      ({valid_next[stage], tag_next[stage]} != {valid_pipe[stage], tag_pipe[stage]}),
+        .test_enable (scan_enable),
+        .gated_clk   (pass_clk[stage])
+      );
+    end
+  end
 
 endmodule

@@ -30,21 +30,22 @@ module regress_lane_tb;
   regress_lane #(
     .TAG_WIDTH (TAG_WIDTH)
   ) dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_tag    (in_tag),
-    .count     (count),
-    .sum_x     (sum_x),
-    .sum_xx    (sum_xx),
-    .sum_y     (sum_y),
-    .sum_xy    (sum_xy),
-    .x0        (x0),
-    .eps       (eps),
-    .fallback  (fallback),
-    .out_valid (out_valid),
-    .out_tag   (out_tag),
-    .estimate  (estimate)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (1'b0),
+    .in_valid    (in_valid),
+    .in_tag      (in_tag),
+    .count       (count),
+    .sum_x       (sum_x),
+    .sum_xx      (sum_xx),
+    .sum_y       (sum_y),
+    .sum_xy      (sum_xy),
+    .x0          (x0),
+    .eps         (eps),
+    .fallback    (fallback),
+    .out_valid   (out_valid),
+    .out_tag     (out_tag),
+    .estimate    (estimate)
   );
 
   real period_ns = 8.333;
