@@ -135,7 +135,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call stage_views,2_floorplan,0)
 
 $(STAMPS)/place_gp.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call update_stamp,cat $(STAMPS)/floorplan.sum; sha256sum flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/plan_macros.tcl)
+	$(call update_stamp,cat $(STAMPS)/floorplan.sum; sha256sum flow/place.mk flow/post_global_place.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/plan_macros.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place_gp.sum $(RESULTS)/2_floorplan.odb
 	@rm -f $(RESULTS)/3_* $(LOGS)/3_*
@@ -375,8 +375,10 @@ grt: $(RESULTS)/5_1_grt.odb
 # corner scaling of the extracted capacitance. The slew and capacitance
 # margins of 40% also cover the metal fill, which adds up to half again
 # to the capacitance of a long net: at 15% a long net from a single-drive
-# gate came within the limit before fill and lost 0.94 ns with it.
-ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_PORT_HOLD_MARGIN=0.2 \
+# gate came within the limit before fill and lost 0.94 ns with it. The
+# setup margin of 0.4 ns covers the fill's loss on the enables of the
+# lane stages' clock gates, up to 0.38 ns before this margin.
+ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_SETUP_MARGIN=0.4 ECO_PORT_HOLD_MARGIN=0.2 \
   ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1
 
 # The ECO runs once in each mode: scan shift paths between domains pass

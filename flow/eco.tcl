@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
 # round the box-sum channels, past what the global route estimated.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
+# Repair setup on the extracted nets with a margin for the metal fill,
+# which the routed database leaves out, without swapping pins or cloning
+# gates (flow/place.mk)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+puts [format "eco: after setup repair, worst setup %.3f ns" [sta::worst_slack -max]]
+
 # Delay the pad inputs whose hold slack at the fast corner is short. Their
 # minimum input delay counts from the clock pin while their clocks reach the
 # flops through a tree, and the repair engine leaves such paths.
