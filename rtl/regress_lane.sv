@@ -26,14 +26,14 @@ module regress_lane
 
   localparam int LATENCY = REGRESS_LATENCY;
 
-  // Every register below loads in every cycle, as in release 1.1. Each group
-  // of a stage is clocked through a clock gate that opens only when the
-  // group's next value differs from the value it holds, so a register that
-  // would load its own value is not clocked and keeps its next state. The
-  // arithmetic registers of a stage and those that only carry a value to
-  // the next stage (with the valid and tag pipeline) have gates of their
-  // own, so that the compare of the carried values does not wait on the
-  // arithmetic.
+  // Every register below loads in every cycle, as in release 1.1. From
+  // stage 2 on, each group of a stage is clocked through a clock gate that
+  // opens only when the group's next value differs from the value it holds,
+  // so a register that would load its own value is not clocked and keeps
+  // its next state. The arithmetic registers of a stage and those that only
+  // carry a value to the next stage (with the valid and tag pipeline) have
+  // gates of their own, so that the compare of the carried values does not
+  // wait on the arithmetic.
 
   // Valid and tag pipeline
   logic [LATENCY-1:0]   valid_pipe;
@@ -85,45 +85,20 @@ module regress_lane
   logic [21:0]        eps_n_s1;
   logic signed [16:0] u_s1;
   logic [14:0]        sy_s1;
-  logic               empty_d1;
-  logic [5:0]         n_d1;
-  logic [30:0]        nxx_d1;
-  logic [30:0]        nxy_d1;
-  logic [29:0]        square_d1;
-  logic [22:0]        cross_low_d1;
-  logic [21:0]        cross_high_d1;
-  logic [21:0]        eps_n_d1;
-  logic signed [16:0] u_d1;
-  logic [14:0]        sy_d1;
-  logic [197:0]       stage1_next;
-  logic [197:0]       stage1_now;
-  logic               stage1_clk;
-
-  assign empty_d1 = (count == 6'd0);
-  assign n_d1 = (count == 6'd0) ? 6'd1 : count;
-  assign nxx_d1 = count * sum_xx;
-  assign nxy_d1 = count * sum_xy;
-  assign square_d1 = sum_x * sum_x;
-  assign cross_low_d1 = sum_x * sum_y[7:0];
-  assign cross_high_d1 = sum_x * sum_y[14:8];
-  assign eps_n_d1 = eps_floor * count;
-  assign u_d1 = 17'(count * x0) - {2'd0, sum_x};
-  assign sy_d1 = (count == 6'd0) ? {5'd0, fallback} : sum_y;
-
-  assign stage1_next = {empty_d1, n_d1, nxx_d1, nxy_d1, square_d1, cross_low_d1, cross_high_d1, eps_n_d1, u_d1,
-                        sy_d1};
-  assign stage1_now = {empty_s1, n_s1, nxx_s1, nxy_s1, square_s1, cross_low_s1, cross_high_s1, eps_n_s1, u_s1,
-                       sy_s1};
-
-  clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (stage1_next != stage1_now),
-    .test_enable (scan_enable),
-    .gated_clk   (stage1_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
-    {empty_s1, n_s1, nxx_s1, nxy_s1, square_s1, cross_low_s1, cross_high_s1, eps_n_s1, u_s1, sy_s1} <= stage1_next;
+  // Stage 1 loads on every clock. A gate on its products would take its
+  // enable from the multipliers of the lane's inputs, the longest path of
+  // all, which the metal fill slowed by 0.69 ns to a miss (make fill-timing).
+  always_ff @(posedge clk) begin
+    empty_s1 <= (count == 6'd0);
+    n_s1 <= (count == 6'd0) ? 6'd1 : count;
+    nxx_s1 <= count * sum_xx;
+    nxy_s1 <= count * sum_xy;
+    square_s1 <= sum_x * sum_x;
+    cross_low_s1 <= sum_x * sum_y[7:0];
+    cross_high_s1 <= sum_x * sum_y[14:8];
+    eps_n_s1 <= eps_floor * count;
+    u_s1 <= 17'(count * x0) - {2'd0, sum_x};
+    sy_s1 <= (count == 6'd0) ? {5'd0, fallback} : sum_y;
   end
 
   // Stage 2: D = max(D0, 0) + eps n^2 with its leading zeros, and N
