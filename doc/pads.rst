@@ -241,7 +241,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r21 (commit 0041581), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r22 (commit 0660c5e), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -249,47 +249,47 @@ Functional mode (``func``):
 Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
 ========= ============= =============== =========== ========== =========== ==========
 PCLK      none          clock           none        none       none        none
-LV        2.0 / 25.0    PCLK            +29.732     +1.097     +29.677     +1.572
-FV        2.0 / 25.0    PCLK            +29.645     +1.137     +29.658     +1.571
-D[0]      2.0 / 25.0    PCLK            +29.273     +1.143     +29.497     +1.593
-D[1]      2.0 / 25.0    PCLK            +29.677     +1.121     +29.653     +1.581
-D[2]      2.0 / 25.0    PCLK            +29.683     +1.112     +29.654     +1.579
-D[3]      2.0 / 25.0    PCLK            +29.699     +1.096     +29.661     +1.573
-D[4]      2.0 / 25.0    PCLK            +29.681     +1.148     +29.660     +1.590
-D[5]      2.0 / 25.0    PCLK            +29.583     +1.163     +29.619     +1.597
-D[6]      2.0 / 25.0    PCLK            +29.578     +1.196     +29.618     +1.606
-D[7]      2.0 / 25.0    PCLK            +29.525     +1.249     +29.594     +1.628
-D[8]      2.0 / 25.0    PCLK            +29.555     +1.217     +29.604     +1.619
-D[9]      2.0 / 25.0    PCLK            +29.402     +1.409     +29.525     +1.712
+LV        2.0 / 25.0    PCLK            +29.650     +1.187     +29.648     +1.604
+FV        2.0 / 25.0    PCLK            +29.566     +1.239     +29.622     +1.611
+D[0]      2.0 / 25.0    PCLK            +29.084     +1.246     +29.455     +1.631
+D[1]      2.0 / 25.0    PCLK            +29.402     +1.407     +29.530     +1.708
+D[2]      2.0 / 25.0    PCLK            +29.600     +1.204     +29.624     +1.613
+D[3]      2.0 / 25.0    PCLK            +29.562     +1.244     +29.609     +1.628
+D[4]      2.0 / 25.0    PCLK            +29.609     +1.192     +29.629     +1.607
+D[5]      2.0 / 25.0    PCLK            +29.552     +1.215     +29.616     +1.615
+D[6]      2.0 / 25.0    PCLK            +29.529     +1.240     +29.606     +1.625
+D[7]      2.0 / 25.0    PCLK            +29.546     +1.257     +29.610     +1.625
+D[8]      2.0 / 25.0    PCLK            +29.522     +1.256     +29.601     +1.628
+D[9]      2.0 / 25.0    PCLK            +29.384     +1.424     +29.536     +1.702
 OCLK      none          clock           none        none       none        none
-OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.418      +1.155     +1.829      +1.678
-OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.361      +1.207     +1.820      +1.684
-OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.381      +1.185     +1.825      +1.677
-OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.395      +1.184     +1.829      +1.676
-OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.336      +1.216     +1.811      +1.690
-OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.359      +1.218     +1.815      +1.693
-OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.332      +1.233     +1.798      +1.705
-OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.392      +1.172     +1.817      +1.686
-OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.313      +1.253     +1.782      +1.725
-OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.300      +1.242     +1.780      +1.717
-OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.490      +1.090     +1.863      +1.646
-OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.380      +1.198     +1.828      +1.681
-OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.296      +1.262     +1.798      +1.705
-OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.624      +0.994     +1.903      +1.617
-OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.361      +1.201     +1.827      +1.678
-OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.399      +1.154     +1.848      +1.657
-OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.363      +1.194     +1.826      +1.675
-OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.398      +1.134     +1.840      +1.654
-OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.306      +1.246     +1.799      +1.701
-OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.523      +1.073     +1.868      +1.647
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.629      +0.689     +1.898      +1.479
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.592      +0.757     +1.885      +1.499
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.444      +0.864     +1.835      +1.536
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.478      +0.844     +1.843      +1.530
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.369      +0.920     +1.807      +1.561
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.436      +0.893     +1.825      +1.552
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +0.672     +1.922      +1.464
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.593      +0.751     +1.885      +1.498
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.650      +0.695     +1.904      +1.479
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.588      +0.757     +1.873      +1.509
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.697      +0.634     +1.920      +1.458
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.594      +0.750     +1.890      +1.492
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.515      +0.831     +1.858      +1.525
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.432      +0.887     +1.829      +1.546
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.378      +0.929     +1.815      +1.558
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.446      +0.875     +1.836      +1.541
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.485      +0.824     +1.856      +1.517
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.339      +0.878     +1.812      +1.539
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.491      +0.810     +1.836      +1.534
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.527      +0.788     +1.856      +1.518
 REFCLK    none          clock           none        none       none        none
-RST_N     max delay 8.0 no clock        +3.440      none       +6.096      none
+RST_N     max delay 8.0 no clock        +1.620      none       +5.424      none
 TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
-CS_N      0.0 / 45.0    SCLK            +4.053      +3.014     +4.502      +1.518
-MOSI      0.0 / 45.0    SCLK            +49.710     +2.430     +52.555     +0.681
-MISO      0.0 / 20.0    SCLK            +10.906     +57.621    +15.599     +53.349
+CS_N      0.0 / 45.0    SCLK            +3.690      +3.183     +4.385      +1.609
+MOSI      0.0 / 45.0    SCLK            +49.054     +2.106     +52.262     +0.632
+MISO      0.0 / 20.0    SCLK            +10.180     +58.217    +15.329     +53.573
 ========= ============= =============== =========== ========== =========== ==========
 
 Scan shift mode (``shift``):
@@ -298,31 +298,31 @@ Scan shift mode (``shift``):
 Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
 ========= =========== =========================== =========== ========== =========== ==========
 PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
-LV        5.0 / 20.0  REFCLK                      +30.107     +3.068     +29.458     +4.200
-FV        5.0 / 20.0  REFCLK                      +30.021     +3.107     +29.438     +4.199
-D[0]      5.0 / 20.0  REFCLK                      +29.648     +3.114     +29.278     +4.221
-D[1]      5.0 / 20.0  REFCLK                      +30.052     +3.092     +29.434     +4.209
-D[2]      5.0 / 20.0  REFCLK                      +30.058     +3.083     +29.434     +4.208
-D[3]      5.0 / 20.0  REFCLK                      +30.074     +3.067     +29.441     +4.201
-D[4]      5.0 / 20.0  REFCLK                      +30.057     +3.118     +29.440     +4.218
-D[5]      5.0 / 20.0  REFCLK                      +29.959     +3.134     +29.399     +4.225
-D[6]      5.0 / 20.0  REFCLK                      +29.953     +3.166     +29.398     +4.234
-D[7]      5.0 / 20.0  REFCLK                      +29.900     +3.220     +29.375     +4.256
-D[8]      5.0 / 20.0  REFCLK                      +29.931     +3.188     +29.385     +4.247
-D[9]      5.0 / 20.0  REFCLK                      +29.777     +3.380     +29.305     +4.340
+LV        5.0 / 20.0  REFCLK                      +30.688     +2.425     +29.762     +3.863
+FV        5.0 / 20.0  REFCLK                      +30.604     +2.477     +29.737     +3.870
+D[0]      5.0 / 20.0  REFCLK                      +30.122     +2.485     +29.570     +3.889
+D[1]      5.0 / 20.0  REFCLK                      +30.439     +2.646     +29.645     +3.966
+D[2]      5.0 / 20.0  REFCLK                      +30.638     +2.442     +29.738     +3.872
+D[3]      5.0 / 20.0  REFCLK                      +30.600     +2.482     +29.724     +3.886
+D[4]      5.0 / 20.0  REFCLK                      +30.646     +2.430     +29.744     +3.866
+D[5]      5.0 / 20.0  REFCLK                      +30.589     +2.454     +29.730     +3.873
+D[6]      5.0 / 20.0  REFCLK                      +30.566     +2.478     +29.720     +3.883
+D[7]      5.0 / 20.0  REFCLK                      +30.584     +2.496     +29.725     +3.883
+D[8]      5.0 / 20.0  REFCLK                      +30.559     +2.494     +29.715     +3.887
+D[9]      5.0 / 20.0  REFCLK                      +30.422     +2.662     +29.651     +3.961
 OCLK      none        held at 0                   none        none       none        none
 OVALID    none        held at 0                   none        none       none        none
 OSYNC     none        held at 0                   none        none       none        none
-OQ[0]     0.0 / 20.0  REFCLK                      +21.875     +6.811     +26.303     +2.699
-OQ[1]     0.0 / 20.0  REFCLK                      +21.876     +6.820     +26.303     +2.701
-OQ[2]     0.0 / 20.0  REFCLK                      +21.811     +6.861     +26.283     +2.718
-OQ[3]     0.0 / 20.0  REFCLK                      +21.841     +6.861     +26.292     +2.718
-OQ[4]     0.0 / 20.0  REFCLK                      +21.808     +6.874     +26.281     +2.722
-OQ[5]     0.0 / 20.0  REFCLK                      +21.799     +6.867     +26.277     +2.721
-OQ[6]     0.0 / 20.0  REFCLK                      +22.260     +6.460     +26.461     +2.559
-OQ[7]     0.0 / 20.0  REFCLK                      +22.179     +6.507     +26.429     +2.578
-OQ[8]     0.0 / 20.0  REFCLK                      +21.867     +6.808     +26.310     +2.692
-OQ[9]     0.0 / 20.0  REFCLK                      +21.851     +6.842     +26.300     +2.707
+OQ[0]     0.0 / 20.0  REFCLK                      +21.456     +7.183     +26.140     +2.845
+OQ[1]     0.0 / 20.0  REFCLK                      +21.460     +7.187     +26.141     +2.846
+OQ[2]     0.0 / 20.0  REFCLK                      +21.359     +7.252     +26.111     +2.871
+OQ[3]     0.0 / 20.0  REFCLK                      +21.416     +7.237     +26.122     +2.869
+OQ[4]     0.0 / 20.0  REFCLK                      +21.706     +6.963     +26.244     +2.753
+OQ[5]     0.0 / 20.0  REFCLK                      +21.561     +7.087     +26.189     +2.801
+OQ[6]     0.0 / 20.0  REFCLK                      +21.618     +7.037     +26.209     +2.785
+OQ[7]     0.0 / 20.0  REFCLK                      +21.535     +7.105     +26.170     +2.817
+OQ[8]     0.0 / 20.0  REFCLK                      +21.669     +6.978     +26.224     +2.766
+OQ[9]     0.0 / 20.0  REFCLK                      +21.512     +7.135     +26.169     +2.819
 OQ[10]    none        held at 0                   none        none       none        none
 OQ[11]    none        held at 0                   none        none       none        none
 OQ[12]    none        held at 0                   none        none       none        none
@@ -337,8 +337,8 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +25.534     +6.519     +27.809     +5.400
-MISO      0.0 / 20.0  REFCLK                      +20.044     +8.401     +25.339     +3.585
+MOSI      5.0 / 20.0  REFCLK                      +25.233     +5.803     +27.731     +5.113
+MISO      0.0 / 20.0  REFCLK                      +18.984     +9.300     +24.850     +4.006
 ========= =========== =========================== =========== ========== =========== ==========
 
 .. pad-slack end

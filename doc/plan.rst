@@ -810,6 +810,15 @@ The gates stay closed in reset. In simulation a reset that is already low at tim
 
 The enable of each gate is timed by the setup and hold checks of the gate's GATE pin against its CLK pin. The gate sits earlier in the tree than the flops behind it, so its enable has less of the cycle than a data path to those flops would have. The clock tree keeps the limits of section Clock plan with the added gates.
 
+Gates that open on a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage registers of the three regression lanes (regress_lane) load on every clock and change in 1.7 to 3.1 of the six cycles of a slot, so no load condition can gate them. From stage 2 on, each stage's registers are clocked through gates whose enable is ``next != now`` over all of the registers behind the gate: one gate for the stage's arithmetic registers and, in stages 2 to 7, one for the registers that carry a value to the next stage together with the stage's valid and tag bits; stages 1, 8 and 9 have a gate for their valid and tag bits alone. These are 51 gates, 17 a lane, with SCAN_EN as test enable. A closed gate only skips a load of the value already held, so every register keeps release 1.1's next state, and a stuck-on enable changes power alone.
+
+Stage 1's products load on every clock. Its gate would take its enable from the multipliers of the lane's inputs through a compare of 198 bits, the deepest logic of the lane, and the metal fill slowed that path to a miss (runs/p3.rst). The gate enables of the later stages come after a multiplier as well, so the layout's repairs keep a setup margin: 0.2 ns in the repairs after placement, the clock tree and the global route, and 0.4 ns in the routed-database ECO, which covers the fill's loss on these enables.
+
+No repair swaps the pins of a cell or clones a gate (``flow/place.mk``). The equivalence check against the RTL follows the synthesized structure through its hints; after the swaps of the stock placement repair it could not decide the products of u_guide and of the lanes within its 900 s. The stock repair after detailed placement reads neither setting, so the project's repair runs before it (``flow/place_repair.tcl``) and leaves it nothing to do.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -833,6 +842,6 @@ Release 2.0's function must equal release 1.1's. It is shown in four ways:
 * Release 1.1's RTL is the folded RTL of commit 9a7bd11. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
 * The testbench and its bench data (``tb/`` and ``tests/cases/*.hex``) are release 1.1's and are locked for this release, so the workload that gives the activity for power is the one on which release 1.1 was measured. Every run must pass on the RTL and on the synthesized and final netlists.
 * Mutants and coverage run on release 2.0's RTL with that testbench, at release 1.0's bars. A gate whose enable is stuck at 1 changes power alone only where the bank's D input holds while the gate is closed, as on the SRAM read flops, whose macro outputs hold between reads. Only such survivors are listed as beyond any functional test. Elsewhere the bank loads in the wrong cycles and the result changes, so every other surviving mutant of the gating logic needs a test.
-* The own checks count the clock gates of the final netlist by test-enable source and fail when any gate's test enable is not SCAN_EN without inversion (doc/checks.rst, section Clock gates by test enable).
+* The own checks count the clock gates of the final netlist (118 in release 2.0) by test-enable source and fail when any gate's test enable is not SCAN_EN without inversion (doc/checks.rst, section Clock gates by test enable).
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits (63ab9dc and c767891) with ``make rebuild-release``, which compares each rebuilt final DEF with its committed digest.

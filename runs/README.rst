@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Rows r16 and r17 sign off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Rows b1 are the rebuilds of the released commits, whose DEFs equal those of runs r13 and r16, so their stage figures are theirs. Rows p2 are release 2.0's candidate layouts from the main line's build folder. Row r18 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of the last p2 layout, r19 a run of it that was stopped during sign-off, and r20 the run of release 2.0's RTL that held the record before run r21, which holds it now and whose stages before detailed routing are r20's. Rows c1 are a trial of a density cap in the box-sum channels, from a worktree's build folder with runs/c1.patch applied. A dash marks a figure that the build folder no longer held. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Rows r16 and r17 sign off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Rows b1 are the rebuilds of the released commits, whose DEFs equal those of runs r13 and r16, so their stage figures are theirs. Rows p2 are release 2.0's candidate layouts from the main line's build folder. Row r18 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of the last p2 layout, r19 a run of it that was stopped during sign-off, and r20 the run of release 2.0's RTL that held the record before run r21, which holds it now and whose stages before detailed routing are r20's. Rows c1 are a trial of a density cap in the box-sum channels, from a worktree's build folder with runs/c1.patch applied. Rows p3 are the trial layouts of run p3 from the main line's build folder: the row marked asum is commit d935db0 with runs/p3_asum.patch, the row marked margins is d935db0 with the setup margins of cdc94c6 but the stock placement repair, and the last four rows are the layout that run r22 rebuilt byte for byte. A dash marks a figure that the build folder no longer held. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -69,6 +69,15 @@ r21    0041581 sign-off, SIGNOFF OPEN     0.461    0.000     0.352   351      0 
 c1     add2089 placement repair           0.657    0.000     0.085   not run  not run --
 c1     add2089 clock tree                 0.524    0.000     0.220   not run  not run --
 c1     add2089 global route               0.622    0.000     0.255   427      not run --
+p3     d935db0 global route               0.040    0.000     0.267   1,339    not run --
+p3     d935db0 detailed route, ECO        --       --        --      1,339    0       --
+p3     d935db0 global route, asum         0.132    0.000     0.244   1,482    not run --
+p3     d935db0 global route, margins      0.230    0.000     0.246   1,230    not run --
+p3     cdc94c6 global route               0.153    0.000     0.239   935      not run --
+p3     0660c5e placement repair           0.353    0.000     0.220   not run  not run --
+p3     0660c5e clock tree                 0.219    0.000     -0.473  not run  not run --
+p3     0660c5e global route               0.227    0.000     -0.386  808      not run --
+p3     0660c5e detailed route, ECO        0.295    0.000     0.343   808      0       --
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -102,5 +111,7 @@ Records
 - ``r19.rst``: the sign-off of the first mend, stopped when the equivalence with release 1.1's RTL stayed undecided.
 - ``r20.rst``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, release 2.0, with the power goal missed.
 - ``r21.rst``: the same with the ECO's larger slew margin; the fill timing met.
+- ``p3.rst``: the fifth power attempt, clock gates that open only when the lanes' stage registers change; the layout repairs without pin swaps and with setup margins; the gates on u_asum's picked pixels that were not taken (``p3_asum.patch``).
+- ``r22.rst``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of the layout of run p3.
 
 ``signoff.csv`` holds the sign-off figures of ``baotou`` that run r21 wrote for release 2.0 with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``), and those of ``baotou_eco1`` that run r16 wrote for release 1.1, whose configuration stays in commit c767891. The sign-off command writes it, and its record check holds every later run of the level to it.
