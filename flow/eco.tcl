@@ -31,7 +31,21 @@ foreach inst [$block getInsts] {
 
 # Repair slew on the extracted nets. Detailed routing detours some long nets
 # round the box-sum channels, past what the global route estimated.
+# The clock nets are the tree's: with the capacitance margin the repair
+# once put a single-drive buffer on the CLK40 trunk at the PLL's pin, which
+# delayed CLK40 at the OCLK flop past the output flops by 0.605 ns (run r22).
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "eco: [llength $clock_nets] clock nets left to the tree"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Repair setup on the extracted nets with a margin for the metal fill,
 # which the routed database leaves out, without swapping pins or cloning

@@ -44,6 +44,22 @@ proc baotou_output_latency {} {
   return [list [expr {$total / [llength $data_pins]}] [baotou_sink_latency [lindex $oclk_pins 0]] [lindex $oclk_pins 0]]
 }
 
+# The PLL's output pins may see at most 60 fF. The tree builder gave the
+# CLK40 root an sg13g2_inv_16, which with its trunk loaded the pin with
+# 57.7 to 65.2 fF on the final layout; the routed-database ECO then put a
+# single-drive buffer before it, which delayed CLK40 at the OCLK flop past
+# the output flops by 0.605 ns (run r22). Roots on the PLL's outputs take
+# an sg13g2_inv_8 at most, before the OCLK delay chain is sized.
+foreach pll_pin {CLK CLK40} {
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins u_pll/$pll_pin]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {^sg13g2_inv_(16)$} [get_property $cell ref_name]]} {
+      puts "post_cts: [get_full_name $cell] on u_pll/$pll_pin from [get_property $cell ref_name] to sg13g2_inv_8"
+      replace_cell [get_full_name $cell] sg13g2_inv_8
+    }
+  }
+}
+
 estimate_parasitics -placement
 lassign [baotou_output_latency] data_latency oclk_latency ::baotou_oclk_pin
 puts [format "post_cts: output data flops at %.3f ns on CLK, OCLK flop at %.3f ns on CLK40" $data_latency $oclk_latency]
