@@ -64,6 +64,6 @@ views               PASS   13 read-back checks of release 2.0's hand-off views
 The CLK to CLK40 miss
 ---------------------
 
-The flow delays CLK40 at the OCLK flop with a chain of delay cells after the clock tree (flow/post_cts.tcl), sized on estimated wires to the output flops' CLK latency. In run r22 the estimate gave the output flops 2.296 ns and the OCLK flop 2.370 ns after three cells (0.073 ns apart), while the final layout at the slow corner gives the output flops 2.029 to 2.143 ns and the OCLK flop 2.634 ns. In run r21 the same estimate (0.267 ns apart) held on the final layout (0.255 ns). Moving the chain after the repair of the clock tree stage was tried on the main line's build and did not change the estimate (2.297 ns on the output flops), so the shift arises later. The final DEF shows where: the PLL's CLK40 pin drives a buffer max_cap27721 (sg13g2_buf_1) in front of the CLK40 tree, which the routed-database ECO inserted (it is in 5_route.def and not in 5_1_grt.def). The ECO's design repair with its 40% capacitance margin took the CLK40 trunk for a net over its limit and put a single-drive buffer on it, which delays CLK40 at the OCLK flop; the PLL pin's load fell from 31.8 fF (run r21) to 11.6 fF. The ECO should leave clock nets to the tree. The output window at the pads, which this limit protects, holds at every corner (worst output hold +0.634 ns at the slow corner).
+The flow delays CLK40 at the OCLK flop with a chain of delay cells after the clock tree (flow/post_cts.tcl), sized on estimated wires to the output flops' CLK latency. In run r22 the estimate gave the output flops 2.296 ns and the OCLK flop 2.370 ns after three cells (0.073 ns apart), while the final layout at the slow corner gives the output flops 2.029 to 2.143 ns and the OCLK flop 2.634 ns. In run r21 the same estimate (0.267 ns apart) held on the final layout (0.255 ns). Moving the chain after the repair of the clock tree stage was tried on the main line's build and did not change the estimate (2.297 ns on the output flops), so the shift arises later. The final DEF shows where: the PLL's CLK40 pin drives a buffer max_cap27721 (sg13g2_buf_1) in front of the CLK40 tree, which the routed-database ECO inserted (it is in 5_route.def and not in 5_1_grt.def). The ECO's design repair with its 40% capacitance margin took the CLK40 trunk for a net over its limit and put a single-drive buffer on it, which delays CLK40 at the OCLK flop; the PLL pin's load fell from 31.8 fF (run r21) to 11.6 fF. The ECO should leave clock nets to the tree. Commit 4b908d5 does so and keeps the roots on the PLL's outputs at sg13g2_inv_8, so that the pin stays under its 60 fF; on the main line's build of that commit CLK to CLK40 is 0.284 ns at the slow corner (typical 0.141 ns, fast 0.063 ns) and the PLL's CLK40 load 33.6 to 37.0 fF. That build was judged by ``signoff run --only power,slack,clocks,electrical`` (all passed; 164.50 mW, setup +0.265 ns, hold +0.117 ns), ``make fill-timing`` (+0.024 ns), ``make equivalence-final`` (EQUIVALENT) and scripts/clock_tree.sh; DRC, LVS and the rest of the sign-off were not run on it. The output window at the pads, which this limit protects, holds at every corner (worst output hold +0.634 ns at the slow corner).
 
 No ``make release`` was run: its bars admit nothing open, the power goal is open, and the session had no room for the run after this one.

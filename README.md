@@ -66,7 +66,7 @@ Open, each with its figure and cause in the documents named:
 - Release 2.0's power is 164.6 mW in run r22 against its goal of 155 mW (signoff/pending, runs/p2.rst, runs/p3.rst), so run r22 ends with SIGNOFF OPEN, not PASS. Five attempts were made. The pads, SRAMs and PLL draw 105.6 mW that gating cannot move, and the levers left (gates on the lanes opened by the stage before, 8.2 mW in a trial; u_asum's rings, 4.5 mW; a copy of u_csum's leaving column) change what registers hold, which the equivalence tool could not prove against release 1.1's RTL; the release 2.0 review counts that as a failure.
 - No `make release` has been run for release 2.0: with the power goal open its bars cannot pass, and no session had room for the run after the record run.
 - Global routing overflow varies between layouts that differ in a few cells (808 tracks in run r22, 351 in runs r20 and r21, 2,288 in r19, 499 in r18, 2,907 in release 1.0). In run r22 it lies at the west mouths of the two u_csum channels and in the lower channel, on u_csum's read-data and column nets (runs/p3.rst, runs/c1.rst). The SRAMs keep release 1.1's places, so the channels cannot widen, and a density cap in them (run c1) moved the overflow to their mouths (427 tracks); it was not taken. The detailed router ends with no violation.
-- CLK to CLK40 at the output flops is 0.605 ns at the slow corner in run r22, over its limit of 0.6 ns, so the project's clock tree check fails and `make signoff` exited with 1 (signoff/pending, runs/r22.rst). The routed-database ECO put a single-drive buffer on the CLK40 trunk at the PLL's pin after the OCLK delay chain had been sized; run r21's layout had 0.255 ns. The output window at the pads still holds at every corner.
+- CLK to CLK40 at the output flops is 0.605 ns at the slow corner in run r22, over its limit of 0.6 ns, so the project's clock tree check fails and `make signoff` exited with 1 (signoff/pending, runs/r22.rst). The routed-database ECO had put a single-drive buffer on the CLK40 trunk at the PLL's pin after the OCLK delay chain was sized; run r21's layout had 0.255 ns. The output window at the pads still holds at every corner. Commit 4b908d5 mends the flow: on the main line's build, CLK to CLK40 is 0.284 ns, the PLL's CLK40 load 33.6 to 37.0 fF, and sign-off's slack, clocks, electrical and power checks, the fill timing (+0.024 ns) and the final netlist's proof pass (164.50 mW). That commit has not been signed off from a clean checkout; the figures of this README are run r22's.
 - Design review finding 11 is a known limit of image quality: the 5 x 9 angle box leaves S1 and S2 up to 28 at unpolarized vertical step edges and up to 75 at horizontal ones in the reference model, against the project's own limit of 4 (plan, section Angle pass; integration notes, section Image quality; model/misses).
 - The PLL is a placeholder layout. DRC and LVS do not cover its contents, and its power is what its Liberty views state.
 - The analog pads have a typical-only timing view, so paths that touch them are estimates.
