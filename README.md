@@ -109,4 +109,4 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 | doc/integration.rst | hand-off views, supplies, package, board, image quality, spare cells, releases 1.1 and 2.0 and what the releases do not cover |
 | doc/design_review.rst | review findings, fixes and the tests that cover them, release 2.0's included |
 | doc/checks.rst | the project's own checks beside the sign-off command |
-| runs/README.rst | the run table and the run records (release 2.0: runs/b1.rst, p1.rst, p2.rst, r18.rst, r19.rst, r20.rst, r21.rst, c1.rst) |
+| runs/README.rst | the run table and the run records (release 2.0: runs/b1.rst, p1.rst, p2.rst, r18.rst, r19.rst, r20.rst, r21.rst, c1.rst, p3.rst, r22.rst) |
