@@ -30,10 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew on the extracted nets. Detailed routing detours some long nets
-# round the box-sum channels, past what the global route estimated.
-# The clock nets are the tree's: with the capacitance margin the repair
-# once put a single-drive buffer on the CLK40 trunk at the PLL's pin, which
-# delayed CLK40 at the OCLK flop past the output flops by 0.605 ns (run r22).
+# round the box-sum channels, past what the global route estimated. The
+# clock nets are the tree's and are left out: with the capacitance margin
+# the repair once put a single-drive buffer on the CLK40 trunk at the PLL's
+# pin, which delayed CLK40 at the OCLK flop past the output flops by
+# 0.605 ns (run r22).
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
