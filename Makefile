@@ -272,13 +272,17 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # checker reads no RTL on the candidate side, so the proof goes through this
 # RTL's synthesized netlist: release 1.1's RTL against that netlist here, and
 # the netlist against this RTL in make equivalence. Release 1.1's RTL is the
-# folded one of commit 9a7bd11, taken from the history.
+# folded one of commit 9a7bd11, taken from the history, with the one change
+# of function that release 2.0 makes, the settings copy at a pipeline reset
+# release, applied from a patch.
 RELEASE_1_1_RTL := 9a7bd11
+RELEASE_1_1_PATCH := scripts/release_1.1_settings_copy.patch
 EQ_RELEASE_DIR := $(CURDIR)/$(BUILD)/equivalence_release_1.1
 
-equivalence-release: $(NETLIST)
+equivalence-release: $(NETLIST) $(RELEASE_1_1_PATCH)
 	@rm -rf $(EQ_RELEASE_DIR) && mkdir -p $(EQ_RELEASE_DIR)/in $(EQ_RELEASE_DIR)/src
 	git archive $(RELEASE_1_1_RTL) rtl design.json | tar -x -C $(EQ_RELEASE_DIR)/src
+	patch -d $(EQ_RELEASE_DIR)/src -p1 --forward --no-backup-if-mismatch < $(RELEASE_1_1_PATCH)
 	python3 -c 'import json,sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
 	  $(EQ_RELEASE_DIR)/src/design.json $(EQ_RELEASE_DIR)/src > $(EQ_RELEASE_DIR)/files.f
 	cp $(NETLIST) $(EQ_RELEASE_DIR)/in/layout.v
@@ -286,7 +290,7 @@ equivalence-release: $(NETLIST)
 	$(call equiv_prepare,$(EQ_RELEASE_DIR),$(EQ_LIBS))
 	$(call equiv_run,$(EQ_RELEASE_DIR)) > $(EQ_RELEASE_DIR)/run.log 2>&1 || { tail -5 $(EQ_RELEASE_DIR)/run.log; exit 1; }
 	@$(call equiv_passed,$(EQ_RELEASE_DIR)) || { echo "equivalence-release: no proof against release 1.1's RTL in $(EQ_RELEASE_DIR)/run.log"; exit 1; }
-	@echo "equivalence-release: release 1.1's RTL ($(RELEASE_1_1_RTL)) proved equal to $(NETLIST) in mode func"
+	@echo "equivalence-release: release 1.1's RTL ($(RELEASE_1_1_RTL)) with $(RELEASE_1_1_PATCH) proved equal to $(NETLIST) in mode func"
 
 # Sign-off's early check of constraints on the placed design
 EARLY_STAGE ?= 3_6_place_repair_timing

@@ -128,9 +128,9 @@ On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes 
 Equivalence with release 1.1
 ----------------------------
 
-``make equivalence-release`` proves release 1.1's RTL equal to the synthesized netlist of this RTL (``build/synth/baotou.v``) in mode ``func``, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. Release 1.1's RTL is the folded RTL of commit 9a7bd11, which the target takes from the history with ``git archive`` into ``build/equivalence_release_1.1/src``, so you need the repository's history but no worktree. The reference side is that RTL as synthesis reads it, and the stages of this RTL's synthesis guide the search, as in ``make equivalence``. The equivalence tool reads no RTL on the candidate side, so the proof goes through this RTL's netlist, and sign-off and ``make equivalence-final`` carry it on to the final layout (plan, section Release 2.0).
+``make equivalence-release`` proves release 1.1's RTL equal to the synthesized netlist of this RTL (``build/synth/baotou.v``) in mode ``func``, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. Release 1.1's RTL is the folded RTL of commit 9a7bd11, which the target takes from the history with ``git archive`` into ``build/equivalence_release_1.1/src``, so you need the repository's history but no worktree. The target then applies ``scripts/release_1.1_settings_copy.patch``, which gives that RTL release 2.0's settings copy at a release of the pipeline reset, the one change of function between the two releases (plan, section Release 2.0). The reference side is that RTL as synthesis reads it, and the stages of this RTL's synthesis guide the search, as in ``make equivalence``. The equivalence tool reads no RTL on the candidate side, so the proof goes through this RTL's netlist, and sign-off and ``make equivalence-final`` carry it on to the final layout (plan, section Release 2.0).
 
-The target passes only on a proved verdict. A difference, an undecided proof, a time-out or a netlist that cannot be read fails it. It builds the synthesized netlist when that is out of date and runs in neither ``make ci`` nor ``make signoff``, so run it by hand after every change of the RTL. It passed on the RTL of commit a5e5be5. An RTL that opened the new clock gates during reset failed it (NOT-EQUIVALENT), because the clock edge at the reset's release could then load a bank (commit e7c1e56).
+The target passes only on a proved verdict. A difference, an undecided proof, a time-out or a netlist that cannot be read fails it. It builds the synthesized netlist when that is out of date and runs in ``make ci`` but not in ``make signoff``, so run it by hand after every change of the RTL. Without the patch it fails on release 2.0's RTL: the proof ended undecided at its wall budget (INCONCLUSIVE). An RTL that opened the new clock gates during reset failed it (NOT-EQUIVALENT), because the clock edge at the reset's release could then load a bank (commit e7c1e56).
 
 Antenna rules on the sign-off GDS
 ---------------------------------

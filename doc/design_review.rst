@@ -176,7 +176,7 @@ The plan's section on release 2.0 was reviewed in one round from the requirement
      - A gate enabled by the slot phase or a valid flag alone drops the other branches of a bank's next state: the settings shadows miss their reload at a reset release after an even number of writes, and u_out's buffer is not cleared on a pipeline reset.
      - high
      - Every gate of release 2.0 is written into the RTL with the bank's whole load condition as enable, so each register keeps its next state. The settings shadows' enable is their load term, which holds the reload at every release of the pipeline reset, and u_out's entries take accept, which holds the buffer's clear. Gates on the regression lanes' stages opened by the stage before, which change what the stages hold between regressions, were tried and not taken because the equivalence tool left them undecided (run p2). The lanes' stages 2 to 9 instead take gates that open only when the next value of their registers differs from the value held (run p3), so a closed gate skips only a load of the same value; gates of that kind on u_asum's picked pixels were not taken, because the equivalence tool left them undecided.
-     - ``make equivalence-release``: release 1.1's RTL (commit 9a7bd11) proved equal to release 2.0's synthesized netlist in mode func, with ``make equivalence-final`` carrying the proof to release 2.0's RTL; in make ci. Bench runs ``resets`` and ``pll_guard`` (lock loss, pipeline reset) pass on the RTL and in gate-level simulation in runs r20 and r22.
+     - ``make equivalence-release``: release 1.1's RTL (commit 9a7bd11), with release 2.0's settings copy at a pipeline reset release applied (scripts/release_1.1_settings_copy.patch), proved equal to release 2.0's synthesized netlist in mode func, with ``make equivalence-final`` carrying the proof to release 2.0's RTL; in make ci. Bench runs ``resets`` and ``pll_guard`` (lock loss, pipeline reset) pass on the RTL and in gate-level simulation in runs r20 and r22.
    * - 24 (19)
      - A stuck-on gate changes power alone only where the bank's D input holds while the gate is closed. Where D is recomputed in every cycle, the bank reloads mid-slot and the result changes, so listing every such mutant would hide a test gap.
      - medium

@@ -298,7 +298,7 @@ Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with 
 Release 2.0
 -----------
 
-Release 2.0 is release 1.1's function laid out again at lower power. The outline, the pad ring and pad order, the bond pads, the SRAM places and the PLL's place and halo are those of release 1.1, and ``make pin-compat`` holds the final layout to release 1.1's for every pad, corner, I/O filler, bond pad, SRAM, the PLL, its halo and every pin (9 of 9 item classes in runs r20, r21 and r22), so a package and board built for release 1.x take release 2.0 unchanged. The registers and their behaviour are those of release 1.1, and ID reads 0xB702 in both, so software cannot tell the two apart and has no need to.
+Release 2.0 is release 1.1's function with one change, laid out again at lower power. The outline, the pad ring and pad order, the bond pads, the SRAM places and the PLL's place and halo are those of release 1.1, and ``make pin-compat`` holds the final layout to release 1.1's for every pad, corner, I/O filler, bond pad, SRAM, the PLL, its halo and every pin (9 of 9 item classes in runs r20, r21 and r22), so a package and board built for release 1.x take release 2.0 unchanged. The registers are those of release 1.1, and ID reads 0xB702 in both, so software cannot tell the two apart and has no need to. Their behaviour differs in one case alone: a settings write that lands within a few CLK cycles of a release of the pipeline reset, as while the PLL locks after RST_N, is taken whole by release 2.0 and can be taken in part by release 1.1 (interface page, section Revisions).
 
 The power on the workload at the typical corner is 164.6 mW against 176.2 mW in release 1.1 (run r22; 169.1 mW in run r21). The saving comes from clock gates on the register banks that hold in most cycles, each enabled by the bank's whole load condition, from gates on the regression lanes' stages 2 to 9 that open only when the registers behind them change (plan, section Release 2.0), and from a clock tree of inverters with fuller leaves. The pads (49.8 mW), the SRAMs (46.8 mW) and the PLL (9.0 mW) draw what they drew. The goal of 155 mW is not met: the levers that keep every register's next state, which the equivalence tool can prove, do not reach it (runs/p1.rst, runs/p2.rst and runs/p3.rst).
 

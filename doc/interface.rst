@@ -122,17 +122,18 @@ The PLL setting 0x0406 gives 120 MHz from a 20 MHz reference: bits [7:0] are the
 Revisions
 ~~~~~~~~~
 
-Release 1.1 is release 1.0 with ECO 1, a change made in the metal layers alone. Release 2.0 is a new layout of release 1.1's function at lower power, with the same pins, registers and behavior. Releases 1.0 and 1.1 differ in ID and in the writes that PLL_CFG takes, and behave alike everywhere else.
+Release 1.1 is release 1.0 with ECO 1, a change made in the metal layers alone. Release 2.0 is a new layout at lower power with the same pins and registers. Its behavior differs from release 1.1's in the settings copy after a release of the pipeline reset alone. Releases 1.0 and 1.1 differ in ID and in the writes that PLL_CFG takes, and behave alike everywhere else.
 
-=========== ====== =====================================================================================================
-Release     ID     PLL_CFG write
-=========== ====== =====================================================================================================
-1.0         0xB701 taken whatever its data
-1.1 (ECO 1) 0xB702 taken whole when bits [7:0] of the write data are 6, and refused otherwise
-2.0         0xB702 as in 1.1
-=========== ====== =====================================================================================================
+=========== ====== ============================================================================ ======================================================================================================
+Release     ID     PLL_CFG write                                                                Settings copy after a release of the pipeline reset
+=========== ====== ============================================================================ ======================================================================================================
+1.0         0xB701 taken whatever its data                                                      in the first CLK cycle after it, so a write in that cycle can be copied in part and, if it turns the
+                                                                                                settings toggle from 1 to 0, is not copied again
+1.1 (ECO 1) 0xB702 taken whole when bits [7:0] of the write data are 6, and refused otherwise   as in 1.0
+2.0         0xB702 as in 1.1                                                                    on the third CLK edge after it, and a write that this copy may catch half way is copied again
+=========== ====== ============================================================================ ======================================================================================================
 
-Read ID to tell release 1.0 from the later releases. Software cannot tell release 2.0 from release 1.1, and has no need to, because every register and every outcome at the pins is the same in both; only the power differs. In release 1.0 a PLL_CFG write with a divider other than 6 is taken, and the PLL then loses lock, which holds the CLK and CLK40 domains in reset until you write a divider of 6 again. Releases 1.1 and 2.0 refuse that write, and PLL_CFG keeps its value. Bits [15:12] of the write data play no part in any revision. No register flags a refused write, so read PLL_CFG back to see whether a write was taken.
+Read ID to tell release 1.0 from the later releases. Software cannot tell release 2.0 from release 1.1, and has no need to. Apart from the power, the two differ only when a settings write lands within a few CLK cycles of a release of the pipeline reset, as at the first lock after RST_N or a relock, and release 2.0 then takes all of the write. In release 1.0 a PLL_CFG write with a divider other than 6 is taken, and the PLL then loses lock, which holds the CLK and CLK40 domains in reset until you write a divider of 6 again. Releases 1.1 and 2.0 refuse that write, and PLL_CFG keeps its value. Bits [15:12] of the write data play no part in any revision. No register flags a refused write, so read PLL_CFG back to see whether a write was taken.
 
 Where requests meet
 -------------------
@@ -140,7 +141,7 @@ Where requests meet
 =========================================================== =============================================================================================================
 Case                                                        Outcome
 =========================================================== =============================================================================================================
-SPI write while the pipeline copies the settings            The copy is taken at least two CLK cycles after the write and at least 20 SCLK periods before any later write can land, so it sees either all of a write or none of it.
+SPI write while the pipeline copies the settings            Every write is copied at least two CLK cycles after it lands and at least 20 SCLK periods before any later write can land, so that copy sees all of it. The copy on the third CLK edge after a release of the pipeline reset may catch a write half way, and that write is then copied again (releases 1.0 and 1.1: section Revisions).
 Image setting written during a frame                        ANGLE_ORDER, EPS_COLOR and EPS_ANGLE take effect at the first pixel of the next frame. The frame in progress keeps its settings.
 Status or count read while it changes                       The counts cross as Gray code and STATUS bit by bit through two-flop synchronizers, so a read returns either the old or the new value of each field.
 Frame that starts during the flush of the previous frame    The new frame is dropped whole, COUNTS[11:8] increments, and the chip waits for the next rise of FV.

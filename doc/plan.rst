@@ -422,7 +422,7 @@ The output port is not reset by PIPE_RST or RX_RST. When the pipeline reset is a
 
 The event counters in COUNTS are cleared by RST_N alone, not by lock loss or by CONTROL. A reset of their own domain would move several Gray bits at once and a read could then see a mix of two values.
 
-The settings toggle flips on writes to ANGLE_ORDER, EPS_COLOR and EPS_ANGLE. CONTROL and PLL_CFG act directly. The shadow registers are loaded in the first CLK cycle after every release of clk_core_rst_n. A write that lands in that cycle is copied again two to three cycles later by its own toggle, before any frame can start. EPS_COLOR and EPS_ANGLE read back as written, and the pipeline takes a value of 0 as 1.
+The settings toggle flips on writes to ANGLE_ORDER, EPS_COLOR and EPS_ANGLE. CONTROL and PLL_CFG act directly. The shadow registers are loaded two to three CLK cycles after each change of the synchronized toggle, and once after every release of clk_core_rst_n, on the third CLK edge, when u_toggle_sync has been clocked twice. That copy takes whatever the SCLK registers hold and takes the synchronized toggle as seen. A write that it may catch half way lands after the synchronizer's first stage sampled the toggle, so it reads as a change and is copied again, at most six CLK edges after the release. The FIFO write side leaves its reset at least two PCLK edges after the release, so every copy is done before the first pixel of a frame can arrive. EPS_COLOR and EPS_ANGLE read back as written, and the pipeline takes a value of 0 as 1.
 
 The SCLK domain has no synchronizer, because SCLK stops while CS_N is high. The path from the CS_N pad to the frame flops is two cells (a gate and the scan bypass multiplexer u_clkrst.u_frame_reset_mux) and reaches six flops, so its recovery check against the first SCLK rising edge is timed normally. The release by RST_N of the frame flops and of every SCLK flop in u_regs is not timed. The host keeps CS_N high for at least 100 ns after RST_N rises, so SCLK is idle at that release.
 
@@ -774,7 +774,7 @@ On the main line ``make signoff`` and ``make release`` sign off the one level ``
 Release 2.0
 -----------
 
-Release 2.0 is release 1.1's function laid out again on the same floorplan at lower power. It keeps release 1.1's die, pad ring, bond pads, pins, SRAM and PLL places and PLL halo, so a package and board made for release 1.x take it unchanged, and ``make pin-compat`` holds its final layout to release 1.1's final DEF (doc/checks.rst, section Pin compatibility with release 1.1). ID still reads 0xB702, because the registers and their behavior do not change. The goal is a workload power of at most 155 mW at the typical corner, against release 1.1's 176.2 mW. It stands in the sign-off configuration as a goal beside the locked limits, which are unchanged.
+Release 2.0 is release 1.1's function with one change, laid out again on the same floorplan at lower power. It keeps release 1.1's die, pad ring, bond pads, pins, SRAM and PLL places and PLL halo, so a package and board made for release 1.x take it unchanged, and ``make pin-compat`` holds its final layout to release 1.1's final DEF (doc/checks.rst, section Pin compatibility with release 1.1). ID still reads 0xB702, because the registers do not change. Their behavior differs from release 1.1's in the settings copy after a release of clk_core_rst_n alone (section Function). The goal is a workload power of at most 155 mW at the typical corner, against release 1.1's 176.2 mW. It stands in the sign-off configuration as a goal beside the locked limits, which are unchanged.
 
 Each change to the clock gates and the clock tree is made because a line of release 1.1's power table names it. Run p1 (``runs/p1.rst``) splits that table by class, unit and register bank and gives the budget of each change, and the README's table of targets gives the power that each release measured. The budget shows that gating the banks at their load conditions alone leaves the power well above the goal.
 
@@ -802,7 +802,7 @@ u_csum    new low word                                  SUMS_LOW_UPDATE
 u_csum    box registers                                 the update cycle of a slot (SUMS_UPDATE)
 ========= ============================================= ==============================================================
 
-Each gate's enable is the bank's whole load condition, which is the OR of every branch of the RTL that changes the bank. A slot phase or valid flag alone is not enough. For example, the settings shadows load on a settings toggle and also in the first CLK cycle after every release of clk_core_rst_n. Their existing load term holds both branches, and it is that term that enables the gate. A gate on the toggle alone would miss the reload after a lock loss that follows an even number of writes, which is design review finding 7 again. Each register keeps its next-state function, and only its clock changes.
+Each gate's enable is the bank's whole load condition, which is the OR of every branch of the RTL that changes the bank. A slot phase or valid flag alone is not enough. For example, the settings shadows load on a settings toggle and also once after every release of clk_core_rst_n. Their existing load term holds both branches, and it is that term that enables the gate. A gate on the toggle alone would miss the reload after a lock loss that follows an even number of writes, which is design review finding 7 again. Each register keeps its next-state function, and only its clock changes.
 
 The gates are written into the RTL through the ``clock_gate`` wrapper, as the gates of release 1.x are. Synthesis's own clock-gating insertion takes no enable in this design, because every clock root passes the test clock multiplexer of u_clkrst, so it cannot build these gates. The test enable of every gate is SCAN_EN. Scan shift therefore clocks every flop, and scan capture still exercises the enable logic. A gate whose test enable were TEST_MODE would stay open in every capture cycle, and the stuck-at faults of its enable logic could not be observed.
 
@@ -811,7 +811,7 @@ The gates stay closed in reset. In simulation a reset that is already low at tim
 The enable of each gate is timed by the setup and hold checks of the gate's GATE pin against its CLK pin. The gate sits earlier in the tree than the flops behind it, so its enable has less of the cycle than a data path to those flops would have. The clock tree keeps the limits of section Clock plan with the added gates.
 
 Gates that open on a change
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage registers of the three regression lanes (regress_lane) load on every clock and change in 1.7 to 3.1 of the six cycles of a slot, so no load condition can gate them. From stage 2 on, each stage's registers are clocked through gates whose enable is ``next != now`` over all of the registers behind the gate: one gate for the stage's arithmetic registers and, in stages 2 to 7, one for the registers that carry a value to the next stage together with the stage's valid and tag bits; stages 1, 8 and 9 have a gate for their valid and tag bits alone. These are 51 gates, 17 a lane, with SCAN_EN as test enable. A closed gate only skips a load of the value already held, so every register keeps release 1.1's next state, and a stuck-on enable changes power alone.
 
@@ -837,10 +837,10 @@ The spare cells keep the groups and centres of release 1.x, but they are now pla
 Function
 ~~~~~~~~
 
-Release 2.0's function must equal release 1.1's. It is shown in four ways:
+Release 1.1 copies the settings in the first CLK cycle after every release of clk_core_rst_n, whatever the toggle, with u_toggle_sync and toggle_seen reset to 0. A write that lands in that cycle can be copied in part, and one that turns the toggle from 1 to 0 is never copied again. Release 2.0 makes the copy as section Clocks and resets gives it, and differs from release 1.1 in this copy alone. Its function must equal release 1.1's with that copy. It is shown in four ways:
 
-* Release 1.1's RTL is the folded RTL of commit 9a7bd11. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
-* The testbench and its bench data (``tb/`` and ``tests/cases/*.hex``) are release 1.1's and are locked for this release, so the workload that gives the activity for power is the one on which release 1.1 was measured. Every run must pass on the RTL and on the synthesized and final netlists.
+* Release 1.1's RTL is the folded RTL of commit 9a7bd11, with release 2.0's settings copy applied from ``scripts/release_1.1_settings_copy.patch``. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
+* The testbench and its bench data (``tb/`` and ``tests/cases/*.hex``) are release 1.1's and are locked for this release, so the workload that gives the activity for power is the one on which release 1.1 was measured. Every run must pass on the RTL and on the synthesized and final netlists. The settings copy after a release, which that testbench does not reach, has a unit test of the register file (``tests/unit/settings_copy_run.sh``).
 * Mutants and coverage run on release 2.0's RTL with that testbench, at release 1.0's bars. A gate whose enable is stuck at 1 changes power alone only where the bank's D input holds while the gate is closed, as on the SRAM read flops, whose macro outputs hold between reads. Only such survivors are listed as beyond any functional test. Elsewhere the bank loads in the wrong cycles and the result changes, so every other surviving mutant of the gating logic needs a test.
 * The own checks count the clock gates of the final netlist (118 in release 2.0) by test-enable source and fail when any gate's test enable is not SCAN_EN without inversion (doc/checks.rst, section Clock gates by test enable).
 

@@ -49,7 +49,7 @@ module reg_file (
   logic        settings_write;
   logic        toggle_synced;
   logic        toggle_seen;
-  logic        loaded;
+  logic [1:0]  warm_up;
   logic        load;
   logic [7:0]  sent_gray;
   logic [3:0]  dropped_gray;
@@ -97,9 +97,12 @@ module reg_file (
     end
   end
 
-  // Shadow copies in the CLK domain. Every release of the pipeline reset loads
-  // them once without waiting for a toggle, because a toggle may have been
-  // missed while the domain was held.
+  // Shadow copies in the CLK domain. After every release of the pipeline
+  // reset, the first copy waits until the toggle synchronizer has been clocked
+  // twice, and is taken then whatever the toggle, since a toggle may have
+  // been missed while the domain was held. That copy also takes the
+  // synchronized toggle as seen, so a write that it catches half way still
+  // reads as a change and is copied again.
   sync_2ff u_toggle_sync (
     .clk     (clk),
     .reset_n (clk_core_rst_n),
@@ -107,14 +110,16 @@ module reg_file (
     .q       (toggle_synced)
   );
 
-  assign load = ~loaded | (toggle_synced ^ toggle_seen);
+  assign load = (warm_up == 2'd2) | ((warm_up == 2'd3) & (toggle_synced ^ toggle_seen));
 
   always_ff @(posedge clk or negedge clk_core_rst_n) begin
     if (!clk_core_rst_n) begin
-      loaded <= 1'b0;
+      warm_up <= 2'd0;
       toggle_seen <= 1'b0;
     end else begin
-      loaded <= 1'b1;
+      if (warm_up != 2'd3) begin
+        warm_up <= warm_up + 2'd1;
+      end
       toggle_seen <= toggle_synced;
     end
   end

@@ -157,7 +157,7 @@ reason = "toggle that marks an SPI write of an image setting, synchronized into 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regs.angle_order", "u_core.u_regs.eps_color", "u_core.u_regs.eps_angle"]
-reason = "SCLK registers copied into the CLK shadows only when the synchronized toggle has changed, at least 20 SCLK periods before a later write can land"
+reason = "SCLK registers copied into the CLK shadows two to three CLK cycles after the synchronized toggle changes, at least 20 SCLK periods before a later write can land, and once after each pipeline reset release, which takes the synchronized toggle as seen, so that a write it catches half way is copied again"
 
 [[crossing]]
 scheme = "synchroniser"
