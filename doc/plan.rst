@@ -806,7 +806,7 @@ Each gate's enable is the bank's whole load condition, which is the OR of every 
 
 The gates are written into the RTL through the ``clock_gate`` wrapper, as the gates of release 1.x are. Synthesis's own clock-gating insertion takes no enable in this design, because every clock root passes the test clock multiplexer of u_clkrst, so it cannot build these gates. The test enable of every gate is SCAN_EN. Scan shift therefore clocks every flop, and scan capture still exercises the enable logic. A gate whose test enable were TEST_MODE would stay open in every capture cycle, and the stuck-at faults of its enable logic could not be observed.
 
-The gates stay closed in reset. In simulation a reset that is already low at time 0 gives an asynchronous clear no edge, and a closed gate gives the bank no clock either, so the bank stays unknown. A testbench must therefore assert its reset after time 0, as the top-level testbench does with RST_N and the core unit testbench does 1 ns after time 0. Opening the gates during reset was tried and dropped, because the clock edge at the reset's release could then load a bank, which release 1.1 does not do, and the equivalence check against release 1.1's RTL failed on it. The test enable clocks u_csum's box registers in every scan cycle, so the assertion on the box halves of u_csum is switched off while SCAN_EN is 1, as the term assertion beside it already was.
+The gates stay closed in reset. In simulation a reset that is already low at time 0 gives an asynchronous clear no edge, and a closed gate gives the bank no clock either, so the bank stays unknown. A testbench must therefore assert its reset after time 0, as the top-level testbench does with RST_N and the core unit testbench does 1 ns after time 0. Opening the gates during reset was tried and dropped, because the clock edge at the reset's release could then load a bank, which release 1.1 does not do, and the equivalence check against release 1.1's RTL failed on it. The test enable clocks u_csum's box registers and u_cstore's address and write registers in every scan cycle, so the assertion on the box halves of u_csum and the two row assertions of u_cstore are switched off while SCAN_EN is 1, as the term assertion of u_csum already was. The core unit test enters scan mode in the first line, the middle, the flush and the drain of a frame with every assertion on (``tests/unit/core_run.sh``, runs scan_*).
 
 The enable of each gate is timed by the setup and hold checks of the gate's GATE pin against its CLK pin. The gate sits earlier in the tree than the flops behind it, so its enable has less of the cycle than a data path to those flops would have. The clock tree keeps the limits of section Clock plan with the added gates.
 

@@ -311,10 +311,10 @@ module color_store
     end
   end
 
-  own_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  own_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_enable)
     (own_checked && ram_enable[0] && !ram_write[0]) |-> (own_holder == own_expected));
 
-  other_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  other_row_found : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_enable)
     (other_checked && ram_enable[1] && !ram_write[1]) |-> (other_holder == other_expected));
 
   logic [1:0][63:0] ram_read_data;

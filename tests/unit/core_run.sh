@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/core
+build="${BUILD_DIR:-build/core}"
+rtl="${RTL_DIR:-rtl}"
 lanes="${LANES:-2}"
 fill="${FILL:-2}"
 seed="${SEED:-1}"
@@ -20,16 +21,16 @@ CELL
 
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 sources=(
-  rtl/regress_pkg.sv rtl/regress_tables_pkg.sv rtl/isp_pkg.sv rtl/isp_core.sv rtl/frame_ctrl.sv
-  rtl/line_store.sv rtl/guide_box.sv rtl/color_sums.sv rtl/color_store.sv rtl/angle_sums.sv
-  rtl/stokes.sv rtl/regress_lane.sv rtl/sram_512x32.sv rtl/sram_512x64.sv rtl/clock_gate.sv
+  "$rtl/regress_pkg.sv" "$rtl/regress_tables_pkg.sv" "$rtl/isp_pkg.sv" "$rtl/isp_core.sv" "$rtl/frame_ctrl.sv"
+  "$rtl/line_store.sv" "$rtl/guide_box.sv" "$rtl/color_sums.sv" "$rtl/color_store.sv" "$rtl/angle_sums.sv"
+  "$rtl/stokes.sv" "$rtl/regress_lane.sv" "$rtl/sram_512x32.sv" "$rtl/sram_512x64.sv" "$rtl/clock_gate.sv"
   "$build/stubs/sg13g2_slgcp_1.v"
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   tests/unit/core_tb.sv
 )
 
-echo "core_run: building with ANGLE_LANES=$lanes"
+echo "core_run: building with ANGLE_LANES=$lanes from $rtl"
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --assert --x-initial unique --x-assign unique -GANGLE_LANES="$lanes" --top-module core_tb -Mdir "$build/obj_$lanes" -o core_tb \
   "${sources[@]}" > "$build/build_$lanes.log" 2>&1 || { tail -20 "$build/build_$lanes.log"; exit 1; }
@@ -52,6 +53,11 @@ make_case narrow_16x14 --width 16 --height 14 --frames 3 --pattern ramp,flat:102
   --angle-order 0x1b,0x36,0x4e --eps-color 1,64,5000 --eps-angle 0,16,65535
 make_case full_640x9 --width 640 --height 9 --pattern random --seed 11
 make_case steps_24x13 --width 24 --height 13 --frames 2 --pattern vstep,hstep --seed 3
+make_case scan_16x8 --width 16 --height 8 --frames 3 --pattern random,polar,random --seed 21 \
+  --angle-order 0x1b,0x36,0xe4 --eps-color 3,64,5000 --eps-angle 900,16,0
+make_case scan_24x9 --width 24 --height 9 --frames 3 --pattern polar,random,noise:511:8 --seed 22
+make_case scan_40x10 --width 40 --height 10 --frames 3 --pattern random,ramp,polar --seed 23 \
+  --angle-order 0x4e,0x1b,0x36 --eps-color 64,1,3 --eps-angle 16,900,200
 
 # One lane takes a 12-cycle slot, which a 9 MHz sensor matches
 rate=""
@@ -72,7 +78,7 @@ run() {
     passed=$((passed + 1))
   else
     echo "core_run: $label FAIL"
-    grep -h "BENCH FAIL" "$log" | head -5
+    grep -h -E "BENCH FAIL|Assertion failed" "$log" | head -5 || true
     failed=$((failed + 1))
   fi
 }
@@ -95,6 +101,26 @@ run short_line +case="$cases/short_17x9" +cut_row=4 +cut_length=6
 run short_last_line +case="$cases/short_19x11" +cut_row=10 +cut_length=1
 run dropped_frame +case="$cases/narrow_16x14" +case1=tests/cases/random_32x12 +drop_frame=1
 run reset_in_frame +case="$cases/narrow_16x14" +case1=tests/cases/random_32x12 +reset_frame=1 +reset_row=5
+
+# Enter scan mode in the first line, the middle, the flush and the drain of a frame.
+# The flush entries fall 1 to 5 of its six rows after the last pixel. The drain
+# lasts about 50 cycles after the flush, so its entries fall 10 slots and 10 to 30
+# cycles after the flush rows. A PCLK given here overrides the one-lane rate, so
+# it stays at or below 9 MHz.
+slot=$(( lanes == 1 ? 12 : 6 ))
+scan_width=(16 24 40 16 40)
+scan_height=(8 9 10 8 10)
+scan_pclk=(9 5 2 1 9)
+for index in 0 1 2 3 4; do
+  width=${scan_width[$index]}
+  height=${scan_height[$index]}
+  seed=$((index + 1))
+  scan="+case=$cases/scan_${width}x${height} +scan_frame=$((index % 2)) +scan_seed=$seed"
+  run "scan_line_s$seed" $scan +scan_row=0 +scan_col=$((seed * 3)) +pclk_mhz="${scan_pclk[$index]}" +scan_expect=line
+  run "scan_middle_s$seed" $scan +scan_row=$((height / 2 + index)) +scan_col=$((seed * 7 % width)) +scan_expect=middle
+  run "scan_flush_s$seed" $scan +scan_after_cycles=$((slot * width * seed)) +scan_expect=flush
+  run "scan_drain_s$seed" $scan +scan_after_cycles=$((slot * (6 * width + 10) + 5 * seed + 5)) +scan_expect=drain
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -12,6 +12,7 @@ module core_tb #(
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        scan_enable = 1'b0;
   logic        in_valid;
   logic [11:0] in_data;
   logic        in_ready;
@@ -31,7 +32,7 @@ module core_tb #(
   ) u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_enable     (1'b0),
+    .scan_enable     (scan_enable),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_ready        (in_ready),
@@ -47,7 +48,16 @@ module core_tb #(
     .frame_dropped   (frame_dropped)
   );
 
-  always #4.1665 clk = !clk;
+  // CLK at 120 MHz, or REFCLK at 20 MHz in test mode. Each half period is
+  // chosen at the edge that starts it, so a switch never cuts a pulse short.
+  bit test_mode = 1'b0;
+
+  always begin
+    clk = 1'b0;
+    #(test_mode ? 25.0 : 4.1665);
+    clk = 1'b1;
+    #(test_mode ? 25.0 : 4.1665);
+  end
 
   // Case files: every frame of every case, played one after another
   int          frames = 0;
@@ -120,11 +130,22 @@ module core_tb #(
   int          fifo_count = 0;
   int          fifo_read = 0;
   int          fifo_write = 0;
+  bit          fifo_hunting = 1'b0;
+  bit          scan_busy = 1'b0;
+  bit          scan_drive = 1'b0;
+  logic        scan_valid = 1'b0;
+  logic [11:0] scan_data = '0;
 
-  assign in_valid = (fifo_count > 0);
-  assign in_data = fifo[fifo_read];
+  // Random words stand in for the FIFO while the chip is in test mode
+  assign in_valid = scan_drive ? scan_valid : (fifo_count > 0);
+  assign in_data = scan_drive ? scan_data : fifo[fifo_read];
 
+  // After a return from scan mode the writer drops every word until the first pixel of a frame
   task automatic push(logic [11:0] entry, int pixel);
+    if (fifo_hunting && entry[11:10] != 2'd2) begin
+      return;
+    end
+    fifo_hunting = 1'b0;
     if (fifo_count == FIFO_DEPTH) begin
       $display("BENCH FAIL: receive FIFO overflow at %0t", $time);
       errors++;
@@ -139,7 +160,7 @@ module core_tb #(
   // Pop after the edge, so that the core samples the head it was shown
   always @(posedge clk) begin
     logic pop;
-    pop = in_ready;
+    pop = in_ready && !scan_busy;
     #1;
     if (!rst_n) begin
       fifo_count = 0;
@@ -176,12 +197,24 @@ module core_tb #(
   int reset_frame = -1;
   int reset_row = 0;
   bit reset_pending = 1'b0;
+  int scan_frame = -1;
+  int scan_row = -1;
+  int scan_col = 0;
+  int scan_after_cycles = -1;
+  int scan_mark_cycle = -1;
+  int scan_cycles = 1300;
+  int scan_seed = 1;
+  string scan_expect = "";
+  bit scan_pending = 1'b0;
+  logic [31:0] random_state = 32'h2545f491;
 
-  // Push after the edge as well, away from the core's sampling
+  // Push after the edge as well, away from the core's sampling. PCLK stops in scan mode.
   task automatic pclk_tick();
     do begin
       @(posedge clk);
-      pclk_phase += pclk_mhz;
+      if (!scan_busy) begin
+        pclk_phase += pclk_mhz;
+      end
     end while (pclk_phase < 120);
     pclk_phase -= 120;
     #2;
@@ -214,8 +247,17 @@ module core_tb #(
         logic [9:0] value;
         tag = (col != 0) ? 2'd0 : (row == 0) ? 2'd2 : 2'd1;
         value = (col < width) ? raw[first + row * width + col][9:0] : 10'(col * 37);
+        if (frame == scan_frame && row == scan_row && col == scan_col) begin
+          scan_pending = 1'b1;
+          wait (!scan_pending && !scan_busy);
+          frames_sent++;
+          return;
+        end
         pclk_tick();
         push({tag, value}, (col < width) ? first + row * width + col : -1);
+        if (frame == scan_frame && row == height - 1 && col == width - 1) begin
+          scan_mark_cycle = cycle;
+        end
       end
       pclk_tick();
       push({2'd3, 10'd0}, -1);
@@ -257,8 +299,9 @@ module core_tb #(
     cycle <= cycle + 1;
   end
 
+  // Skip the outputs from a scan entry until the reset is released
   always @(posedge clk) begin
-    if (rst_n && out_valid) begin
+    if (rst_n && !scan_busy && out_valid) begin
       int frame_pixel;
       int width;
       int row;
@@ -314,22 +357,23 @@ module core_tb #(
       last_out_time <= cycle;
       out_count <= index + 1;
     end
-    if (rst_n && frame_done) begin
+    if (rst_n && !scan_busy && frame_done) begin
       done_count <= done_count + 1;
     end
 
-    if (rst_n && frame_dropped) begin
+    if (rst_n && !scan_busy && frame_dropped) begin
       dropped_count <= dropped_count + 1;
     end
   end
 
   // No control output is unknown once reset has acted
   always @(posedge clk) begin
-    if (rst_n && ^{in_ready, out_valid, out_row_start, out_frame_start, frame_active, frame_done, frame_dropped} === 1'bx) begin
+    if (rst_n && !scan_busy
+        && ^{in_ready, out_valid, out_row_start, out_frame_start, frame_active, frame_done, frame_dropped} === 1'bx) begin
       $display("BENCH FAIL: unknown control output at %0t", $time);
       errors++;
     end
-    if (rst_n && out_valid && ^out_pixel === 1'bx) begin
+    if (rst_n && !scan_busy && out_valid && ^out_pixel === 1'bx) begin
       $display("BENCH FAIL: unknown output pixel at %0t", $time);
       errors++;
     end
@@ -371,6 +415,19 @@ module core_tb #(
     end
     void'($value$plusargs("reset_frame=%d", reset_frame));
     void'($value$plusargs("reset_row=%d", reset_row));
+    void'($value$plusargs("scan_frame=%d", scan_frame));
+    void'($value$plusargs("scan_row=%d", scan_row));
+    void'($value$plusargs("scan_col=%d", scan_col));
+    void'($value$plusargs("scan_after_cycles=%d", scan_after_cycles));
+    void'($value$plusargs("scan_cycles=%d", scan_cycles));
+    void'($value$plusargs("scan_expect=%s", scan_expect));
+    if ($value$plusargs("scan_seed=%d", scan_seed)) begin
+      random_state = 32'(scan_seed) * 32'h9e3779b9 + 32'h1;
+    end
+    if (scan_frame >= frames - 1) begin
+      $display("BENCH FAIL: scan frame %0d leaves no frame to check", scan_frame);
+      $finish;
+    end
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
@@ -396,6 +453,96 @@ module core_tb #(
       last_out_time <= -1;
       done_count <= done_count + 1;
       reset_pending <= 1'b0;
+    end
+  end
+
+  // Scan mode in the middle of a frame, then skip that frame's outputs
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real random_ns(int low, int high);
+    return real'(low) + real'(next_random() % 32'((high - low) * 1000 + 1)) / 1000.0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (scan_after_cycles >= 0 && scan_mark_cycle >= 0 && cycle == scan_mark_cycle + scan_after_cycles) begin
+      scan_pending = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_drive) begin
+      logic [31:0] word;
+      #1;
+      word = next_random();
+      scan_valid = word[31];
+      scan_data = word[11:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_pending) begin
+      string where;
+      scan_busy = 1'b1;
+      scan_pending = 1'b0;
+
+      // Name the pipeline's position at the entry
+      if (frames_started <= scan_frame) begin
+        where = "idle";
+      end else if (u_dut.u_frame.state == 2'd1 && u_dut.u_frame.first_line) begin
+        where = "line";
+      end else if (u_dut.u_frame.state == 2'd1) begin
+        where = "middle";
+      end else if (u_dut.u_frame.state == 2'd2) begin
+        where = "flush";
+      end else if (out_count < frame_first_out[scan_frame + 1]) begin
+        where = "drain";
+      end else begin
+        where = "idle";
+      end
+      $display("core_tb: scan mode in frame %0d at cycle %0d (%s), %0d of its pixels sent", scan_frame, cycle,
+               where, out_count - frame_first_out[scan_frame]);
+      if (scan_expect != "" && where != scan_expect) begin
+        $display("BENCH FAIL: scan entry in the %s, expected in the %s", where, scan_expect);
+        errors++;
+      end
+      if (out_count < frame_first_out[scan_frame] || done_count < scan_frame) begin
+        $display("BENCH FAIL: frames before frame %0d incomplete at the scan entry", scan_frame);
+        errors++;
+      end
+
+      // Switch to REFCLK, then raise SCAN_EN and shift
+      test_mode = 1'b1;
+      scan_drive = 1'b1;
+      #(random_ns(10, 60));
+      scan_enable = 1'b1;
+      $display("core_tb: scan enable high at %0t", $realtime);
+      repeat (scan_cycles) @(posedge clk);
+
+      // Leave scan mode with the reset low. The release follows a CLK edge, as
+      // it does at the output of the reset synchronizer.
+      #(random_ns(5, 40));
+      rst_n = 1'b0;
+      scan_drive = 1'b0;
+      #(random_ns(10, 60));
+      scan_enable = 1'b0;
+      $display("core_tb: scan enable low at %0t", $realtime);
+      #(random_ns(10, 60));
+      test_mode = 1'b0;
+      #(1000.0);
+      @(posedge clk);
+      $display("core_tb: back in mode func at cycle %0d, %0t", cycle, $realtime);
+      rst_n <= 1'b1;
+      out_count <= frame_first_out[scan_frame + 1];
+      last_out_time <= -1;
+      done_count <= scan_frame + 1;
+      frames_started <= scan_frame + 1;
+      fifo_hunting = 1'b1;
+      scan_busy = 1'b0;
     end
   end
 
