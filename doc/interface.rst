@@ -69,7 +69,7 @@ The pixel word is, from the most significant byte: R S0, R S1, R S2, G S0, G S1,
 
 OVALID is high on all four half-words of a pixel, and low otherwise. OQ is 0 while OVALID is low. OSYNC is high on half-word 0 of the first pixel of every output row, and also on half-word 1 of the first pixel of row 0 of a frame. OSYNC is low on every other half-word.
 
-The data on OQ, OVALID and OSYNC are valid from 5.5 ns before to 1.5 ns after each OCLK edge, at the pins. Capture each half-word on the OCLK edge it is listed under. Pixels leave in raster order, one every six CLK cycles within a row. The first pixel of a row can leave on either OCLK rising edge, so do not assume a fixed gap between rows.
+The data on OQ, OVALID and OSYNC are valid from 5.5 ns before to 1.5 ns after each OCLK edge, at the pins. Capture each half-word on the OCLK edge it is listed under. Pixels leave in raster order, at most one a slot of six CLK cycles (twelve with one angle lane), so within a row they follow the sensor's pace. The last six rows of a frame leave at one a slot. The first pixel of a row can leave on either OCLK rising edge, so do not assume a fixed gap between rows.
 
 Pixel latency
 -------------
