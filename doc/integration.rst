@@ -147,7 +147,8 @@ Sensor
 Connect the sensor's pixel clock to PCLK, its line and frame valid to LV and FV, and its 10 data bits to D[9:0]. The chip samples all of them on the rising edge of PCLK. The limits are in the interface page (section Sensor port). The ones that a board or sensor setting most often breaks are:
 
 * PCLK at most 18 MHz,
-* at least seven line times of vertical blanking, or the next frame is dropped and counted in COUNTS[11:8],
+* FV falling at most 8 PCLK cycles after LV at the end of a frame's last line, or the last rows can miss the latency limit,
+* at least seven line times from the fall of FV to the first pixel of the next frame, or that frame is dropped and counted in COUNTS[11:8],
 * 2 ns to 25 ns from the PCLK rising edge at the pins to valid data, which includes the sensor's clock-to-output and the board skew.
 
 A line needs only one PCLK cycle of horizontal blanking.

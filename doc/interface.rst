@@ -36,16 +36,19 @@ Sensor port
 
 The sensor sends one raw pixel of 10 bits on each rising edge of PCLK while both FV and LV are high. A frame begins when FV rises and ends when FV falls. A line begins when LV rises, and LV must be low for at least one PCLK cycle between lines.
 
-============================== ================================================
+============================== ===============================================================================
 Parameter                      Value
-============================== ================================================
+============================== ===============================================================================
 Pixels a line (W)              16 to 640
 Lines a frame (H)              8 to 4095
 PCLK                           up to 18 MHz
 Horizontal blanking            at least 1 PCLK cycle
-Vertical blanking              at least 7 line times
+End of a frame                 FV falls at most 8 PCLK cycles after LV falls at the end of the last line
+Vertical blanking              at least 7 line times, from the fall of FV to the first pixel of the next frame
 Input delay against PCLK       2 ns minimum, 25 ns maximum, at the pins
-============================== ================================================
+============================== ===============================================================================
+
+A line time runs from one rise of LV to the next, and where the lines of a frame differ in length, the longest counts.
 
 The width of a frame is the length of its first line. A later line that is longer is cut at W pixels, and a shorter one is completed with pixels of value 0. The chip processes one pixel per slot of six CLK cycles, padding included, so every line must last at least W + 1 PCLK cycles from the rise of LV to the next rise of LV, whatever its length. The mosaic phase of pixel (0, 0) is fixed: the first pixel of a frame is the top left pixel of a red quad.
 
@@ -74,7 +77,7 @@ The data on OQ, OVALID and OSYNC are valid from 5.5 ns before to 1.5 ns after ea
 Pixel latency
 -------------
 
-A pixel leaves the output register at most seven line times plus 150 CLK cycles after it enters the input register. The plan (section Throughput and latency) derives the bound and the testbench measures it in the workload run.
+With the sensor timing of section Sensor port, a pixel leaves the output register at most seven line times plus 150 CLK cycles after it enters the input register. The plan (section Throughput and latency) derives the bound and the testbench measures it in the workload run.
 
 SPI port
 --------

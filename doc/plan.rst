@@ -136,14 +136,18 @@ After the last row of a frame the core runs six flush rows of W slots each. They
 Latency bound
 ~~~~~~~~~~~~~
 
-Let T be the PCLK period and L the line time (active pixels plus horizontal blanking), both in CLK cycles. The pipeline depth P is the number of CLK cycles from the input register of the last raw pixel that a result needs to the output register of that result. It includes the FIFO crossing, the wait for the next slot, the processing stages and the wait for an OCLK rising edge. Every output pixel falls in one of two cases:
+Let T be the PCLK period and L the line time (interface page, section Sensor port), both in CLK cycles. The pipeline depth P is the number of CLK cycles from the input register of the last raw pixel that a result needs to the output register of that result. It includes the PCLK period T in which the receiver writes the pixel into the FIFO, the FIFO crossing, the wait for the next slot, the processing stages and the wait for an OCLK rising edge. Every output pixel falls in one of two cases:
 
 * For x < W-8, pixel (y, x) waits for raw pixel (y+6, x+8), which enters 6L + 8T after it. Its latency is at most 6L + 8T + P.
 * For x >= W-8, pixel (y, x) is sent in a slot shared with column x-W+8 of raw row y+7, which enters 7L - (W-8)T after it. Its latency is at most 7L - (W-8)T + P.
 
-The limit of 7L + 150 cycles (interface page, section Pixel latency) then holds when P <= 150 + L - 8T and P <= 150 + (W-8)T. A line lasts at least W+1 pixel times and W is at least 16, so both right-hand sides are at least 150 + 8T. A pipeline depth of at most 150 cycles therefore meets the limit at every PCLK and every line length from 16 to 640 pixels. The RTL must keep P at or below 150 cycles.
+The limit of 7L + 150 cycles (interface page, section Pixel latency) then holds when P <= 150 + L - 8T and P <= 150 + (W-8)T. A line lasts at least W+1 pixel times and W is at least 16, so both right-hand sides are at least 150 + 8T.
 
-Both cases assume that a slot runs as soon as its input has arrived. This holds for every PCLK up to 18 MHz: a row of W slots takes 6W cycles, less than the 6.67(W+1) cycles of the shortest sensor line, so no backlog builds up along a row or from one row to the next. The flush rows take 6W cycles each as well, so the last six output rows get their inputs no later than sensor lines would have brought them, and the same bound holds. The workload run measures the line time and the longest latency (line_cycles and latency_cycles), and the sign-off goal checks the bound against them.
+Both cases assume that a slot runs as soon as its input has arrived. This holds for every PCLK up to 18 MHz: a row of W slots takes 6W cycles, less than the 6.67(W+1) cycles of the shortest sensor line, so no backlog builds up along a row or from one row to the next.
+
+The flush rows start from the fall of FV, which the sensor port allows at most 8 PCLK cycles after LV falls at the end of the last line. The receiver writes the end-of-frame marker into the FIFO on the PCLK edge after the one that samples FV low, as it would write a pixel that entered on that edge, and one edge later when that edge also ends the line. The sequencer takes one cycle longer to start the flush than to start the slot of such a pixel, so the result of the first flush slot leaves at most P + 1 cycles after that pixel would have entered. A short last line is first completed with zero slots, which follow its end-of-line marker as pixels would, so a whole last line is the worst case. Its end-of-frame marker then enters at most (W+8)T after the line's first pixel, 7T later than the first pixel of a next line after one PCLK cycle of blanking. The first result sent in the flush is pixel (H-7, W-8), which entered at most 6L - (W-8)T before the last line's first pixel, so its latency is at most 6L + 16T + P + 1. This meets the limit when P <= 149 + L - 16T, which is at least 149 + T. Every later result of the flush has more margin, because flush slots run 6 cycles apart against at least 6.67 cycles a pixel, and a flush row takes 6W cycles, less than a line.
+
+The RTL must therefore keep P at or below 149 + T cycles, which meets the limit at every PCLK and every line length from 16 to 640 pixels. The workload run measures the line time and the longest latency (line_cycles and latency_cycles), and the sign-off goal checks the bound against them.
 
 Blanking
 ~~~~~~~~
@@ -290,7 +294,7 @@ u_asum, u_areg        twelve plane sums and regressions, two a cycle            
 u_stokes              S0, S1 and S2 into the output register                                    45
 ===================== ========================================================================= ==============
 
-The output register therefore takes a pixel 46 cycles after the clock edge that takes the raw pixel it waits for from the receive FIFO, well within the 150 cycles that section Latency bound allows. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 46.
+The output register therefore takes a pixel 46 cycles after the clock edge that takes the raw pixel it waits for from the receive FIFO. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 46. With T for the write into the FIFO, at most 3 cycles for the crossing, at most 6 for the wait for a slot and at most 8 for the output port to start the pixel on an OCLK rising edge, P is at most T + 63 cycles, well within the 149 + T cycles that section Latency bound allows.
 
 Row overlap
 ~~~~~~~~~~~
