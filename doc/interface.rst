@@ -52,7 +52,7 @@ A line time runs from one rise of LV to the next, and where the lines of a frame
 
 The width of a frame is the length of its first line. A later line that is longer is cut at W pixels, and a shorter one is completed with pixels of value 0. The chip processes one pixel per slot of six CLK cycles, padding included, so every line must last at least W + 1 PCLK cycles from the rise of LV to the next rise of LV, whatever its length. The mosaic phase of pixel (0, 0) is fixed: the first pixel of a frame is the top left pixel of a red quad.
 
-A frame that starts while the chip still flushes the previous frame is dropped as a whole. The chip counts it in the COUNTS register and resumes with the next frame.
+A frame whose first pixel arrives while the chip still flushes the previous frame is dropped as a whole. The chip counts it in the COUNTS register and resumes with the next frame.
 
 Output port
 -----------
@@ -146,7 +146,7 @@ Case                                                        Outcome
 SPI write while the pipeline copies the settings            The copy is taken at least two CLK cycles after the write and at least 20 SCLK periods before any later write can land, so it sees either all of a write or none of it.
 Image setting written during a frame                        ANGLE_ORDER, EPS_COLOR and EPS_ANGLE take effect at the first pixel of the next frame. The frame in progress keeps its settings.
 Status or count read while it changes                       The counts cross as Gray code and STATUS bit by bit through two-flop synchronizers, so a read returns either the old or the new value of each field.
-Frame that starts during the flush of the previous frame    The new frame is dropped whole, COUNTS[11:8] increments, and the chip waits for the next rise of FV.
+Frame whose first pixel arrives during the previous flush   The new frame is dropped whole, COUNTS[11:8] increments, and the chip waits for the next rise of FV. A frame whose FV rises during the flush but whose first pixel arrives after it is processed.
 Receive FIFO full                                           The pixel is lost and COUNTS[15:12] increments. The frame still ends, but its output values are not defined, and the next frame is exact. With the sensor timing above the FIFO never fills.
 PIPE_RST or RX_RST set during a frame                       The frame in progress is discarded, the output stops at a pixel boundary, and processing resumes with the first frame that starts after both resets are released.
 PLL lock lost                                               CLK and CLK40 domains are reset, the SPI registers keep their values, and the settings are copied again on release.

@@ -152,7 +152,11 @@ The RTL must therefore keep P at or below 149 + T cycles, which meets the limit 
 Blanking
 ~~~~~~~~
 
-The flush and the drain of the pipeline end at most 36W + 150 cycles after the last pixel of a frame. Seven line times at 18 MHz last at least 7 x 6.67(W+1) = 46.7(W+1) cycles, which is more for every W from 16 up (793 against 726 cycles at W = 16, 29,913 against 23,190 at W = 640). A sensor that keeps at least seven line times of vertical blanking therefore never starts a frame during the flush. A frame that starts earlier is dropped whole and counted in COUNTS[11:8].
+The core learns that a frame has ended only when FV falls, so the vertical blanking counts from the fall of FV. The receiver samples FV low within T of its fall. It writes the end-of-line marker of a line that is still open on the next PCLK edge and the end-of-frame marker on the edge after, and each marker reaches the sequencer at most 3 cycles after its write, as a pixel does. A last line of n pixels is completed with W - n zero slots, the first of which starts at most 2T + 9 cycles after the fall of FV. The flush of 6W + 8 slots starts in the slot after the last zero slot, or at most 3T + 10 cycles after the fall of FV if the end-of-frame marker comes later. The last flush slot therefore starts at most
+
+    max(2T + 6(W - n) + 9, 3T + 10) + 36W + 42
+
+cycles after the fall of FV, and its result leaves at most 54 cycles later (46 to the output register, section Slot schedule, and 8 for the output port). The bound is largest for a one-pixel last line. At 18 MHz and W = 16 the flush then ends within 730.3 cycles and the drain within 784.3, while seven line times last at least 7 x 17 x 6.67 = 793.3 cycles, 9 cycles more. The margin grows by 4.7 cycles for each pixel of W (2,921 cycles at W = 640), and at a lower PCLK seven line times grow faster than the bound. A sensor that keeps at least seven line times from the fall of FV to the first pixel of the next frame therefore never sends that pixel during the flush. A frame whose first pixel comes earlier is dropped whole and counted in COUNTS[11:8].
 
 Because of the row overlap, the core needs no horizontal blanking beyond the one PCLK cycle that the sensor port requires.
 
@@ -169,7 +173,7 @@ ANGLE_LANES Slot      Rate      PCLK max Used when
 3           6 cycles  20 Mpix/s 18 MHz   only if its count lies nearer the plan
 =========== ========= ========= ======== ==========================================
 
-A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The parameter is set to 2 or 3, whichever count of the first synthesis lies nearer the planned size below, and one lane is never chosen to approach a cell count. With one lane the derivations above hold with 12-cycle slots: a row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line, and the flush of 72W cycles ends within 93.3(W+1) cycles.
+A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The parameter is set to 2 or 3, whichever count of the first synthesis lies nearer the planned size below, and one lane is never chosen to approach a cell count. With one lane the derivations above hold with 12-cycle slots. A row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line. The last flush slot starts at most max(2T + 12(W - n) + 15, 3T + 16) + 72W + 84 cycles after the fall of FV, 1,458 cycles at W = 16 with a one-pixel last line at 9 MHz. Its result leaves at most 57 cycles later, because the angle pass takes 6 cycles more and the output port, idle between pixels, starts each within 5. The 1,515 cycles stay within the 1,587 cycles of seven 9 MHz line times.
 
 Planned size
 ~~~~~~~~~~~~
