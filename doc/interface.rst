@@ -45,6 +45,8 @@ PCLK                           up to 18 MHz
 Horizontal blanking            at least 1 PCLK cycle
 End of a frame                 FV falls at most 8 PCLK cycles after LV falls at the end of the last line
 Vertical blanking              at least 7 line times, from the fall of FV to the first pixel of the next frame
+PCLK stop                      only with FV low, after the third PCLK rising edge that follows the fall of FV
+FV after PCLK starts again     low for the first four PCLK rising edges
 Input delay against PCLK       2 ns minimum, 25 ns maximum, at the pins
 ============================== ===============================================================================
 
