@@ -139,14 +139,14 @@ The SPI port runs in mode 0 at up to 10 MHz with 24-bit frames (interface page, 
 2. Write ANGLE_ORDER with the polarizer angles of your sensor's quad, and EPS_COLOR and EPS_ANGLE if the defaults do not suit your noise level.
 3. Read STATUS until the PLL is locked, then start the sensor.
 
-Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Release 1.0 takes a write with another divider, and the PLL then loses lock, which holds the processing and output domains in reset until you write a divider of 6 again. Release 1.1 refuses such a write and keeps PLL_CFG as it was. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame that starts after both bits are clear again.
+Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Release 1.0 takes a write with another divider, and the PLL then loses lock, which holds the processing and output domains in reset until you write a divider of 6 again. Release 1.1 refuses such a write and keeps PLL_CFG as it was. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame whose FV rises at least four PCLK cycles after the write that clears the last of them (interface page, section Where requests meet).
 
 Sensor
 ------
 
 Connect the sensor's pixel clock to PCLK, its line and frame valid to LV and FV, and its 10 data bits to D[9:0]. The chip samples all of them on the rising edge of PCLK. The limits are in the interface page (section Sensor port). The ones that a board or sensor setting most often breaks are:
 
-* PCLK at most 18 MHz,
+* PCLK at most 18 MHz, or the receive FIFO can overflow and the frames that follow are not defined until RX_RST is set and cleared,
 * FV falling at most 8 PCLK cycles after LV at the end of a frame's last line, or the last rows can miss the latency limit,
 * at least seven line times from the fall of FV to the first pixel of the next frame, or that frame is dropped and counted in COUNTS[11:8],
 * 2 ns to 25 ns from the PCLK rising edge at the pins to valid data, which includes the sensor's clock-to-output and the board skew.

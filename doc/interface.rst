@@ -149,8 +149,8 @@ SPI write while the pipeline copies the settings            The copy is taken at
 Image setting written during a frame                        ANGLE_ORDER, EPS_COLOR and EPS_ANGLE take effect at the first pixel of the next frame. The frame in progress keeps its settings.
 Status or count read while it changes                       The counts cross as Gray code and STATUS bit by bit through two-flop synchronizers, so a read returns either the old or the new value of each field.
 Frame whose first pixel arrives during the previous flush   The new frame is dropped whole, COUNTS[11:8] increments, and the chip waits for the next rise of FV. A frame whose FV rises during the flush but whose first pixel arrives after it is processed.
-Receive FIFO full                                           The pixel is lost and COUNTS[15:12] increments. The frame still ends, but its output values are not defined, and the next frame is exact. With the sensor timing above the FIFO never fills.
-PIPE_RST or RX_RST set during a frame                       The frame in progress is discarded, the output stops at a pixel boundary, and processing resumes with the first frame that starts after both resets are released.
+Receive FIFO full                                           The pixel is lost and COUNTS[15:12] increments. The FIFO fills only with PCLK above 18 MHz. The frame and the frames that follow are then not defined until RX_RST is set and cleared.
+PIPE_RST or RX_RST set during a frame                       The frame in progress is discarded and the output stops at a pixel boundary. Processing resumes with the first frame whose FV rises at least four PCLK cycles after the write that releases the last of the two resets. A frame whose FV rose earlier but whose first pixel comes after that write may be processed whole or discarded. Either reset set during the last two pixel times of a frame at the pins may let the frame finish or cut it, and COUNTS[7:0] may count it either way.
 PLL lock lost                                               CLK and CLK40 domains are reset, the SPI registers keep their values, and the settings are copied again on release.
 PLL_CFG write with bits [7:0] other than 6, release 1.1     The write is refused. PLL_CFG keeps its value, bits [11:8] included, and no other register changes. The PLL is not affected, so its lock, STATUS[0], CLK and CLK40 go on as before, and so does a frame of pixels in progress. The SPI frame ends as any write frame does, with MISO at 0, and a later read of PLL_CFG returns the old value. The same holds in every SPI frame, the first one after RST_N rises included. Release 1.0 takes the write, and the PLL loses lock as in the row above.
 PLL_CFG write, taken or refused, and a settings copy        A PLL_CFG write never flips the settings toggle, so it starts no copy and changes no shadow register. A settings write never shares an SPI frame with it, since a frame carries one address. A settings write in the SPI frame before or after it is copied as in the first row, and takes effect at the first pixel of the next frame of pixels. In release 1.1 a refused write leaves the PLL's lock as it was, so no further copy follows it. In release 1.0 a write with another divider drops the lock, which resets the CLK and CLK40 domains and discards the frame in progress, and the settings are copied again when the domains are released, after you write a divider of 6 and the PLL relocks.
