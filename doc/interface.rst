@@ -98,7 +98,7 @@ Bits  Meaning
 
 A write takes effect at the 24th rising edge of SCLK. A frame with fewer than 24 rising edges writes nothing. Edges after the 24th are ignored until CS_N rises. For a read, the register is sampled at the 8th rising edge, and its bit 15 is driven on MISO after the 8th falling edge, so the host samples it on the 9th rising edge. MISO is 0 outside the 16 data bits of a read.
 
-Input delay on CS_N and MOSI is 45 ns at most against the rising edge of SCLK. MISO is valid within 20 ns of the falling edge of SCLK.
+Input delay on MOSI is 45 ns at most against the rising edge of SCLK. MISO is valid within 20 ns of the falling edge of SCLK. CS_N falls at least 55 ns before the first rising edge of SCLK in a frame, and rises only after the falling edge that follows the frame's last rising edge, so SCLK is low whenever CS_N changes.
 
 Registers
 ---------

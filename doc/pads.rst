@@ -190,18 +190,19 @@ SPI port
 
 The SPI port runs in mode 0 at up to 10 MHz. The chip samples CS_N and MOSI on the rising edge of SCLK, and changes MISO on the falling edge.
 
-====== ========================================= ================
-Port   Timing at the pin                         Value
-====== ========================================= ================
-CS_N   change after an SCLK rising edge          0 to 45.0 ns
-MOSI   change after an SCLK rising edge          0 to 45.0 ns
-MISO   valid after an SCLK falling edge          at most 20.0 ns
-MISO   held after the next SCLK rising edge      at least 0 ns
-====== ========================================= ================
+====== ================================================== ============================================
+Port   Timing at the pin                                  Value
+====== ================================================== ============================================
+CS_N   fall before the first SCLK rising edge of a frame  at least 55.0 ns
+CS_N   rise after the last SCLK rising edge of a frame    only after the SCLK falling edge that follows
+MOSI   change after an SCLK rising edge                   0 to 45.0 ns
+MISO   valid after an SCLK falling edge                   at most 20.0 ns
+MISO   held after the next SCLK rising edge               at least 0 ns
+====== ================================================== ============================================
 
 MISO is timed against the next rising edge with an output delay of 30 ns, which leaves the host 30 ns of setup and board delay at 10 MHz.
 
-CS_N also releases the reset of the SPI frame logic when it falls. That release is timed like any other CS_N change: it may come at most 45 ns after a rising edge of SCLK and must settle before the next one. SCLK is idle while CS_N is high, so this means that CS_N must fall at least 55 ns before the first rising edge of SCLK in a frame.
+The fall of CS_N releases the reset of the SPI frame logic. The constraints time that release with the port's input delay of 45 ns against the first rising edge of SCLK, which leaves 55 ns of the 100 ns SCLK period. CS_N high clears the bit counter at once, on a path that no timing check covers. A write takes effect at the 24th rising edge, so a rise of CS_N just after that edge would race the write, and SPI mode 0 keeps SCLK low whenever CS_N changes.
 
 After RST_N rises, hold CS_N high for at least 100 ns before the first frame. The SPI registers leave their reset straight from RST_N, with no synchronizer, because SCLK does not run while CS_N is high. The constraints bound RST_N's delay to those registers and rely on this rule for the release.
 
