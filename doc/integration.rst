@@ -139,7 +139,7 @@ The SPI port runs in mode 0 at up to 10 MHz with 24-bit frames (interface page, 
 2. Write ANGLE_ORDER with the polarizer angles of your sensor's quad, and EPS_COLOR and EPS_ANGLE if the defaults do not suit your noise level.
 3. Read STATUS until the PLL is locked, then start the sensor.
 
-Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6. Release 1.0 takes a write with another divider, and the PLL then loses lock, which holds the processing and output domains in reset until you write a divider of 6 again. Release 1.1 refuses such a write and keeps PLL_CFG as it was. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame whose FV rises at least four PCLK cycles after the write that clears the last of them (interface page, section Where requests meet).
+Image settings take effect at the first pixel of the next frame, so you can write them at any time without harming the frame in progress. Leave PLL_CFG at its reset value, since the PLL only locks with a feedback divider of 6 and no charge-pump setting other than 4 is characterized. Release 1.0 takes a write with another divider, and the PLL then loses lock, which holds the processing and output domains in reset until you write a divider of 6 again. Release 1.1 refuses such a write and keeps PLL_CFG as it was. Setting CONTROL bit 0 or bit 1 discards the frame in progress, and processing resumes with the first frame whose FV rises at least four PCLK cycles after the write that clears the last of them (interface page, section Where requests meet).
 
 Sensor
 ------

@@ -116,13 +116,15 @@ Address Name        Access Reset         Contents
 0x03    EPS_COLOR   R/W    0x0040        color-pass regularization eps, DN^2; 0 is read as 1
 0x04    EPS_ANGLE   R/W    0x0010        angle-pass regularization eps, in 8-bit guide units squared; 0 is read as 1
 0x05    PLL_CFG     R/W    0x0406        [11:0] static PLL setting; in release 1.1 a write is taken only when its bits [7:0] are 6
-0x06    STATUS      R      --            [0] PLL locked, [1] frame in progress, [2] output phase mismatch seen since reset
+0x06    STATUS      R      --            [0] PLL locked; [1] a frame is being processed, from its first pixel until its last pixel
+                                         leaves the core (a dropped frame does not set it); [2] the CLK40 phase moved after the
+                                         output port aligned to it, since the port's last reset (0 in normal operation)
 0x07    COUNTS      R      0x0000        [7:0] frames sent, [11:8] frames dropped, [15:12] FIFO overflows, each counting modulo its width
 ======= =========== ====== ============= ==================================================================================================
 
 Quad position p of pixel (y, x) is 2 (y mod 2) + (x mod 2). An angle code is 0 for 0 degrees, 1 for 45, 2 for 90 and 3 for 135. The reset value 0x0036 gives 90, 45, 135 and 0 degrees at positions 0 to 3.
 
-The PLL setting 0x0406 gives 120 MHz from a 20 MHz reference: bits [7:0] are the feedback divider (6) and bits [11:8] the charge-pump setting (4). The PLL only locks with a feedback divider of 6.
+The PLL setting 0x0406 gives 120 MHz from a 20 MHz reference: bits [7:0] are the feedback divider (6) and bits [11:8] the charge-pump setting (4). The PLL only locks with a feedback divider of 6. No charge-pump setting other than 4 is characterized, so write PLL_CFG only as 0x0406.
 
 Revisions
 ~~~~~~~~~
