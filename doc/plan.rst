@@ -55,7 +55,7 @@ For each pixel (y, x) and each plane (c, p), the angle pass regresses the raw sa
 
 The plane value is P_cp(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps) when n > 0. A plane with no sample in the box (n = 0) takes P_cp(y, x) = 4 C8_c(y, x). This happens only in the first and last rows, because 9 columns always hold every column phase. In row 0 the B planes at positions 2 and 3 are empty. In row H-1 two planes are empty, which ones depending on H mod 4: R at positions 0 and 1 for H mod 4 = 0, R at 2 and 3 for 1, B at 0 and 1 for 2, and B at 2 and 3 for 3. Note that 4 C8 is up to 3 below C, so in these rows S1 or S2 of a flat frame can read -1.
 
-The box has five rows because the latency limit bounds the vertical reach of the window. Output (y, x) needs raw (y+6, x+8) (section Throughput and latency): one row below for the guide, three for the color pass and two for the angle pass. A column of reach costs a pixel time, but a row costs a line time, which only the 150 cycles of the limit can absorb. With seven rows in the angle box, pixel (y, x) would wait for raw row y+7, and the two cases of section Latency bound would become 7L + 8T + P and 8L - (W-8)T + P. Against the limit of 7L + 150 cycles, the first needs 8T + P <= 150, and the second (8 + b)T + P <= 150 for a line with b pixels of horizontal blanking. Even with P at 46 cycles, the depth of the core alone (section Slot schedule), the first fails at every PCLK below 9.2 MHz (T above 13 cycles), and the second fails at 18 MHz on every line with more than 7 pixels of blanking.
+The box has five rows because the latency limit bounds the vertical reach of the window. Output (y, x) needs raw (y+6, x+8) (section Throughput and latency): one row below for the guide, three for the color pass and two for the angle pass. A column of reach costs a pixel time, but a row costs a line time, which only the 150 cycles of the limit can absorb. With seven rows in the angle box, pixel (y, x) would wait for raw row y+7, and the two cases of section Latency bound would become 7L + 8T + P and 8L - (W-8)T + P. Against the limit of 7L + 150 cycles, the first needs 8T + P <= 150, and the second (8 + b)T + P <= 150 for a line with b pixels of horizontal blanking. Even with P at T + 46 cycles, the write into the FIFO and the depth of the core alone (section Slot schedule), the first fails at every PCLK below 10.3 MHz (T above 11.6 cycles), and the second fails at 18 MHz on every line with more than 6 pixels of blanking.
 
 Five rows give an R or B plane a single sample row in three of four row phases, since its rows lie four apart, and 2 or 3 of the nine columns. The four planes of one color then see a step edge at different places, so an unpolarized edge reads as polarized. The reference model gives these largest values of S1 and S2 on an unpolarized step from 200 to 800 (``model/test_model.py``, frames of 64 x 16 pixels, the edge moved through four phases):
 
