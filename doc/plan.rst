@@ -55,7 +55,7 @@ For each pixel (y, x) and each plane (c, p), the angle pass regresses the raw sa
 
 The plane value is P_cp(y, x) = REG(n, Sx, Sxx, Sy, Sxy, x0, eps) when n > 0. A plane with no sample in the box (n = 0) takes P_cp(y, x) = 4 C8_c(y, x). This happens only in the first and last rows, because 9 columns always hold every column phase. In row 0 the B planes at positions 2 and 3 are empty. In row H-1 two planes are empty, which ones depending on H mod 4: R at positions 0 and 1 for H mod 4 = 0, R at 2 and 3 for 1, B at 0 and 1 for 2, and B at 2 and 3 for 3. Note that 4 C8 is up to 3 below C, so in these rows S1 or S2 of a flat frame can read -1.
 
-The box has five rows because the latency limit bounds the vertical reach of the window. Output (y, x) needs raw (y+6, x+8) (section Throughput and latency): one row below for the guide, three for the color pass and two for the angle pass. A column of reach costs a pixel time, but a row costs a line time, which only the 150 cycles of the limit can absorb. With seven rows in the angle box, pixel (y, x) would wait for raw row y+7, and the two cases of section Latency bound would become 7L + 8T + P and 8L - (W-8)T + P. Against the limit of 7L + 150 cycles, the first needs 8T + P <= 150, and the second (8 + b)T + P <= 150 for a line with b pixels of horizontal blanking. Even with P at 46 cycles, the depth of the core alone (section Slot schedule), the first fails at every PCLK below 9.2 MHz (T above 13 cycles), and the second fails at 18 MHz on every line with more than 7 pixels of blanking.
+The box has five rows because the latency limit bounds the vertical reach of the window. Output (y, x) needs raw (y+6, x+8) (section Throughput and latency): one row below for the guide, three for the color pass and two for the angle pass. A column of reach costs a pixel time, but a row costs a line time, which only the 150 cycles of the limit can absorb. With seven rows in the angle box, pixel (y, x) would wait for raw row y+7, and the two cases of section Latency bound would become 7L + 8T + P and 8L - (W-8)T + P. Against the limit of 7L + 150 cycles, the first needs 8T + P <= 150, and the second (8 + b)T + P <= 150 for a line with b pixels of horizontal blanking. Even with P at T + 46 cycles, the write into the FIFO and the depth of the core alone (section Slot schedule), the first fails at every PCLK below 10.3 MHz (T above 11.6 cycles), and the second fails at 18 MHz on every line with more than 6 pixels of blanking.
 
 Five rows give an R or B plane a single sample row in three of four row phases, since its rows lie four apart, and 2 or 3 of the nine columns. The four planes of one color then see a step edge at different places, so an unpolarized edge reads as polarized. The reference model gives these largest values of S1 and S2 on an unpolarized step from 200 to 800 (``model/test_model.py``, frames of 64 x 16 pixels, the edge moved through four phases):
 
@@ -136,19 +136,27 @@ After the last row of a frame the core runs six flush rows of W slots each. They
 Latency bound
 ~~~~~~~~~~~~~
 
-Let T be the PCLK period and L the line time (active pixels plus horizontal blanking), both in CLK cycles. The pipeline depth P is the number of CLK cycles from the input register of the last raw pixel that a result needs to the output register of that result. It includes the FIFO crossing, the wait for the next slot, the processing stages and the wait for an OCLK rising edge. Every output pixel falls in one of two cases:
+Let T be the PCLK period and L the line time (interface page, section Sensor port), both in CLK cycles. The pipeline depth P is the number of CLK cycles from the input register of the last raw pixel that a result needs to the output register of that result. It includes the PCLK period T in which the receiver writes the pixel into the FIFO, the FIFO crossing, the wait for the next slot, the processing stages and the wait for an OCLK rising edge. Every output pixel falls in one of two cases:
 
 * For x < W-8, pixel (y, x) waits for raw pixel (y+6, x+8), which enters 6L + 8T after it. Its latency is at most 6L + 8T + P.
 * For x >= W-8, pixel (y, x) is sent in a slot shared with column x-W+8 of raw row y+7, which enters 7L - (W-8)T after it. Its latency is at most 7L - (W-8)T + P.
 
-The limit of 7L + 150 cycles (interface page, section Pixel latency) then holds when P <= 150 + L - 8T and P <= 150 + (W-8)T. A line lasts at least W+1 pixel times and W is at least 16, so both right-hand sides are at least 150 + 8T. A pipeline depth of at most 150 cycles therefore meets the limit at every PCLK and every line length from 16 to 640 pixels. The RTL must keep P at or below 150 cycles.
+The limit of 7L + 150 cycles (interface page, section Pixel latency) then holds when P <= 150 + L - 8T and P <= 150 + (W-8)T. A line lasts at least W+1 pixel times and W is at least 16, so both right-hand sides are at least 150 + 8T.
 
-Both cases assume that a slot runs as soon as its input has arrived. This holds for every PCLK up to 18 MHz: a row of W slots takes 6W cycles, less than the 6.67(W+1) cycles of the shortest sensor line, so no backlog builds up along a row or from one row to the next. The flush rows take 6W cycles each as well, so the last six output rows get their inputs no later than sensor lines would have brought them, and the same bound holds. The workload run measures the line time and the longest latency (line_cycles and latency_cycles), and the sign-off goal checks the bound against them.
+Both cases assume that a slot runs as soon as its input has arrived. This holds for every PCLK up to 18 MHz: a row of W slots takes 6W cycles, less than the 6.67(W+1) cycles of the shortest sensor line, so no backlog builds up along a row or from one row to the next.
+
+The flush rows start from the fall of FV, which the sensor port allows at most 8 PCLK cycles after LV falls at the end of the last line. The receiver writes the end-of-frame marker into the FIFO on the PCLK edge after the one that samples FV low, as it would write a pixel that entered on that edge, and one edge later when that edge also ends the line. The sequencer takes one cycle longer to start the flush than to start the slot of such a pixel, so the result of the first flush slot leaves at most P + 1 cycles after that pixel would have entered. A short last line is first completed with zero slots, which follow its end-of-line marker as pixels would, so a whole last line is the worst case. Its end-of-frame marker then enters at most (W+8)T after the line's first pixel, 7T later than the first pixel of a next line after one PCLK cycle of blanking. The first result sent in the flush is pixel (H-7, W-8), which entered at most 6L - (W-8)T before the last line's first pixel, so its latency is at most 6L + 16T + P + 1. This meets the limit when P <= 149 + L - 16T, which is at least 149 + T. Every later result of the flush has more margin, because flush slots run 6 cycles apart against at least 6.67 cycles a pixel, and a flush row takes 6W cycles, less than a line.
+
+The RTL must therefore keep P at or below 149 + T cycles, which meets the limit at every PCLK and every line length from 16 to 640 pixels. The workload run measures the line time and the longest latency (line_cycles and latency_cycles), and the sign-off goal checks the bound against them.
 
 Blanking
 ~~~~~~~~
 
-The flush and the drain of the pipeline end at most 36W + 150 cycles after the last pixel of a frame. Seven line times at 18 MHz last at least 7 x 6.67(W+1) = 46.7(W+1) cycles, which is more for every W from 16 up (793 against 726 cycles at W = 16, 29,913 against 23,190 at W = 640). A sensor that keeps at least seven line times of vertical blanking therefore never starts a frame during the flush. A frame that starts earlier is dropped whole and counted in COUNTS[11:8].
+The core learns that a frame has ended only when FV falls, so the vertical blanking counts from the fall of FV. The receiver samples FV low within T of its fall. It writes the end-of-line marker of a line that is still open on the next PCLK edge and the end-of-frame marker on the edge after, and each marker reaches the sequencer at most 3 cycles after its write, as a pixel does. A last line of n pixels is completed with W - n zero slots, the first of which starts at most 2T + 9 cycles after the fall of FV. The flush of 6W + 8 slots starts in the slot after the last zero slot, or at most 3T + 10 cycles after the fall of FV if the end-of-frame marker comes later. The last flush slot therefore starts at most
+
+    max(2T + 6(W - n) + 9, 3T + 10) + 36W + 42
+
+cycles after the fall of FV, and its result leaves at most 54 cycles later (46 to the output register, section Slot schedule, and 8 for the output port). The bound is largest for a one-pixel last line. At 18 MHz and W = 16 the flush then ends within 730.3 cycles and the drain within 784.3, while seven line times last at least 7 x 17 x 6.67 = 793.3 cycles, 9 cycles more. The margin grows by 4.7 cycles for each pixel of W (2,921 cycles at W = 640), and at a lower PCLK seven line times grow faster than the bound. A sensor that keeps at least seven line times from the fall of FV to the first pixel of the next frame therefore never sends that pixel during the flush. A frame whose first pixel comes earlier is dropped whole and counted in COUNTS[11:8].
 
 Because of the row overlap, the core needs no horizontal blanking beyond the one PCLK cycle that the sensor port requires.
 
@@ -165,7 +173,7 @@ ANGLE_LANES Slot      Rate      PCLK max Used when
 3           6 cycles  20 Mpix/s 18 MHz   only if its count lies nearer the plan
 =========== ========= ========= ======== ==========================================
 
-A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The parameter is set to 2 or 3, whichever count of the first synthesis lies nearer the planned size below, and one lane is never chosen to approach a cell count. With one lane the derivations above hold with 12-cycle slots: a row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line, and the flush of 72W cycles ends within 93.3(W+1) cycles.
+A third lane adds no throughput, because the output port caps the rate at one pixel every six cycles. The parameter is set to 2 or 3, whichever count of the first synthesis lies nearer the planned size below, and one lane is never chosen to approach a cell count. With one lane the derivations above hold with 12-cycle slots. A row takes 12W cycles against the 13.3(W+1) cycles of a 9 MHz line. The last flush slot starts at most max(2T + 12(W - n) + 15, 3T + 16) + 72W + 84 cycles after the fall of FV, 1,458 cycles at W = 16 with a one-pixel last line at 9 MHz. Its result leaves at most 57 cycles later, because the angle pass takes 6 cycles more and the output port, idle between pixels, starts each within 5. The 1,515 cycles stay within the 1,587 cycles of seven 9 MHz line times.
 
 Planned size
 ~~~~~~~~~~~~
@@ -290,7 +298,7 @@ u_asum, u_areg        twelve plane sums and regressions, two a cycle            
 u_stokes              S0, S1 and S2 into the output register                                    45
 ===================== ========================================================================= ==============
 
-The output register therefore takes a pixel 46 cycles after the clock edge that takes the raw pixel it waits for from the receive FIFO, well within the 150 cycles that section Latency bound allows. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 46.
+The output register therefore takes a pixel 46 cycles after the clock edge that takes the raw pixel it waits for from the receive FIFO. Every case of ``tests/unit/core_run.sh`` prints this as FIGURE core_cycles 46. With T for the write into the FIFO, at most 3 cycles for the crossing, at most 6 for the wait for a slot and at most 8 for the output port to start the pixel on an OCLK rising edge, P is at most T + 63 cycles, well within the 149 + T cycles that section Latency bound allows.
 
 Row overlap
 ~~~~~~~~~~~
