@@ -374,16 +374,26 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing, the ECO on the routed database and fill cells. The ECO
 # times the extracted wires and repairs what the global route's estimate
-# missed: slew on nets that detailed routing detoured, hold on the pad
-# inputs and the remaining hold, each within a margin for sign-off's
-# corner scaling of the extracted capacitance. The slew and capacitance
-# margins of 40% also cover the metal fill, which adds up to half again
-# to the capacitance of a long net: at 15% a long net from a single-drive
-# gate came within the limit before fill and lost 0.94 ns with it. The
-# setup margin of 0.4 ns covers the fill's loss on the enables of the
-# lane stages' clock gates, up to 0.38 ns before this margin.
+# missed: clock slew at the typical corner, within 0.135 ns against
+# sign-off's 0.15 ns, slew on nets that detailed routing detoured, hold on
+# the pad inputs and the remaining hold, each within a margin for
+# sign-off's corner scaling of the extracted capacitance. The slew and
+# capacitance margins of 40% also cover the metal fill, which adds up to
+# half again to the capacitance of a long net: at 15% a long net from a
+# single-drive gate came within the limit before fill and lost 0.94 ns
+# with it. The setup margin of 0.4 ns covers the fill's loss on the
+# enables of the lane stages' clock gates, up to 0.38 ns before this
+# margin.
 ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_SETUP_MARGIN=0.4 ECO_PORT_HOLD_MARGIN=0.2 \
-  ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1
+  ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1 ECO_CLOCK_SLEW=0.135 ECO_CLOCK_BUFFER=sg13g2_buf_8
+
+# Typical views, at which sign-off bounds the clock slew to 150 ps. The
+# corner and filler pads have only the dummy view. It is read ahead of the
+# kit's typical one, since the delays of a cell in both come from the last.
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(PLL_DIR)/baotou_pll_typ.lib
 
 # The ECO runs once in each mode: scan shift paths between domains pass
 # lockup latches, and their hold at the fast corner can also fall short once
@@ -393,14 +403,15 @@ SHIFT_SDC := constraints/shift.sdc
 # $(call eco_run,database in,database out,constraints,log,label of its lines)
 define eco_run
 	ODB_FILE=$(1) OUTPUT_ODB_FILE=$(2) SDC_FILE=$(abspath $(3)) \
-	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYP_LIB_FILES="$(TYP_LIBS)" \
+	  DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
 	  FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(4) 2>&1 \
 	  || { tail -5 $(4); exit 1; }
 	@grep -h "^eco:" $(4) | grep -v "delay cell before" | sed "s/^eco:/$(5):/"
 endef
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
-	$(call update_stamp,cat $(STAMPS)/grt.sum; sha256sum flow/eco.tcl $(SHIFT_SDC); echo "$(ECO_SETTINGS)")
+	$(call update_stamp,cat $(STAMPS)/grt.sum; sha256sum flow/eco.tcl $(SHIFT_SDC) $(TYP_LIBS); echo "$(ECO_SETTINGS)")
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*

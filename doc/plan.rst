@@ -641,8 +641,14 @@ Signals route on Metal2 to Metal5, with the global router's capacity held back o
 ========================= ============================================================================
 Repair                    Rule
 ========================= ============================================================================
-Slew and capacitance      within 85% of each limit, since sign-off scales the nominal capacitance by
-                          1.12 at the slow corner
+Clock slew                register and SRAM clock pins within 0.135 ns at the typical corner, where
+                          sign-off's limit is 0.15 ns: the leaf inverter is sized up, and a leaf
+                          whose driver is an sg13g2_inv_16 or a clock gate gets an sg13g2_buf_8 beside
+                          the pins over the limit; clock gates' own clock pins, the PLL's output nets
+                          and the CLK40 branch are left as they are
+Slew and capacitance      within 60% of each limit on nets other than clock nets, since sign-off scales
+                          the nominal capacitance by 1.12 at the slow corner and the fill adds to it
+Setup                     0.4 ns of margin, for the metal fill (section Release 2.0)
 Pad input hold            a delay cell (sg13g2_dlygate4sd3_1) before each endpoint of a path from an
                           input pad with less than 0.2 ns of hold slack at the fast corner
 Hold                      0.1 ns of margin, as in the rest of the flow

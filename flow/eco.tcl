@@ -1,12 +1,16 @@
 # Routed database ECO
 
-# Both corners, each with its own views
-define_corners slow fast
+# Both corners, each with its own views, and the typical corner at which
+# sign-off bounds the clock slew
+define_corners slow fast typ
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
+}
+foreach lib $::env(TYP_LIB_FILES) {
+  read_liberty -corner typ $lib
 }
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
@@ -23,11 +27,114 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Record where every cell stands, so that the nets of moved cells lose their wires
+# Record where every cell stands and what it is, so that the nets of moved
+# and resized cells lose their wires
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Typical-corner slew at a pin, the worse of its two edges
+proc baotou_typ_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -corner typ -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "eco: slew report not understood at [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Keep the clock slew at the clock pins of registers and SRAMs within
+# sign-off's limit at the typical corner. The tree builder leaves many
+# leaves of CLK on an sg13g2_inv_1, and one of them drove a single register
+# 370 um away (226 ps). A leaf inverter is sized up, and a net whose driver
+# is at full size or is a clock gate gets a buffer beside the pins over the
+# limit. Clock gates' own clock pins are left out: sign-off does not bound
+# them, and a buffer at the far end of a long leaf delayed a gate by 0.3 ns,
+# which the extracted wires of the ECO do not show. The PLL's outputs and
+# the CLK40 branch, whose latency the OCLK delay chain matches to CLK, are
+# left alone.
+set clock40_nets [dict create]
+set pending [list [[$block findInst u_pll] findITerm CLK40]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $clock40_nets [$net getName]]} {
+    continue
+  }
+  dict set clock40_nets [$net getName] 1
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+}
+set upsize {sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set clock_slew_cells 0
+set clock_slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set over [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)
+        || [get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set slew [baotou_typ_slew $pin]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+    }
+  }
+  puts "eco: clock slew round $round, [dict size $over] nets with pins over $::env(ECO_CLOCK_SLEW) ns at the typical corner"
+  if {[dict size $over] == 0} {
+    break
+  }
+  dict for {net_name pins} $over {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver getName] eq "u_pll" || [dict exists $clock40_nets $net_name]} {
+      puts "eco: clock net $net_name left as it is, [llength $pins] pins over, worst [lindex [lsort -real -decreasing -index 1 $pins] 0]"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $upsize $master]} {
+      replace_cell [$driver getName] [dict get $upsize $master]
+      puts "eco: clock net $net_name, driver [$driver getName] from $master to [dict get $upsize $master]"
+      incr clock_slew_cells
+      continue
+    }
+    set groups $pins
+    if {[llength $pins] > 4} {
+      set groups [list [list [lmap entry $pins {lindex $entry 0}] [lindex [lsort -real -decreasing -index 1 $pins] 0 1]]]
+    }
+    foreach group $groups {
+      lassign $group pin_names slew
+      set x 0.0
+      set y 0.0
+      foreach pin_name $pin_names {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
+        set x [expr {$x + [$box xMin] / 1000.0 / [llength $pin_names]}]
+        set y [expr {$y + [$box yMin] / 1000.0 / [llength $pin_names]}]
+      }
+      set cell [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin_names -location [list $x $y] \
+        -buffer_name eco_clock_slew -net_name eco_clock_slew_net]
+      puts [format "eco: clock buffer %s before %d pins from %s, worst %.3f ns" [$cell getName] [llength $pin_names] \
+        [lindex $pin_names 0] $slew]
+      incr clock_slew_buffers
+    }
+  }
+}
+puts "eco: clock slew, $clock_slew_cells leaf drivers sized up and $clock_slew_buffers buffers added"
 
 # Repair slew on the extracted nets. Detailed routing detours some long nets
 # round the box-sum channels, past what the global route estimated. The
@@ -81,7 +188,7 @@ check_placement
 set rewired [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
