@@ -836,7 +836,7 @@ No repair swaps the pins of a cell or clones a gate (``flow/place.mk``). The equ
 Clock tree
 ~~~~~~~~~~
 
-The tree is built of inverters alone (``sg13g2_inv_1`` to ``sg13g2_inv_16``, ``CTS_BUF_LIST`` in ``flow/cts.mk``). At equal drive an inverter draws about a third of a buffer's internal energy at the typical corner. The tree builder aims at a clock-pin slew of 0.15 ns at the slow corner beside its skew bound of 0.3 ns (``CTS_TOOL_ARGS`` in ``tools/tools.mk``). With the libraries' own aim of 84 ps most leaves drove four sinks or fewer. At 0.15 ns they fill up to the fanout limit of 8, so the tree needs far fewer cells. An aim of 0.18 ns let clock pins reach 183 ps at the typical corner, past the 150 ps limit at that corner, so 0.15 ns is kept. The limits of the clock plan are unchanged: CLK insertion at most 3.0 ns, skew at most 0.6 ns, and CLK to CLK40 at the output flops within 0.6 ns. ``scripts/clock_tree.sh`` measures them on the final layout.
+The tree is built of inverters alone (``sg13g2_inv_1`` to ``sg13g2_inv_16``, ``CTS_BUF_LIST`` in ``flow/cts.mk``). At equal drive an inverter draws about a third of a buffer's internal energy at the typical corner. Each tree's root is an ``sg13g2_inv_16`` (``CTS_ROOT_BUF``), since a root of the builder's own choice can be a single-drive inverter far from the clock multiplexer, and on the PLL's output pins ``flow/post_cts.tcl`` takes it to ``sg13g2_inv_8``, which keeps the pins within their 60 fF. After the tree step only the ECO's clock slew repair changes clock nets (section Routing and ECO). The tree builder aims at a clock-pin slew of 0.15 ns at the slow corner beside its skew bound of 0.3 ns (``CTS_TOOL_ARGS`` in ``tools/tools.mk``). With the libraries' own aim of 84 ps most leaves drove four sinks or fewer. At 0.15 ns they fill up to the fanout limit of 8, so the tree needs far fewer cells. An aim of 0.18 ns let clock pins reach 183 ps at the typical corner, past the 150 ps limit at that corner, so 0.15 ns is kept. The limits of the clock plan are unchanged: CLK insertion at most 3.0 ns, skew at most 0.6 ns, and CLK to CLK40 at the output flops within 0.6 ns. ``scripts/clock_tree.sh`` measures them on the final layout.
 
 Routed-database ECO in both modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
