@@ -373,18 +373,19 @@ grt: $(RESULTS)/5_1_grt.odb
 	@$(call check_flow_logs,5_1_grt)
 
 # Detailed routing, the ECO on the routed database and fill cells. The ECO
-# times the extracted wires and repairs what the global route's estimate
-# missed: clock slew at the typical corner, within 0.135 ns against
-# sign-off's 0.15 ns, slew on nets that detailed routing detoured, hold on
-# the pad inputs and the remaining hold, each within a margin for
-# sign-off's corner scaling of the extracted capacitance. The slew and
-# capacitance margins of 40% also cover the metal fill, which adds up to
-# half again to the capacitance of a long net: at 15% a long net from a
-# single-drive gate came within the limit before fill and lost 0.94 ns
-# with it. The setup margin of 0.4 ns covers the fill's loss on the
-# enables of the lane stages' clock gates, up to 0.38 ns before this
-# margin.
-ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_SETUP_MARGIN=0.4 ECO_PORT_HOLD_MARGIN=0.2 \
+# times the extracted wires with sign-off's corner scaling of their
+# capacitance and repairs what the global route's estimate missed: clock
+# slew at the typical corner, within 0.135 ns against sign-off's 0.15 ns,
+# slew on nets that detailed routing detoured, setup, hold on the pad
+# inputs and the remaining hold. The slew and capacitance margins of 40%
+# cover the metal fill, which adds up to half again to the capacitance of
+# a long net: at 15% a long net from a single-drive gate came within the
+# limit before fill and lost 0.94 ns with it. At the slow corner the
+# timing also takes the fill's share of the capacitance, 15% at nominal
+# (92.6 pF on 623.3 pF), which cost the enables of the lane stages' clock
+# gates and the box sums up to 0.39 ns, and setup is repaired with 0.1 ns
+# of margin on top.
+ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_FILL_SCALE=1.15 ECO_SETUP_MARGIN=0.1 ECO_PORT_HOLD_MARGIN=0.2 \
   ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1 ECO_CLOCK_SLEW=0.135 ECO_CLOCK_BUFFER=sg13g2_buf_8
 
 # Typical views, at which sign-off bounds the clock slew to 150 ps. The

@@ -636,7 +636,7 @@ The gates and tie cells carry dont_touch, so repair neither sizes nor removes th
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Signals route on Metal2 to Metal5, with the global router's capacity held back on the lower layers (0.65 on Metal2, 0.5 on Metal3 and 0.15 above), where the pins and the macro pin rows are. Repair after global routing works from the global route's estimate of every wire, and on this die the detailed router takes some long nets round the crowded box-sum channels, well past that estimate. The flow therefore runs an ECO on the routed database before the fill cells (``flow/eco.tcl``). It extracts the routed wires and repairs on them:
+Signals route on Metal2 to Metal5, with the global router's capacity held back on the lower layers (0.65 on Metal2, 0.5 on Metal3 and 0.15 above), where the pins and the macro pin rows are. Repair after global routing works from the global route's estimate of every wire, and on this die the detailed router takes some long nets round the crowded box-sum channels, well past that estimate. The flow therefore runs an ECO on the routed database before the fill cells (``flow/eco.tcl``). It extracts the routed wires and times them as sign-off does, with the nominal capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and repairs on them:
 
 ========================= ============================================================================
 Repair                    Rule
@@ -646,9 +646,10 @@ Clock slew                register and SRAM clock pins within 0.135 ns at the ty
                           whose driver is an sg13g2_inv_16 or a clock gate gets an sg13g2_buf_8 beside
                           the pins over the limit; clock gates' own clock pins, the PLL's output nets
                           and the CLK40 branch are left as they are
-Slew and capacitance      within 60% of each limit on nets other than clock nets, since sign-off scales
-                          the nominal capacitance by 1.12 at the slow corner and the fill adds to it
-Setup                     0.4 ns of margin, for the metal fill (section Release 2.0)
+Slew and capacitance      within 60% of each limit on nets other than clock nets, since the metal fill
+                          adds up to half again to the capacitance of a long net
+Setup                     0.1 ns of margin, with the slow corner's capacitance raised by another 15%,
+                          the metal fill's share at nominal (section Release 2.0)
 Pad input hold            a delay cell (sg13g2_dlygate4sd3_1) before each endpoint of a path from an
                           input pad with less than 0.2 ns of hold slack at the fast corner
 Hold                      0.1 ns of margin, as in the rest of the flow
@@ -829,7 +830,7 @@ Gates that open on a change
 
 The stage registers of the three regression lanes (regress_lane) load on every clock and change in 1.7 to 3.1 of the six cycles of a slot, so no load condition can gate them. From stage 2 on, each stage's registers are clocked through gates whose enable is ``next != now`` over all of the registers behind the gate: one gate for the stage's arithmetic registers and, in stages 2 to 7, one for the registers that carry a value to the next stage together with the stage's valid and tag bits; stages 1, 8 and 9 have a gate for their valid and tag bits alone. These are 51 gates, 17 a lane, with SCAN_EN as test enable. A closed gate only skips a load of the value already held, so every register keeps release 1.1's next state, and a stuck-on enable changes power alone.
 
-Stage 1's products load on every clock. Its gate would take its enable from the multipliers of the lane's inputs through a compare of 198 bits, the deepest logic of the lane, and the metal fill slowed that path to a miss (runs/p3.rst). The gate enables of the later stages come after a multiplier as well, so the layout's repairs keep a setup margin: 0.2 ns in the repairs after placement, the clock tree and the global route, and 0.4 ns in the routed-database ECO, which covers the fill's loss on these enables.
+Stage 1's products load on every clock. Its gate would take its enable from the multipliers of the lane's inputs through a compare of 198 bits, the deepest logic of the lane, and the metal fill slowed that path to a miss (runs/p3.rst). The gate enables of the later stages come after a multiplier as well, so the layout's repairs keep a setup margin: 0.2 ns in the repairs after placement, the clock tree and the global route, and in the routed-database ECO 0.1 ns over timing that holds the fill's share of the capacitance. The fill still slows some enables more than that share, because it also slows the deeper part of the clock tree that their launching registers hang on: ``make fill-timing`` gives their worst figures.
 
 No repair swaps the pins of a cell or clones a gate (``flow/place.mk``). The equivalence check against the RTL follows the synthesized structure through its hints; after the swaps of the stock placement repair it could not decide the products of u_guide and of the lanes within its 900 s. The stock repair after detailed placement reads neither setting, so the project's repair runs before it (``flow/place_repair.tcl``) and leaves it nothing to do.
 

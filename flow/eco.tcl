@@ -21,10 +21,30 @@ source $::env(FLOW_DIR)/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Time the routed wires, not their estimate. Sign-off scales the nominal
-# capacitance by 1.12 at the slow corner and 0.88 at the fast one, which the
-# slew margin and the hold margin below cover.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Time the routed wires, not their estimate, as sign-off does: the nominal
+# extraction with its capacitance scaled by 1.12 at the slow corner and by
+# 0.88 at the fast one. Timed at nominal, a path of u_csum read +0.146 ns
+# here and -0.160 ns in sign-off. The metal fill, which the database does
+# not hold, adds about 15% to the nominal capacitance, so the slow corner
+# takes that share on top (ECO_FILL_SCALE): with 0.4 ns of setup margin in
+# place of it, the repair stopped short of the margin on the lane stages'
+# gate enables and the box sums, and the fill took them below zero.
+proc baotou_extract {tag} {
+  set base [file rootname $::env(OUTPUT_ODB_FILE)]_$tag
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+  write_spef $base.spef
+  set slow_scale [format %.4g [expr {1.12 * $::env(ECO_FILL_SCALE)}]]
+  foreach {corner scale} [list slow $slow_scale fast 0.88 typ 1] {
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" ${base}_$corner.spef}]} {
+      error "eco: ${base}_$corner.spef has no capacitance unit of $scale PF"
+    }
+    read_spef -corner $corner ${base}_$corner.spef
+    file delete ${base}_$corner.spef
+  }
+  file delete $base.spef
+}
+baotou_extract before
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Record where every cell stands and what it is, so that the nets of moved
@@ -155,9 +175,8 @@ foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
-# Repair setup on the extracted nets with a margin for the metal fill,
-# which the routed database leaves out, without swapping pins or cloning
-# gates (flow/place.mk)
+# Repair setup on the extracted nets, with the fill's share at the slow
+# corner, without swapping pins or cloning gates (flow/place.mk)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 puts [format "eco: after setup repair, worst setup %.3f ns" [sta::worst_slack -max]]
 
@@ -218,6 +237,6 @@ while {[check_antennas] && $antenna_rounds < 5} {
 }
 
 # Judge the result on fresh extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+baotou_extract after
 puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 write_db $::env(OUTPUT_ODB_FILE)
