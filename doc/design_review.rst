@@ -170,7 +170,7 @@ The plan's section on release 2.0 was reviewed in one round from the requirement
    * - 22 (17)
      - The first target of 150 mW counted SRAM chip enables as a lever, yet every SRAM already takes A_MEN only in its access cycles, u_csum uses all six cycles of a slot and the angle lanes load in every cycle. 26 mW had to come from the 60.2 mW that can move.
      - high
-     - The target is 155 mW, and the job started with a budget per line of the power table from the RTL's enables. The budget showed that gates at the banks' load conditions save about 5 mW, and that even gating every bank in exactly its change cycles leaves 156.5 mW. Gates that open only when their registers change (run p3) took the lanes' stages further. The measured release 2.0 is at 164.6 mW (run r22), and the miss stands in signoff/pending.
+     - The target is 155 mW, and the job started with a budget per line of the power table from the RTL's enables. The budget showed that gates at the banks' load conditions save about 5 mW, and that even gating every bank in exactly its change cycles leaves 156.5 mW. Gates that open only when their registers change (run p3) took the lanes' stages further. The measured release 2.0 is at 164.9 mW (run r23), and the miss stands in signoff/pending.
      - Run p1 (budget, before any change), runs p2 and p3 (power by class and unit before and after, from sign-off's per-instance table).
    * - 23 (18)
      - A gate enabled by the slot phase or a valid flag alone drops the other branches of a bank's next state: the settings shadows miss their reload at a reset release after an even number of writes, and u_out's buffer is not cleared on a pipeline reset.
@@ -181,12 +181,12 @@ The plan's section on release 2.0 was reviewed in one round from the requirement
      - A stuck-on gate changes power alone only where the bank's D input holds while the gate is closed. Where D is recomputed in every cycle, the bank reloads mid-slot and the result changes, so listing every such mutant would hide a test gap.
      - medium
      - No survivor of sign-off's draw on release 2.0's RTL is a stuck-on mutant of a new gate. For the gates of run p3 a stuck-on enable is of the first kind by construction, since such a gate is closed only while its registers' D equals their Q. The survivors are listed in signoff/pending with their reasons: three of release 1.x and one in u_cstore's read step, which moves SRAM reads that the pins do not show.
-     - Sign-off mutants on release 2.0's RTL in make ci and runs r20 and r22 (28 of 30, 18 of 20).
+     - Sign-off mutants on release 2.0's RTL in make ci and runs r20, r22 and r23 (28 of 30; 18 of 20 in run r20, 19 of 20 in runs r22 and r23).
    * - 25 (20)
      - A gate whose test enable is TEST_MODE is open in every scan capture cycle, so stuck-at faults in its enable logic cannot be observed.
      - low
      - Every gate takes SCAN_EN as test enable, as release 1.x's 51 gates do.
-     - Own check clock_gates: 118 gates, each test enable traced to SCAN_EN without inversion, in the final netlist; the scan shift simulation through all ten chains (doc/checks.rst). Both in run r22 (67 gates in run r20).
+     - Own check clock_gates: 118 gates, each test enable traced to SCAN_EN without inversion, in the final netlist; the scan shift simulation through all ten chains (doc/checks.rst). Both in runs r22 and r23 (67 gates in run r20).
    * - 26 (21)
      - The rebuild target for releases 1.0 and 1.1 had nothing to compare with: runs r16 and r17 record that the DEFs matched, but no digest.
      - low

@@ -242,7 +242,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r22 (commit 0660c5e), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r23 (commit 003d94f), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 
@@ -250,47 +250,47 @@ Functional mode (``func``):
 Port      Budget (ns)   Reference       Setup, slow Hold, slow Setup, fast Hold, fast
 ========= ============= =============== =========== ========== =========== ==========
 PCLK      none          clock           none        none       none        none
-LV        2.0 / 25.0    PCLK            +29.650     +1.187     +29.648     +1.604
-FV        2.0 / 25.0    PCLK            +29.566     +1.239     +29.622     +1.611
-D[0]      2.0 / 25.0    PCLK            +29.084     +1.246     +29.455     +1.631
-D[1]      2.0 / 25.0    PCLK            +29.402     +1.407     +29.530     +1.708
-D[2]      2.0 / 25.0    PCLK            +29.600     +1.204     +29.624     +1.613
-D[3]      2.0 / 25.0    PCLK            +29.562     +1.244     +29.609     +1.628
-D[4]      2.0 / 25.0    PCLK            +29.609     +1.192     +29.629     +1.607
-D[5]      2.0 / 25.0    PCLK            +29.552     +1.215     +29.616     +1.615
-D[6]      2.0 / 25.0    PCLK            +29.529     +1.240     +29.606     +1.625
-D[7]      2.0 / 25.0    PCLK            +29.546     +1.257     +29.610     +1.625
-D[8]      2.0 / 25.0    PCLK            +29.522     +1.256     +29.601     +1.628
-D[9]      2.0 / 25.0    PCLK            +29.384     +1.424     +29.536     +1.702
+LV        2.0 / 25.0    PCLK            +29.662     +1.160     +29.679     +1.562
+FV        2.0 / 25.0    PCLK            +29.617     +1.157     +29.672     +1.553
+D[0]      2.0 / 25.0    PCLK            +29.098     +1.325     +29.451     +1.647
+D[1]      2.0 / 25.0    PCLK            +29.459     +1.344     +29.575     +1.656
+D[2]      2.0 / 25.0    PCLK            +29.424     +1.326     +29.566     +1.646
+D[3]      2.0 / 25.0    PCLK            +29.592     +1.169     +29.647     +1.573
+D[4]      2.0 / 25.0    PCLK            +29.608     +1.147     +29.653     +1.563
+D[5]      2.0 / 25.0    PCLK            +29.601     +1.194     +29.651     +1.581
+D[6]      2.0 / 25.0    PCLK            +29.478     +1.308     +29.588     +1.640
+D[7]      2.0 / 25.0    PCLK            +29.464     +1.335     +29.579     +1.650
+D[8]      2.0 / 25.0    PCLK            +29.487     +1.318     +29.590     +1.642
+D[9]      2.0 / 25.0    PCLK            +29.447     +1.357     +29.568     +1.664
 OCLK      none          clock           none        none       none        none
-OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.629      +0.689     +1.898      +1.479
-OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.592      +0.757     +1.885      +1.499
-OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.444      +0.864     +1.835      +1.536
-OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.478      +0.844     +1.843      +1.530
-OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.369      +0.920     +1.807      +1.561
-OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.436      +0.893     +1.825      +1.552
-OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.684      +0.672     +1.922      +1.464
-OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.593      +0.751     +1.885      +1.498
-OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.650      +0.695     +1.904      +1.479
-OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.588      +0.757     +1.873      +1.509
-OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.697      +0.634     +1.920      +1.458
-OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.594      +0.750     +1.890      +1.492
-OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.515      +0.831     +1.858      +1.525
-OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.432      +0.887     +1.829      +1.546
-OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.378      +0.929     +1.815      +1.558
-OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.446      +0.875     +1.836      +1.541
-OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.485      +0.824     +1.856      +1.517
-OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.339      +0.878     +1.812      +1.539
-OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.491      +0.810     +1.836      +1.534
-OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.527      +0.788     +1.856      +1.518
+OVALID    -1.5 / 5.5    OCLK, OCLK_FALL +1.246      +1.211     +1.764      +1.694
+OSYNC     -1.5 / 5.5    OCLK, OCLK_FALL +1.391      +1.111     +1.817      +1.655
+OQ[0]     -1.5 / 5.5    OCLK, OCLK_FALL +1.409      +1.145     +1.824      +1.664
+OQ[1]     -1.5 / 5.5    OCLK, OCLK_FALL +1.316      +1.178     +1.787      +1.679
+OQ[2]     -1.5 / 5.5    OCLK, OCLK_FALL +1.279      +1.223     +1.771      +1.697
+OQ[3]     -1.5 / 5.5    OCLK, OCLK_FALL +1.336      +1.166     +1.799      +1.674
+OQ[4]     -1.5 / 5.5    OCLK, OCLK_FALL +1.334      +1.172     +1.787      +1.687
+OQ[5]     -1.5 / 5.5    OCLK, OCLK_FALL +1.332      +1.143     +1.788      +1.678
+OQ[6]     -1.5 / 5.5    OCLK, OCLK_FALL +1.453      +1.053     +1.827      +1.646
+OQ[7]     -1.5 / 5.5    OCLK, OCLK_FALL +1.344      +1.148     +1.783      +1.684
+OQ[8]     -1.5 / 5.5    OCLK, OCLK_FALL +1.451      +1.052     +1.827      +1.645
+OQ[9]     -1.5 / 5.5    OCLK, OCLK_FALL +1.319      +1.186     +1.784      +1.688
+OQ[10]    -1.5 / 5.5    OCLK, OCLK_FALL +1.343      +1.160     +1.802      +1.670
+OQ[11]    -1.5 / 5.5    OCLK, OCLK_FALL +1.296      +1.197     +1.785      +1.684
+OQ[12]    -1.5 / 5.5    OCLK, OCLK_FALL +1.294      +1.189     +1.789      +1.679
+OQ[13]    -1.5 / 5.5    OCLK, OCLK_FALL +1.473      +1.090     +1.851      +1.643
+OQ[14]    -1.5 / 5.5    OCLK, OCLK_FALL +1.315      +1.182     +1.792      +1.679
+OQ[15]    -1.5 / 5.5    OCLK, OCLK_FALL +1.381      +1.087     +1.807      +1.655
+OQ[16]    -1.5 / 5.5    OCLK, OCLK_FALL +1.140      +1.342     +1.737      +1.729
+OQ[17]    -1.5 / 5.5    OCLK, OCLK_FALL +1.110      +1.374     +1.735      +1.732
 REFCLK    none          clock           none        none       none        none
-RST_N     max delay 8.0 no clock        +1.620      none       +5.424      none
+RST_N     max delay 8.0 no clock        +3.283      none       +6.072      none
 TEST_MODE none          held at 0       none        none       none        none
 SCAN_EN   none          held at 0       none        none       none        none
 SCLK      none          clock           none        none       none        none
-CS_N      0.0 / 45.0    SCLK            +3.690      +3.183     +4.385      +1.609
-MOSI      0.0 / 45.0    SCLK            +49.054     +2.106     +52.262     +0.632
-MISO      0.0 / 20.0    SCLK            +10.180     +58.217    +15.329     +53.573
+CS_N      0.0 / 45.0    SCLK            +3.465      +3.425     +4.293      +1.597
+MOSI      0.0 / 45.0    SCLK            +48.561     +2.550     +52.037     +0.815
+MISO      0.0 / 20.0    SCLK            +10.771     +57.711    +15.482     +53.440
 ========= ============= =============== =========== ========== =========== ==========
 
 Scan shift mode (``shift``):
@@ -299,31 +299,31 @@ Scan shift mode (``shift``):
 Port      Budget (ns) Reference                   Setup, slow Hold, slow Setup, fast Hold, fast
 ========= =========== =========================== =========== ========== =========== ==========
 PCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
-LV        5.0 / 20.0  REFCLK                      +30.688     +2.425     +29.762     +3.863
-FV        5.0 / 20.0  REFCLK                      +30.604     +2.477     +29.737     +3.870
-D[0]      5.0 / 20.0  REFCLK                      +30.122     +2.485     +29.570     +3.889
-D[1]      5.0 / 20.0  REFCLK                      +30.439     +2.646     +29.645     +3.966
-D[2]      5.0 / 20.0  REFCLK                      +30.638     +2.442     +29.738     +3.872
-D[3]      5.0 / 20.0  REFCLK                      +30.600     +2.482     +29.724     +3.886
-D[4]      5.0 / 20.0  REFCLK                      +30.646     +2.430     +29.744     +3.866
-D[5]      5.0 / 20.0  REFCLK                      +30.589     +2.454     +29.730     +3.873
-D[6]      5.0 / 20.0  REFCLK                      +30.566     +2.478     +29.720     +3.883
-D[7]      5.0 / 20.0  REFCLK                      +30.584     +2.496     +29.725     +3.883
-D[8]      5.0 / 20.0  REFCLK                      +30.559     +2.494     +29.715     +3.887
-D[9]      5.0 / 20.0  REFCLK                      +30.422     +2.662     +29.651     +3.961
+LV        5.0 / 20.0  REFCLK                      +30.484     +2.636     +29.721     +3.902
+FV        5.0 / 20.0  REFCLK                      +30.440     +2.634     +29.713     +3.893
+D[0]      5.0 / 20.0  REFCLK                      +29.920     +2.801     +29.492     +3.986
+D[1]      5.0 / 20.0  REFCLK                      +30.282     +2.820     +29.617     +3.996
+D[2]      5.0 / 20.0  REFCLK                      +30.247     +2.802     +29.607     +3.986
+D[3]      5.0 / 20.0  REFCLK                      +30.415     +2.645     +29.689     +3.912
+D[4]      5.0 / 20.0  REFCLK                      +30.431     +2.623     +29.695     +3.903
+D[5]      5.0 / 20.0  REFCLK                      +30.424     +2.670     +29.692     +3.921
+D[6]      5.0 / 20.0  REFCLK                      +30.300     +2.784     +29.629     +3.980
+D[7]      5.0 / 20.0  REFCLK                      +30.287     +2.811     +29.621     +3.990
+D[8]      5.0 / 20.0  REFCLK                      +30.309     +2.794     +29.632     +3.982
+D[9]      5.0 / 20.0  REFCLK                      +30.270     +2.833     +29.609     +4.004
 OCLK      none        held at 0                   none        none       none        none
 OVALID    none        held at 0                   none        none       none        none
 OSYNC     none        held at 0                   none        none       none        none
-OQ[0]     0.0 / 20.0  REFCLK                      +21.456     +7.183     +26.140     +2.845
-OQ[1]     0.0 / 20.0  REFCLK                      +21.460     +7.187     +26.141     +2.846
-OQ[2]     0.0 / 20.0  REFCLK                      +21.359     +7.252     +26.111     +2.871
-OQ[3]     0.0 / 20.0  REFCLK                      +21.416     +7.237     +26.122     +2.869
-OQ[4]     0.0 / 20.0  REFCLK                      +21.706     +6.963     +26.244     +2.753
-OQ[5]     0.0 / 20.0  REFCLK                      +21.561     +7.087     +26.189     +2.801
-OQ[6]     0.0 / 20.0  REFCLK                      +21.618     +7.037     +26.209     +2.785
-OQ[7]     0.0 / 20.0  REFCLK                      +21.535     +7.105     +26.170     +2.817
-OQ[8]     0.0 / 20.0  REFCLK                      +21.669     +6.978     +26.224     +2.766
-OQ[9]     0.0 / 20.0  REFCLK                      +21.512     +7.135     +26.169     +2.819
+OQ[0]     0.0 / 20.0  REFCLK                      +21.815     +6.923     +26.277     +2.742
+OQ[1]     0.0 / 20.0  REFCLK                      +21.709     +6.964     +26.239     +2.758
+OQ[2]     0.0 / 20.0  REFCLK                      +21.622     +7.053     +26.205     +2.792
+OQ[3]     0.0 / 20.0  REFCLK                      +21.698     +6.984     +26.236     +2.767
+OQ[4]     0.0 / 20.0  REFCLK                      +21.688     +6.977     +26.234     +2.765
+OQ[5]     0.0 / 20.0  REFCLK                      +21.694     +6.962     +26.235     +2.761
+OQ[6]     0.0 / 20.0  REFCLK                      +21.641     +7.003     +26.218     +2.771
+OQ[7]     0.0 / 20.0  REFCLK                      +21.648     +6.996     +26.213     +2.776
+OQ[8]     0.0 / 20.0  REFCLK                      +21.407     +7.188     +26.141     +2.832
+OQ[9]     0.0 / 20.0  REFCLK                      +21.224     +7.358     +26.076     +2.891
 OQ[10]    none        held at 0                   none        none       none        none
 OQ[11]    none        held at 0                   none        none       none        none
 OQ[12]    none        held at 0                   none        none       none        none
@@ -338,8 +338,8 @@ TEST_MODE none        held at 1                   none        none       none   
 SCAN_EN   none        held at 1                   none        none       none        none
 SCLK      5.0 / 20.0  no path, root mux on REFCLK none        none       none        none
 CS_N      5.0 / 20.0  no path, reset from RST_N   none        none       none        none
-MOSI      5.0 / 20.0  REFCLK                      +25.233     +5.803     +27.731     +5.113
-MISO      0.0 / 20.0  REFCLK                      +18.984     +9.300     +24.850     +4.006
+MOSI      5.0 / 20.0  REFCLK                      +24.623     +6.376     +27.462     +5.345
+MISO      0.0 / 20.0  REFCLK                      +19.753     +8.631     +25.075     +3.808
 ========= =========== =========================== =========== ========== =========== ==========
 
 .. pad-slack end

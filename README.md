@@ -4,13 +4,13 @@ Baotou-ISP is a polarization-color demosaic chip for industrial cameras in IHP S
 
 ![Final layout](doc/layout.png)
 
-The picture is the routed layout of release 2.0 from run r22 (commit 0660c5e), drawn without fill cells. It shows the line-store and box-sum SRAM stacks against the north edge with the street between them, the PLL in the south-east corner, the logic south of the stacks and in the box-sum channels, and the ring of 62 pads with their bond pads, all where releases 1.0 and 1.1 have them.
+The picture is the routed layout of release 2.0 from run r23 (commit 003d94f), drawn without fill cells. It shows the line-store and box-sum SRAM stacks against the north edge with the street between them, the PLL in the south-east corner, the logic south of the stacks and in the box-sum channels, and the ring of 62 pads with their bond pads, all where releases 1.0 and 1.1 have them.
 
 ## Release 2.0
 
-Release 2.0 is release 1.1's function laid out again at lower power on the same floorplan and pins: the same outline, pad ring, pad order, bond pads, SRAM places and PLL place and halo, which `make pin-compat` holds to release 1.1's final layout. ECO 1 is in the sources (commit 9a7bd11), so ID reads 0xB702 and the registers behave as in release 1.1. Clock gates written into the RTL on the register banks that hold in most cycles, each enabled by the bank's whole load condition, a clock tree of inverters, and gates on the regression lanes' stages that open only when the registers behind them change bring the workload's power at the typical corner from 176.2 mW to 164.6 mW (runs/p1.rst, runs/p2.rst, runs/p3.rst). The goal of release 2.0, at most 155 mW, is not met: the levers that keep every register's next state, which the equivalence tool proves against release 1.1's RTL, do not reach it, and the levers that change what registers hold (gates on the lanes opened by the stage before, u_asum's rings, a copy of u_csum's leaving column) could not be proved. The miss stands in signoff/pending.
+Release 2.0 is release 1.1's function laid out again at lower power on the same floorplan and pins: the same outline, pad ring, pad order, bond pads, SRAM places and PLL place and halo, which `make pin-compat` holds to release 1.1's final layout. ECO 1 is in the sources (commit 9a7bd11), so ID reads 0xB702 and the registers behave as in release 1.1, but for one case: a settings write that lands within a few CLK cycles of a release of the pipeline reset is taken whole (commit bba33fa; interface page, section Revisions). Clock gates written into the RTL on the register banks that hold in most cycles, each enabled by the bank's whole load condition, a clock tree of inverters, and gates on the regression lanes' stages that open only when the registers behind them change bring the workload's power at the typical corner from 176.2 mW to 164.9 mW (runs/p1.rst, runs/p2.rst, runs/p3.rst, runs/r23.rst). The goal of release 2.0, at most 155 mW, is not met: the levers that keep every register's next state, which the equivalence tool proves against release 1.1's RTL, do not reach it, and the levers that change what registers hold (gates on the lanes opened by the stage before, u_asum's rings, a copy of u_csum's leaving column) could not be proved. The miss stands in signoff/pending.
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 0660c5e (run r22, runs/r22.rst) ended with SIGNOFF OPEN: 28 checks passed and the goal power_mw stands open at 164.55 mW in signoff/pending, with every other goal met. Every step beside and after the sign-off command passed but one: the project's clock tree check found CLK40 at the OCLK flop 0.605 ns after CLK at the output flops at the slow corner, against its limit of 0.6 ns, so the call exited with 1 (signoff/pending, row own_clock_tree_clk40). No `make release` has been run for release 2.0: its release bars admit nothing open, so it cannot pass while power_mw is open. Run r21 (commit 0041581, 169.05 mW, every step passed) and the runs before it are recorded with their causes (runs/r18.rst to runs/r21.rst).
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 003d94f (run r23, runs/r23.rst) ended with SIGNOFF OPEN: 28 checks passed and the goal power_mw stands open at 164.87 mW in signoff/pending, with every other goal met. It holds the two RTL mends of release 2.0 (the settings copy at a pipeline reset release, commit bba33fa, and u_cstore's row assertions in scan shift, commit 7c520e9) and the flow changes that their layout needed (commits d66d198, fdaaa25 and 003d94f). Three of the steps beside and after the sign-off command failed, so the call exited with 1: the final netlist's proof against the RTL ended INCONCLUSIVE at its 900 s budget, the fill timing missed by 7 ps (-0.007 ns at u_areg[1]'s stage 2 gate enable), and the own utilization check found 54.27% against its band of 53% +/- 1.0 point. Each is an open item below. No `make release` has been run for release 2.0: its release bars admit nothing open, so it cannot pass while power_mw is open. Runs r18 to r22 are recorded with their causes (runs/r18.rst to runs/r22.rst).
 
 ## Release 1.1 (ECO 1)
 
@@ -22,34 +22,34 @@ Release 1.0 is commit 63ab9dc. One `make release` from a clean checkout of that 
 
 ## Targets and results
 
-Release 1.0's figures come from run r14 (commit 836b2ad), which runs r15 and r16 matched, release 1.1's from run r16 unless the row names another source, and release 2.0's from run r22 (commit 0660c5e) unless the row names another source. "The same" means the figure of the column before. The chip is one level, so its flat timing, in modes func and shift at the slow, typical and fast corners with extracted parasitics, is the chip's sign-off timing.
+Release 1.0's figures come from run r14 (commit 836b2ad), which runs r15 and r16 matched, release 1.1's from run r16 unless the row names another source, and release 2.0's from run r23 (commit 003d94f) unless the row names another source. "The same" means the figure of the column before. The chip is one level, so its flat timing, in modes func and shift at the slow, typical and fast corners with extracted parasitics, is the chip's sign-off timing.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO 1) | Release 2.0 | Source |
 | --- | --- | --- | --- | --- | --- |
-| Power, workload, typical corner | release 2.0: at most 155 mW | 176.2 mW | the same | 164.6 mW, missed (signoff/pending); 169.1 mW in run r21 | sign-off power and goals |
+| Power, workload, typical corner | release 2.0: at most 155 mW | 176.2 mW | the same | 164.9 mW, missed (signoff/pending); 164.6 mW in run r22, 169.1 mW in run r21 | sign-off power and goals |
 | Throughput, CLK cycles a pixel in the flush rows | at most 6.0 | 6.000 | the same | the same | sign-off bench and goals |
 | Pixel latency, CLK cycles, workload run | at most 7 line times + 150 = 30,061 (line time 4,273 cycles) | 25,765 on the RTL, 25,765 on the final netlist | the same | the same | sign-off bench and gatesim |
 | Testbench | every run passes | 11 of 11 runs on the RTL, on the synthesized and on the final netlist from three random starts and from all ones | 12 of 12 runs with the patched testbench (new run pll_guard), on the RTL and on both netlists | 12 of 12 runs of the locked testbench on the RTL and on both netlists | sign-off bench and gatesim |
 | Mutants, all modules | 26 of 30 | 26 of 30 | 26 of 30 | 28 of 30 | sign-off mutants |
 | Mutants, control logic | 14 of 20 | 18 of 20 | 18 of 20 | 19 of 20 | sign-off mutants |
 | Coverage, lines and branches | 90% | 99.68% lines, 99.14% branches | the same | 99.68% lines, 99.12% branches | sign-off coverage |
-| Standard cells, synthesized | planned 72,000, at most 1.5 times that without buffers and ties | 73,533 (71,784 without buffers and ties), 86,702 in the final layout | 73,753 in the patched RTL's own synthesis; the layout keeps release 1.0's 86,702 | 75,279 (73,468 without buffers and ties), 89,229 in the final layout | sign-off size and placement |
+| Standard cells, synthesized | planned 72,000, at most 1.5 times that without buffers and ties | 73,533 (71,784 without buffers and ties), 86,702 in the final layout | 73,753 in the patched RTL's own synthesis; the layout keeps release 1.0's 86,702 | 75,329 (73,736 without buffers and ties), 91,110 in the final layout | sign-off size and placement |
 | Die outline, frozen at RTL freeze | die at most 9,169,000 um2 | 2,537.28 x 3,613.68 um (9,168,918 um2), core 1,811.52 x 2,887.92 um at (362.88, 362.88) | the same | the same | sign-off goals, floorplan check |
 | Pads, bond pads, SRAMs, PLL and its halo, pins | release 2.0: those of release 1.1 | -- | -- | the same as release 1.1, 9 of 9 item classes | `make pin-compat` |
-| Core utilization, cells and macros over the core | 53% at RTL freeze | 53.35% (52.79% at freeze, run r12) | the same | 53.99% | `scripts/utilization.tcl` |
-| Setup and hold, modes func and shift, slow, typical and fast corners, extracted | met | met; worst setup +0.293 ns (func, slow), worst hold +0.033 ns (shift, fast) | the same | met; worst setup +0.262 ns (func, slow), worst hold +0.096 ns (fast) | sign-off slack |
-| Setup and hold with the metal fill, as a grounded net | met | met; worst setup +0.117 ns (func, slow), worst hold +0.086 ns (shift, fast) | the same | met; worst setup +0.114 ns (func, slow), worst hold +0.081 ns (fast); -0.015 ns in run r20, -0.448 ns on layout p3d (runs/p3.rst) | `make fill-timing` |
-| CLK insertion delay, skew, CLK to CLK40 skew at the output flops | 3.0 ns, 0.6 ns, 0.6 ns at every corner | 2.337 ns, 0.364 ns, 0.104 ns at the slow corner (the largest) | the same | 2.366 ns and 0.391 ns at the slow corner; CLK to CLK40 0.605 ns at the slow corner, missed (signoff/pending), 0.330 ns typical, 0.188 ns fast; run r21: 2.385 and 0.355 ns, run r20 CLK to CLK40 0.255 ns | `scripts/clock_tree.sh` |
-| Clock gates, test enable | SCAN_EN for every gate | 51, all on SCAN_EN | the same | 118, all on SCAN_EN; enables met in both modes, worst setup +0.262 ns (func, slow) | `scripts/clock_gates.py` |
-| PLL pin loads, REFCLK transition at the PLL | 60 fF, 1 ns | 8.2 fF on CLK and 35.7 fF on CLK40 at most, 0.036 ns | the same | 9.2 fF on CLK and 11.6 fF on CLK40 at most, 0.039 ns | `scripts/clock_tree.sh` |
-| Output window at the pads, both OCLK edges, 8 pF | 5.5 ns before to 1.5 ns after each edge | met at every corner; worst output setup +1.137 ns, hold +1.024 ns (slow) | the same | met at every corner; worst output setup +1.339 ns, hold +0.634 ns (slow) | sign-off slack, `make pad-slack` |
+| Core utilization, cells and macros over the core | 53% at RTL freeze | 53.35% (52.79% at freeze, run r12) | the same | 54.27%, outside the own check's band of +/- 1.0 point (53.99% in run r22) | `scripts/utilization.tcl` |
+| Setup and hold, modes func and shift, slow, typical and fast corners, extracted | met | met; worst setup +0.293 ns (func, slow), worst hold +0.033 ns (shift, fast) | the same | met; worst setup +0.151 ns (func, slow), worst hold +0.116 ns (fast) | sign-off slack |
+| Setup and hold with the metal fill, as a grounded net | met | met; worst setup +0.117 ns (func, slow), worst hold +0.086 ns (shift, fast) | the same | missed by 7 ps: worst setup -0.007 ns (func, slow) at u_areg[1]'s stage 2 gate enable, worst hold +0.062 ns (shift, fast); +0.114 ns in run r22, -0.015 ns in run r20 | `make fill-timing` |
+| CLK insertion delay, skew, CLK to CLK40 skew at the output flops | 3.0 ns, 0.6 ns, 0.6 ns at every corner | 2.337 ns, 0.364 ns, 0.104 ns at the slow corner (the largest) | the same | 2.508 ns and 0.465 ns at the slow corner; CLK to CLK40 0.239 ns at the slow corner, 0.074 ns typical, 0.058 ns fast; run r22: 2.366 and 0.391 ns, CLK to CLK40 0.605 ns | `scripts/clock_tree.sh` |
+| Clock gates, test enable | SCAN_EN for every gate | 51, all on SCAN_EN | the same | 118, all on SCAN_EN; enables met in both modes, worst setup +0.151 ns (func, slow) | `scripts/clock_gates.py` |
+| PLL pin loads, REFCLK transition at the PLL | 60 fF, 1 ns | 8.2 fF on CLK and 35.7 fF on CLK40 at most, 0.036 ns | the same | 33.8 fF on CLK and 34.0 fF on CLK40 at most, 0.050 ns | `scripts/clock_tree.sh` |
+| Output window at the pads, both OCLK edges, 8 pF | 5.5 ns before to 1.5 ns after each edge | met at every corner; worst output setup +1.137 ns, hold +1.024 ns (slow) | the same | met at every corner; worst output setup +1.110 ns, hold +1.052 ns (slow) | sign-off slack, `make pad-slack` |
 | Routing: router markers, opens, shorts, layers | none, signals at Metal5 and below | none | the same | none | sign-off routing |
-| Global routing overflow, tracks over the derated capacity | none given | 2,907 (run r13) | the same | 808, no edge short of tracks (351 in runs r20 and r21, 2,288 in run r19, 499 in run r18, 427 with a density cap in the channels, run c1) | router log, runs/p3.rst, runs/c1.rst |
-| Static IR drop, VDD and VDDA | 2% | 1.18% on VDD, 0.30% on VDDA | the same | 1.09% on VDD, 0.30% on VDDA | sign-off ir |
+| Global routing overflow, tracks over the derated capacity | none given | 2,907 (run r13) | the same | 1,414, no edge short of tracks (808 in run r22, 351 in runs r20 and r21, 2,288 in run r19, 499 in run r18, 427 with a density cap in the channels, run c1) | router log, runs/p3.rst, runs/c1.rst |
+| Static IR drop, VDD and VDDA | 2% | 1.18% on VDD, 0.30% on VDDA | the same | 1.08% on VDD, 0.30% on VDDA | sign-off ir |
 | VDDA current density | technology LEF's DC limits | 7.50 mA on a 10 um TopMetal1 strap (limit 150 mA), every layer within | the same | 7.50 mA on a 10 um TopMetal1 strap (limit 150 mA), every layer within | `scripts/supply_current.sh` |
-| Equivalence, final netlist against synthesis and against the RTL | proven | proven in full with SCAN_EN = 0 and TEST_MODE = 0 by the equivalence tool; sign-off's own comparison proved 7,929 of 9,249 registers' next states and matched the rest in random runs | proven against the patched RTL | proven by the equivalence tool; sign-off's own comparison proved 7,959 of 9,287 registers' next states and matched the rest in 64 random runs of 20,000 cycles | `make equivalence-final`, sign-off equiv and rtl |
-| Equivalence with release 1.1's RTL, mode func | release 2.0: proven | -- | -- | proven by the equivalence tool through the synthesized netlist | `make equivalence-release` |
-| Scan | 10 chains, D[i] to OQ[i] | 10 of 10 chains shift on the final netlist, 925 to 926 cycles | the same | 10 of 10 chains shift on the final netlist, 929 to 930 cycles | `scripts/scan_shift.sh` |
+| Equivalence, final netlist against synthesis and against the RTL | proven | proven in full with SCAN_EN = 0 and TEST_MODE = 0 by the equivalence tool; sign-off's own comparison proved 7,929 of 9,249 registers' next states and matched the rest in random runs | proven against the patched RTL | not proven: the equivalence tool ended INCONCLUSIVE at its 900 s budget in run r23 and alone after it, with data cones of 6,000 to 7,600 gates undecided (proven in run r22); sign-off's own comparison proved 7,948 of 9,288 registers' next states and matched the rest in 64 random runs of 20,000 cycles | `make equivalence-final`, sign-off equiv and rtl |
+| Equivalence with release 1.1's RTL, mode func | release 2.0: proven | -- | -- | proven by the equivalence tool through the synthesized netlist, against release 1.1's RTL with release 2.0's settings copy applied (scripts/release_1.1_settings_copy.patch), in 7.7 minutes on the RTL of commit 7c520e9; a CI run on a loaded machine ran out of the 900 s budget | `make equivalence-release` |
+| Scan | 10 chains, D[i] to OQ[i] | 10 of 10 chains shift on the final netlist, 925 to 926 cycles | the same | 10 of 10 chains shift on the final netlist, 929 to 931 cycles | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | none unknown | the same | none unknown | `scripts/xcheck_reset.sh` |
 | LVS | clean | clean, 28 of 28 items | the same | clean, 28 of 28 items | sign-off lvs |
 | DRC and density | clean | clean, main and extra rules and density | the same | clean, main and extra rules and density | sign-off drc |
@@ -58,15 +58,20 @@ Release 1.0's figures come from run r14 (commit 836b2ad), which runs r15 and r16
 
 ## Status
 
-The RTL was frozen at commit 17c7196. Each later change names its reason in its commit: 35c7f8b makes the color-pass sums exact (design review finding 10), 9a7bd11 folds ECO 1 into the sources, c4772db and a5e5be5 add the clock gates of release 2.0, each naming the line of run p1's power table behind it, d935db0 adds the lanes' gates that open on a change (the same table's line flops and latches), and 0660c5e takes stage 1 off them again because make fill-timing failed on its gate. The die outline of RTL freeze is a fixed input of the floorplan.
+The RTL was frozen at commit 17c7196. Each later change names its reason in its commit: 35c7f8b makes the color-pass sums exact (design review finding 10), 9a7bd11 folds ECO 1 into the sources, c4772db and a5e5be5 add the clock gates of release 2.0, each naming the line of run p1's power table behind it, d935db0 adds the lanes' gates that open on a change (the same table's line flops and latches), 0660c5e takes stage 1 off them again because make fill-timing failed on its gate, bba33fa makes the settings copy at a pipeline reset release wait for the toggle synchronizer (a write in the first CLK cycle after the release was copied unsynchronized and, when it turned the toggle from 1 to 0, never again), and 7c520e9 turns u_cstore's row assertions off in scan shift, where they fired in a legal state. The die outline of RTL freeze is a fixed input of the floorplan.
 
-Closed for release 2.0: ECO 1 folded into the sources and the ECO's files and targets left in release 1.1's commit; the rebuild of releases 1.0 and 1.1 to committed digests (run b1); the power budget from the RTL's enables before any change (run p1); the clock gates at the banks' whole load conditions with SCAN_EN as test enable, proved equal to release 1.1's RTL; the clock tree of inverters; the routed-database ECO in both modes; the spare cells fixed at insertion with an exact check; the pin compatibility check against release 1.1; the count of clock gates by test-enable net; the clean-checkout sign-off runs r20, r21 and r22, in which every check of the sign-off command passed; the fill timing, met in runs r21 and r22; the lanes' gates that open on a change, proved equal to release 1.1's RTL (run p3); and the final netlist's proof against the RTL, which after the layout's pin swaps had run out of time and is now made without them.
+Closed for release 2.0: ECO 1 folded into the sources and the ECO's files and targets left in release 1.1's commit; the rebuild of releases 1.0 and 1.1 to committed digests (run b1); the power budget from the RTL's enables before any change (run p1); the clock gates at the banks' whole load conditions with SCAN_EN as test enable, proved equal to release 1.1's RTL; the clock tree of inverters; the routed-database ECO in both modes; the spare cells fixed at insertion with an exact check; the pin compatibility check against release 1.1; the count of clock gates by test-enable net; the clean-checkout sign-off runs r20 to r23, in which every check of the sign-off command passed; the fill timing, met in runs r21 and r22 (missed by 7 ps in run r23, below); the lanes' gates that open on a change, proved equal to release 1.1's RTL (run p3); and the layout without pin swaps; the settings copy at a pipeline reset release and u_cstore's row assertions in scan shift, each with a unit test that fails on the RTL before the mend (runs/r23.rst); the clock tree limits, CLK to CLK40 at the output flops 0.239 ns at the slow corner in run r23 (0.605 ns in run r22), after the ECO stopped buffering clock nets (commit 4b908d5) and the tree's roots became sg13g2_inv_16 (commit fdaaa25); the clock slew at the typical corner, which the ECO now repairs (commit d66d198).
 
 Open, each with its figure and cause in the documents named:
-- Release 2.0's power is 164.6 mW in run r22 against its goal of 155 mW (signoff/pending, runs/p2.rst, runs/p3.rst), so run r22 ends with SIGNOFF OPEN, not PASS. Five attempts were made. The pads, SRAMs and PLL draw 105.6 mW that gating cannot move, and the levers left (gates on the lanes opened by the stage before, 8.2 mW in a trial; u_asum's rings, 4.5 mW; a copy of u_csum's leaving column) change what registers hold, which the equivalence tool could not prove against release 1.1's RTL; the release 2.0 review counts that as a failure.
-- No `make release` has been run for release 2.0: with the power goal open its bars cannot pass, and no session had room for the run after the record run.
-- Global routing overflow varies between layouts that differ in a few cells (808 tracks in run r22, 351 in runs r20 and r21, 2,288 in r19, 499 in r18, 2,907 in release 1.0). In run r22 it lies at the west mouths of the two u_csum channels and in the lower channel, on u_csum's read-data and column nets (runs/p3.rst, runs/c1.rst). The SRAMs keep release 1.1's places, so the channels cannot widen, and a density cap in them (run c1) moved the overflow to their mouths (427 tracks); it was not taken. The detailed router ends with no violation.
-- CLK to CLK40 at the output flops is 0.605 ns at the slow corner in run r22, over its limit of 0.6 ns, so the project's clock tree check fails and `make signoff` exited with 1 (signoff/pending, runs/r22.rst). The routed-database ECO had put a single-drive buffer on the CLK40 trunk at the PLL's pin after the OCLK delay chain was sized; run r21's layout had 0.255 ns. The output window at the pads still holds at every corner. Commit 4b908d5 mends the flow: on the main line's build, CLK to CLK40 is 0.284 ns, the PLL's CLK40 load 33.6 to 37.0 fF, and sign-off's slack, clocks, electrical and power checks, the fill timing (+0.024 ns) and the final netlist's proof pass (164.50 mW). That commit has not been signed off from a clean checkout; the figures of this README are run r22's.
+- Release 2.0's power is 164.9 mW in run r23 against its goal of 155 mW (signoff/pending, runs/p2.rst, runs/p3.rst), so run r23 ends with SIGNOFF OPEN, not PASS. Five attempts were made. The pads, SRAMs and PLL draw 105.6 mW that gating cannot move, and the levers left (gates on the lanes opened by the stage before, 8.2 mW in a trial; u_asum's rings, 4.5 mW; a copy of u_csum's leaving column) change what registers hold, which the equivalence tool could not prove against release 1.1's RTL; the release 2.0 review counts that as a failure.
+- No `make release` has been run for release 2.0: with the power goal open its bars cannot pass.
+- The final netlist of run r23 is not proven equal to the RTL: `make equivalence-final` ended INCONCLUSIVE at its 900 s budget beside the sign-off command and again alone after it (324 compare points open, in data cones of 6,000 to 7,600 gates, and 54 registers of the RTL without a partner). Run r22's final netlist was proven in about a minute. The netlists before the routed-database ECO and after its run in mode func are undecided as well, while the placed netlist is proven in make ci, so a step between global placement and detailed routing makes the proof harder; which one has not been found (runs/r23.rst). Sign-off's own rtl check proved 7,948 of 9,288 registers' next states, every clock, reset and macro input, and matched the rest in 64 random runs of 20,000 cycles.
+- The fill timing misses by 7 ps in run r23: -0.007 ns in mode func at the slow corner, at the enable of u_areg[1]'s stage 2 gate, which loses 0.32 ns to the fill because its launching registers hang deeper in the clock tree than the gate (signoff/pending, runs/r23.rst). The routed-database ECO times the fill as an even 15% of the capacitance, and its setup repair stops on u_areg[1]'s stage 4 gate enable, which it cannot mend by sizing. The fill is timed as a grounded net, which bounds the floating fill's capacitance from above.
+- The core utilization of run r23's final layout is 54.27%, 0.27 point outside the own check's band of 53% +/- 1.0 point, so the own checks fail on it (signoff/pending). The requirement is 53% at RTL freeze, and the floorplan, core and die are those of RTL freeze; the cell area grew by 14,900 um2 (1.1%) against run r22, and where it grew has not been broken down.
+- The equivalence tool's budget is in wall-clock time, so a proof near its limit depends on the machine's load: `make equivalence-release` ended INCONCLUSIVE in a CI run beside a layout run and EQUIVALENT in 7.7 minutes alone.
+- Global routing overflow varies between layouts that differ in a few cells (1,414 tracks in run r23, 808 in run r22, 351 in runs r20 and r21, 2,288 in r19, 499 in r18, 2,907 in release 1.0). In run r22 it lay at the west mouths of the two u_csum channels and in the lower channel, on u_csum's read-data and column nets (runs/p3.rst, runs/c1.rst). The SRAMs keep release 1.1's places, so the channels cannot widen, and a density cap in them (run c1) moved the overflow to their mouths (427 tracks); it was not taken. The detailed router ends with no violation.
+- The unit tests of the two RTL mends have known limits: the settings copy test models the skew between the SPI bits and the toggle as one fixed delay on the data bits (0, 3 or 8 ns), and after a release with no write near it checks for at least one copy, not for exactly one; the scan entries of the core test show u_cstore's fault with two angle lanes only, since with one lane they pass on the old RTL as well (runs/r23.rst).
+- The ECO's clock slew repair is a heuristic: it sizes a leaf inverter up or puts one buffer beside the pins over its aim, and it leaves clock gates' own clock pins, whose slew sign-off does not bound, as they are.
 - Design review finding 11 is a known limit of image quality: the 5 x 9 angle box leaves S1 and S2 up to 28 at unpolarized vertical step edges and up to 75 at horizontal ones in the reference model, against the project's own limit of 4 (plan, section Angle pass; integration notes, section Image quality; model/misses).
 - The PLL is a placeholder layout. DRC and LVS do not cover its contents, and its power is what its Liberty views state.
 - The analog pads have a typical-only timing view, so paths that touch them are estimates.
@@ -109,4 +114,4 @@ Required tools: the installed `signoff` command, which is the project's sign-off
 | doc/integration.rst | hand-off views, supplies, package, board, image quality, spare cells, releases 1.1 and 2.0 and what the releases do not cover |
 | doc/design_review.rst | review findings, fixes and the tests that cover them, release 2.0's included |
 | doc/checks.rst | the project's own checks beside the sign-off command |
-| runs/README.rst | the run table and the run records (release 2.0: runs/b1.rst, p1.rst, p2.rst, r18.rst, r19.rst, r20.rst, r21.rst, c1.rst, p3.rst, r22.rst) |
+| runs/README.rst | the run table and the run records (release 2.0: runs/b1.rst, p1.rst, p2.rst, r18.rst, r19.rst, r20.rst, r21.rst, c1.rst, p3.rst, r22.rst, r23.rst) |
