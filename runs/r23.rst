@@ -1,7 +1,7 @@
 Run r23: release 2.0 with the settings copy and u_cstore's assertions mended
 =========================================================================
 
-A clean clone of commit 003d94f ran ``make signoff SIGNOFF_ARGS=--record RUN="run r23 (commit 003d94f)"`` in one call, with build/ linked to an empty folder. It holds the two RTL mends of the issue "Two RTL faults" (commits bba33fa and 7c520e9) and the three flow changes that their layout needed (commits d66d198, fdaaa25 and 003d94f). Its final DEF is byte for byte that of the main line's build of the same flow (trial m1 of commit 003d94f, below). The call rebuilt the chip in about 12 minutes and ran the sign-off command, most of it DRC with the kit's extra rules (4,316 s) and LVS (3,864 s); the whole call took 99 minutes. The sign-off command wrote runs/signoff.csv anew::
+A clean clone of commit 003d94f ran ``make signoff SIGNOFF_ARGS=--record RUN="run r23 (commit 003d94f)"`` in one call, with build/ linked to an empty folder. It holds the two RTL mends of the issue "Two RTL faults" (commits bba33fa and 7c520e9) and the three flow changes that their layout needed (commits d66d198, fdaaa25 and 003d94f). Its stage and ECO figures equal those of trial m1g of the main line's build (below) to the last digit; the two final DEFs were not compared, since the next trial overwrote that build. The call rebuilt the chip in about 12 minutes and ran the sign-off command, most of it DRC with the kit's extra rules (4,316 s) and LVS (3,864 s); the whole call took 99 minutes. The sign-off command wrote runs/signoff.csv anew::
 
   baotou: PASS  lvs          28 of 28 items passed, 3864 s
   baotou: PASS  drc          3 of 3 items passed, 4316 s
@@ -144,7 +144,7 @@ views               PASS   13 read-back checks of release 2.0's hand-off views
 Open after this run
 -------------------
 
-The final netlist's proof. Run r22's final netlist was proven in about a minute, and ``make equivalence`` on the placed netlist of this RTL passes in make ci. The same proof on this run's netlists before the routed-database ECO (5_2_route_pre_eco) and after its run in mode func ended INCONCLUSIVE as well (341 and 340 points open), each with 54 registers of the RTL without a partner, so the proof gets harder between global placement and detailed routing, before the ECO. The stages between (placement repair, the clock tree and its repair, the global route's repair) were not tried one by one.
+The final netlist's proof. Run r22's final netlist was proven in about a minute, and ``make equivalence`` on the placed netlist of this RTL passes in make ci. The same proof on this run's netlists before the routed-database ECO (5_2_route_pre_eco) and after its run in mode func ended INCONCLUSIVE as well (341 and 340 points open), each with 54 registers of the RTL without a partner, so the proof gets harder between global placement and detailed routing, before the ECO. After the run, the netlists after the placement repair (3_6_place_repair_timing) and after the clock tree (4_cts) ended INCONCLUSIVE too (345 and 300 points open), while the netlist after global placement is proven in make ci (commit 3ae1cb4). The placement repair of this RTL (flow/place_repair.tcl, without pin swaps) therefore leaves a netlist that the tool cannot decide within its budget, where run p3's layouts after the same repair were proven in about a minute; what in its changes makes the difference was not found.
 
 The fill timing. The ECO times the fill as an even 15% of the capacitance at the slow corner, and its setup repair stops on u_areg[1]'s stage 4 gate enable (+0.002 ns with the fill), which sizing alone cannot mend. The stage 2 enable, +0.317 ns without the fill, loses 0.32 ns with it, more than the even share gives it, so the repair never took it up.
 

@@ -65,7 +65,7 @@ Closed for release 2.0: ECO 1 folded into the sources and the ECO's files and ta
 Open, each with its figure and cause in the documents named:
 - Release 2.0's power is 164.9 mW in run r23 against its goal of 155 mW (signoff/pending, runs/p2.rst, runs/p3.rst), so run r23 ends with SIGNOFF OPEN, not PASS. Five attempts were made. The pads, SRAMs and PLL draw 105.6 mW that gating cannot move, and the levers left (gates on the lanes opened by the stage before, 8.2 mW in a trial; u_asum's rings, 4.5 mW; a copy of u_csum's leaving column) change what registers hold, which the equivalence tool could not prove against release 1.1's RTL; the release 2.0 review counts that as a failure.
 - No `make release` has been run for release 2.0: with the power goal open its bars cannot pass.
-- The final netlist of run r23 is not proven equal to the RTL: `make equivalence-final` ended INCONCLUSIVE at its 900 s budget beside the sign-off command and again alone after it (324 compare points open, in data cones of 6,000 to 7,600 gates, and 54 registers of the RTL without a partner). Run r22's final netlist was proven in about a minute. The netlists before the routed-database ECO and after its run in mode func are undecided as well, while the placed netlist is proven in make ci, so a step between global placement and detailed routing makes the proof harder; which one has not been found (runs/r23.rst). Sign-off's own rtl check proved 7,948 of 9,288 registers' next states, every clock, reset and macro input, and matched the rest in 64 random runs of 20,000 cycles.
+- The final netlist of run r23 is not proven equal to the RTL: `make equivalence-final` ended INCONCLUSIVE at its 900 s budget beside the sign-off command and again alone after it (324 compare points open, in data cones of 6,000 to 7,600 gates, and 54 registers of the RTL without a partner). Run r22's final netlist was proven in about a minute. The netlists after the placement repair, after the clock tree, before the routed-database ECO and after its run in mode func are undecided as well, while the netlist after global placement is proven in make ci, so the placement repair of this RTL already leaves a netlist that the tool cannot decide within its budget; what in the repair's changes makes the difference has not been found (runs/r23.rst). Sign-off's own rtl check proved 7,948 of 9,288 registers' next states, every clock, reset and macro input, and matched the rest in 64 random runs of 20,000 cycles.
 - The fill timing misses by 7 ps in run r23: -0.007 ns in mode func at the slow corner, at the enable of u_areg[1]'s stage 2 gate, which loses 0.32 ns to the fill because its launching registers hang deeper in the clock tree than the gate (signoff/pending, runs/r23.rst). The routed-database ECO times the fill as an even 15% of the capacitance, and its setup repair stops on u_areg[1]'s stage 4 gate enable, which it cannot mend by sizing. The fill is timed as a grounded net, which bounds the floating fill's capacitance from above.
 - The core utilization of run r23's final layout is 54.27%, 0.27 point outside the own check's band of 53% +/- 1.0 point, so the own checks fail on it (signoff/pending). The requirement is 53% at RTL freeze, and the floorplan, core and die are those of RTL freeze; the cell area grew by 14,900 um2 (1.1%) against run r22, and where it grew has not been broken down.
 - The equivalence tool's budget is in wall-clock time, so a proof near its limit depends on the machine's load: `make equivalence-release` ended INCONCLUSIVE in a CI run beside a layout run and EQUIVALENT in 7.7 minutes alone.
