@@ -388,6 +388,10 @@ grt: $(RESULTS)/5_1_grt.odb
 ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=40 ECO_FILL_SCALE=1.15 ECO_SETUP_MARGIN=0.1 ECO_PORT_HOLD_MARGIN=0.2 \
   ECO_PORT_HOLD_CELL=sg13g2_dlygate4sd3_1 HOLD_SLACK_MARGIN=0.1 ECO_CLOCK_SLEW=0.135 ECO_CLOCK_BUFFER=sg13g2_buf_8
 
+# Sign-off's capacitance factors at the slow and fast corners, which
+# fill_timing.mk gives; expanded when the ECO runs
+ECO_CAP_SCALES = $(FILL_SCALE_slow_1p08V_125C) $(FILL_SCALE_fast_1p32V_m40C)
+
 # Typical views, at which sign-off bounds the clock slew to 150 ps. The
 # corner and filler pads have only the dummy view. It is read ahead of the
 # kit's typical one, since the delays of a cell in both come from the last.
@@ -406,13 +410,13 @@ define eco_run
 	ODB_FILE=$(1) OUTPUT_ODB_FILE=$(2) SDC_FILE=$(abspath $(3)) \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYP_LIB_FILES="$(TYP_LIBS)" \
 	  DONT_USE_CELLS="$$(grep -v '^#' flow/dont_use.txt)" \
-	  FLOW_DIR=$(CURDIR)/flow $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(4) 2>&1 \
+	  FLOW_DIR=$(CURDIR)/flow ECO_CAP_SCALES="$(ECO_CAP_SCALES)" $(ECO_SETTINGS) $(call pnr_script,flow/eco.tcl) > $(4) 2>&1 \
 	  || { tail -5 $(4); exit 1; }
 	@grep -h "^eco:" $(4) | grep -v "delay cell before" | sed "s/^eco:/$(5):/"
 endef
 
 $(STAMPS)/route.sum: $(STAMPS)/grt.sum FORCE
-	$(call update_stamp,cat $(STAMPS)/grt.sum; sha256sum flow/eco.tcl $(SHIFT_SDC) $(TYP_LIBS); echo "$(ECO_SETTINGS)")
+	$(call update_stamp,cat $(STAMPS)/grt.sum; sha256sum flow/eco.tcl $(SHIFT_SDC) $(TYP_LIBS); echo "$(ECO_SETTINGS) ECO_CAP_SCALES=$(ECO_CAP_SCALES)")
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*

@@ -22,8 +22,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Time the routed wires, not their estimate, as sign-off does: the nominal
-# extraction with its capacitance scaled by 1.12 at the slow corner and by
-# 0.88 at the fast one. Timed at nominal, a path of u_csum read +0.146 ns
+# extraction with its capacitance scaled at the slow and fast corners by
+# sign-off's factors (ECO_CAP_SCALES, 1.12 and 0.88). Timed at nominal, a path of u_csum read +0.146 ns
 # here and -0.160 ns in sign-off. The metal fill, which the database does
 # not hold, adds about 15% to the nominal capacitance, so the slow corner
 # takes that share on top (ECO_FILL_SCALE): with 0.4 ns of setup margin in
@@ -31,10 +31,14 @@ set block [ord::get_db_block]
 # gate enables and the box sums, and the fill took them below zero.
 proc baotou_extract {tag} {
   set base [file rootname $::env(OUTPUT_ODB_FILE)]_$tag
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
   write_spef $base.spef
-  set slow_scale [format %.4g [expr {1.12 * $::env(ECO_FILL_SCALE)}]]
-  foreach {corner scale} [list slow $slow_scale fast 0.88 typ 1] {
+  if {[llength $::env(ECO_CAP_SCALES)] != 2} {
+    error "eco: ECO_CAP_SCALES holds '$::env(ECO_CAP_SCALES)', not a slow and a fast factor"
+  }
+  lassign $::env(ECO_CAP_SCALES) slow_scale fast_scale
+  set slow_scale [format %.4g [expr {$slow_scale * $::env(ECO_FILL_SCALE)}]]
+  foreach {corner scale} [list slow $slow_scale fast $fast_scale typ 1] {
     exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
     if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" ${base}_$corner.spef}]} {
       error "eco: ${base}_$corner.spef has no capacitance unit of $scale PF"
