@@ -37,14 +37,17 @@ equiv_reference = $(GATESYN) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) \
   $(foreach box,$(5),--blackbox $(box)) -o $(3) --findings $(3).findings \
   --threads $(SIDE_THREADS) -f $(1)
 
-# Equivalence inputs in a folder: the stages of synthesis guide the search,
-# and each needs the PLL box and the pad models, which it does not define:
-# $(call equiv_prepare,folder,libraries)
+# Equivalence inputs in a folder. With 'stages' as the third argument, the
+# stages of synthesis guide the search, and each needs the PLL box and the
+# pad models, which it does not define. They lead from this RTL to its
+# netlist, so they serve only a proof against this RTL; a proof against
+# another RTL, or of one netlist against another, runs without them:
+# $(call equiv_prepare,folder,libraries,stages or empty)
 define equiv_prepare
 	cp tools/eqcheck_pads.v $(1)/in/pads.v
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes $(1)/in/pads.v >> $$stage; done
-	sed -e "s|@LIBERTY@|$(foreach lib,$(2),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(SIDE_THREADS)|" tools/eqcheck.yaml > $(1)/job.yaml
+	$(if $(3),cp -r $(SYNTH_DIR)/stages $(1)/in/stages)
+	$(if $(3),for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes $(1)/in/pads.v >> $$stage; done)
+	sed -e "s|@LIBERTY@|$(foreach lib,$(2),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(SIDE_THREADS)|; s|@HINTS@|$(if $(3),'in/stages')|" tools/eqcheck.yaml > $(1)/job.yaml
 endef
 
 # Equivalence, run in the real folder of the job with its inputs one below:
