@@ -264,7 +264,7 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 	ODB_FILE=$(RESULTS)/$(EQ_STAGE).odb VERILOG_FILE=$(EQ_DIR)/in/layout.v \
 	  $(call pnr_script,flow/write_netlist.tcl) > $(EQ_DIR)/netlist.log 2>&1
 	$(call equiv_reference,$(RTL_LIST),baotou,$(EQ_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_DIR)/reference.log 2>&1
-	$(call equiv_prepare,$(EQ_DIR),$(EQ_LIBS))
+	$(call equiv_prepare,$(EQ_DIR),$(EQ_LIBS),stages)
 	$(call equiv_run,$(EQ_DIR)) > $(EQ_DIR)/run.log 2>&1 || { tail -5 $(EQ_DIR)/run.log; exit 1; }
 	@$(call equiv_passed,$(EQ_DIR)) || { echo "equivalence: no proof of equivalence in $(EQ_DIR)/run.log"; exit 1; }
 
@@ -274,7 +274,8 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb
 # the netlist against this RTL in make equivalence. Release 1.1's RTL is the
 # folded one of commit 9a7bd11, taken from the history, with the one change
 # of function that release 2.0 makes, the settings copy at a pipeline reset
-# release, applied from a patch.
+# release, applied from a patch. Synthesis's stages lead from this RTL, not
+# release 1.1's, so the search runs without them.
 RELEASE_1_1_RTL := 9a7bd11
 RELEASE_1_1_PATCH := scripts/release_1.1_settings_copy.patch
 EQ_RELEASE_DIR := $(CURDIR)/$(BUILD)/equivalence_release_1.1
@@ -287,7 +288,7 @@ equivalence-release: $(NETLIST) $(RELEASE_1_1_PATCH)
 	  $(EQ_RELEASE_DIR)/src/design.json $(EQ_RELEASE_DIR)/src > $(EQ_RELEASE_DIR)/files.f
 	cp $(NETLIST) $(EQ_RELEASE_DIR)/in/layout.v
 	$(call equiv_reference,$(EQ_RELEASE_DIR)/files.f,baotou,$(EQ_RELEASE_DIR)/in/ref.v,$(REF_LIBS),baotou_pll) > $(EQ_RELEASE_DIR)/reference.log 2>&1
-	$(call equiv_prepare,$(EQ_RELEASE_DIR),$(EQ_LIBS))
+	$(call equiv_prepare,$(EQ_RELEASE_DIR),$(EQ_LIBS),)
 	$(call equiv_run,$(EQ_RELEASE_DIR)) > $(EQ_RELEASE_DIR)/run.log 2>&1 || { tail -5 $(EQ_RELEASE_DIR)/run.log; exit 1; }
 	@$(call equiv_passed,$(EQ_RELEASE_DIR)) || { echo "equivalence-release: no proof against release 1.1's RTL in $(EQ_RELEASE_DIR)/run.log"; exit 1; }
 	@echo "equivalence-release: release 1.1's RTL ($(RELEASE_1_1_RTL)) with $(RELEASE_1_1_PATCH) proved equal to $(NETLIST) in mode func"
@@ -480,8 +481,27 @@ STEP_MAKE = $(MAKE) --no-print-directory -o $(RESULTS)/6_final.odb -o $(FINISH_D
 
 .PHONY: release equivalence-final own-checks
 
-equivalence-final: $(RESULTS)/6_final.odb
-	@$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final EQ_DIR=$(CURDIR)/$(BUILD)/equivalence_final
+# The final netlist against the RTL, in two proofs whose claims chain: the
+# netlist after global placement against the RTL (make equivalence, in a
+# folder of its own), and the final netlist against that netlist. The
+# placement repair and the later stages size, buffer and add cells, and the
+# checker left the final netlist against the RTL undecided at its budget
+# (run r23), while the final netlist against the placed one is decided in
+# seconds.
+EQ_FINAL_PLACED_DIR := $(CURDIR)/$(BUILD)/equivalence_final_placed
+EQ_FINAL_DIR := $(CURDIR)/$(BUILD)/equivalence_final
+
+equivalence-final: $(RESULTS)/6_final.odb $(RESULTS)/$(EQ_STAGE).odb
+	@$(MAKE) --no-print-directory equivalence EQ_DIR=$(EQ_FINAL_PLACED_DIR)
+	@rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
+	cp $(EQ_FINAL_PLACED_DIR)/in/layout.v $(EQ_FINAL_DIR)/in/ref.v
+	cp $(EQ_FINAL_PLACED_DIR)/in/ref.v.boxes $(EQ_FINAL_DIR)/in/ref.v.boxes
+	ODB_FILE=$(RESULTS)/6_final.odb VERILOG_FILE=$(EQ_FINAL_DIR)/in/layout.v \
+	  $(call pnr_script,flow/write_netlist.tcl) > $(EQ_FINAL_DIR)/netlist.log 2>&1
+	$(call equiv_prepare,$(EQ_FINAL_DIR),$(EQ_LIBS),)
+	$(call equiv_run,$(EQ_FINAL_DIR)) > $(EQ_FINAL_DIR)/run.log 2>&1 || { tail -5 $(EQ_FINAL_DIR)/run.log; exit 1; }
+	@$(call equiv_passed,$(EQ_FINAL_DIR)) || { echo "equivalence-final: no proof of the final netlist against the placed one in $(EQ_FINAL_DIR)/run.log"; exit 1; }
+	@echo "equivalence-final: the netlist of $(EQ_STAGE) proved equal to the RTL, and the final netlist to that netlist, in mode func"
 
 own-checks: $(RESULTS)/6_final.odb
 	scripts/own_checks.sh $(RESULTS)/6_final.def $(SIGNOFF_OUT)/layout/final.v $(SIGNOFF_OUT)
