@@ -121,14 +121,14 @@ The script finds the two SRAM stacks by master and splits the core into the colu
 Equivalence of the final netlist
 --------------------------------
 
-``make equivalence`` writes the netlist of a stage's database (``EQ_STAGE``, global placement by default, which CI runs) and proves it equal to the RTL with the equivalence tool, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. The target passes only on a proved verdict; a difference, an undecided proof, a time-out or a netlist that cannot be read fails it. ``make signoff`` runs it on the final layout (``EQ_STAGE=6_final``) into ``build/equivalence_final``, beside sign-off's own comparison with the RTL, which proves most registers and matches the rest by random simulation.
+``make equivalence`` writes the netlist of a stage's database (``EQ_STAGE``, global placement by default, which CI runs) and proves it equal to the RTL with the equivalence tool, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. The target passes only on a proved verdict; a difference, an undecided proof, a time-out or a netlist that cannot be read fails it. ``make equivalence-final``, which ``make signoff`` runs beside the sign-off command and its own comparison with the RTL, proves the final netlist in two proofs whose claims chain: ``make equivalence`` on the netlist after global placement, into ``build/equivalence_final_placed``, then the final netlist against that netlist, into ``build/equivalence_final``, with no hints. The first follows synthesis's stages; the second sees only the sizing, buffering and added cells of placement, clock tree, routing and ECO. Each passes only on a proved verdict.
 
 On the final layout of run r11 (commit d88b34b) the proof passed in 2.5 minutes at four threads. With one XOR gate of that netlist turned into an XNOR gate, the tool found the netlists unequal and the verdict check failed. In run r12 (commit f8f0529) ``make signoff`` ran the proof on its own final netlist, and it passed.
 
 Equivalence with release 1.1
 ----------------------------
 
-``make equivalence-release`` proves release 1.1's RTL equal to the synthesized netlist of this RTL (``build/synth/baotou.v``) in mode ``func``, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. Release 1.1's RTL is the folded RTL of commit 9a7bd11, which the target takes from the history with ``git archive`` into ``build/equivalence_release_1.1/src``, so you need the repository's history but no worktree. The target then applies ``scripts/release_1.1_settings_copy.patch``, which gives that RTL release 2.0's settings copy at a release of the pipeline reset, the one change of function between the two releases (plan, section Release 2.0). The reference side is that RTL as synthesis reads it, and the stages of this RTL's synthesis guide the search, as in ``make equivalence``. The equivalence tool reads no RTL on the candidate side, so the proof goes through this RTL's netlist, and sign-off and ``make equivalence-final`` carry it on to the final layout (plan, section Release 2.0).
+``make equivalence-release`` proves release 1.1's RTL equal to the synthesized netlist of this RTL (``build/synth/baotou.v``) in mode ``func``, with SCAN_EN and TEST_MODE held at 0 and the chip started from a reset. Release 1.1's RTL is the folded RTL of commit 9a7bd11, which the target takes from the history with ``git archive`` into ``build/equivalence_release_1.1/src``, so you need the repository's history but no worktree. The target then applies ``scripts/release_1.1_settings_copy.patch``, which gives that RTL release 2.0's settings copy at a release of the pipeline reset, the one change of function between the two releases (plan, section Release 2.0). The reference side is that RTL as synthesis reads it, and the search runs without hints, because synthesis's stages lead from this RTL, not from release 1.1's. The equivalence tool reads no RTL on the candidate side, so the proof goes through this RTL's netlist, and sign-off and ``make equivalence-final`` carry it on to the final layout (plan, section Release 2.0).
 
 The target passes only on a proved verdict. A difference, an undecided proof, a time-out or a netlist that cannot be read fails it. It builds the synthesized netlist when that is out of date and runs in ``make ci`` but not in ``make signoff``, so run it by hand after every change of the RTL. Without the patch it fails on release 2.0's RTL: the proof ended undecided at its wall budget (INCONCLUSIVE). An RTL that opened the new clock gates during reset failed it (NOT-EQUIVALENT), because the clock edge at the reset's release could then load a bank (commit e7c1e56).
 

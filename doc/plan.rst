@@ -854,7 +854,7 @@ Function
 
 Release 1.1 copies the settings in the first CLK cycle after every release of clk_core_rst_n, whatever the toggle, with u_toggle_sync and toggle_seen reset to 0. A write that lands in that cycle can be copied in part, and one that turns the toggle from 1 to 0 is never copied again. Release 2.0 makes the copy as section Clocks and resets gives it, and differs from release 1.1 in this copy alone. Its function must equal release 1.1's with that copy. It is shown in four ways:
 
-* Release 1.1's RTL is the folded RTL of commit 9a7bd11, with release 2.0's settings copy applied from ``scripts/release_1.1_settings_copy.patch``. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
+* Release 1.1's RTL is the folded RTL of commit 9a7bd11, with release 2.0's settings copy applied from ``scripts/release_1.1_settings_copy.patch``. ``make equivalence-release`` proves it equal to the synthesized netlist of release 2.0's RTL in mode ``func`` (SCAN_EN and TEST_MODE at 0, from a reset) with the equivalence tool. The tool takes no RTL on the candidate side, so the proof passes through that netlist. Sign-off proves the final netlist equal to the synthesized netlist and to release 2.0's RTL, and ``make equivalence-final`` proves the final netlist equal to that RTL again with the equivalence tool, through the netlist after global placement. Together these carry the proof from release 1.1's RTL to the final layout. An undecided proof counts as a failure.
 * The testbench and its bench data (``tb/`` and ``tests/cases/*.hex``) are release 1.1's and are locked for this release, so the workload that gives the activity for power is the one on which release 1.1 was measured. Every run must pass on the RTL and on the synthesized and final netlists. The settings copy after a release, which that testbench does not reach, has a unit test of the register file (``tests/unit/settings_copy_run.sh``).
 * Mutants and coverage run on release 2.0's RTL with that testbench, at release 1.0's bars. A gate whose enable is stuck at 1 changes power alone only where the bank's D input holds while the gate is closed, as on the SRAM read flops, whose macro outputs hold between reads. Only such survivors are listed as beyond any functional test. Elsewhere the bank loads in the wrong cycles and the result changes, so every other surviving mutant of the gating logic needs a test.
 * The own checks count the clock gates of the final netlist (118 in release 2.0) by test-enable source and fail when any gate's test enable is not SCAN_EN without inversion (doc/checks.rst, section Clock gates by test enable).

@@ -152,3 +152,28 @@ The utilization. The cell area is 1,370,672 um2 against 1,355,810 um2 in run r22
 
 No ``make release`` was run: its bars admit nothing open, and the power goal is open.
 
+
+After the run
+-------------
+
+The final netlist's proof (commit e2f798d). The placement repair and the later stages only size, buffer and add cells, so the final netlist was proved against the netlist after global placement, which the RTL proof reaches through synthesis's stages. Each proof below ran by hand with the job of tools/eqcheck.yaml, 4 threads, on this run's netlists:
+
+================================================================ ============= ======
+Golden against candidate                                         Verdict       Wall
+================================================================ ============= ======
+RTL against the netlist after global placement (stages as hints) EQUIVALENT    23 s
+netlist after global placement against the final netlist         EQUIVALENT    1 s
+netlist after global placement against the netlist after the     EQUIVALENT    1 s
+placement repair
+RTL against the final netlist, with the netlists after global    INCONCLUSIVE  900 s
+placement, the placement repair and the clock tree added to the
+stages                                                           (313 open)
+the placed netlist against the final netlist with one            INCONCLUSIVE  640 s
+sg13g2_and2_1 turned into sg13g2_or2_1                           (search)
+================================================================ ============= ======
+
+``make equivalence-final`` now runs the first two proofs, whose claims chain, and passes only when both are proved. It has not yet run through make on a final layout.
+
+Release 1.1's proof (commit e2f798d). On the inputs of the CI run of commit 402478e, which had failed, ``make equivalence-release``'s job proved release 1.1's patched RTL equal to the synthesized netlist in 7.0 minutes with synthesis's stages as hints (6.0 with this RTL's reference added as a hint); the report showed that the stages, tried first as a ladder from the golden, did not hold (2,855 points open) before the search without them proved it. Without hints the proof took 5.0, 4.7 and 4.8 minutes in three runs. The target now runs without hints, and make ci on commit e2f798d passed 10 of 10 checks in 13 minutes, with this proof in about 5.
+
+The fill timing. Measured on this run's bare and filled extractions, the metal fill added 26% to the capacitance of the 2,600 clock nets and 14% to the other nets, and it delayed the clock at the launching flop of the stage 2 gate enable's worst path by 0.333 ns (2.131 to 2.464 ns at the slow corner), more than the gate's own clock. The fill kept 0.5 um from every wire of its layer and took no account of the layers above and below.

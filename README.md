@@ -48,7 +48,7 @@ Release 1.0's figures come from run r14 (commit 836b2ad), which runs r15 and r16
 | Static IR drop, VDD and VDDA | 2% | 1.18% on VDD, 0.30% on VDDA | the same | 1.08% on VDD, 0.30% on VDDA | sign-off ir |
 | VDDA current density | technology LEF's DC limits | 7.50 mA on a 10 um TopMetal1 strap (limit 150 mA), every layer within | the same | 7.50 mA on a 10 um TopMetal1 strap (limit 150 mA), every layer within | `scripts/supply_current.sh` |
 | Equivalence, final netlist against synthesis and against the RTL | proven | proven in full with SCAN_EN = 0 and TEST_MODE = 0 by the equivalence tool; sign-off's own comparison proved 7,929 of 9,249 registers' next states and matched the rest in random runs | proven against the patched RTL | not proven: the equivalence tool ended INCONCLUSIVE at its 900 s budget in run r23 and alone after it, with data cones of 6,000 to 7,600 gates undecided (proven in run r22); sign-off's own comparison proved 7,948 of 9,288 registers' next states and matched the rest in 64 random runs of 20,000 cycles | `make equivalence-final`, sign-off equiv and rtl |
-| Equivalence with release 1.1's RTL, mode func | release 2.0: proven | -- | -- | proven by the equivalence tool through the synthesized netlist, against release 1.1's RTL with release 2.0's settings copy applied (scripts/release_1.1_settings_copy.patch), in 7.7 minutes on the RTL of commit 7c520e9 and in the CI run of commit 3ae1cb4; two other runs ran out of the 900 s budget (Status) | `make equivalence-release` |
+| Equivalence with release 1.1's RTL, mode func | release 2.0: proven | -- | -- | proven by the equivalence tool through the synthesized netlist, against release 1.1's RTL with release 2.0's settings copy applied (scripts/release_1.1_settings_copy.patch), without hints since commit e2f798d: 4.7 to 5.0 minutes in three runs, and about 5 minutes in the CI run of commit e2f798d (with synthesis's stages as hints it ran out of the 900 s budget in three of four CI runs) | `make equivalence-release` |
 | Scan | 10 chains, D[i] to OQ[i] | 10 of 10 chains shift on the final netlist, 925 to 926 cycles | the same | 10 of 10 chains shift on the final netlist, 929 to 931 cycles | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | none unknown | the same | none unknown | `scripts/xcheck_reset.sh` |
 | LVS | clean | clean, 28 of 28 items | the same | clean, 28 of 28 items | sign-off lvs |
@@ -65,10 +65,9 @@ Closed for release 2.0: ECO 1 folded into the sources and the ECO's files and ta
 Open, each with its figure and cause in the documents named:
 - Release 2.0's power is 164.9 mW in run r23 against its goal of 155 mW (signoff/pending, runs/p2.rst, runs/p3.rst), so run r23 ends with SIGNOFF OPEN, not PASS. Five attempts were made. The pads, SRAMs and PLL draw 105.6 mW that gating cannot move, and the levers left (gates on the lanes opened by the stage before, 8.2 mW in a trial; u_asum's rings, 4.5 mW; a copy of u_csum's leaving column) change what registers hold, which the equivalence tool could not prove against release 1.1's RTL; the release 2.0 review counts that as a failure.
 - No `make release` has been run for release 2.0: with the power goal open its bars cannot pass.
-- The final netlist of run r23 is not proven equal to the RTL: `make equivalence-final` ended INCONCLUSIVE at its 900 s budget beside the sign-off command and again alone after it (324 compare points open, in data cones of 6,000 to 7,600 gates, and 54 registers of the RTL without a partner). Run r22's final netlist was proven in about a minute. The netlists after the placement repair, after the clock tree, before the routed-database ECO and after its run in mode func are undecided as well, while the netlist after global placement is proven in make ci, so the placement repair of this RTL already leaves a netlist that the tool cannot decide within its budget; what in the repair's changes makes the difference has not been found (runs/r23.rst). Sign-off's own rtl check proved 7,948 of 9,288 registers' next states, every clock, reset and macro input, and matched the rest in 64 random runs of 20,000 cycles.
+- The final netlist of run r23 was not proven equal to the RTL by `make equivalence-final` in that run: the direct proof ended INCONCLUSIVE at its 900 s budget beside the sign-off command and alone after it (324 compare points open). The target now proves it in two chained proofs (commit e2f798d): the netlist after global placement against the RTL, and the final netlist against that netlist. Run by hand on run r23's netlists with the target's job, the first took 23 s and the second 1 s, both EQUIVALENT (runs/r23.rst, section After the run); the target itself has not yet run on a final layout.
 - The fill timing misses by 7 ps in run r23: -0.007 ns in mode func at the slow corner, at the enable of u_areg[1]'s stage 2 gate, which loses 0.32 ns to the fill because its launching registers hang deeper in the clock tree than the gate (signoff/pending, runs/r23.rst). The routed-database ECO times the fill as an even 15% of the capacitance, and its setup repair stops on u_areg[1]'s stage 4 gate enable, which it cannot mend by sizing. The fill is timed as a grounded net, which bounds the floating fill's capacitance from above.
 - The core utilization of run r23's final layout is 54.27%, 0.27 point outside the own check's band of 53% +/- 1.0 point, so the own checks fail on it (signoff/pending). The requirement is 53% at RTL freeze, and the floorplan, core and die are those of RTL freeze; the cell area grew by 14,900 um2 (1.1%) against run r22, and where it grew has not been broken down.
-- `make equivalence-release` does not decide reliably within the equivalence tool's 900 s wall-clock budget, so make ci fails on it in some runs: on the same RTL it ended EQUIVALENT in 7.7 minutes alone and within the CI run of commit 3ae1cb4 (10 of 10 checks, 14 minutes), and INCONCLUSIVE in a CI run beside a layout run and in the CI runs of commits 60675de (on an idle machine, 585 points open) and 58e59fe, each with the other 9 of 10 checks passed. The budget was left as it is.
 - Global routing overflow varies between layouts that differ in a few cells (1,414 tracks in run r23, 808 in run r22, 351 in runs r20 and r21, 2,288 in r19, 499 in r18, 2,907 in release 1.0). In run r22 it lay at the west mouths of the two u_csum channels and in the lower channel, on u_csum's read-data and column nets (runs/p3.rst, runs/c1.rst). The SRAMs keep release 1.1's places, so the channels cannot widen, and a density cap in them (run c1) moved the overflow to their mouths (427 tracks); it was not taken. The detailed router ends with no violation.
 - The unit tests of the two RTL mends have known limits: the settings copy test models the skew between the SPI bits and the toggle as one fixed delay on the data bits (0, 3 or 8 ns), and after a release with no write near it checks for at least one copy, not for exactly one; the scan entries of the core test show u_cstore's fault with two angle lanes only, since with one lane they pass on the old RTL as well (runs/r23.rst).
 - The ECO's clock slew repair is a heuristic: it sizes a leaf inverter up or puts one buffer beside the pins over its aim, and it leaves clock gates' own clock pins, whose slew sign-off does not bound, as they are.
