@@ -548,7 +548,7 @@ TopMetal2  49.8%      25% to 70%    none          none
 
 Metal2 has the least margin, in the south-east corner where the PLL and its pads take much of the window. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
 
-The metal fill keeps 0.5 um from the signal wires on Metal1 to Metal5. Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates, and ``make signoff`` runs it beside the sign-off command. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the final layout of run r14 (commit 836b2ad) it adds 89.7 pF (14.8%) to the 605.9 pF of the signal nets at nominal, and at most 93 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
+The metal fill keeps 0.5 um from the wires of its own layer on Metal1 to Metal5, and 2.0 um from the clock nets' wires of its own layer and of the metal layers next to it. On run r23's layout the fill without the clock keep-out added 26% to the clock nets' capacitance and 14% to the other nets', and it delayed the clock to the far branches of the tree by up to 0.33 ns at the slow corner, more than to the clock gates that those branches feed; with it, the clock nets gain 4% (runs/r24.rst). Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates, and ``make signoff`` runs it beside the sign-off command. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the final layout of run r14 (commit 836b2ad) it adds 89.7 pF (14.8%) to the 605.9 pF of the signal nets at nominal, and at most 93 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
 
 ====== ================ ============= ========== ============ =========
 Mode   Corner           Setup without Setup with Hold without Hold with

@@ -58,16 +58,27 @@ TARGET = 0.55
 # by the pitch less the largest size. Pieces narrower than the minimum width are dropped,
 # and so is every piece that still breaks the width or space rule where free space ends in
 # steps. Metal1 fills the space between the rails of the row fill cells the same way.
+# Clock wires keep the metal fill further away than other shapes do, on their own layer and
+# on the metal layers next to it (the clock keep-out below). In run r23 the fill at the
+# keep-out alone added 26% to the clock nets' capacitance and 14% to the other nets', and
+# it delayed the clock to the farther branches of the tree most, by up to 0.33 ns at the
+# slow corner
+CLOCK_MARGIN = 2.0
 METALS = [
-    # name, layer, keep-out, minimum width, space, pitch, square sizes (um)
-    ("Metal1", METAL1, 0.5, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
-    ("Metal2", METAL2, 0.5, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
-    ("Metal3", METAL3, 0.5, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
-    ("Metal4", METAL4, 0.5, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
-    ("Metal5", METAL5, 0.5, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
-    ("TopMetal1", TOPMETAL1, 3.1, 5.0, 3.0, 12.5, (9.4, 7.5, 5.0)),
-    ("TopMetal2", TOPMETAL2, 3.1, 5.0, 3.0, 12.5, (9.4, 7.5, 5.0)),
+    # name, layer, keep-out, clock keep-out, minimum width, space, pitch, square sizes (um)
+    ("Metal1", METAL1, 0.5, CLOCK_MARGIN, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
+    ("Metal2", METAL2, 0.5, CLOCK_MARGIN, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
+    ("Metal3", METAL3, 0.5, CLOCK_MARGIN, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
+    ("Metal4", METAL4, 0.5, CLOCK_MARGIN, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
+    ("Metal5", METAL5, 0.5, CLOCK_MARGIN, 1.0, 0.42, 5.0, (4.55, 3.5, 2.5, 1.5)),
+    ("TopMetal1", TOPMETAL1, 3.1, CLOCK_MARGIN, 5.0, 3.0, 12.5, (9.4, 7.5, 5.0)),
+    ("TopMetal2", TOPMETAL2, 3.1, CLOCK_MARGIN, 5.0, 3.0, 12.5, (9.4, 7.5, 5.0)),
 ]
+
+# Routing layers from the bottom, as the DEF names them, with their wire widths in um
+ROUTING_LAYERS = [("Metal1", METAL1, 0.16), ("Metal2", METAL2, 0.2), ("Metal3", METAL3, 0.2),
+                  ("Metal4", METAL4, 0.2), ("Metal5", METAL5, 0.2), ("TopMetal1", TOPMETAL1, 1.64),
+                  ("TopMetal2", TOPMETAL2, 2.0)]
 
 # Front-end fill: an Activ tile and a GatPoly bar beside it in each 5 um square, as
 # (x0, y0, x1, y1); at least 0.45 um apart, so that GatPoly never crosses the Activ fill
@@ -117,6 +128,71 @@ def make_seal_ring(die, output):
     if result.returncode != 0 or not output.exists():
         sys.stdout.write(result.stdout + result.stderr)
         sys.exit("finish: the kit's seal ring generator failed")
+
+
+def read_clock_wires(def_path):
+    """Centre lines of the routed wires of the DEF's clock nets, as boxes one DEF unit wide,
+    in dbu of 1 nm, by layer name. Vias and the small RECT patches are left out."""
+    units = None
+    wires = {name: kdb.Region() for name, _, _ in ROUTING_LAYERS}
+    nets = segments = 0
+    statement = []
+    inside = False
+    with open(def_path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not inside:
+                if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(fields[3])
+                elif fields[:1] == ["NETS"]:
+                    inside = True
+                continue
+            if fields[:2] == ["END", "NETS"]:
+                break
+            statement.extend(fields)
+            if not fields or fields[-1] != ";":
+                continue
+            tokens, statement = statement, []
+            if "CLOCK" not in tokens or tokens[tokens.index("CLOCK") - 1] != "USE":
+                continue
+            nets += 1
+            layer, last, index = None, None, 0
+            while index < len(tokens):
+                token = tokens[index]
+                if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer, last = tokens[index + 1], None
+                    if layer not in wires:
+                        sys.exit(f"finish: a clock net of {def_path} is routed on {layer}, which the fill does not know")
+                    index += 2
+                elif token == "RECT":
+                    index = tokens.index(")", index) + 1
+                elif token == "(" and layer is None:
+                    index = tokens.index(")", index) + 1
+                elif token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    if len(values) not in (2, 3) or not all(value == "*" or value.lstrip("-").isdigit() for value in values):
+                        sys.exit(f"finish: a point of a clock net in {def_path} is not understood: {' '.join(values)}")
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    if last is not None and (x, y) != last:
+                        # One unit wide, since a box without area is dropped
+                        wires[layer].insert(kdb.Box(min(x, last[0]), min(y, last[1]),
+                                                    max(x, last[0]) + 1, max(y, last[1]) + 1))
+                        segments += 1
+                    last = (x, y)
+                    index = close + 1
+                elif token in (";", "+") and layer is not None:
+                    layer = None
+                    index += 1
+                else:
+                    index += 1
+    if units is None or nets == 0 or segments == 0:
+        sys.exit(f"finish: found no routed clock net in {def_path}")
+    scale = 1000 / units
+    for name in wires:
+        wires[name] = wires[name].transformed(kdb.ICplxTrans(scale))
+    return wires, nets, segments
 
 
 def is_pad(name):
@@ -215,7 +291,7 @@ def squares(tile, pitch, size):
 
 def fill_metal(task):
     """Fill one metal layer tile by tile up to the target, and write it to a file of its own."""
-    name, number, keep_out, width, space, pitch, sizes = task
+    name, number, keep_out, clock_keep_out, width, space, pitch, sizes = task
     started = time.time()
     top = layout.cell(TOP)
     dbu = layout.dbu
@@ -227,7 +303,11 @@ def fill_metal(task):
         forbidden, skip = "metal", zones["skip_pads"]
     holder = zones["keep_outs"].top_cell()
     forbidden = zones["keep_outs"].find_layer(kdb.LayerInfo(forbidden))
+    clock = zones["keep_outs"].find_layer(kdb.LayerInfo(f"clock_{name}"))
+    if forbidden is None or clock is None:
+        sys.exit(f"finish: the keep-outs of {name} are missing")
     keep_out = round(keep_out / dbu)
+    clock_keep_out = round(clock_keep_out / dbu)
     width = round(width / dbu)
     space = round(space / dbu)
     pitch = round(pitch / dbu)
@@ -261,6 +341,8 @@ def fill_metal(task):
                 found.unselect_cells(skip)
                 blockers.insert(found)
             free = (kdb.Region(tile) & zones["area"]) - kdb.Region(holder.begin_shapes_rec_touching(forbidden, tile))
+            clock_reach = tile.enlarged(clock_keep_out, clock_keep_out)
+            free -= kdb.Region(holder.begin_shapes_rec_touching(clock, clock_reach)).sized(clock_keep_out)
             free -= blockers.sized(keep_out)
             if free.is_empty():
                 continue
@@ -308,7 +390,7 @@ def fill_feol(task):
     return "Activ and GatPoly", path, units.count(), pieces[0][1].area() * dbu * dbu, time.time() - started
 
 
-def build_zones(top, seal, die, output):
+def build_zones(top, seal, die, output, def_path):
     """The fill area, the keep-outs of cells, pads and macros, and the cells whose own
     shapes need not be read because a keep-out covers them."""
     dbu = layout.dbu
@@ -342,6 +424,16 @@ def build_zones(top, seal, die, output):
     holder = keep_outs.create_cell("keep_outs")
     for name in ("metal", "metal_macros", "metal1"):
         holder.shapes(keep_outs.layer(kdb.LayerInfo(name))).insert(zones[name])
+
+    # The clock wires that each metal layer's fill keeps its clock keep-out from: those of
+    # the layer itself and of the layers below and above it, each at its wire width
+    wires, nets, segments = read_clock_wires(def_path)
+    for position, (name, _, _) in enumerate(ROUTING_LAYERS):
+        keep = loose(kdb.Region())
+        for neighbour, _, width in ROUTING_LAYERS[max(position - 1, 0):position + 2]:
+            keep.insert(wires[neighbour].sized(round(width / 2 / dbu)))
+        holder.shapes(keep_outs.layer(kdb.LayerInfo(f"clock_{name}"))).insert(keep)
+    zones["clock_wires"] = (nets, segments)
     zones["keep_outs"] = keep_outs
 
     def cell_indexes(*tests):
@@ -407,7 +499,7 @@ def prepare(gds, def_path, seal_file, output):
         info = seal_layout.get_info(index)
         top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.begin_shapes_rec(index))
 
-    build_zones(top, seal, die, output)
+    build_zones(top, seal, die, output, def_path)
     return top, seal_shapes, seal_top.bbox()
 
 
@@ -431,7 +523,8 @@ def main():
     setup = (args.gds, args.def_path, seal_file, args.output)
     top, seal_shapes, seal_box = prepare(*setup)
     check_seal(top, die, seal_shapes, seal_box)
-    log(f"read {args.gds} and found the keep-outs ({time.time() - started:.0f} s)")
+    log(f"read {args.gds} and found the keep-outs, {zones['clock_wires'][1]} wire segments of "
+        f"{zones['clock_wires'][0]} clock nets among them ({time.time() - started:.0f} s)")
 
     # Fill each layer in a process of its own. A forked worker was seen to hang, so each
     # worker starts afresh and reads the layout itself.
