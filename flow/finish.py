@@ -86,6 +86,9 @@ FEOL_PITCH = 5.0
 FEOL_ACTIV = (0.0, 0.0, 2.8, 4.55)
 FEOL_GATPOLY = (3.3, 0.2, 4.55, 4.35)
 
+# The kit's drawing grid in dbu of 1 nm, on which every fill shape must lie
+GRID = 5
+
 # Layers that the SRAMs fill up to their outline
 MACRO_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 
@@ -131,10 +134,10 @@ def make_seal_ring(die, output):
 
 
 def read_clock_wires(def_path):
-    """Centre lines of the routed wires of the DEF's clock nets, as boxes one DEF unit wide,
-    in dbu of 1 nm, by layer name. Vias and the small RECT patches are left out."""
+    """Centre lines of the routed wires of the DEF's clock nets, as (x1, y1, x2, y2) in dbu
+    of 1 nm, by layer name. Vias and the small RECT patches are left out."""
     units = None
-    wires = {name: kdb.Region() for name, _, _ in ROUTING_LAYERS}
+    wires = {name: [] for name, _, _ in ROUTING_LAYERS}
     nets = segments = 0
     statement = []
     inside = False
@@ -176,9 +179,7 @@ def read_clock_wires(def_path):
                     x = last[0] if values[0] == "*" else int(values[0])
                     y = last[1] if values[1] == "*" else int(values[1])
                     if last is not None and (x, y) != last:
-                        # One unit wide, since a box without area is dropped
-                        wires[layer].insert(kdb.Box(min(x, last[0]), min(y, last[1]),
-                                                    max(x, last[0]) + 1, max(y, last[1]) + 1))
+                        wires[layer].append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
                         segments += 1
                     last = (x, y)
                     index = close + 1
@@ -189,9 +190,8 @@ def read_clock_wires(def_path):
                     index += 1
     if units is None or nets == 0 or segments == 0:
         sys.exit(f"finish: found no routed clock net in {def_path}")
-    scale = 1000 / units
     for name in wires:
-        wires[name] = wires[name].transformed(kdb.ICplxTrans(scale))
+        wires[name] = [tuple(value * 1000 // units for value in wire) for wire in wires[name]]
     return wires, nets, segments
 
 
@@ -359,6 +359,11 @@ def fill_metal(task):
                     break
 
     placed = loose(placed)
+    off_grid = placed.grid_check(GRID, GRID)
+    if not off_grid.is_empty():
+        where = off_grid.bbox().to_dtype(dbu)
+        # An exception, not an exit, so that the pool hands it to the main process
+        raise ValueError(f"{off_grid.count()} corners of the {name} fill lie off the {GRID} nm grid, within {where}")
     path = write_fill(name, [(number, placed)])
     return name, path, placed.count(), placed.area() * dbu * dbu, time.time() - started
 
@@ -426,12 +431,16 @@ def build_zones(top, seal, die, output, def_path):
         holder.shapes(keep_outs.layer(kdb.LayerInfo(name))).insert(zones[name])
 
     # The clock wires that each metal layer's fill keeps its clock keep-out from: those of
-    # the layer itself and of the layers below and above it, each at its wire width
+    # the layer itself and of the layers below and above it, each at its wire width and
+    # widened to the drawing grid, so that the fill that the keep-out cuts stays on it
     wires, nets, segments = read_clock_wires(def_path)
     for position, (name, _, _) in enumerate(ROUTING_LAYERS):
         keep = loose(kdb.Region())
         for neighbour, _, width in ROUTING_LAYERS[max(position - 1, 0):position + 2]:
-            keep.insert(wires[neighbour].sized(round(width / 2 / dbu)))
+            half = round(width / 2 / dbu)
+            for x1, y1, x2, y2 in wires[neighbour]:
+                keep.insert(kdb.Box((x1 - half) // GRID * GRID, (y1 - half) // GRID * GRID,
+                                    -(-(x2 + half) // GRID) * GRID, -(-(y2 + half) // GRID) * GRID))
         holder.shapes(keep_outs.layer(kdb.LayerInfo(f"clock_{name}"))).insert(keep)
     zones["clock_wires"] = (nets, segments)
     zones["keep_outs"] = keep_outs
@@ -530,7 +539,10 @@ def main():
     # worker starts afresh and reads the layout itself.
     with multiprocessing.get_context("spawn").Pool(args.threads, initializer=prepare, initargs=setup) as pool:
         feol = pool.apply_async(fill_feol, ((),))
-        results = pool.map(fill_metal, METALS, chunksize=1)
+        try:
+            results = pool.map(fill_metal, METALS, chunksize=1)
+        except ValueError as error:
+            sys.exit(f"finish: {error}")
         results.insert(0, feol.get())
 
     # Read each layer's fill into the top cell
