@@ -181,12 +181,12 @@ The plan's section on release 2.0 was reviewed in one round from the requirement
      - A stuck-on gate changes power alone only where the bank's D input holds while the gate is closed. Where D is recomputed in every cycle, the bank reloads mid-slot and the result changes, so listing every such mutant would hide a test gap.
      - medium
      - No survivor of sign-off's draw on release 2.0's RTL is a stuck-on mutant of a new gate. For the gates of run p3 a stuck-on enable is of the first kind by construction, since such a gate is closed only while its registers' D equals their Q. The survivors are listed in signoff/pending with their reasons: three of release 1.x and one in u_cstore's read step, which moves SRAM reads that the pins do not show.
-     - Sign-off mutants on release 2.0's RTL in make ci and runs r20, r22 and r23 (28 of 30; 18 of 20 in run r20, 19 of 20 in runs r22 and r23).
+     - Sign-off mutants on release 2.0's RTL in make ci and runs r20, r22, r23 and r25 (28 of 30; 18 of 20 in run r20, 19 of 20 in runs r22, r23 and r25).
    * - 25 (20)
      - A gate whose test enable is TEST_MODE is open in every scan capture cycle, so stuck-at faults in its enable logic cannot be observed.
      - low
      - Every gate takes SCAN_EN as test enable, as release 1.x's 51 gates do.
-     - Own check clock_gates: 118 gates, each test enable traced to SCAN_EN without inversion, in the final netlist; the scan shift simulation through all ten chains (doc/checks.rst). Both in runs r22 and r23 (67 gates in run r20).
+     - Own check clock_gates: 118 gates, each test enable traced to SCAN_EN without inversion, in the final netlist; the scan shift simulation through all ten chains (doc/checks.rst). Both in runs r22, r23 and r25 (67 gates in run r20).
    * - 26 (21)
      - The rebuild target for releases 1.0 and 1.1 had nothing to compare with: runs r16 and r17 record that the DEFs matched, but no digest.
      - low

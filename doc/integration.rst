@@ -299,7 +299,7 @@ Release 1.1 is commit c767891 and is signed off: run r16 (``make signoff`` with 
 Release 2.0
 -----------
 
-Release 2.0 is release 1.1's function with one change, laid out again at lower power. The outline, the pad ring and pad order, the bond pads, the SRAM places and the PLL's place and halo are those of release 1.1, and ``make pin-compat`` holds the final layout to release 1.1's for every pad, corner, I/O filler, bond pad, SRAM, the PLL, its halo and every pin (9 of 9 item classes in runs r20 to r23), so a package and board built for release 1.x take release 2.0 unchanged. The registers are those of release 1.1, and ID reads 0xB702 in both, so software cannot tell the two apart and has no need to. Their behaviour differs in one case alone: a settings write that lands within a few CLK cycles of a release of the pipeline reset, as while the PLL locks after RST_N, is taken whole by release 2.0 and can be taken in part by release 1.1 (interface page, section Revisions).
+Release 2.0 is release 1.1's function with one change, laid out again at lower power. The outline, the pad ring and pad order, the bond pads, the SRAM places and the PLL's place and halo are those of release 1.1, and ``make pin-compat`` holds the final layout to release 1.1's for every pad, corner, I/O filler, bond pad, SRAM, the PLL, its halo and every pin (9 of 9 item classes in runs r20 to r24), so a package and board built for release 1.x take release 2.0 unchanged. The registers are those of release 1.1, and ID reads 0xB702 in both, so software cannot tell the two apart and has no need to. Their behaviour differs in one case alone: a settings write that lands within a few CLK cycles of a release of the pipeline reset, as while the PLL locks after RST_N, is taken whole by release 2.0 and can be taken in part by release 1.1 (interface page, section Revisions).
 
 The power on the workload at the typical corner is 164.9 mW against 176.2 mW in release 1.1 (run r23). The saving comes from clock gates on the register banks that hold in most cycles, each enabled by the bank's whole load condition, from gates on the regression lanes' stages 2 to 9 that open only when the registers behind them change (plan, section Release 2.0), and from a clock tree of inverters with fuller leaves. The pads (49.8 mW), the SRAMs (46.8 mW) and the PLL (9.0 mW) draw what they drew. The goal of 155 mW is not met: the levers that keep every register's next state, which the equivalence tool can prove, do not reach it (runs/p1.rst, runs/p2.rst and runs/p3.rst).
 
@@ -315,7 +315,7 @@ CLK to CLK40 at the output flops, slow corner 0.104 ns     0.239 ns
 clock gates                                   51           118
 ============================================= ============ ============
 
-The timing views of release 2.0 differ from release 1.1's in their figures only; the output window at the pads holds at every corner in both (doc/pads.rst). With the metal fill as a grounded net, release 2.0's setup slack in mode func at the slow corner is -0.007 ns (run r23) at one clock gate enable, against +0.117 ns in release 1.1; the fill is floating in the GDS, so this bounds its effect from above, and the miss is open (README, section Status). The output window at the pads holds at every corner, with the worst output setup at +1.110 ns and hold at +1.052 ns (slow). ``make views`` builds release 2.0's views from the main line. Release 1.0's and 1.1's views are built by their own commits (section Release 1.1).
+The timing views of release 2.0 differ from release 1.1's in their figures only; the output window at the pads holds at every corner in both (doc/pads.rst). With the metal fill as a grounded net, release 2.0's setup slack in mode func at the slow corner is +0.017 ns (run r24) at one clock gate enable, against +0.117 ns in release 1.1; the fill is floating in the GDS, so this bounds its effect from above. The fill keeps 2.0 um from the clock wires (plan, section Seal ring and fill). The output window at the pads holds at every corner, with the worst output setup at +1.110 ns and hold at +1.052 ns (slow). ``make views`` builds release 2.0's views from the main line. Release 1.0's and 1.1's views are built by their own commits (section Release 1.1).
 
 The 726 spare cells of release 2.0 are all unused, in the same 33 groups at the same centres as in release 1.0, each fixed where it was inserted, so ``make spares-final`` holds every spare to its inserted place and orientation without an allowance. Release 1.1's ECO is in release 2.0's RTL, so its spares are free again.
 

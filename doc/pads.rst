@@ -242,7 +242,7 @@ The tables are written by ``make pad-slack RUN="run NAME (commit HASH)"`` from t
 
 .. pad-slack begin: written by scripts/pad_slack.py (make pad-slack), do not edit by hand
 
-Slacks of run r23 (commit 003d94f), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
+Slacks of run r25 (commit ba03f5e), timed by ``scripts/pad_slack.py`` on the sign-off run's final netlist and parasitics. Budgets are in ns, minimum / maximum, from the sign-off configuration, and slacks are in ns.
 
 Functional mode (``func``):
 

@@ -520,33 +520,36 @@ Layers               Fill                                                       
 ==================== ============================================================= ====================================================
 Activ, GatPoly       an Activ tile of 2.8 x 4.55 um with a GatPoly bar of           every cell, with 1.5 um to spare
                      1.25 x 4.15 um beside it, on a 5 um pitch
-Metal1 to Metal5     the free space 0.5 um from the layer's shapes, cut into        the SRAMs (Metal1 to Metal4 only) and the logic
-                     squares of at most 4.55 um on a 5 um pitch                     cells (Metal1 only); Metal1 fills the row fill cells
-TopMetal1, TopMetal2 the free space 3.1 um from the layer's shapes, cut into        nothing else
-                     squares of at most 9.4 um on a 12.5 um pitch
+Metal1 to Metal5     the free space 0.5 um from the layer's shapes and 2.0 um       the SRAMs (Metal1 to Metal4 only) and the logic
+                     from the clock wires of the layer and of the layers next to    cells (Metal1 only); Metal1 fills the row fill cells
+                     it, cut into squares of at most 4.55 um on a 5 um pitch
+TopMetal1, TopMetal2 the free space 3.1 um from the layer's shapes (TopMetal1:      nothing else
+                     and 2.0 um from Metal5's clock wires), cut into squares of
+                     at most 9.4 um on a 12.5 um pitch
 ==================== ============================================================= ====================================================
 
 On every layer the fill also keeps 5 um inside the seal ring, 4 um from the pad ring cells and bond pads, and 5 um from the PLL, so that no metal but its own supply crosses it. The SRAMs obstruct Metal1 to Metal4 in their LEF and are dense there already, and the Metal5 straps cross them, so Metal5 and the top metals are filled over them. In each 100 um tile the metal fill takes the largest square size that keeps the tile at or below 55% of the layer, which leaves room below the kit's 60% die and 75% window maxima. Pieces narrower than the minimum fill width, or breaking the fill space where the free space ends in steps, are dropped.
 
 ``make density`` runs the kit's density deck (``run_drc.py --density_only``) on the sign-off GDS and writes ``build/finish/density.txt``: the density of each layer over the die, its lowest and highest 800 um window, and the three lowest windows of each layer. ``build/finish/density.png`` maps the density of every 100 um tile. The target fails when the deck reports a marker or when its log or report cannot be read.
 
-On the final layout of run r8 the deck found no marker, and on run r11 (commit d88b34b) it found none again, with the same figures to the tenth of a percent. The die figures are the deck's and the window figures come from ``density.txt``:
+On the final layout of run r8 the deck found no marker, and on run r11 (commit d88b34b) it found none again. With the fill kept off the clock wires it found none on the GDS of runs r24 and r25 (commits 2a5e83a and ba03f5e, the same figures), which are below; run r11's are beside them. The die figures are the deck's and the window figures come from ``density.txt``:
 
-========== ========== ============= ============= ==============
-Layer      Die        Die limits    Lowest window Window minimum
-========== ========== ============= ============= ==============
-Activ      37.8%      35% to 55%    30.4%         25%
-GatPoly    16.9%      15% or more   none          none
-Metal1     44.9%      35% to 60%    36.9%         25%
-Metal2     36.9%      35% to 60%    27.7%         25%
-Metal3     50.0%      35% to 60%    39.3%         25%
-Metal4     50.9%      35% to 60%    40.1%         25%
-Metal5     51.1%      35% to 60%    40.3%         25%
-TopMetal1  52.9%      25% to 70%    none          none
-TopMetal2  49.8%      25% to 70%    none          none
-========== ========== ============= ============= ==============
+========== =============== ============= =============== ==============
+Layer      Die, r24 (r11)  Die limits    Lowest window,  Window minimum
+                                         r24 (r11)
+========== =============== ============= =============== ==============
+Activ      37.9% (37.8%)   35% to 55%    30.5% (30.4%)   25%
+GatPoly    16.7% (16.9%)   15% or more   none            none
+Metal1     44.5% (44.9%)   35% to 60%    36.7% (36.9%)   25%
+Metal2     35.6% (36.9%)   35% to 60%    27.7% (27.7%)   25%
+Metal3     48.2% (50.0%)   35% to 60%    36.5% (39.3%)   25%
+Metal4     49.5% (50.9%)   35% to 60%    38.9% (40.1%)   25%
+Metal5     50.9% (51.1%)   35% to 60%    40.4% (40.3%)   25%
+TopMetal1  50.1% (52.9%)   25% to 70%    none            none
+TopMetal2  49.8% (49.8%)   25% to 70%    none            none
+========== =============== ============= =============== ==============
 
-Metal2 has the least margin, in the south-east corner where the PLL and its pads take much of the window. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
+Metal2 has the least margin, 0.6 point over the die minimum in runs r24 and r25, and its lowest window lies in the south-east corner, where the PLL and its pads take much of it. Activ and GatPoly are filled only outside the rows, since the row fill cells stand wherever no logic cell does.
 
 The metal fill keeps 0.5 um from the wires of its own layer on Metal1 to Metal5, and 2.0 um from the clock nets' wires of its own layer and of the metal layers next to it. On run r23's layout the fill without the clock keep-out added 26% to the clock nets' capacitance and 14% to the other nets', and it delayed the clock to the far branches of the tree by up to 0.33 ns at the slow corner, more than to the clock gates that those branches feed; with it, the clock nets gain 4% (runs/r24.rst). Sign-off extracts the database, which holds no fill, so its coupling is in none of sign-off's slacks. ``make fill-timing`` (doc/checks.rst, section Metal fill in timing) times the final layout with and without the fill of the sign-off GDS, in modes func and shift at the slow and fast corners, with sign-off's RC rules, libraries and derates, and ``make signoff`` runs it beside the sign-off command. The fill is extracted as one grounded net, which bounds the capacitance of the floating fill from above. On the final layout of run r14 (commit 836b2ad) it adds 89.7 pF (14.8%) to the 605.9 pF of the signal nets at nominal, and at most 93 fF to a single net. Every slack stays met, so the fill keeps its 0.5 um spacing and the density figures above stand:
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r23's detailed-route figures are the flow's own after the ECO, and its utilization the own check's. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Rows r16 and r17 sign off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Rows b1 are the rebuilds of the released commits, whose DEFs equal those of runs r13 and r16, so their stage figures are theirs. Rows p2 are release 2.0's candidate layouts from the main line's build folder. Row r18 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of the last p2 layout, r19 a run of it that was stopped during sign-off, and r20 the run of release 2.0's RTL that held the record before run r21, which holds it now and whose stages before detailed routing are r20's. Rows c1 are a trial of a density cap in the box-sum channels, from a worktree's build folder with runs/c1.patch applied. Rows p3 are the trial layouts of run p3 from the main line's build folder: the row marked asum is commit d935db0 with runs/p3_asum.patch, the row marked margins is d935db0 with the setup margins of cdc94c6 but the stock placement repair, and the last four rows are the layout that run r22 rebuilt byte for byte. A dash marks a figure that the build folder no longer held. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named. Rows m1 are the trial layouts of the main line's build folder on the RTL of commit 7c520e9, each named by the commit that took its change: the first is the flow of bba33fa on that RTL, the second d66d198's ECO with its clock buffers also before clock gates, and both were built in a session whose build folder was lost; the placement and the first clock tree are those of the row marked area, which is d66d198 with a repair price of area that was not taken; the rows of 003d94f are that commit's ECO at sign-off's capacitance scaling alone (1.12), as committed, and with a fill share of 1.25. Their detailed-route figures are the router's after the ECO, at nominal capacitance.
+Each row is one run of the flow from a clean checkout of the commit named, with 8 threads. Timing is the func mode at the slow corner with the SDC's 5% derates, as ``flow/report_stage.tcl`` reports it: ideal clocks and placement parasitics up to placement, propagated clocks from the clock tree on, global-route parasitics after global routing, and extraction with nominal RC after detailed routing. WNS and TNS are setup figures over all path groups, and hold is the worst hold slack. Overflow is the global router's last figure in tracks over the derated capacity (for r4 and r4b, gcells over it), and none of the runs from r5 on had an edge short of real tracks. DRC is the detailed router's count of violations. Utilization is standard cells and macros over the core. Sign-off figures are in each run's record. Row r23's detailed-route figures are the flow's own after the ECO, and its utilization the own check's; rows r24 and r25 are runs of ``make signoff`` whose final DEFs are byte for byte that of r23, so their figures are r23's. Row r11 is a run of ``make signoff`` whose routed layout is byte for byte that of r10, so its stage figures are r10's, and row r12, a second such run, read the same stage figures in its own log and matched r11's sign-off record. Row e1 is the ECO script's run on release 1.0's final database. Its WNS is the router's timer after the ECO, with extraction, which found the same worst setup before and after; the script times hold at the slow and fast corners together, so its hold is not in the row. Row r14 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of r13, so its stage figures are r13's, and so is row r15, the release run. Rows r16 and r17 sign off release 1.0, whose stage figures are again r13's, and ECO 1 on it (row e1). Rows b1 are the rebuilds of the released commits, whose DEFs equal those of runs r13 and r16, so their stage figures are theirs. Rows p2 are release 2.0's candidate layouts from the main line's build folder. Row r18 is a run of ``make signoff`` from a clean checkout whose final DEF is byte for byte that of the last p2 layout, r19 a run of it that was stopped during sign-off, and r20 the run of release 2.0's RTL that held the record before run r21, which holds it now and whose stages before detailed routing are r20's. Rows c1 are a trial of a density cap in the box-sum channels, from a worktree's build folder with runs/c1.patch applied. Rows p3 are the trial layouts of run p3 from the main line's build folder: the row marked asum is commit d935db0 with runs/p3_asum.patch, the row marked margins is d935db0 with the setup margins of cdc94c6 but the stock placement repair, and the last four rows are the layout that run r22 rebuilt byte for byte. A dash marks a figure that the build folder no longer held. Runs r0a and r0b ran the flow's scripts before their first commit, on the RTL of the commit named. Rows m1 are the trial layouts of the main line's build folder on the RTL of commit 7c520e9, each named by the commit that took its change: the first is the flow of bba33fa on that RTL, the second d66d198's ECO with its clock buffers also before clock gates, and both were built in a session whose build folder was lost; the placement and the first clock tree are those of the row marked area, which is d66d198 with a repair price of area that was not taken; the rows of 003d94f are that commit's ECO at sign-off's capacitance scaling alone (1.12), as committed, and with a fill share of 1.25. Their detailed-route figures are the router's after the ECO, at nominal capacitance.
 
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 Run    Commit  Stage reached              WNS (ns) TNS (ns)  Hold    Overflow DRC     Utilization
@@ -94,6 +94,8 @@ r23    003d94f placement repair           0.406    0.000     0.148   not run  no
 r23    003d94f clock tree                 0.076    0.000     0.225   not run  not run --
 r23    003d94f global route               -0.133   -0.133    0.172   1,414    not run --
 r23    003d94f sign-off, SIGNOFF OPEN     0.159    0.000     0.375   1,414    0       54.3%
+r24    2a5e83a sign-off, SIGNOFF FAIL     0.159    0.000     0.375   1,414    0       54.3%
+r25    ba03f5e sign-off, SIGNOFF OPEN     0.159    0.000     0.375   1,414    0       54.3%
 ====== ======= ========================== ======== ========= ======= ======== ======= ===========
 
 Records
@@ -130,5 +132,6 @@ Records
 - ``p3.rst``: the fifth power attempt, clock gates that open only when the lanes' stage registers change; the layout repairs without pin swaps and with setup margins; the gates on u_asum's picked pixels that were not taken (``p3_asum.patch``).
 - ``r22.rst``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of the layout of run p3.
 - ``r23.rst``: the two RTL mends of release 2.0 (the settings copy at a pipeline reset release, u_cstore's row assertions in scan shift) with their tests before and after, the trial layouts m1 with the ECO's clock slew repair, the tree's root cell and the ECO's timing with sign-off's scaling and the fill's share, and ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 003d94f.
+- ``r24.rst``: runs r24 and r25, ``make signoff SIGNOFF_ARGS=--record`` from clean checkouts of commits 2a5e83a and ba03f5e, which rebuilt run r23's layout: the final netlist proved in two chained proofs, release 1.1's proof without hints in make ci, the metal fill kept off the clock wires, its corners off the drawing grid in run r24, and where the final layout's area lies.
 
-``signoff.csv`` holds the sign-off figures of ``baotou`` that run r23 wrote for release 2.0 with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``), and those of ``baotou_eco1`` that run r16 wrote for release 1.1, whose configuration stays in commit c767891. The sign-off command writes it, and its record check holds every later run of the level to it.
+``signoff.csv`` holds the sign-off figures of ``baotou`` that run r23 wrote for release 2.0, and run r25 wrote again unchanged, with ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``), and those of ``baotou_eco1`` that run r16 wrote for release 1.1, whose configuration stays in commit c767891. The sign-off command writes it, and its record check holds every later run of the level to it.
