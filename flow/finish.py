@@ -75,10 +75,9 @@ METALS = [
     ("TopMetal2", TOPMETAL2, 3.1, CLOCK_MARGIN, 5.0, 3.0, 12.5, (9.4, 7.5, 5.0)),
 ]
 
-# Routing layers from the bottom, as the DEF names them, with their wire widths in um
-ROUTING_LAYERS = [("Metal1", METAL1, 0.16), ("Metal2", METAL2, 0.2), ("Metal3", METAL3, 0.2),
-                  ("Metal4", METAL4, 0.2), ("Metal5", METAL5, 0.2), ("TopMetal1", TOPMETAL1, 1.64),
-                  ("TopMetal2", TOPMETAL2, 2.0)]
+# Wire width of each routing layer of METALS, as the DEF names it, in um
+WIRE_WIDTHS = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2,
+               "TopMetal1": 1.64, "TopMetal2": 2.0}
 
 # Front-end fill: an Activ tile and a GatPoly bar beside it in each 5 um square, as
 # (x0, y0, x1, y1); at least 0.45 um apart, so that GatPoly never crosses the Activ fill
@@ -137,7 +136,7 @@ def read_clock_wires(def_path):
     """Centre lines of the routed wires of the DEF's clock nets, as (x1, y1, x2, y2) in dbu
     of 1 nm, by layer name. Vias and the small RECT patches are left out."""
     units = None
-    wires = {name: [] for name, _, _ in ROUTING_LAYERS}
+    wires = {name: [] for name in WIRE_WIDTHS}
     nets = segments = 0
     statement = []
     inside = False
@@ -303,9 +302,10 @@ def fill_metal(task):
         forbidden, skip = "metal", zones["skip_pads"]
     holder = zones["keep_outs"].top_cell()
     forbidden = zones["keep_outs"].find_layer(kdb.LayerInfo(forbidden))
+    # Exceptions, not exits, so that the pool hands them to the main process
     clock = zones["keep_outs"].find_layer(kdb.LayerInfo(f"clock_{name}"))
     if forbidden is None or clock is None:
-        sys.exit(f"finish: the keep-outs of {name} are missing")
+        raise ValueError(f"the keep-outs of {name} are missing")
     keep_out = round(keep_out / dbu)
     clock_keep_out = round(clock_keep_out / dbu)
     width = round(width / dbu)
@@ -362,7 +362,6 @@ def fill_metal(task):
     off_grid = placed.grid_check(GRID, GRID)
     if not off_grid.is_empty():
         where = off_grid.bbox().to_dtype(dbu)
-        # An exception, not an exit, so that the pool hands it to the main process
         raise ValueError(f"{off_grid.count()} corners of the {name} fill lie off the {GRID} nm grid, within {where}")
     path = write_fill(name, [(number, placed)])
     return name, path, placed.count(), placed.area() * dbu * dbu, time.time() - started
@@ -431,13 +430,14 @@ def build_zones(top, seal, die, output, def_path):
         holder.shapes(keep_outs.layer(kdb.LayerInfo(name))).insert(zones[name])
 
     # The clock wires that each metal layer's fill keeps its clock keep-out from: those of
-    # the layer itself and of the layers below and above it, each at its wire width and
-    # widened to the drawing grid, so that the fill that the keep-out cuts stays on it
+    # the layer itself and of the layers below and above it in METALS, each at its wire
+    # width and widened to the drawing grid, so that the fill that the keep-out cuts stays on it
     wires, nets, segments = read_clock_wires(def_path)
-    for position, (name, _, _) in enumerate(ROUTING_LAYERS):
+    names = [name for name, *_ in METALS]
+    for position, name in enumerate(names):
         keep = loose(kdb.Region())
-        for neighbour, _, width in ROUTING_LAYERS[max(position - 1, 0):position + 2]:
-            half = round(width / 2 / dbu)
+        for neighbour in names[max(position - 1, 0):position + 2]:
+            half = round(WIRE_WIDTHS[neighbour] / 2 / dbu)
             for x1, y1, x2, y2 in wires[neighbour]:
                 keep.insert(kdb.Box((x1 - half) // GRID * GRID, (y1 - half) // GRID * GRID,
                                     -(-(x2 + half) // GRID) * GRID, -(-(y2 + half) // GRID) * GRID))
